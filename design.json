@@ -1,0 +1,48 @@
+{
+  "top": "ftb_top",
+  "files": [
+    "rtl/ftb_sync.v",
+    "rtl/ftb_reset_sync.v",
+    "rtl/ftb_clock_gate.v",
+    "rtl/ftb_subbank_arbiter.v",
+    "rtl/ftb_sram.v",
+    "rtl/ftb_collar.v",
+    "rtl/ftb_read_xbar.v",
+    "rtl/ftb_halo_aligner.v",
+    "rtl/ftb_return_buffer.v",
+    "rtl/ftb_bist_engine.v",
+    "rtl/ftb_bank.v",
+    "rtl/ftb_row_translate.v",
+    "rtl/ftb_read_port.v",
+    "rtl/ftb_write_stage.v",
+    "rtl/ftb_row_scoreboard.v",
+    "rtl/ftb_credit.v",
+    "rtl/ftb_return_tracker.v",
+    "rtl/ftb_apb_regs.v",
+    "rtl/ftb_core_regs.v",
+    "rtl/ftb_bist_ctrl.v",
+    "rtl/ftb_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ftb_tb",
+    "files": ["model/ftb_model.sv", "tb/ftb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ftb_model.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/ftb_top.sdc"]},
+  "goal": {"figure": "bench_write_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,408 @@
+Chippewa-FTB interface
+======================
+
+Chippewa-FTB holds the intermediate feature-map rows of up to four fused
+convolution layers. This document gives what is seen at the ports and in the
+registers of ``ftb_top``, and of the bank partition ``ftb_bank`` as the top
+drives it. Everything needed to verify the block from its ports is here.
+Timing budgets are in the plan.
+
+Terms
+-----
+
+- A *row* is four 1,024-bit *words*. Word ``w`` of a row is written and read
+  as one transfer.
+- A *layer* ``L`` (0 to 3) owns ``RESIDENT_ROWS`` row *slots*, used as a
+  circular buffer. ``RESIDENT_ROWS`` is a parameter, a multiple of 4 from 32
+  to 64. The delivered block uses 64.
+- A *lane* ``b`` (0 to 7) is bits ``[128b+127:128b]`` of a word, held by bank
+  ``b``. A lane is sixteen bytes, byte ``k`` being bits ``[8k+7:8k]``.
+- A *consumer* ``c`` (0 to 3) is a layer that reads rows. Each layer has a
+  consumer mask (bit ``c`` set when consumer ``c`` reads that layer's rows).
+- A *transfer* happens at a rising edge of its clock where both valid and
+  ready are high.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Core clock, 909 ps. Also the BIST clock.
+   * - ``rst_n``
+     - Core reset, active low. Asserted asynchronously, released through a
+       two-stage synchronizer on ``clk``. Minimum length 40 ns, with ``clk``
+       running.
+   * - ``pclk``
+     - APB clock, 10 ns, asynchronous to ``clk``.
+   * - ``presetn``
+     - APB reset, active low. Asserted asynchronously, released through a
+       two-stage synchronizer on ``pclk``. Minimum length 40 ns, with
+       ``pclk`` running.
+
+The 40 ns minimum covers four ``pclk`` edges, so the APB side always sees a
+core reset, and every pipeline and handshake of the reset domain is cleared.
+The two resets may be applied alone or together, in any order.
+
+Compute array ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``wr_valid``
+     - in
+     - 1
+     - Row word write request.
+   * - ``wr_ready``
+     - out
+     - 1
+     - The block takes the write at this edge.
+   * - ``wr_layer``
+     - in
+     - 2
+     - Layer written.
+   * - ``wr_data``
+     - in
+     - 1024
+     - Word data.
+   * - ``rdN_valid``
+     - out
+     - 1
+     - Read return ``N`` (0 or 1) holds data.
+   * - ``rdN_ready``
+     - in
+     - 1
+     - The array takes the return at this edge.
+   * - ``rdN_data``
+     - out
+     - 1024
+     - Returned word, after the halo shift of each lane.
+
+Sequencer ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``rqN_valid``
+     - in
+     - 1
+     - Read request on port ``N``.
+   * - ``rqN_ready``
+     - out
+     - 1
+     - The block takes the request at this edge.
+   * - ``rqN_layer``
+     - in
+     - 2
+     - Producer layer of the row read.
+   * - ``rqN_row``
+     - in
+     - 6
+     - Row slot, 0 to ``RESIDENT_ROWS``-1.
+   * - ``rqN_word``
+     - in
+     - 2
+     - Word of the row.
+   * - ``rqN_shift``
+     - in
+     - 4
+     - Halo shift in bytes, applied to every lane.
+   * - ``rqN_join``
+     - in
+     - 1
+     - Take the shifted-in bytes from the previous slice of this port.
+   * - ``rqN_consumer``
+     - in
+     - 2
+     - Reading consumer.
+   * - ``rqN_release``
+     - in
+     - 1
+     - This is the consumer's last read of the row.
+   * - ``cr_count``
+     - out
+     - 8
+     - Bits ``[2L+1:2L]``: number of layer ``L`` rows freed at this edge.
+
+``cr_count`` is a registered output with no handshake. It is zero in every
+cycle in which no row is freed, and during reset.
+
+APB and test ports
+------------------
+
+The APB ports follow AMBA APB (``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+``apb_pready``, ``apb_pslverr``) on ``pclk``. ``scan_en``, ``test_mode``,
+``scan_in[87:0]`` and ``scan_out[87:0]`` are described in the scan and BIST
+connection notes. In functional use ``scan_en`` and ``test_mode`` are 0.
+
+Normal operation
+----------------
+
+Writes
+~~~~~~
+
+The block keeps, for each layer, a word pointer (0 to 3) and a slot pointer
+(0 to ``RESIDENT_ROWS``-1). Both are 0 after reset and after a BIST run. A
+write of layer ``L`` stores ``wr_data`` as word ``word[L]`` of slot
+``slot[L]``. Word 3 completes the row: the slot becomes *resident* and takes
+layer ``L``'s consumer mask from ``CONFIG`` as it stands when the word is
+written to the memory. After word 3 the slot pointer steps to the next slot,
+wrapping from ``RESIDENT_ROWS``-1 to 0. Words of different layers may be
+interleaved in any order.
+
+The compute array writes into a layer only while the sequencer holds a
+credit for it. A write into a slot that is still resident is held (``wr_ready``
+low) until the slot is freed, so stored rows are never overwritten, even if
+credits are misused.
+
+Reads
+~~~~~
+
+A request names a row by layer and slot. The sequencer requests a row only
+after the transfer of its last word on the write port. Each port returns its
+data in request order on ``rdN_data`` with ``rdN_valid``, and the two ports
+are independent. Lane ``b`` of the returned word is, for shift ``s`` and the
+lane ``W`` just read, bytes ``16-s`` to ``31-s`` of the 32-byte sequence
+``P, W``, where ``P`` is the previous raw lane ``W`` returned on the same port
+when ``join`` is 1, and zero when ``join`` is 0. A shift of 0 returns ``W``.
+``P`` is zero after reset until the port has returned its first word, and a
+BIST run does not change it.
+
+Release and credits
+~~~~~~~~~~~~~~~~~~~
+
+A read with ``release`` set clears consumer ``rqN_consumer``'s bit in the
+row's mask. A resident row whose mask becomes zero is freed: it stops being
+resident, and ``cr_count[2L+1:2L]`` counts it at the edge that frees it. A
+row that completes under an empty mask is freed in the same way. The sequencer
+starts with ``RESIDENT_ROWS`` credits per layer after reset and after a BIST
+run, and gains one for each row counted on ``cr_count``.
+
+Each consumer releases the rows of a layer in slot order, issuing the release
+of a row only after the release of the row before it was transferred, on
+either port. A block with a full layer can otherwise hold a write for a slot
+that waits on a release that the array cannot issue.
+
+Ready rules
+~~~~~~~~~~~
+
+Every ready is a function of registers only.
+
+- ``rqN_ready`` is high when the core is running, no BIST start is pending or
+  running, the port's request register is empty or retires in this cycle, and
+  fewer than eight of the port's reads are accepted and not yet returned.
+- ``wr_ready`` is high when the core is running, the configuration has been
+  loaded since the last core reset, no BIST start is pending or running, and
+  the write register is empty or retires in this cycle.
+- ``rdN_valid`` is high while port ``N`` has returned data waiting.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Read latency is counted from the request's transfer edge to the first edge at
+which ``rdN_valid`` is high with its data. It is 4 cycles with no conflict, and
+at most 7 in every case. Credit latency is counted from the transfer edge of
+the last release of a row to the edge at which ``cr_count`` counts it. It is 2
+cycles with no conflict, and at most 5 in every case.
+
+With no bank conflict and every ready high, the block accepts one write and
+two reads in every cycle: 140 GB/s written and 280 GB/s read at 1.1 GHz.
+
+Row translation and conflicts
+-----------------------------
+
+Layer ``L`` slot ``s`` is physical row ``r = L * RESIDENT_ROWS + s``. Its
+sub-bank is ``r mod 4`` and its memory entry is ``4 * (r div 4) + word``.
+Each bank holds four single-port memories, one a sub-bank, so a write and two
+reads proceed together when their sub-banks differ.
+
+A request register takes part in arbitration only when it is eligible. A
+write is eligible when its slot is not resident. A read is eligible unless
+the write register holds word 3 of the same row. Each sub-bank grants one of
+its eligible requests in each cycle in a rotating order of write, read 0 and
+read 1. After a conflict, the order starts again after the winner. A request
+that keeps competing therefore waits at most two cycles.
+
+.. list-table:: Requests that meet on one row or resource
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write and read of one sub-bank, different rows
+     - Both are served, in rotating order. The order is not visible.
+   * - Two reads of one sub-bank, or of one row
+     - Both are served, in rotating order. Each port returns its own data.
+   * - Read in the cycle after its row's last word was transferred
+     - The read waits for the write to reach the memory and returns the new
+       data, within 7 cycles.
+   * - Release of one row on both ports in one cycle
+     - Both mask bits are cleared. The row is freed once and counted once.
+   * - Two rows of one layer freed in one cycle
+     - ``cr_count`` for that layer is 2.
+   * - Row completing under an empty mask as two other rows of that layer
+       are freed
+     - ``cr_count`` for that layer is 3. This needs a mask change while rows
+       are resident.
+   * - Write into a slot that is still resident
+     - The write waits (``wr_ready`` low) until the slot is freed. The slot
+       is freed one cycle after the grant of the freeing read, so that read
+       reaches the memory first.
+   * - Write and read of one row that is not complete (a misuse)
+     - Order free: the read returns the old or the new word. Error flagged.
+
+Misuse
+~~~~~~
+
+The block detects the following a cycle after arbitration and sets a sticky
+bit in ``STATUS``. None of them stops the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Case
+     - Effect
+   * - ``err_unwritten``
+     - Read of a row that is neither resident nor in the write register.
+     - Data is read from the memory as it stands.
+   * - ``err_release``
+     - Release by a consumer whose mask bit is clear, or of a row that is
+       not resident.
+     - No effect on the row.
+   * - ``err_range``
+     - ``rqN_row`` at or above ``RESIDENT_ROWS``.
+     - Data is read from the translated entry. A release has no effect.
+   * - ``err_order``
+     - Release of layer ``L`` by consumer ``c`` of any slot other than the
+       one after that consumer's last release of ``L`` (slot 0 after reset
+       or BIST).
+     - The release acts as requested.
+
+APB registers
+-------------
+
+Addresses are byte addresses on ``apb_paddr``. Accesses to other addresses end
+with ``apb_pslverr`` and read 0. Writes to read-only registers end with
+``apb_pslverr`` and change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46544231
+     - Block identifier.
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - 0x00000000
+     - ``[4L+3:4L]``: consumer mask of layer ``L``. Bits 31 to 16 read 0.
+   * - 0x008
+     - ``CONTROL``
+     - WO
+     - 0
+     - Bit 0 ``bist_start``, bit 1 ``err_clear``. Reads 0.
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - Snapshot of the core. Bit 0 ``run``, bit 1 ``cfg_loaded``, bit 2
+       ``bist_busy``, bit 3 ``bist_done``, bit 4 ``bist_pass``, bit 5
+       ``bist_refused``, bit 8 ``err_unwritten``, bit 9 ``err_release``,
+       bit 10 ``err_range``, bit 11 ``err_order``.
+   * - 0x010
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - Snapshot. Bit ``4b+m``: memory ``m`` of bank ``b`` failed the last
+       BIST run.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Two four-phase handshakes on levels join the clocks, each with its data held
+by the sender until acknowledged.
+
+- *Command* (APB to core) carries the consumer masks and the ``bist_start``
+  and ``err_clear`` bits. The APB side sends one after each ``CONFIG`` write,
+  after each ``CONTROL`` write, and whenever the core asks for the
+  configuration. The core asks after each of its own resets, until one command
+  has arrived. A ``CONFIG`` write completes on APB at once, and reaches the
+  core with the next command. A ``CONTROL`` write completes on APB when the
+  core has taken its command.
+- *Snapshot* (core to APB) carries the ``STATUS`` and ``BIST_FAIL`` fields.
+  Each read of ``STATUS`` or ``BIST_FAIL`` requests a new snapshot, and the
+  read completes when it has arrived. Every status bit is sticky or a level,
+  so no change is lost.
+
+.. list-table:: Resets and accesses across the clocks
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Core reset alone
+     - The core clears its state, rows, errors, BIST results and masks. The
+       APB registers keep their values. After release the core asks for the
+       configuration, and ``wr_ready`` stays low until it has been loaded.
+       ``rqN_ready`` rises at the first edge after the run flop sets.
+   * - APB reset alone
+     - ``CONFIG`` returns to 0 on the APB side. The core keeps its masks and
+       all its state, and traffic goes on. The next ``CONFIG`` or
+       ``CONTROL`` write sends ``CONFIG`` to the core again, and so does a
+       later core reset.
+   * - Core reset while the core has asked for the configuration and APB is
+       in reset
+     - ``wr_ready`` stays low until the APB reset ends and the command with
+       ``CONFIG`` at its reset value has arrived.
+   * - APB access to ``CONTROL``, ``STATUS`` or ``BIST_FAIL`` while the core
+       is in reset
+     - Ends with ``apb_pslverr``, reads 0, and has no effect.
+   * - Core reset during such an access
+     - The access ends with ``apb_pslverr``. A ``CONTROL`` command may or may
+       not have acted before the reset, whose clearing wins.
+   * - APB access while APB is in reset
+     - None: ``apb_pready`` is low during reset.
+
+BIST
+----
+
+Writing ``CONTROL.bist_start`` starts a March C- test of all 32 memories.
+
+1. The core lowers every ready from a register and waits up to 64 cycles for
+   the request registers, the return buffers (the array must take returned
+   data) and the bank pipelines to empty.
+2. If they did not empty, or a slot is resident, or a word pointer is not 0,
+   BIST is refused: ``bist_refused`` is set, ``bist_done`` is set, nothing else
+   changes, and the readies rise again.
+3. Otherwise every bank tests its memories in two passes, 0 and 1 then 2 and
+   3. Each bank switches its memory inputs to BIST, waits at least six cycles
+   with every memory enable low on both inputs of the switch, runs the passes,
+   and does the same before switching back.
+4. The core then sets every slot pointer to 0, sets ``bist_done``, sets
+   ``bist_pass`` when no memory failed, and raises the readies.
+
+From the edge at which the readies fall to the edge at which they rise again
+takes at most 12,000 cycles. BIST leaves every slot free, every word and slot
+pointer at 0, the consumer masks unchanged, and the memory contents undefined.
+``bist_done``, ``bist_pass``, ``bist_refused`` and ``BIST_FAIL`` hold until
+the next start or core reset.
