@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults they could show. Every finding was fixed in the plan, and the fixes
+are part of *Chippewa-FTB design plan* and *Chippewa-FTB interface*. A second
+review of the corrected plan worked five more cases, listed after the first.
+
+None of the covering tests exists yet. Each is marked planned with the
+testbench run (``+test=NAME``) or sign-off run that will hold it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every ready was ``!head_valid | head_retires``, which is 1 while the
+       registers are held in reset. Words 0 and 1 of a row are taken and lost,
+       and every later row of that layer is two words out of phase.
+     - serious
+     - Every ready is gated by a run flop that the reset synchronizer clears
+       and that sets at the first edge after release.
+     - planned: ``reset_core``, ``reset_apb``, ``reset_both``, four-state
+       reset simulation
+   * - R2
+     - Toggle crossings give results that depend on history after a reset of
+       one side. An APB reset after one ``CONFIG`` write makes the core load
+       an empty mask in mid-traffic and free layer-0 rows before layer 1 has
+       read them.
+     - serious
+     - Four-phase handshakes on levels, with data held by the sender. The core
+       pulls the whole configuration after its own reset. Every one-sided
+       reset has a specified outcome.
+     - planned: ``reset_apb``, ``reset_core``, ``reset_both``, sign-off
+       crossing check
+   * - R3
+     - A fail bit set in one cycle and ``bist_busy`` falling in the next flip a
+       toggle twice within 1.8 ns. ``pclk`` misses this about nine times in
+       ten, and APB shows BIST busy for ever.
+     - serious
+     - APB requests a snapshot of the status through the handshake. Every
+       status bit is sticky or a level.
+     - planned: ``bist``, ``bist_fault``
+   * - R4
+     - BIST started when every port was idle. A row with words 0 and 1
+       written is cleared without a credit and its word pointer stays at 2. A
+       read waiting for an unwritten word holds its port for ever, and a
+       request accepted as BIST takes the collars returns data with no memory
+       access.
+     - serious
+     - A start lowers every ready from a register and waits up to 64 cycles
+       for the pipelines to drain. BIST runs only with no resident slot and
+       every word pointer at 0, and is otherwise refused.
+     - planned: ``bist_refused``, ``bist``
+   * - R5
+     - Macros clocked 60 ps after their drivers need 60 + 50 + 8 = 118 ps of
+       hold against an earliest arrival of about 65 ps at FF, so all 552 macro
+       inputs of a bank fail by about 53 ps.
+     - serious
+     - Macro clocks run with their drivers or up to 30 ps earlier, never
+       later.
+     - planned: bank hold timing at FF in sign-off, clock skew script
+   * - R6
+     - One credit bit a layer cannot carry two rows freed in one cycle
+       (release reads of layer-0 rows 9 and 10, in sub-banks 1 and 2). After 64
+       such windows the sequencer sees the layer full while every slot is
+       free.
+     - serious
+     - ``cr_count`` with two bits a layer.
+     - planned: ``conflicts``, protocol model
+   * - R7
+     - Reads accepted before their row was written deadlocked the single
+       request register. In a 3x3 chain L0, L1, L2, two reads of L1 row 5 wait
+       on both ports while row 5 needs reads of L0 rows 4 to 6 that no port
+       can accept. Early reads could also return a slot's older row.
+     - serious
+     - A row is requested only after the transfer of its last word. Every read
+       then returns within 7 cycles.
+     - planned: ``workload``, ``latency``, ``random``, both Murphi models
+   * - R8
+     - A scoreboard lookup at acceptance takes about 470 ps even in SLVT,
+       against the 402 ps left behind the 480 ps request budget.
+     - serious
+     - A read is compared with the write register only. The write's next slot
+       is looked up a cycle ahead. Misuse is flagged a cycle later.
+     - planned: request port timing in sign-off, ``misuse``
+   * - R9
+     - ``rdN_ready`` was budgeted at 150 um. It runs about 400 um, 126 um of
+       it over the south row, to 2,048 register bits in eight banks, and
+       misses 432 ps by about 140 ps at RVT.
+     - serious
+     - Each bank loads its head and next registers through about eight clock
+       gates enabled by ``rdN_ready``. The ready pins sit at the middle of the
+       south edge.
+     - planned: ``ready_toggle``, flat timing of the read ports
+   * - R10
+     - ``scan_en`` was timed only in ``bist``, at 909 ps, to about 25,000 pins
+       up to 550 um apart.
+     - minor
+     - ``bist`` holds ``scan_en`` at 0 and ``shift`` leaves it free, so it is
+       timed at 5 ns.
+     - planned: ``shift`` timing in sign-off, scan shift simulation
+   * - R11
+     - The size estimate left out about 3,200 port buffers, and
+       ``RESIDENT_ROWS`` moves only about 3,000 cells. The block will have
+       135,000 to 140,000 placed cells, not 191,000.
+     - minor
+     - The estimate counts the port buffers. The first synthesis reports every
+       level against it, and no logic is added to reach a size.
+     - planned: first synthesis of each level
+
+The first review also recounted the head-to-ready paths at about 460 ps at RVT
+against 402 ps. This is met by placement and by LVT and SLVT on those paths,
+as the plan states. It found the data organization, the read-after-write and
+write-after-read ordering, the arbitration bound, the lockstep of the arbiter
+copies, the return buffer depth, the halo aligner, the M7 crossing, the bank
+pin count, the BIST cycle count and the chain count consistent.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - After a reset of the core alone, ``wr_ready`` rose at once while the
+       configuration pull still took several ``pclk`` periods. Rows written in
+       that time got the reset value of the consumer mask.
+     - serious
+     - ``wr_ready`` stays low after every core reset until the first
+       configuration pull has been loaded. The pull waits out an APB reset
+       that is under way.
+     - planned: ``reset_core``, ``reset_both``
+   * - S2
+     - Rows freed out of order return a credit for a slot that cannot yet be
+       written. With a layer full, port 0's final read of slot 0 is held back
+       by a full return buffer while port 1 releases slot 1. The credit lets a
+       layer-0 write into the only write register, where it waits on slot 0
+       and blocks the writes of every layer.
+     - serious
+     - Each consumer releases a layer's rows in slot order, each release only
+       after the previous one was transferred. Violations set ``err_order``.
+       The rule is part of the protocol model.
+     - planned: protocol model, ``conflicts``, ``misuse``
+   * - S3
+     - If port delays counted from the clock pin, the request-ready path would
+       leave only 2 ps for clock insertion delay.
+     - minor
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, as sign-off does, so insertion delay is outside the 402 ps.
+       The integration notes give the sequencer this reference.
+     - planned: request port timing in sign-off, flat timing
+   * - S4
+     - After BIST the block and the sequencer could disagree on the next write
+       slot, because the slot pointers were not reset.
+     - serious
+     - BIST sets every slot pointer to 0. A refused BIST changes nothing.
+     - planned: ``bist``, ``bist_refused``
+   * - S5
+     - The change of the BIST select was never timed at the core clock.
+     - minor
+     - ``func`` leaves the select free, so its change is timed at 909 ps. The
+       BIST engine keeps every memory enable low for six cycles around each
+       change.
+     - planned: ``func`` timing in sign-off, ``bist``
