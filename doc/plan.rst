@@ -78,7 +78,7 @@ Row state and ordering
   row sets the resident bit and loads the mask from the layer's field of
   ``CONFIG``. A granted release clears its consumer's bit. A resident row with
   an empty mask is freed and counted on ``cr_count``.
-- Up to three rows of one layer can be freed in one cycle: two by release
+- Up to three rows of one layer can be freed in one cycle, two by release
   reads on the two ports and one that completes under an empty mask. The count
   therefore takes two bits a layer.
 - A read waits only while the write register holds the last word of its own
@@ -221,9 +221,9 @@ Top level
    * - ``ftb_row_translate``
      - Layer, slot and word to sub-bank and entry
    * - ``ftb_row_scoreboard``
-     - Resident bits, consumer masks, freed-row and misuse detection
+     - Resident bit and consumer mask of every slot
    * - ``ftb_credit``
-     - ``cr_count``
+     - Freed-row detection, ``cr_count``, release order and misuse flags
    * - ``ftb_return_tracker`` (2)
      - Replica of the return buffer count, ``rdN_valid``, read acceptance
        limit
@@ -231,7 +231,9 @@ Top level
      - Drain, refusal, start of the banks, fail bit collection, slot pointer
        reset
    * - ``ftb_apb_regs``
-     - Registers on ``pclk`` and both clock-crossing handshakes
+     - Registers on ``pclk``, with the APB ends of both handshakes
+   * - ``ftb_core_regs``
+     - Core ends of both handshakes and the loaded configuration
    * - ``ftb_sync``, ``ftb_reset_sync``, ``ftb_clock_gate``
      - Wrappers of the synchronizers and the kit's ICG
 
@@ -347,10 +349,11 @@ The SRAM clock pins are clocked with the registers that drive them, or up to
 Power grid
 ----------
 
-- Bank grid: M1 and M2 rails, M5 straps over the macros (their supply pins are
-  on M4), M6 straps outside the reserved bands, and the block pins on M6.
-- Top grid: M7 straps that land on the bank pins, then M8 and M9, fed from the
-  SoC's bump array at 50 um for each rail.
+- The bank grid has M1 and M2 rails, M5 straps over the macros (their supply
+  pins are on M4), M6 straps outside the reserved bands, and its block pins on
+  M6.
+- The top grid has M7 straps that land on the bank pins, then M8 and M9, fed
+  from the SoC's bump array at 50 um for each rail.
 
 Static drops add through the hierarchy, so the 3% limit for each rail is shared
 between the levels. The bank takes 0.8% (5.6 mV of 0.70 V) and the top 2.2%
