@@ -237,8 +237,9 @@ Top level
    * - ``ftb_sync``, ``ftb_reset_sync``, ``ftb_clock_gate``
      - Wrappers of the synchronizers and the kit's ICG
 
-The clocks meet only in two four-phase handshakes on levels, whose data is held
-by the sender until acknowledged. Toggle-based crossings are not used, because
+The clocks meet in two four-phase handshakes on levels, whose data is held by
+the sender until acknowledged, and in a few synchronized levels such as the
+core's run flag and its request for the configuration. Toggle-based crossings are not used, because
 after a reset of one side their outcome depends on how many transfers came
 before. The core pulls the whole configuration after each of its resets, and
 APB asks the core for a status snapshot on every status read.
