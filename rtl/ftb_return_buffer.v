@@ -1,0 +1,174 @@
+// Eight-entry return buffer of one read port, whose head drives the port.
+module ftb_return_buffer (
+  input          clk,
+  input          rst,
+  input          scan_en,
+  input          push,
+  input  [127:0] push_data,
+  input          ready,
+  output [127:0] head_data
+);
+
+  reg [3:0]  count;
+  reg [5:0]  write_slot;   // one-hot
+  reg [5:0]  read_slot;    // one-hot
+  reg [63:0] head_low;
+  reg [63:0] head_high;
+  reg [63:0] next_low;
+  reg [63:0] next_high;
+
+  // OCCUPANCY
+  wire has_one;
+  wire has_two;
+  wire has_three;
+  wire holds_one;
+  wire holds_two;
+
+  assign has_one = count != 4'd0;
+  assign has_two = count >= 4'd2;
+  assign has_three = count >= 4'd3;
+  assign holds_one = count == 4'd1;
+  assign holds_two = count == 4'd2;
+
+  // LOAD ENABLES
+  // Each enable is chosen by ready between two candidates computed from
+  // registers, so ready meets only this select before the clock gates.
+  wire head_load_pop;
+  wire head_load_hold;
+  wire next_load_pop;
+  wire next_load_hold;
+  wire head_load;
+  wire next_load;
+
+  assign head_load_pop = has_two | push;
+  assign head_load_hold = ~has_one & push;
+  assign next_load_pop = has_three | (holds_two & push);
+  assign next_load_hold = holds_one & push;
+  assign head_load = ready ? head_load_pop : head_load_hold;
+  assign next_load = ready ? next_load_pop : next_load_hold;
+
+  // STORE
+  wire         store_write;
+  wire [767:0] store_masked;
+  wire [127:0] store_out;
+
+  assign store_write = push & has_two;
+
+  genvar k;
+  generate
+    for (k = 0; k < 6; k = k + 1) begin : g_store
+      wire        entry_clk;
+      reg [127:0] entry;
+
+      ftb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (store_write & write_slot[k]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= push_data;
+      end
+
+      assign store_masked[128*k +: 128] = {128{read_slot[k]}} & entry;
+    end
+  endgenerate
+
+  assign store_out = store_masked[127:0]
+                   | store_masked[255:128]
+                   | store_masked[383:256]
+                   | store_masked[511:384]
+                   | store_masked[639:512]
+                   | store_masked[767:640];
+
+  // HEAD AND NEXT
+  wire [127:0] head_in;
+  wire [127:0] next_in;
+  wire         head_low_clk;
+  wire         head_high_clk;
+  wire         next_low_clk;
+  wire         next_high_clk;
+
+  assign head_in = has_two ? {next_high, next_low} : push_data;
+  assign next_in = has_three ? store_out : push_data;
+
+  ftb_clock_gate u_gate_head_low (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_low_clk)
+  );
+
+  ftb_clock_gate u_gate_head_high (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_high_clk)
+  );
+
+  ftb_clock_gate u_gate_next_low (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_low_clk)
+  );
+
+  ftb_clock_gate u_gate_next_high (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_high_clk)
+  );
+
+  always @(posedge head_low_clk) begin
+    head_low <= head_in[63:0];
+  end
+
+  always @(posedge head_high_clk) begin
+    head_high <= head_in[127:64];
+  end
+
+  always @(posedge next_low_clk) begin
+    next_low <= next_in[63:0];
+  end
+
+  always @(posedge next_high_clk) begin
+    next_high <= next_in[127:64];
+  end
+
+  assign head_data = {head_high, head_low};
+
+  // COUNT AND SLOTS
+  wire [3:0] count_hold;
+  wire [3:0] count_pop;
+  wire [5:0] write_slot_step;
+  wire [5:0] read_slot_step;
+  wire [5:0] write_slot_hold;
+  wire [5:0] write_slot_pop;
+  wire [5:0] read_slot_pop;
+
+  assign count_hold = count + {3'd0, push};
+  assign count_pop = count_hold - {3'd0, has_one};
+  assign write_slot_step = {write_slot[4:0], write_slot[5]};
+  assign read_slot_step = {read_slot[4:0], read_slot[5]};
+  assign write_slot_hold = store_write ? write_slot_step : write_slot;
+  assign write_slot_pop = (push & has_three) ? write_slot_step : write_slot;
+  assign read_slot_pop = has_three ? read_slot_step : read_slot;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      count <= 4'd0;
+      write_slot <= 6'b000001;
+      read_slot <= 6'b000001;
+    end else if (ready) begin
+      count <= count_pop;
+      write_slot <= write_slot_pop;
+      read_slot <= read_slot_pop;
+    end else begin
+      count <= count_hold;
+      write_slot <= write_slot_hold;
+    end
+  end
+
+endmodule

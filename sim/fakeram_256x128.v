@@ -1,0 +1,106 @@
+// Behavioural model of the 256x128 single-port SRAM macro for simulation.
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [127:0] rd_out;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input      [127:0] wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [127:0] mem [0:255];
+  reg [127:0] stuck_high;    // bits read as 1 in a faulty instance
+  reg [63:0]  noise;         // scrambler behind undefined read data
+
+  // FAULT SELECTION
+  // With +ram_fault=TEXT, the instance whose path contains TEXT reads bit 5
+  // of every word as 1.
+  reg [2047:0] path;
+  reg [1023:0] fault_text;
+  integer      path_length;
+  integer      text_length;
+  integer      start;
+  integer      k;
+  reg          same;
+
+  initial begin
+    stuck_high = 128'd0;
+    noise = 64'h9e3779b97f4a7c15;
+    if ($value$plusargs("ram_fault=%s", fault_text)) begin
+      $sformat(path, "%m");
+      path_length = 0;
+      for (k = 0; k < 256; k = k + 1) begin
+        if (path[8*k +: 8] != 8'd0)
+          path_length = k + 1;
+      end
+      text_length = 0;
+      for (k = 0; k < 128; k = k + 1) begin
+        if (fault_text[8*k +: 8] != 8'd0)
+          text_length = k + 1;
+      end
+      for (start = 0; start + text_length <= path_length; start = start + 1) begin
+        same = text_length > 0;
+        for (k = 0; k < text_length; k = k + 1) begin
+          if (path[8*(start + k) +: 8] != fault_text[8*k +: 8])
+            same = 1'b0;
+        end
+        if (same)
+          stuck_high[5] = 1'b1;
+      end
+    end
+  end
+
+  // UNDEFINED DATA
+  // The output is undefined after a cycle without a read. It is X in a
+  // four-state simulator, and a scrambled word in a two-state one, where the
+  // X constant collapses, so that it never passes for stored data.
+  function [63:0] scramble;
+    input [63:0] value;
+    reg   [63:0] mixed;
+    begin
+      mixed = value ^ (value << 13);
+      mixed = mixed ^ (mixed >> 7);
+      scramble = mixed ^ (mixed << 17);
+    end
+  endfunction
+
+  wire [127:0] undefined;
+
+  assign undefined = {128{1'bx}} ^ {noise, ~noise};
+
+  // ACCESS
+  // A write replaces the word and leaves rd_out undefined. The kit's Liberty
+  // has no read function for a write cycle and its Verilog returns the old
+  // word, which the design never uses, so a capture of a write cycle shows
+  // here as bad data. Unknown controls lose every word.
+  wire address_known;
+
+  assign address_known = (^addr_in === 1'b0) || (^addr_in === 1'b1);
+
+  integer word;
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      rd_out <= undefined;
+      noise <= scramble(noise);
+    end else if (ce_in === 1'b1 && we_in === 1'b0 && address_known) begin
+      rd_out <= mem[addr_in] | stuck_high;
+    end else if (ce_in === 1'b1 && we_in === 1'b1 && address_known) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= undefined;
+      noise <= scramble(noise);
+    end else begin
+      for (word = 0; word < 256; word = word + 1)
+        mem[word] <= {128{1'bx}};
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
