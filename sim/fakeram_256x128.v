@@ -58,9 +58,10 @@ module fakeram_256x128 (
   end
 
   // UNDEFINED DATA
-  // The output is undefined after a cycle without a read. It is X in a
-  // four-state simulator, and a scrambled word in a two-state one, where the
-  // X constant collapses, so that it never passes for stored data.
+  // The output is undefined after a cycle without a read, and X in a
+  // four-state simulator. A two-state simulator turns the X constant into a
+  // fixed value, so the word is scrambled as well and cannot be taken for
+  // stored data.
   function [63:0] scramble;
     input [63:0] value;
     reg   [63:0] mixed;
@@ -79,19 +80,21 @@ module fakeram_256x128 (
   // A write replaces the word and leaves rd_out undefined. The kit's Liberty
   // has no read function for a write cycle and its Verilog returns the old
   // word, which the design never uses, so a capture of a write cycle shows
-  // here as bad data. Unknown controls lose every word.
-  wire address_known;
+  // here as bad data. A write with unknown controls loses every word.
+  wire    address_known;
+  integer word;
 
   assign address_known = (^addr_in === 1'b0) || (^addr_in === 1'b1);
-
-  integer word;
 
   always @(posedge clk) begin
     if (ce_in === 1'b0) begin
       rd_out <= undefined;
       noise <= scramble(noise);
-    end else if (ce_in === 1'b1 && we_in === 1'b0 && address_known) begin
-      rd_out <= mem[addr_in] | stuck_high;
+    end else if (we_in === 1'b0) begin
+      if (ce_in === 1'b1 && address_known)
+        rd_out <= mem[addr_in] | stuck_high;
+      else
+        rd_out <= {128{1'bx}};
     end else if (ce_in === 1'b1 && we_in === 1'b1 && address_known) begin
       mem[addr_in] <= wd_in;
       rd_out <= undefined;
