@@ -31,8 +31,9 @@ module ftb_bank (
 );
 
   // RESET
-  // The reset is registered once here and drives all bank logic. The top
-  // leaves reset one edge earlier and sends no command for two more edges.
+  // The reset is registered once here and drives all bank logic. The bank
+  // leaves reset one edge after the top, which sends its first command no
+  // earlier than the edge after that.
   reg reset_bank;
 
   always @(posedge clk) begin

@@ -32,8 +32,8 @@ module ftb_bist_engine (
 
   // MARCH ELEMENTS
   // Elements 0 to 5 are w0, up (r0 w1), up (r1 w0), down (r0 w1),
-  // down (r1 w0) and r0. Odd elements write ones, and reads expect the
-  // opposite of that.
+  // down (r1 w0) and r0. Odd elements write ones and read zeros, and even
+  // elements the other way round.
   wire running;
   wire descending;
   wire paired;
