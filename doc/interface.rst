@@ -35,7 +35,7 @@ Clocks and resets
    * - ``rst_n``
      - Core reset, active low. Asserted asynchronously, released through a
        two-stage synchronizer on ``clk``. Minimum length 40 ns, with ``clk``
-       running.
+       and ``pclk`` running.
    * - ``pclk``
      - APB clock, 10 ns, asynchronous to ``clk``.
    * - ``presetn``
@@ -165,9 +165,14 @@ wrapping from ``RESIDENT_ROWS``-1 to 0. Words of different layers may be
 interleaved in any order.
 
 The compute array writes into a layer only while the sequencer holds a
-credit for it. A write into a slot that is still resident is held (``wr_ready``
-low) until the slot is freed, so stored rows are never overwritten, even if
-credits are misused.
+credit for it. A write into a slot that is still resident is taken into the
+write register and waits there until the slot is freed, so ``wr_ready`` stays
+low for the writes behind it, of every layer. Stored rows are therefore never
+overwritten, even if credits are misused.
+
+The write register loads ``wr_data`` at every edge at which ``wr_ready`` is
+high, whether ``wr_valid`` is high or not. Only a transfer changes the
+pointers.
 
 Reads
 ~~~~~
@@ -215,9 +220,12 @@ Latency and throughput
 
 Read latency is counted from the request's transfer edge to the first edge at
 which ``rdN_valid`` is high with its data. It is 4 cycles with no conflict, and
-at most 7 in every case. Credit latency is counted from the transfer edge of
+at most 7 in every case in which the array takes each returned word as soon as
+it is valid. Returned words of a port leave in order, so a word waits behind
+older words that the array has not taken. Credit latency is counted from the transfer edge of
 the last release of a row to the edge at which ``cr_count`` counts it. It is 2
-cycles with no conflict, and at most 5 in every case.
+cycles with no conflict, and at most 5 in every case. A row that completes
+under an empty mask is counted 2 cycles after the grant of its last word.
 
 With no bank conflict and every ready high, the block accepts one write and
 two reads in every cycle: 140 GB/s written and 280 GB/s read at 1.1 GHz.
@@ -249,8 +257,9 @@ that keeps competing therefore waits at most two cycles.
    * - Read in the cycle after its row's last word was transferred
      - The read waits for the write to reach the memory and returns the new
        data, within 7 cycles.
-   * - Release of one row on both ports in one cycle
-     - Both mask bits are cleared. The row is freed once and counted once.
+   * - Releases of one row by two consumers on both ports at one edge
+     - Both reads hit one sub-bank and are granted in turn. Both mask bits
+       are cleared and the row is freed and counted once, after the second.
    * - Two rows of one layer freed in one cycle
      - ``cr_count`` for that layer is 2.
    * - Row completing under an empty mask as two other rows of that layer
@@ -268,7 +277,10 @@ Misuse
 ~~~~~~
 
 The block detects the following a cycle after arbitration and sets a sticky
-bit in ``STATUS``. None of them stops the block.
+bit in ``STATUS``. None of them stops the block. ``CONTROL.err_clear`` clears
+the four bits, and a misuse detected in the cycle of the clear sets its bit
+again. At ``RESIDENT_ROWS`` = 64 every row index is in range, so ``err_range``
+cannot occur.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +404,8 @@ Writing ``CONTROL.bist_start`` starts a March C- test of all 32 memories.
    the request registers, the return buffers (the array must take returned
    data) and the bank pipelines to empty.
 2. If they did not empty, or a slot is resident, or a word pointer is not 0,
-   BIST is refused: ``bist_refused`` is set, ``bist_done`` is set, nothing else
-   changes, and the readies rise again.
+   BIST is refused: ``bist_refused`` and ``bist_done`` are set, and the readies
+   rise again. Rows, pointers and memory contents are unchanged.
 3. Otherwise every bank tests its memories in two passes, 0 and 1 then 2 and
    3. Each bank switches its memory inputs to BIST, waits at least six cycles
    with every memory enable low on both inputs of the switch, runs the passes,
@@ -404,5 +416,13 @@ Writing ``CONTROL.bist_start`` starts a March C- test of all 32 memories.
 From the edge at which the readies fall to the edge at which they rise again
 takes at most 12,000 cycles. BIST leaves every slot free, every word and slot
 pointer at 0, the consumer masks unchanged, and the memory contents undefined.
-``bist_done``, ``bist_pass``, ``bist_refused`` and ``BIST_FAIL`` hold until
-the next start or core reset.
+A start clears ``bist_done``, ``bist_pass``, ``bist_refused`` and
+``BIST_FAIL``, which then hold their new values until the next start or core
+reset. A start while a run is in progress is ignored. A ``CONTROL`` write with
+both bits set clears the errors and starts BIST.
+
+After an APB reset alone, ``CONFIG`` reads 0 while the core keeps its masks.
+Software must write ``CONFIG`` again before any ``CONTROL`` write, because
+every command carries ``CONFIG``. After a reset of both sides the masks are 0
+until the first ``CONFIG`` write, so a row completed before it is freed at
+once. Software writes ``CONFIG`` before the array starts writing.
