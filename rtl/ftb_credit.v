@@ -1,0 +1,200 @@
+// Freed-row detection, row credits, release order and misuse flags.
+module ftb_credit #(
+  parameter RESIDENT_ROWS = 64
+) (
+  input             clk,
+  input             rst,
+  input             clear_slots,
+  input             err_clear,
+  input             complete,
+  input  [1:0]      complete_layer,
+  input  [5:0]      complete_slot,
+  input  [7:0]      complete_row_index,
+  input             complete_empty,       // layer's consumer mask is zero
+  input  [1:0]      read_grant,
+  input  [3:0]      read_layer,
+  input  [11:0]     read_row,
+  input  [15:0]     read_row_index,
+  input  [1:0]      read_in_range,
+  input  [1:0]      read_release,
+  input  [3:0]      read_consumer,
+  input  [1:0]      read_early,
+  input  [1:0]      read_order_error,
+  input  [1:0]      read_resident,        // scoreboard in the grant cycle
+  input  [7:0]      read_mask,
+  input  [1:0]      read_fresh,           // first cycle in the read register
+  output [1:0]      fresh_order_error,
+  output [2:0]      free_valid,
+  output [5:0]      free_layer,
+  output [17:0]     free_slot,
+  output [23:0]     free_row_index,
+  output reg [7:0]  cr_count,
+  output reg        err_unwritten,
+  output reg        err_release,
+  output reg        err_range,
+  output reg        err_order,
+  output            events_pending
+);
+
+  localparam integer LAST = RESIDENT_ROWS - 1;
+  localparam [5:0] LAST_SLOT = LAST[5:0];
+
+  // GRANT EVENTS AT E1
+  reg        event_complete;
+  reg [1:0]  event_complete_layer;
+  reg [5:0]  event_complete_slot;
+  reg [7:0]  event_complete_row_index;
+  reg        event_complete_empty;
+  reg [1:0]  event_read;
+  reg [3:0]  event_layer;
+  reg [11:0] event_row;
+  reg [15:0] event_row_index;
+  reg [1:0]  event_in_range;
+  reg [1:0]  event_release;
+  reg [3:0]  event_consumer;
+  reg [1:0]  event_early;
+  reg [1:0]  event_order_error;
+  reg [1:0]  event_resident;
+  reg [7:0]  event_mask;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      event_complete <= 1'b0;
+      event_read <= 2'd0;
+    end else begin
+      event_complete <= complete;
+      event_read <= read_grant;
+    end
+  end
+
+  always @(posedge clk) begin
+    event_complete_layer <= complete_layer;
+    event_complete_slot <= complete_slot;
+    event_complete_row_index <= complete_row_index;
+    event_complete_empty <= complete_empty;
+    event_layer <= read_layer;
+    event_row <= read_row;
+    event_row_index <= read_row_index;
+    event_in_range <= read_in_range;
+    event_release <= read_release;
+    event_consumer <= read_consumer;
+    event_early <= read_early;
+    event_order_error <= read_order_error;
+    event_resident <= read_resident;
+    event_mask <= read_mask;
+  end
+
+  assign events_pending = event_complete | (|event_read);
+
+  // FREED ROWS, E1 TO E2
+  // The masks were taken in the grant cycle, before either release of this
+  // edge, so a release of the same row on the other port is removed here.
+  // Both ports freeing one row count it once, on port 0.
+  wire [1:0] in_slot = event_read & event_in_range;
+  wire [1:0] holder;
+  wire [1:0] acts;
+  wire [7:0] release_bit;
+  wire       same_row = event_row_index[7:0] == event_row_index[15:8];
+
+  genvar p;
+  generate
+    for (p = 0; p < 2; p = p + 1) begin : g_port
+      assign release_bit[4*p +: 4] = 4'd1 << event_consumer[2*p +: 2];
+      assign holder[p] = event_resident[p] & |(event_mask[4*p +: 4] & release_bit[4*p +: 4]);
+      assign acts[p] = in_slot[p] & event_release[p] & holder[p];
+    end
+  endgenerate
+
+  wire [3:0] cleared0 = ({4{acts[0]}} & release_bit[3:0]) | ({4{acts[1] & same_row}} & release_bit[7:4]);
+  wire [3:0] cleared1 = ({4{acts[1]}} & release_bit[7:4]) | ({4{acts[0] & same_row}} & release_bit[3:0]);
+  wire freed_complete = event_complete & event_complete_empty;
+  wire freed0 = acts[0] & ~|(event_mask[3:0] & ~cleared0);
+  wire freed1 = acts[1] & ~|(event_mask[7:4] & ~cleared1) & ~(acts[0] & same_row);
+
+  assign free_valid = {freed1, freed0, freed_complete};
+  assign free_layer = {event_layer, event_complete_layer};
+  assign free_slot = {event_row, event_complete_slot};
+  assign free_row_index = {event_row_index, event_complete_row_index};
+
+  // CREDITS AT E2
+  genvar layer;
+  generate
+    for (layer = 0; layer < 4; layer = layer + 1) begin : g_layer
+      localparam [1:0] LAYER = layer;
+
+      wire [1:0] from_complete = {1'b0, freed_complete & (event_complete_layer == LAYER)};
+      wire [1:0] from_read0 = {1'b0, freed0 & (event_layer[1:0] == LAYER)};
+      wire [1:0] from_read1 = {1'b0, freed1 & (event_layer[3:2] == LAYER)};
+
+      always @(posedge clk) begin
+        if (rst)
+          cr_count[2*layer +: 2] <= 2'd0;
+        else
+          cr_count[2*layer +: 2] <= from_complete + from_read0 + from_read1;
+      end
+    end
+  endgenerate
+
+  // MISUSE AT E2
+  wire double_release = &(in_slot & event_release) & same_row & (event_consumer[1:0] == event_consumer[3:2]);
+  wire unwritten_seen = |(in_slot & (~event_resident | event_early));
+  wire release_seen = |(in_slot & event_release & ~holder) | double_release;
+  wire range_seen = |(event_read & ~event_in_range);
+  wire order_seen = |(event_read & event_order_error);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      err_unwritten <= 1'b0;
+      err_release <= 1'b0;
+      err_range <= 1'b0;
+      err_order <= 1'b0;
+    end else begin
+      err_unwritten <= unwritten_seen | (err_unwritten & ~err_clear);
+      err_release <= release_seen | (err_release & ~err_clear);
+      err_range <= range_seen | (err_range & ~err_clear);
+      err_order <= order_seen | (err_order & ~err_clear);
+    end
+  end
+
+  // RELEASE ORDER
+  // Order is judged in transfer order, because grants of the two ports can
+  // pass each other. Each request is checked in its first cycle in the read
+  // register, and port 0 counts first when both ports took a release of the
+  // same layer and consumer at one edge.
+  reg  [95:0] expected;        // next slot for each layer and consumer, at 4L+c
+  wire [1:0]  ranked = read_fresh & read_release & read_in_range;
+  wire [11:0] after;
+  wire [7:0]  key = {read_layer[3:2], read_consumer[3:2], read_layer[1:0], read_consumer[1:0]};
+
+  generate
+    for (p = 0; p < 2; p = p + 1) begin : g_order
+      wire [5:0] row = read_row[6*p +: 6];
+
+      assign after[6*p +: 6] = (row == LAST_SLOT) ? 6'd0 : row + 6'd1;
+    end
+  endgenerate
+
+  wire       chained = ranked[0] & (key[3:0] == key[7:4]);
+  wire [5:0] expect0 = expected[6*key[3:0] +: 6];
+  wire [5:0] expect1 = chained ? after[5:0] : expected[6*key[7:4] +: 6];
+
+  assign fresh_order_error[0] = ranked[0] & (read_row[5:0] != expect0);
+  assign fresh_order_error[1] = ranked[1] & (read_row[11:6] != expect1);
+
+  genvar k;
+  generate
+    for (k = 0; k < 16; k = k + 1) begin : g_expected
+      localparam [3:0] KEY = k;
+
+      always @(posedge clk) begin
+        if (rst | clear_slots)
+          expected[6*k +: 6] <= 6'd0;
+        else if (ranked[1] & (key[7:4] == KEY))
+          expected[6*k +: 6] <= after[11:6];
+        else if (ranked[0] & (key[3:0] == KEY))
+          expected[6*k +: 6] <= after[5:0];
+      end
+    end
+  endgenerate
+
+endmodule

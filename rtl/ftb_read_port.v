@@ -1,0 +1,127 @@
+// Read request register of one port, with its read-after-write eligibility.
+module ftb_read_port #(
+  parameter RESIDENT_ROWS = 64
+) (
+  input            clk,
+  input            rst,
+  input            port_open,            // run, no BIST hold, return buffer entry free
+  input            rq_valid,
+  output           rq_ready,
+  input  [1:0]     rq_layer,
+  input  [5:0]     rq_row,
+  input  [1:0]     rq_word,
+  input  [3:0]     rq_shift,
+  input            rq_join,
+  input  [1:0]     rq_consumer,
+  input            rq_release,
+  input            order_error,          // release order, checked in the first cycle
+  input            grant,
+  input            write_last_held,
+  input  [1:0]     write_head_layer,
+  input  [5:0]     write_head_slot,
+  input            write_last_incoming,
+  input  [1:0]     write_incoming_layer,
+  input  [5:0]     write_incoming_slot,
+  output           accept,
+  output reg       head_valid,
+  output reg       head_armed,           // valid and not behind its row's last word
+  output reg [1:0] head_layer,
+  output reg [5:0] head_row,
+  output reg [7:0] head_row_index,
+  output reg [1:0] head_subbank,
+  output reg [7:0] head_entry,
+  output reg [3:0] head_shift,
+  output reg       head_join,
+  output reg [1:0] head_consumer,
+  output reg       head_release,
+  output reg       head_in_range,
+  output reg       head_early,           // row's last word transferred at or after this request
+  output reg       head_fresh,           // first cycle after acceptance
+  output           head_order_error
+);
+
+  localparam [6:0] REGION = RESIDENT_ROWS[6:0];
+
+  // ACCEPTANCE
+  assign rq_ready = port_open & (~head_valid | grant);
+  assign accept = rq_valid & rq_ready;
+
+  wire [7:0] row_index;
+  wire [1:0] subbank;
+  wire [7:0] entry;
+
+  ftb_row_translate #(
+    .RESIDENT_ROWS (RESIDENT_ROWS)
+  ) u_translate (
+    .layer     (rq_layer),
+    .slot      (rq_row),
+    .word      (rq_word),
+    .row_index (row_index),
+    .subbank   (subbank),
+    .entry     (entry)
+  );
+
+  // ELIGIBILITY
+  // Decided from the state of both registers after this edge, so a request
+  // taken at the edge that takes its row's last word, or waiting on a last
+  // word that retires at this edge, is classed correctly.
+  wire       next_valid = accept | (head_valid & ~grant);
+  wire [1:0] next_layer = accept ? rq_layer : head_layer;
+  wire [5:0] next_row = accept ? rq_row : head_row;
+  wire behind_held = write_last_held & (write_head_layer == next_layer) & (write_head_slot == next_row);
+  wire behind_incoming = write_last_incoming & (write_incoming_layer == next_layer) & (write_incoming_slot == next_row);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_armed <= 1'b0;
+      head_early <= 1'b0;
+      head_fresh <= 1'b0;
+    end else begin
+      head_fresh <= accept;
+      head_valid <= next_valid;
+      head_armed <= next_valid & ~behind_held & ~behind_incoming;
+      head_early <= next_valid & (behind_incoming | (head_early & ~accept));
+    end
+  end
+
+  // REQUEST FIELDS
+  always @(posedge clk) begin
+    if (rst) begin
+      head_layer <= 2'd0;
+      head_row <= 6'd0;
+      head_row_index <= 8'd0;
+      head_subbank <= 2'd0;
+      head_entry <= 8'd0;
+      head_shift <= 4'd0;
+      head_join <= 1'b0;
+      head_consumer <= 2'd0;
+      head_release <= 1'b0;
+      head_in_range <= 1'b0;
+    end else if (accept) begin
+      head_layer <= rq_layer;
+      head_row <= rq_row;
+      head_row_index <= row_index;
+      head_subbank <= subbank;
+      head_entry <= entry;
+      head_shift <= rq_shift;
+      head_join <= rq_join;
+      head_consumer <= rq_consumer;
+      head_release <= rq_release;
+      head_in_range <= {1'b0, rq_row} < REGION;
+    end
+  end
+
+  // RELEASE ORDER
+  reg order_seen;
+
+  always @(posedge clk) begin
+    if (rst)
+      order_seen <= 1'b0;
+    else if (head_fresh)
+      order_seen <= order_error;
+  end
+
+  assign head_order_error = head_fresh ? order_error : order_seen;
+
+endmodule
