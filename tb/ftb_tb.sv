@@ -1,0 +1,1272 @@
+`timescale 1ns/1ps
+
+module ftb_tb;
+
+  import ftb_model_pkg::*;
+  import ftb_traffic_pkg::*;
+
+  localparam bit [11:0] ADDRESS_ID = 12'h000;
+  localparam bit [11:0] ADDRESS_CONFIG = 12'h004;
+  localparam bit [11:0] ADDRESS_CONTROL = 12'h008;
+  localparam bit [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam bit [11:0] ADDRESS_BIST_FAIL = 12'h010;
+  localparam bit [31:0] BLOCK_ID = 32'h46544231;
+  localparam bit [31:0] STATUS_FIELDS = 32'h00000F3F;
+  localparam int READ_LATENCY_LIMIT = 7;
+  localparam int CREDIT_LATENCY_LIMIT = 5;
+  localparam int BIST_CYCLE_LIMIT = 12000;
+  localparam int BIST_PASS_CYCLES = 2560;
+
+  // CLOCKS AND RESETS
+  real period_ns = 0.909;
+  real clk_high_ns = 0.455;
+  real clk_low_ns = 0.454;
+  real pclk_phase_ns = 1.37;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+
+  // PORTS
+  logic          wr_valid = 0;
+  logic          wr_ready;
+  logic [1:0]    wr_layer = 0;
+  logic [1023:0] wr_data = '0;
+  logic          rd_valid [2];
+  logic          rd_ready [2] = '{0, 0};
+  logic [1023:0] rd_data [2];
+  logic          rq_valid [2] = '{0, 0};
+  logic          rq_ready [2];
+  logic [1:0]    rq_layer [2] = '{0, 0};
+  logic [5:0]    rq_row [2] = '{0, 0};
+  logic [1:0]    rq_word [2] = '{0, 0};
+  logic [3:0]    rq_shift [2] = '{0, 0};
+  logic          rq_join [2] = '{0, 0};
+  logic [1:0]    rq_consumer [2] = '{0, 0};
+  logic          rq_release [2] = '{0, 0};
+  logic [7:0]    cr_count;
+  logic          apb_psel = 0;
+  logic          apb_penable = 0;
+  logic          apb_pwrite = 0;
+  logic [11:0]   apb_paddr = 0;
+  logic [31:0]   apb_pwdata = 0;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic          scan_en = 0;
+  logic          test_mode = 0;
+  logic [87:0]   scan_in = '0;
+  logic [87:0]   scan_out;
+
+  ftb_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .wr_valid     (wr_valid),
+    .wr_ready     (wr_ready),
+    .wr_layer     (wr_layer),
+    .wr_data      (wr_data),
+    .rd0_valid    (rd_valid[0]),
+    .rd0_ready    (rd_ready[0]),
+    .rd0_data     (rd_data[0]),
+    .rd1_valid    (rd_valid[1]),
+    .rd1_ready    (rd_ready[1]),
+    .rd1_data     (rd_data[1]),
+    .rq0_valid    (rq_valid[0]),
+    .rq0_ready    (rq_ready[0]),
+    .rq0_layer    (rq_layer[0]),
+    .rq0_row      (rq_row[0]),
+    .rq0_word     (rq_word[0]),
+    .rq0_shift    (rq_shift[0]),
+    .rq0_join     (rq_join[0]),
+    .rq0_consumer (rq_consumer[0]),
+    .rq0_release  (rq_release[0]),
+    .rq1_valid    (rq_valid[1]),
+    .rq1_ready    (rq_ready[1]),
+    .rq1_layer    (rq_layer[1]),
+    .rq1_row      (rq_row[1]),
+    .rq1_word     (rq_word[1]),
+    .rq1_shift    (rq_shift[1]),
+    .rq1_join     (rq_join[1]),
+    .rq1_consumer (rq_consumer[1]),
+    .rq1_release  (rq_release[1]),
+    .cr_count     (cr_count),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // RUN SELECTION
+  string test_name = "workload";
+  int seed = 1;
+  string ram_fault = "";
+  bit [31:0] expected_fail = 0;
+  int fault_bank = -1;
+  int fault_macro = -1;
+
+  ftb_model model;
+
+  initial begin
+    model = new();
+    traffic = new(model);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("ram_fault=%s", ram_fault)) begin
+      if ($sscanf(ram_fault, "u_bank%d.u_sram%d", fault_bank, fault_macro) == 2) begin
+        expected_fail = 32'b1 << (4 * fault_bank + fault_macro);
+      end
+    end
+    clk_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk = 1;
+      #(clk_high_ns) clk = 0;
+    end
+  end
+
+  initial begin
+    #(pclk_phase_ns);
+    forever #5 pclk = ~pclk;
+  end
+
+  // REPORTING
+  int errors = 0;
+  int words_checked = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("ERROR %0.3f ns edge %0d [%s]: %s", $realtime, model.edge_count, test_name, message);
+    if (errors == 20) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    #80000;
+    $display("ERROR watchdog at %0.3f ns in %s", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  ftb_traffic traffic;
+
+  // OBSERVATION STATE
+  bit core_in_reset = 1;
+  bit awaiting_run = 1;
+  int posedges_in_reset = 0;
+  int posedges_since_release = 0;
+  int apb_posedges_in_reset = 0;
+  realtime core_release_time = 0;
+  bit bist_armed = 0;
+  bit bist_finished = 0;
+  int last_bist_cycles = 0;
+  bit last_bist_ran = 0;
+  bit [15:0] apb_config = 0;
+  int accept_edges0 [$];
+  int accept_edges1 [$];
+  bit head_timed [2] = '{0, 0};
+  bit measure_latency = 0;
+  int worst_latency_seen = 0;
+  int reads_timed = 0;
+  int credit_seen [4][4];
+  int after_last_word_reads = 0;
+  int full_buffer_cycles = 0;
+  int config_loads = 0;
+
+  // WORKLOAD WINDOW
+  int window_first_write = -1;
+  int window_length = 0;
+  int window_edge = -1;
+  int window_writes = 0;
+  int window_reads = 0;
+
+  // INPUT DRIVE
+  function automatic void drive_inputs(int cycle);
+    traffic.decide(cycle);
+    wr_valid = traffic.write_held;
+    wr_layer = traffic.write_held ? traffic.write_item.layer : 2'(cycle % 4);
+    wr_data = traffic.write_held ? traffic.write_item.data : '0;
+    for (int n = 0; n < 2; n++) begin
+      request_t q = traffic.read_item[n].request;
+      rq_valid[n] = traffic.read_held[n];
+      rq_layer[n] = q.layer;
+      rq_row[n] = q.row;
+      rq_word[n] = q.word;
+      rq_shift[n] = q.shift;
+      rq_join[n] = q.join_slice;
+      rq_consumer[n] = q.consumer;
+      rq_release[n] = q.release_row;
+      rd_ready[n] = traffic.rd_ready[n];
+    end
+  endfunction
+
+  // CYCLE CHECK
+  // Inputs change and outputs are sampled at the falling edge, so every
+  // decision below is taken for the rising edge that follows.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      posedges_in_reset++;
+      posedges_since_release = 0;
+    end else begin
+      posedges_in_reset = 0;
+      posedges_since_release++;
+    end
+  end
+
+  always @(negedge clk) cycle_step();
+
+  function automatic string lane_report(word_t seen, word_t expected);
+    string text = "";
+    for (int b = 0; b < 8; b++) begin
+      if (seen[128*b +: 128] != expected[128*b +: 128]) text = {text, $sformatf(" lane %0d", b)};
+    end
+    return text;
+  endfunction
+
+  function automatic bit data_matches(word_t seen, return_t expected);
+    for (int b = 0; b < 8; b++) begin
+      if (b == fault_bank && expected.row % 4 == fault_macro) continue;
+      if (seen[128*b +: 128] != expected.data[128*b +: 128]) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void compare_outputs();
+    for (int n = 0; n < 2; n++) begin
+      if (rq_ready[n] !== model.rq_ready(n)) begin
+        fail($sformatf("rq%0d_ready is %0b, expected %0b", n, rq_ready[n], model.rq_ready(n)));
+      end
+      if (rd_valid[n] !== model.rd_valid(n)) begin
+        fail($sformatf("rd%0d_valid is %0b, expected %0b", n, rd_valid[n], model.rd_valid(n)));
+      end else if (rd_valid[n] && model.rd_head(n).known) begin
+        return_t expected = model.rd_head(n);
+        words_checked++;
+        if (!data_matches(rd_data[n], expected)) begin
+          fail($sformatf("rd%0d_data differs in%s (read accepted at edge %0d)", n, lane_report(rd_data[n], expected.data),
+                         expected.accepted));
+        end
+      end
+    end
+    if (wr_ready !== model.wr_ready()) fail($sformatf("wr_ready is %0b, expected %0b", wr_ready, model.wr_ready()));
+    if (cr_count !== model.cr_count()) fail($sformatf("cr_count is %h, expected %h", cr_count, model.cr_count()));
+  endfunction
+
+  function automatic void cycle_step();
+    bit wr_fire;
+    bit rq_fire [2];
+    bit rd_fire [2];
+    int next_edge;
+
+    // CORE RESET
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1;
+        traffic.reset();
+        accept_edges0.delete();
+        accept_edges1.delete();
+        head_timed[0] = 0;
+        head_timed[1] = 0;
+      end
+      awaiting_run = 1;
+      model.reset();
+      if (posedges_in_reset >= 2) begin
+        if (wr_ready || rq_ready[0] || rq_ready[1]) fail("a ready is high during core reset");
+        if (rd_valid[0] || rd_valid[1]) fail("rd_valid is high during core reset");
+        if (cr_count != 0) fail("cr_count is not zero during core reset");
+      end
+      drive_inputs(model.edge_count);
+      model.step(0, 0, '0, 0, '{default: 0}, 0, '{default: 0}, 0, 0);
+      return;
+    end
+    if (core_in_reset) begin
+      core_in_reset = 0;
+      core_release_time = $realtime;
+    end
+
+    // RUN AFTER RESET
+    if (awaiting_run) begin
+      if (wr_ready || rq_ready[0] || rq_ready[1]) begin
+        if (!(rq_ready[0] && rq_ready[1])) fail("the request readies did not rise together after core reset");
+        if (posedges_since_release < 2 || posedges_since_release > 6) begin
+          fail($sformatf("readies rose %0d edges after the core reset release", posedges_since_release));
+        end
+        awaiting_run = 0;
+        model.start_run();
+      end else if (posedges_since_release > 6) begin
+        fail("no ready rose within six edges of the core reset release");
+        awaiting_run = 0;
+        model.start_run();
+      end
+    end
+    if (model.run && !model.config_loaded && wr_ready) begin
+      if (!presetn || apb_posedges_in_reset > 0) fail("wr_ready rose while the APB side is in reset");
+      if ($realtime - core_release_time < 5.0) fail("wr_ready rose before the configuration could cross from APB");
+      model.load_config(apb_config);
+      config_loads++;
+    end
+
+    // BIST WINDOW
+    if (bist_armed && model.run && !model.bist_blocked && !wr_ready && !rq_ready[0] && !rq_ready[1] &&
+        (model.wr_ready() || model.rq_ready(0) || model.rq_ready(1))) begin
+      model.bist_begin();
+    end else if (model.bist_blocked && (wr_ready || rq_ready[0] || rq_ready[1])) begin
+      last_bist_cycles = model.edge_count - model.bist_started;
+      last_bist_ran = model.bist_would_run();
+      model.bist_finish(last_bist_ran, last_bist_ran ? expected_fail : 0);
+      if (last_bist_ran) begin
+        if (last_bist_cycles < 2 * BIST_PASS_CYCLES || last_bist_cycles > BIST_CYCLE_LIMIT) begin
+          fail($sformatf("BIST took %0d cycles", last_bist_cycles));
+        end
+        traffic.restart();
+      end else if (last_bist_cycles > 200) begin
+        fail($sformatf("a refused BIST start held the readies for %0d cycles", last_bist_cycles));
+      end
+      bist_armed = 0;
+      bist_finished = 1;
+    end
+
+    // OUTPUTS
+    compare_outputs();
+    traffic.credit(cr_count);
+    for (int l = 0; l < 4; l++) credit_seen[l][cr_count[2*l +: 2]]++;
+    if (model.outstanding[0] == RETURN_DEPTH || model.outstanding[1] == RETURN_DEPTH) full_buffer_cycles++;
+
+    // READ LATENCY AT THE PORT
+    for (int n = 0; n < 2; n++) begin
+      if (rd_valid[n] && !head_timed[n] && (n == 0 ? accept_edges0.size() : accept_edges1.size()) > 0) begin
+        int latency = model.edge_count - (n == 0 ? accept_edges0[0] : accept_edges1[0]);
+        head_timed[n] = 1;
+        if (measure_latency) begin
+          reads_timed++;
+          if (latency > worst_latency_seen) worst_latency_seen = latency;
+          if (latency > READ_LATENCY_LIMIT) fail($sformatf("read on port %0d took %0d cycles", n, latency));
+        end
+      end
+    end
+
+    // NEXT EDGE
+    drive_inputs(model.edge_count);
+    next_edge = model.edge_count + 1;
+    wr_fire = wr_valid && wr_ready;
+    for (int n = 0; n < 2; n++) begin
+      rq_fire[n] = rq_valid[n] && rq_ready[n];
+      rd_fire[n] = rd_valid[n] && rd_ready[n];
+    end
+
+    if (wr_fire) begin
+      if (window_first_write >= 0 && traffic.write_transfers == window_first_write) window_edge = next_edge;
+      if (window_edge >= 0 && next_edge < window_edge + window_length) window_writes++;
+      traffic.wrote(next_edge);
+    end
+    for (int n = 0; n < 2; n++) begin
+      if (rq_fire[n]) begin
+        request_t q = traffic.read_item[n].request;
+        if (n == 0) accept_edges0.push_back(next_edge);
+        else accept_edges1.push_back(next_edge);
+        if (q.release_row && q.layer == 0 && traffic.last_word_edge[0] == next_edge - 1 &&
+            int'(q.row) == (traffic.rows_done[0] - 1) % RESIDENT_ROWS) begin
+          after_last_word_reads++;
+        end
+        traffic.requested(n, next_edge);
+      end
+      if (rd_fire[n]) begin
+        if (n == 0 && accept_edges0.size() > 0) void'(accept_edges0.pop_front());
+        if (n == 1 && accept_edges1.size() > 0) void'(accept_edges1.pop_front());
+        head_timed[n] = 0;
+        if (window_edge >= 0 && next_edge >= window_edge + 5 && next_edge < window_edge + 5 + window_length) window_reads++;
+      end
+    end
+
+    model.step(wr_fire, wr_layer, wr_data, rq_fire[0], traffic.read_item[0].request, rq_fire[1],
+               traffic.read_item[1].request, rd_fire[0], rd_fire[1]);
+  endfunction
+
+  // APB
+  always @(posedge pclk) begin
+    if (!presetn) apb_posedges_in_reset++;
+    else apb_posedges_in_reset = 0;
+  end
+
+  always @(negedge pclk) begin
+    if (!presetn && apb_posedges_in_reset >= 2 && apb_pready) fail("apb_pready is high during APB reset");
+  end
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] value,
+                            output bit [31:0] data, output bit error, output bit aborted);
+    int waited = 0;
+    data = 0;
+    error = 0;
+    aborted = 0;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(negedge pclk);
+    apb_penable = 1;
+    forever begin
+      #4;
+      if (!presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready) begin
+        data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      @(negedge pclk);
+      waited++;
+      if (waited > 600) begin
+        fail($sformatf("APB access to %h never completed", address));
+        aborted = 1;
+        break;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    if (write && address == ADDRESS_CONFIG && !error && !aborted) apb_config = value[15:0];
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] value, input bit expect_error, input string what);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    apb_access(1, address, value, data, error, aborted);
+    if (aborted) fail($sformatf("%s: APB write aborted", what));
+    else if (error != expect_error) fail($sformatf("%s: pslverr is %0b, expected %0b", what, error, expect_error));
+  endtask
+
+  task automatic apb_check(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask,
+                           input bit expect_error, input string what);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    apb_access(0, address, 0, data, error, aborted);
+    if (aborted) fail($sformatf("%s: APB read aborted", what));
+    else if (error != expect_error) fail($sformatf("%s: pslverr is %0b, expected %0b", what, error, expect_error));
+    else if ((data & mask) != (expected & mask)) fail($sformatf("%s: read %h, expected %h", what, data & mask, expected & mask));
+  endtask
+
+  task automatic check_status(input string what);
+    apb_check(ADDRESS_STATUS, model.status(), STATUS_FIELDS, 0, what);
+  endtask
+
+  // Masks reach the core with the next command, and a CONTROL write completes
+  // only when the core has taken its command, so writes pause meanwhile.
+  task automatic set_config(input bit [15:0] value);
+    traffic.pause_writes = 1;
+    wait_write_quiet();
+    apb_write(ADDRESS_CONFIG, {16'h0, value}, 0, "CONFIG write");
+    apb_write(ADDRESS_CONTROL, 0, 0, "CONTROL write to carry CONFIG");
+    model.set_masks(value);
+    traffic.pause_writes = 0;
+  endtask
+
+  task automatic clear_errors();
+    apb_write(ADDRESS_CONTROL, 32'h2, 0, "error clear");
+    model.clear_errors();
+    check_status("STATUS after error clear");
+  endtask
+
+  // WAITS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_write_quiet();
+    int waited = 0;
+    while (traffic.write_held || model.write_head.valid) begin
+      @(posedge clk);
+      if (++waited > 3000) begin
+        fail("the write register did not empty");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 4000);
+    int waited = 0;
+    while (!(traffic.quiet() && model.idle())) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail("traffic did not drain");
+        break;
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic wait_running(int limit = 4000);
+    int waited = 0;
+    while (!(model.run && model.config_loaded)) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail("the core did not start after reset");
+        break;
+      end
+    end
+  endtask
+
+  // Only rows already started are finished, and every consumer reads and
+  // releases what remains, so no slot stays resident.
+  task automatic drain_traffic();
+    int waited = 0;
+    traffic.random_reads = 1;
+    traffic.drain_writes = 1;
+    while (!traffic.streams_caught_up()) begin
+      @(posedge clk);
+      if (++waited > 6000) begin
+        fail("random traffic did not drain");
+        break;
+      end
+    end
+    traffic.random_writes = 0;
+    traffic.random_reads = 0;
+    traffic.drain_writes = 0;
+    wait_idle();
+  endtask
+
+  task automatic stop_traffic();
+    traffic.random_writes = 0;
+    traffic.random_reads = 0;
+    traffic.hammer = 0;
+  endtask
+
+  // RESETS
+  task automatic core_reset(real length_ns);
+    rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset(real length_ns);
+    presetn = 0;
+    apb_config = 0;
+    #(length_ns);
+    presetn = 1;
+  endtask
+
+  task automatic bring_up();
+    #(50.3);
+    presetn = 1;
+    #(7.1);
+    rst_n = 1;
+    wait_running();
+    if (config_loads == 0) fail("wr_ready never rose");
+    apb_check(ADDRESS_ID, BLOCK_ID, '1, 0, "ID");
+    check_status("STATUS after reset");
+    apb_check(ADDRESS_BIST_FAIL, 0, '1, 0, "BIST_FAIL after reset");
+  endtask
+
+  // BIST
+  task automatic run_bist(output int bist_cycles, output bit ran);
+    int waited = 0;
+    bist_armed = 1;
+    bist_finished = 0;
+    apb_write(ADDRESS_CONTROL, 32'h1, 0, "BIST start");
+    while (!model.bist_blocked && !bist_finished) begin
+      @(posedge clk);
+      if (++waited > 64) begin
+        fail("the readies did not fall after the BIST start");
+        bist_armed = 0;
+        break;
+      end
+    end
+    waited = 0;
+    while (model.bist_blocked && !bist_finished && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.bist_blocked && !bist_finished) begin
+      bit [31:0] busy = 32'h7;
+      apb_check(ADDRESS_STATUS, busy, 32'h3F, 0, "STATUS while BIST runs");
+    end
+    waited = 0;
+    while (!bist_finished && model.bist_blocked) begin
+      @(posedge clk);
+      if (++waited > BIST_CYCLE_LIMIT + 1000) begin
+        fail("the readies did not rise after BIST");
+        break;
+      end
+    end
+    bist_cycles = last_bist_cycles;
+    ran = last_bist_ran;
+    cycles(4);
+  endtask
+
+  task automatic check_bist_result(input int expect_run, input int least_cycles, input string what);
+    int bist_cycles;
+    bit ran;
+    run_bist(bist_cycles, ran);
+    if (expect_run != 2 && ran != expect_run[0]) begin
+      fail($sformatf("%s: BIST %s, expected it %s", what, ran ? "ran" : "was refused", expect_run ? "to run" : "to be refused"));
+    end
+    if (bist_cycles < least_cycles) fail($sformatf("%s: readies came back after %0d cycles", what, bist_cycles));
+    if (ran) $display("NOTE %s: BIST ran for %0d cycles", what, bist_cycles);
+    else $display("NOTE %s: BIST was refused after %0d cycles", what, bist_cycles);
+    check_status({what, ", STATUS"});
+    apb_check(ADDRESS_BIST_FAIL, model.bist_fail, '1, 0, {what, ", BIST_FAIL"});
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int groups = 524;
+    real write_gbps;
+    real read_gbps;
+    bring_up();
+    set_config(16'h1842);
+    measure_latency = 1;
+    window_first_write = 32;
+    window_length = 2048;
+
+    // Layer g mod 4 writes row g div 4 while its consumer reads the two rows before
+    for (int g = 0; g < groups; g++) begin
+      int layer = g % 4;
+      int index = g / 4;
+      int consumer = (layer + 1) % 4;
+      traffic.push_row(layer);
+      for (int w = 0; w < 4; w++) begin
+        if (index >= 1) begin
+          traffic.push_read(0, traffic.make_request(layer, (index - 1) % RESIDENT_ROWS, w, 0, 0, consumer, 0), layer, index, 4 * g + w);
+        end
+        if (index >= 2) begin
+          traffic.push_read(1, traffic.make_request(layer, (index - 2) % RESIDENT_ROWS, w, (5 * g + 3 * w) % 16, w != 0,
+                                                    consumer, w == 3),
+                    layer, index - 1, 4 * g + w);
+        end
+      end
+    end
+    wait_idle(3 * 4 * groups);
+
+    write_gbps = window_writes * 128.0 / (window_length * period_ns);
+    read_gbps = window_reads * 128.0 / (window_length * period_ns);
+    $display("FIGURE write_gbps %0.1f", write_gbps);
+    $display("FIGURE read_gbps %0.1f", read_gbps);
+    $display("NOTE window of %0d cycles: %0d writes, %0d reads", window_length, window_writes, window_reads);
+    if (window_writes < window_length || window_reads < 2 * window_length) fail("the workload did not transfer in every cycle");
+    check_status("STATUS after the workload");
+  endtask
+
+  task automatic test_latency();
+    bring_up();
+    set_config(16'h1112);
+    measure_latency = 1;
+
+    // Resident rows of layers 1 to 3 in every sub-bank
+    for (int l = 1; l < 4; l++) begin
+      for (int k = 0; k < 8; k++) traffic.push_row(l);
+    end
+    wait_idle();
+
+    // Hammer one sub-bank at a time
+    traffic.write_layers = 4'b0001;
+    traffic.random_writes = 1;
+    traffic.write_idle_pct = 15;
+    traffic.hammer = 1;
+    cycles(1500);
+    traffic.random_writes = 0;
+    traffic.drain_writes = 1;
+    traffic.random_writes = 1;
+    while (traffic.next_word[0] != 0 || traffic.hammer_released < traffic.rows_done[0]) @(posedge clk);
+    traffic.random_writes = 0;
+    traffic.drain_writes = 0;
+    traffic.hammer = 0;
+    wait_idle();
+
+    $display("NOTE %0d reads timed, %0d released in the cycle after their last word, worst model latency %0d",
+             reads_timed, after_last_word_reads, model.worst_read_latency);
+    if (after_last_word_reads < 20) fail("too few reads followed their last word at once");
+    $display("FIGURE read_latency_cycles %0d", worst_latency_seen);
+    $display("FIGURE credit_latency_cycles %0d", model.worst_credit_latency);
+    check_status("STATUS after the latency run");
+  endtask
+
+  task automatic test_conflicts();
+    int first;
+    bring_up();
+    set_config(16'h5802);
+
+    // Three rows of layer 0 freed at one edge, one of them completed under an empty mask
+    traffic.push_row(0);
+    traffic.push_row(0);
+    wait_idle();
+    set_config(16'h5800);
+    first = traffic.write_transfers;
+    for (int w = 0; w < 3; w++) traffic.push_write(0, 0);
+    traffic.push_write(1, 0);
+    traffic.push_write(0, 0);
+    for (int w = 1; w < 4; w++) traffic.push_write(1, 0);
+    traffic.push_read(0, traffic.make_request(0, 0, 3, 0, 0, 1, 1), -1, 0, first + 3);
+    traffic.push_read(1, traffic.make_request(0, 1, 3, 0, 0, 1, 1), -1, 0, first + 4);
+    wait_idle();
+    if (credit_seen[0][3] != 1) fail("layer 0 never counted three rows freed at one edge");
+
+    // Two rows of layer 2 freed at one edge by releases that arrive a cycle apart
+    for (int k = 0; k < 5; k++) traffic.push_row(2);
+    for (int k = 0; k < 3; k++) traffic.read_row(0, 2, k, 3, 0, 0, 3, 1);
+    wait_idle();
+    first = traffic.write_transfers;
+    traffic.push_row(0);
+    traffic.push_read(0, traffic.make_request(2, 3, 1, 0, 0, 3, 1), -1, 0, first);
+    traffic.push_read(1, traffic.make_request(2, 4, 2, 0, 0, 3, 1), -1, 0, first + 1);
+    wait_idle();
+    if (credit_seen[2][2] != 1) fail("layer 2 never counted two rows freed at one edge");
+
+    // Same row on both ports, then released by both consumers at once
+    traffic.push_row(3);
+    wait_idle();
+    traffic.read(0, 3, 0, 1, 0, 0, 0, 0);
+    traffic.read(1, 3, 0, 1, 0, 0, 2, 0);
+    wait_idle();
+    traffic.read(0, 3, 0, 2, 7, 1, 0, 1);
+    traffic.read(1, 3, 0, 3, 9, 1, 2, 1);
+    wait_idle();
+    if (credit_seen[3][1] != 1 || credit_seen[3][2] != 0) fail("a row released on both ports was not counted exactly once");
+
+    // Read in the cycle after the last word, into a slot holding an older row
+    for (int k = 1; k < RESIDENT_ROWS; k++) traffic.push_row(1);
+    wait_idle();
+    set_config(16'h5811);
+    first = traffic.rows_done[1];
+    traffic.push_row(1);
+    traffic.push_row(2);
+    traffic.read_row(0, 1, first, 3, 0, 0, 0, 0);
+    traffic.read_row(1, 1, first, 0, 4, 1, 0, 0);
+    traffic.read_row(0, 1, first, 2, 0, 0, 0, 1);
+    wait_idle();
+
+    // Halo shift and join for every shift on both ports
+    traffic.push_row(3);
+    wait_idle();
+    for (int s = 0; s < 16; s++) begin
+      for (int j = 0; j < 2; j++) begin
+        traffic.read(0, 3, 1, (s + j) % 4, s, j, 0, 0);
+        traffic.read(1, 3, 1, (s + 2 * j + 1) % 4, 15 - s, j, 2, 0);
+      end
+    end
+    traffic.read(0, 3, 1, 0, 0, 0, 0, 1);
+    traffic.read(1, 3, 1, 0, 0, 0, 2, 1);
+    wait_idle();
+
+    // Release of layer 2 rows still waiting
+    traffic.read_row(0, 2, 5, 0, 0, 0, 3, 1);
+    wait_idle();
+    if (model.any_resident()) fail("rows are still resident after the conflict cases");
+    check_status("STATUS after the conflict cases");
+  endtask
+
+  task automatic test_misuse();
+    int first;
+    bring_up();
+    set_config(16'h0842);
+
+    // A write into a resident slot waits and leaves the stored row intact
+    for (int k = 0; k < RESIDENT_ROWS; k++) traffic.push_row(0);
+    wait_idle();
+    first = traffic.write_transfers;
+    traffic.push_write(0, 1);
+    traffic.push_write(0, 1);
+    traffic.push_write(0, 1);
+    traffic.push_write(0, 1);
+    cycles(40);
+    if (traffic.write_transfers != first + 1) fail("a write into a resident slot was not held");
+    traffic.read(0, 0, 0, 0, 0, 0, 1, 0);
+    cycles(20);
+    if (traffic.write_transfers != first + 1) fail("a write into a resident slot went ahead of its release");
+    traffic.read(1, 0, 0, 3, 0, 0, 1, 1);
+    wait_idle();
+    traffic.read(0, 0, 0, 0, 0, 0, 1, 0);
+    for (int k = 1; k <= RESIDENT_ROWS; k++) traffic.read(0, 0, k % RESIDENT_ROWS, k % 4, 0, 0, 1, 1);
+    wait_idle();
+    check_status("STATUS after a held write");
+
+    // Read of a row that is not resident
+    traffic.read(0, 3, 5, 1, 0, 0, 0, 0);
+    traffic.read(1, 0, 1, 2, 0, 0, 2, 0);
+    wait_idle();
+    check_status("STATUS after reads of rows not resident");
+    clear_errors();
+
+    // Release by a consumer whose bit is clear
+    traffic.push_row(1);
+    wait_idle();
+    traffic.read(0, 1, 0, 0, 0, 0, 3, 1);
+    wait_idle();
+    check_status("STATUS after a release by a consumer not in the mask");
+    clear_errors();
+    traffic.read(1, 1, 0, 1, 0, 0, 2, 1);
+    wait_idle();
+    if (model.resident_count(1) != 0) fail("the row was not freed by its own consumer");
+
+    // Release of a row that is not resident
+    traffic.read(0, 3, 0, 0, 0, 0, 1, 1);
+    wait_idle();
+    check_status("STATUS after a release of a row not resident");
+    clear_errors();
+
+    // One consumer releasing a row on both ports at once
+    traffic.push_row(1);
+    wait_idle();
+    traffic.read(0, 1, 1, 0, 0, 0, 2, 1);
+    traffic.read(1, 1, 1, 1, 0, 0, 2, 1);
+    wait_idle();
+    check_status("STATUS after a double release");
+    clear_errors();
+
+    // Releases out of slot order
+    traffic.push_row(1);
+    traffic.push_row(1);
+    wait_idle();
+    traffic.read(0, 1, 3, 0, 0, 0, 2, 1);
+    wait_idle();
+    check_status("STATUS after a release out of order");
+    clear_errors();
+    traffic.read(0, 1, 2, 0, 0, 0, 2, 1);
+    wait_idle();
+    check_status("STATUS after the late release");
+    clear_errors();
+
+    // Read of a row whose write is under way
+    traffic.push_write(2, 0);
+    traffic.push_write(2, 0);
+    wait_idle();
+    traffic.read(0, 2, 0, 0, 0, 0, 3, 0);
+    wait_idle();
+    traffic.push_write(2, 0);
+    traffic.push_write(2, 0);
+    wait_idle();
+    check_status("STATUS after a read of a row being written");
+    clear_errors();
+    traffic.read(1, 2, 0, 2, 0, 0, 3, 1);
+    wait_idle();
+
+    // APB decode
+    apb_check(ADDRESS_CONTROL, 0, '1, 0, "CONTROL reads 0");
+    apb_check(12'h014, 0, '1, 1, "read of an unused address");
+    apb_check(12'h800, 0, '1, 1, "read of a high unused address");
+    apb_check(12'h002, 0, '1, 1, "read of an unaligned address");
+    apb_write(12'h018, 32'hFFFFFFFF, 1, "write to an unused address");
+    apb_write(ADDRESS_ID, 0, 1, "write to ID");
+    apb_write(ADDRESS_STATUS, 32'hFFFFFFFF, 1, "write to STATUS");
+    apb_write(ADDRESS_BIST_FAIL, 32'hFFFFFFFF, 1, "write to BIST_FAIL");
+    apb_check(ADDRESS_ID, BLOCK_ID, '1, 0, "ID after a write");
+    apb_check(ADDRESS_BIST_FAIL, 0, '1, 0, "BIST_FAIL after a write");
+    check_status("STATUS after a write");
+    set_config(16'h0842);
+    apb_write(ADDRESS_CONFIG, 32'hFFFF0842, 0, "CONFIG write with upper bits");
+    apb_check(ADDRESS_CONFIG, 32'h00000842, '1, 0, "CONFIG upper bits");
+
+    if (model.any_resident()) fail("rows are still resident after the misuse cases");
+    if (model.err_range) fail("the model flagged a row out of range");
+  endtask
+
+  task automatic test_ready_toggle();
+    bring_up();
+    set_config(16'h1842);
+    traffic.random_writes = 1;
+    traffic.random_reads = 1;
+    traffic.ready_mode = 1;
+    cycles(1200);
+    traffic.ready_mode = 3;
+    cycles(40);
+    traffic.ready_mode = 1;
+    traffic.ready_in_phase = 1;
+    cycles(400);
+    traffic.ready_in_phase = 0;
+    drain_traffic();
+    traffic.ready_mode = 0;
+    $display("NOTE %0d cycles with a full return buffer, %0d words checked", full_buffer_cycles, words_checked);
+    if (full_buffer_cycles < 40) fail("the return buffers never filled");
+    check_status("STATUS after toggling readies");
+  endtask
+
+  task automatic test_random();
+    bit [15:0] masks;
+    masks = 16'($urandom);
+    bring_up();
+    set_config(masks);
+    traffic.write_idle_pct = $urandom_range(50);
+    traffic.read_idle_pct = $urandom_range(50);
+    traffic.ready_mode = 2;
+    traffic.ready_pct = 30 + $urandom_range(70);
+    $display("NOTE seed %0d: masks %h, write idle %0d%%, read idle %0d%%, ready %0d%%", seed, masks, traffic.write_idle_pct,
+             traffic.read_idle_pct, traffic.ready_pct);
+    traffic.random_writes = 1;
+    traffic.random_reads = 1;
+    cycles(3000);
+    traffic.ready_pct = 100;
+    drain_traffic();
+    if (model.any_resident()) fail("rows are still resident after the random traffic");
+    check_status("STATUS after random traffic");
+  endtask
+
+  task automatic test_bist();
+    int bist_cycles;
+    bit ran;
+    bring_up();
+    set_config(16'h1842);
+
+    // Traffic first, leaving the slot pointers away from 0
+    traffic.random_writes = 1;
+    traffic.random_reads = 1;
+    cycles(300);
+    drain_traffic();
+    for (int k = 0; k < 3 || model.slot_pointer[1] == 0; k++) begin
+      traffic.push_row(1);
+      traffic.read_row(0, 1, traffic.rows_done[1], 2, 5, 1, 2, 1);
+      wait_idle();
+    end
+
+    // Rows queued while BIST runs go in as the readies rise, into slot 0 of every layer
+    fork
+      run_bist(bist_cycles, ran);
+      begin
+        wait (model.bist_blocked);
+        for (int l = 0; l < 4; l++) traffic.push_row(l);
+      end
+    join
+    if (!ran) fail("a clean BIST start was refused");
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    for (int l = 0; l < 4; l++) traffic.read_row(l % 2, l, 0, 3, 6 + l, 1, (l + 1) % 4, 0);
+    check_status("STATUS after BIST");
+    apb_check(ADDRESS_BIST_FAIL, 0, '1, 0, "BIST_FAIL after BIST");
+    wait_idle();
+    for (int l = 0; l < 4; l++) traffic.read_row(l % 2, l, 0, 1, 0, 0, (l + 1) % 4, 1);
+    wait_idle();
+
+    // Every slot is free after BIST
+    for (int k = 1; k <= RESIDENT_ROWS; k++) traffic.push_row(3);
+    wait_idle();
+    if (model.resident_count(3) != RESIDENT_ROWS) fail("layer 3 did not hold a full set of rows after BIST");
+    for (int k = 1; k <= RESIDENT_ROWS; k++) traffic.read_row(0, 3, k, 0, 0, 0, 0, 1);
+    wait_idle();
+    check_status("STATUS at the end of the BIST run");
+  endtask
+
+  task automatic test_bist_fault();
+    int bist_cycles;
+    bit ran;
+    bring_up();
+    set_config(16'h1842);
+    if (expected_fail == 0) fail("no memory fault named by +ram_fault");
+    for (int k = 0; k < 4; k++) begin
+      traffic.push_row(0);
+      traffic.read_row(k % 2, 0, k, k, 0, 0, 1, 1);
+    end
+    wait_idle();
+    check_bist_result(1, 0, "BIST with a stuck bit");
+    $display("NOTE BIST_FAIL expected %h", expected_fail);
+    for (int k = 0; k < 8; k++) begin
+      traffic.push_row(0);
+      traffic.read_row(k % 2, 0, k, k % 4, k, 1, 1, 1);
+    end
+    wait_idle();
+    check_status("STATUS after traffic");
+  endtask
+
+  task automatic test_bist_refused();
+    int first;
+    bring_up();
+    set_config(16'h1842);
+
+    // A partly written row
+    traffic.push_write(0, 0);
+    traffic.push_write(0, 0);
+    wait_idle();
+    check_bist_result(0, 0, "BIST with a partly written row");
+    traffic.push_write(0, 0);
+    traffic.push_write(0, 0);
+    for (int w = 0; w < 4; w++) traffic.read_row(0, 0, 0, w, 0, 0, 1, w == 3);
+    wait_idle();
+
+    // A resident row
+    traffic.push_row(1);
+    wait_idle();
+    check_bist_result(0, 0, "BIST with a resident row");
+    for (int w = 0; w < 4; w++) traffic.read_row(0, 1, 0, w, w, 1, 2, w == 3);
+    wait_idle();
+
+    // Returned data the array does not take
+    traffic.push_row(2);
+    wait_idle();
+    traffic.ready_mode = 3;
+    for (int k = 0; k < 8; k++) traffic.read(0, 2, 0, k % 4, k, 1, 3, k == 7);
+    cycles(20);
+    fork
+      check_bist_result(0, DRAIN_LIMIT, "BIST with a full return buffer");
+      begin
+        cycles(150);
+        traffic.ready_mode = 0;
+      end
+    join
+    wait_idle();
+
+    // A write waiting on a resident slot
+    for (int k = 1; k <= RESIDENT_ROWS; k++) traffic.push_row(1);
+    wait_idle();
+    first = traffic.write_transfers;
+    traffic.push_write(1, 1);
+    cycles(10);
+    check_bist_result(0, DRAIN_LIMIT, "BIST with a write waiting");
+    for (int k = 1; k <= RESIDENT_ROWS; k++) traffic.read(0, 1, k % RESIDENT_ROWS, 1, 0, 0, 2, 1);
+    traffic.push_write(1, 1);
+    traffic.push_write(1, 1);
+    traffic.push_write(1, 1);
+    traffic.push_read(0, traffic.make_request(1, 1, 0, 0, 0, 2, 1), -1, 0, first + 4);
+    wait_idle();
+
+    // Random traffic in flight
+    traffic.random_writes = 1;
+    traffic.random_reads = 1;
+    cycles(200);
+    check_bist_result(2, 0, "BIST during traffic");
+    drain_traffic();
+
+    // After draining
+    check_bist_result(1, 0, "BIST after draining");
+    for (int l = 0; l < 4; l++) begin
+      traffic.push_row(l);
+      traffic.read_row(1, l, 0, 2, 3, 1, (l + 1) % 4, 1);
+    end
+    wait_idle();
+    check_status("STATUS at the end of the refused BIST run");
+  endtask
+
+  task automatic test_reset_core();
+    bring_up();
+    set_config(16'h1846);
+    traffic.random_writes = 1;
+    traffic.random_reads = 1;
+    traffic.ready_mode = 2;
+    traffic.ready_pct = 70;
+    cycles(300);
+
+    // Core reset in mid-traffic, with accesses from APB while it lasts
+    #(0.31);
+    fork
+      core_reset(300.0);
+      begin
+        cycles(3);
+        stop_traffic();
+        traffic.ready_mode = 0;
+        apb_check(ADDRESS_STATUS, 0, '1, 1, "STATUS during core reset");
+        apb_check(ADDRESS_BIST_FAIL, 0, '1, 1, "BIST_FAIL during core reset");
+        apb_write(ADDRESS_CONTROL, 32'h1, 1, "BIST start during core reset");
+        apb_check(ADDRESS_ID, BLOCK_ID, '1, 0, "ID during core reset");
+        apb_check(ADDRESS_CONFIG, 32'h1846, '1, 0, "CONFIG during core reset");
+
+        // Held over the release: a read, then a row for layer 0
+        traffic.read(0, 2, 3, 1, 5, 1, 3, 0);
+        traffic.push_row(0);
+      end
+    join
+    wait_running();
+    wait_idle();
+    traffic.read_row(0, 0, 0, 2, 0, 0, 1, 1);
+    traffic.read_row(1, 0, 0, 1, 3, 1, 2, 1);
+    wait_idle();
+    if (model.resident_count(0) != 0) fail("the first row after core reset was not freed by consumers 1 and 2");
+    check_status("STATUS after core reset");
+    clear_errors();
+
+    // Two CONFIG writes just before a core reset: the core loads the second
+    apb_write(ADDRESS_CONFIG, 32'h1111, 0, "first CONFIG write");
+    apb_write(ADDRESS_CONFIG, 32'h2222, 0, "second CONFIG write");
+    core_reset(40.0);
+    wait_running();
+    if (model.masks[0] != 4'h2) fail("the core did not load the latest CONFIG");
+    traffic.push_row(0);
+    traffic.read_row(1, 0, 0, 3, 0, 0, 1, 1);
+    wait_idle();
+
+    // Core reset again in mid-traffic, then traffic goes on
+    traffic.random_writes = 1;
+    traffic.random_reads = 1;
+    traffic.ready_mode = 2;
+    cycles(200);
+    #(0.53);
+    core_reset(40.0);
+    traffic.random_writes = 1;
+    traffic.random_reads = 1;
+    wait_running();
+    cycles(300);
+    drain_traffic();
+    check_status("STATUS at the end of the core reset run");
+  endtask
+
+  task automatic test_reset_apb();
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    bring_up();
+    set_config(16'h1842);
+    traffic.random_writes = 1;
+    traffic.random_reads = 1;
+    traffic.ready_mode = 2;
+    traffic.ready_pct = 80;
+    cycles(200);
+
+    // APB reset alone in mid-traffic, and an access at once after it
+    #(0.7);
+    apb_reset(60.0);
+    apb_access(0, ADDRESS_CONFIG, 0, data, error, aborted);
+    if (aborted || error || data != 0) fail($sformatf("CONFIG read right after APB reset gave %h, pslverr %0b", data, error));
+    cycles(300);
+    apb_check(ADDRESS_ID, BLOCK_ID, '1, 0, "ID after APB reset");
+    check_status("STATUS after APB reset");
+
+    // APB reset after one CONFIG write: the core keeps what it loaded
+    set_config(16'h2481);
+    cycles(100);
+    apb_reset(40.0);
+    cycles(300);
+    drain_traffic();
+    apb_check(ADDRESS_CONFIG, 0, '1, 0, "CONFIG after the second APB reset");
+
+    // A core reset then pulls the empty configuration
+    fork
+      core_reset(200.0);
+      begin
+        cycles(3);
+        apb_check(ADDRESS_STATUS, 0, '1, 1, "STATUS during core reset");
+        apb_check(ADDRESS_BIST_FAIL, 0, '1, 1, "BIST_FAIL during core reset");
+        apb_write(ADDRESS_CONTROL, 32'h2, 1, "error clear during core reset");
+      end
+    join
+    wait_running();
+    if (model.masks[0] != 0 || model.masks[3] != 0) fail("the core did not pull the empty configuration");
+    for (int l = 0; l < 4; l++) traffic.push_row(l);
+    wait_idle();
+    if (credit_seen[0][1] == 0) fail("rows under an empty mask were never freed");
+
+    // CONFIG written while the core is in reset is pulled after it
+    fork
+      core_reset(200.0);
+      begin
+        cycles(3);
+        apb_write(ADDRESS_CONFIG, 32'h1842, 0, "CONFIG during core reset");
+      end
+    join
+    wait_running();
+    if (model.masks[1] != 4'h4) fail("the core did not pull CONFIG written during its reset");
+    traffic.random_writes = 1;
+    traffic.random_reads = 1;
+    cycles(300);
+    drain_traffic();
+    check_status("STATUS at the end of the APB reset run");
+  endtask
+
+  task automatic test_reset_both();
+    bring_up();
+    set_config(16'h1842);
+    for (int i = 0; i < 12; i++) begin
+      int handshake = i % 2;
+      int kind = (i / 2) % 3;
+      real offset = (i * 7.3) - 48.0 * $floor(i * 7.3 / 48.0);
+      bit [31:0] data;
+      bit error;
+      bit aborted;
+      realtime reset_time;
+      realtime done_time;
+      string domain;
+      string transfer;
+      string outcome;
+
+      traffic.random_writes = 1;
+      traffic.random_reads = 1;
+      traffic.ready_mode = 2;
+      traffic.ready_pct = 75;
+      cycles(60 + $urandom_range(60));
+
+      // An access across the clocks and a reset at one phase of it
+      fork
+        begin
+          if (handshake == 0) apb_access(1, ADDRESS_CONTROL, 0, data, error, aborted);
+          else apb_access(0, ADDRESS_STATUS, 0, data, error, aborted);
+          done_time = $realtime;
+        end
+        begin
+          #(offset);
+          reset_time = $realtime;
+          if (kind == 0) begin
+            core_reset(40.0);
+          end else if (kind == 1) begin
+            apb_reset(40.0);
+          end else begin
+            fork
+              core_reset(40.0);
+              apb_reset(40.0 + 5.0 * (i % 4));
+            join
+          end
+        end
+      join
+      domain = kind == 0 ? "core" : kind == 1 ? "APB" : "both";
+      transfer = handshake == 0 ? "command" : "snapshot";
+      outcome = aborted ? "aborted" : error ? "ended with pslverr" : "completed";
+      $display("NOTE reset %0d: %s reset %0.1f ns into a %s, access %s", i, domain, offset, transfer, outcome);
+      if (kind == 0 && !aborted && done_time - reset_time > 35.0 && !error) fail("an access across a core reset completed without pslverr");
+      if (!aborted && error && done_time < reset_time) fail("an access before the reset ended with pslverr");
+      if (kind == 1 && !aborted && done_time > reset_time) fail("an access across an APB reset completed");
+
+      // An access at once, then recovery, and CONFIG lost with an APB reset is written again
+      apb_check(ADDRESS_CONFIG, kind == 0 ? 32'h1842 : 32'h0, '1, 0, "CONFIG right after reset");
+      if (kind != 1) wait_running();
+      if (kind != 0) set_config(16'h1842);
+      cycles(100);
+    end
+    drain_traffic();
+    check_status("STATUS at the end of the reset run");
+  endtask
+
+  // MAIN
+  initial begin
+    for (int l = 0; l < 4; l++) begin
+      for (int v = 0; v < 4; v++) credit_seen[l][v] = 0;
+    end
+    #0;
+    void'($urandom(seed));
+    $display("NOTE run %s, clk period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "conflicts": test_conflicts();
+      "misuse": test_misuse();
+      "ready_toggle": test_ready_toggle();
+      "random": test_random();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "bist_refused": test_bist_refused();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(10);
+
+    // Limits that hold in every run
+    if (model.worst_read_latency > READ_LATENCY_LIMIT) fail($sformatf("a read took %0d cycles", model.worst_read_latency));
+    if (model.worst_credit_latency > CREDIT_LATENCY_LIMIT) fail($sformatf("a credit took %0d cycles", model.worst_credit_latency));
+    $display("NOTE %0d edges, %0d words compared, %0d rows freed", model.edge_count, words_checked, model.rows_freed);
+    if (words_checked == 0) fail("no returned word was compared");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  end
+
+endmodule
