@@ -32,11 +32,24 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "ftb_tb",
-    "files": ["model/ftb_model.sv", "tb/ftb_tb.sv"],
+    "files": ["model/ftb_model.sv", "tb/ftb_traffic.sv", "tb/ftb_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=conflicts",
+      "+test=misuse",
+      "+test=ready_toggle",
+      "+test=random +seed=1",
+      "+test=bist",
+      "+test=bist_fault +ram_fault=u_bank5.u_sram2",
+      "+test=bist_refused",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ftb_model.sv",

@@ -33,12 +33,26 @@
       "rtl/ftb_bist_ctrl.v",
       "rtl/ftb_top.v",
       "model/ftb_model.sv",
+      "tb/ftb_traffic.sv",
       "tb/ftb_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=conflicts",
+      "+test=misuse",
+      "+test=ready_toggle",
+      "+test=random +seed=1",
+      "+test=bist",
+      "+test=bist_fault +ram_fault=u_bank5.u_sram2",
+      "+test=bist_refused",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/partition.rst",
   "model": "model/ftb_model.sv",
