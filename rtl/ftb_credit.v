@@ -87,14 +87,13 @@ module ftb_credit #(
   assign events_pending = event_complete | (|event_read);
 
   // FREED ROWS, E1 TO E2
-  // The masks were taken in the grant cycle, before either release of this
-  // edge, so a release of the same row on the other port is removed here.
-  // Both ports freeing one row count it once, on port 0.
+  // The masks were taken in the grant cycle, before this edge's release.
+  // Grants of one edge never share a row, because a row has one sub-bank.
   wire [1:0] in_slot = event_read & event_in_range;
   wire [1:0] holder;
   wire [1:0] acts;
+  wire [1:0] freed;
   wire [7:0] release_bit;
-  wire       same_row = event_row_index[7:0] == event_row_index[15:8];
 
   genvar p;
   generate
@@ -102,16 +101,13 @@ module ftb_credit #(
       assign release_bit[4*p +: 4] = 4'd1 << event_consumer[2*p +: 2];
       assign holder[p] = event_resident[p] & |(event_mask[4*p +: 4] & release_bit[4*p +: 4]);
       assign acts[p] = in_slot[p] & event_release[p] & holder[p];
+      assign freed[p] = acts[p] & ~|(event_mask[4*p +: 4] & ~release_bit[4*p +: 4]);
     end
   endgenerate
 
-  wire [3:0] cleared0 = ({4{acts[0]}} & release_bit[3:0]) | ({4{acts[1] & same_row}} & release_bit[7:4]);
-  wire [3:0] cleared1 = ({4{acts[1]}} & release_bit[7:4]) | ({4{acts[0] & same_row}} & release_bit[3:0]);
   wire freed_complete = event_complete & event_complete_empty;
-  wire freed0 = acts[0] & ~|(event_mask[3:0] & ~cleared0);
-  wire freed1 = acts[1] & ~|(event_mask[7:4] & ~cleared1) & ~(acts[0] & same_row);
 
-  assign free_valid = {freed1, freed0, freed_complete};
+  assign free_valid = {freed, freed_complete};
   assign free_layer = {event_layer, event_complete_layer};
   assign free_slot = {event_row, event_complete_slot};
   assign free_row_index = {event_row_index, event_complete_row_index};
@@ -123,8 +119,8 @@ module ftb_credit #(
       localparam [1:0] LAYER = layer;
 
       wire [1:0] from_complete = {1'b0, freed_complete & (event_complete_layer == LAYER)};
-      wire [1:0] from_read0 = {1'b0, freed0 & (event_layer[1:0] == LAYER)};
-      wire [1:0] from_read1 = {1'b0, freed1 & (event_layer[3:2] == LAYER)};
+      wire [1:0] from_read0 = {1'b0, freed[0] & (event_layer[1:0] == LAYER)};
+      wire [1:0] from_read1 = {1'b0, freed[1] & (event_layer[3:2] == LAYER)};
 
       always @(posedge clk) begin
         if (rst)
@@ -136,9 +132,8 @@ module ftb_credit #(
   endgenerate
 
   // MISUSE AT E2
-  wire double_release = &(in_slot & event_release) & same_row & (event_consumer[1:0] == event_consumer[3:2]);
   wire unwritten_seen = |(in_slot & (~event_resident | event_early));
-  wire release_seen = |(in_slot & event_release & ~holder) | double_release;
+  wire release_seen = |(in_slot & event_release & ~holder);
   wire range_seen = |(event_read & ~event_in_range);
   wire order_seen = |(event_read & event_order_error);
 

@@ -64,12 +64,15 @@ module ftb_read_port #(
   // ELIGIBILITY
   // Decided from the state of both registers after this edge, so a request
   // taken at the edge that takes its row's last word, or waiting on a last
-  // word that retires at this edge, is classed correctly.
-  wire       next_valid = accept | (head_valid & ~grant);
-  wire [1:0] next_layer = accept ? rq_layer : head_layer;
-  wire [5:0] next_row = accept ? rq_row : head_row;
-  wire behind_held = write_last_held & (write_head_layer == next_layer) & (write_head_slot == next_row);
-  wire behind_incoming = write_last_incoming & (write_incoming_layer == next_layer) & (write_incoming_slot == next_row);
+  // word that retires at this edge, is classed correctly. The row compares
+  // are made for both candidates and selected late by the acceptance.
+  wire next_valid = accept | (head_valid & ~grant);
+  wire new_held = (write_head_layer == rq_layer) & (write_head_slot == rq_row);
+  wire new_incoming = (write_incoming_layer == rq_layer) & (write_incoming_slot == rq_row);
+  wire old_held = (write_head_layer == head_layer) & (write_head_slot == head_row);
+  wire old_incoming = (write_incoming_layer == head_layer) & (write_incoming_slot == head_row);
+  wire behind_held = write_last_held & (accept ? new_held : old_held);
+  wire behind_incoming = write_last_incoming & (accept ? new_incoming : old_incoming);
 
   always @(posedge clk) begin
     if (rst) begin

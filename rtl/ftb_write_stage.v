@@ -160,7 +160,7 @@ module ftb_write_stage #(
 
       ftb_clock_gate u_gate (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (wr_ready),
         .test_enable (scan_en),
         .gated_clk   (lane_clk)
       );
