@@ -16,6 +16,7 @@ module ftb_tb;
   localparam int CREDIT_LATENCY_LIMIT = 5;
   localparam int BIST_CYCLE_LIMIT = 12000;
   localparam int BIST_PASS_CYCLES = 2560;
+  localparam int BIST_OVERHEAD = 256;   // drain, idle cycles around the select changes, collection
 
   // CLOCKS AND RESETS
   real period_ns = 0.909;
@@ -326,7 +327,7 @@ module ftb_tb;
       last_bist_ran = model.bist_would_run();
       model.bist_finish(last_bist_ran, last_bist_ran ? expected_fail : 0);
       if (last_bist_ran) begin
-        if (last_bist_cycles < 2 * BIST_PASS_CYCLES || last_bist_cycles > BIST_CYCLE_LIMIT) begin
+        if (last_bist_cycles < 2 * BIST_PASS_CYCLES || last_bist_cycles > 2 * BIST_PASS_CYCLES + BIST_OVERHEAD) begin
           fail($sformatf("BIST took %0d cycles", last_bist_cycles));
         end
         traffic.restart();
@@ -769,6 +770,23 @@ module ftb_tb;
     wait_idle();
     if (model.any_resident()) fail("rows are still resident after the conflict cases");
     check_status("STATUS after the conflict cases");
+
+    // Every slot released by every consumer, on port (c + s + L) mod 2 in
+    // the first pass over the slots and on the other port in the second
+    core_reset(40.0);
+    wait_running();
+    set_config(16'hFFFF);
+    for (int index = 0; index < 2 * RESIDENT_ROWS; index++) begin
+      for (int l = 0; l < 4; l++) begin
+        traffic.push_row(l);
+        for (int c = 0; c < 4; c++) begin
+          traffic.read_row((c + index + l + index / RESIDENT_ROWS) % 2, l, index, c, (index + c) % 16, c[0], c, 1);
+        end
+      end
+    end
+    wait_idle(20000);
+    if (model.any_resident()) fail("rows are still resident after the sweep");
+    check_status("STATUS after the sweep");
   endtask
 
   task automatic test_misuse();
