@@ -1,0 +1,40 @@
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+
+set memory_view $platform/lib/NLDM/fakeram_256x128.lib
+read_kit_liberty [dict create slow $memory_view fast $memory_view]
+read_db build/ftb_bank/3_pdn.odb
+apply_kit_settings
+
+# CONSTRAINTS
+read_constraints constraints/ftb_bank.sdc
+check_constraints
+
+# TIE CELLS
+# One tie cell for each load, placed by its pin and then moved by the placer.
+repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+
+# TEST CONTROLS
+# They are constants in the func mode, which buffer_ports and repair would
+# skip. The flow releases them, so that their trees are built and timed at
+# the core clock against their own budget.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.60
+
+# CHECKS
+global_connect
+check_macros
+check_supply_pins
+
+write_db build/ftb_bank/4_gpl.odb
+
+# REPORT
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns

@@ -1,0 +1,40 @@
+# OUTLINE
+# The height is a multiple of 2.16 um, so that the macros, flush with the
+# north edge, keep their M4 pins on the M4 tracks and the rows fill the core.
+set bank_width 118.8
+set bank_height 118.8
+set macro_halo 2.0
+
+# The core keeps one row from the south and north edges, because pdngen
+# drops the vias of a rail on the die edge, and such a rail would also stick
+# out of the bank. The macros still reach the north edge of the die.
+set core_bottom 0.27
+set core_top [expr {$bank_height - 0.27}]
+
+# M5 STRAPS
+# The offset keeps every pair clear of the macro edges, which lie at
+# 0, 0.52 and 4.88 um modulo the pitch, so each pair lands its vias.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 2.0
+
+# M6 BANDS
+# Six equal bands over the macros, with a third of the M6 tracks, stay
+# free for the top. The bank's own horizontal traffic is in its south
+# part, which keeps all of its M6 tracks.
+set band_count 6
+set band_period 14.0
+set band_first [expr {$bank_height - 84.0}]
+set m6_tracks [expr {int(($bank_height - 0.016) / 0.064) + 1}]
+set band_height [expr {0.064 * ceil($m6_tracks / 3.0 / $band_count)}]
+
+# M6 STRAPS
+# One pair just above each band, and the same pitch below the bands. The
+# upper part of each gap, with the middle of the west edge, stays free for
+# the clock pin and signals. The straps are the widest M6 allows, since
+# they are sparse.
+set m6_width 0.544
+set m6_spacing 0.096
+set m6_pitch $band_period
+set m6_offset [expr {fmod($band_first + $band_height + 0.6 - $core_bottom, $m6_pitch)}]

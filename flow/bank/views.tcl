@@ -1,0 +1,75 @@
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/bank/grid.tcl
+
+set view $::env(BANK_VIEW)
+set memory_view $platform/lib/NLDM/fakeram_256x128.lib
+
+# ABSTRACT
+# The bands' blockages keep the bank's own router out. In the abstract the
+# bank instead blocks M1 to M5 whole and M6 between the bands, and leaves
+# the bands and M7 to the top.
+if {$view eq "lef"} {
+  read_db build/ftb_bank/5_place.odb
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set m6 [$tech findLayer M6]
+
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m6} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  foreach name {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  set bottom [$die yMin]
+  for {set k 0} {$k < $band_count} {incr k} {
+    set band_bottom [ord::microns_to_dbu [expr {$band_first + $k * $band_period}]]
+    odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] $band_bottom
+    set bottom [expr {$band_bottom + [ord::microns_to_dbu $band_height]}]
+  }
+  if {$bottom < [$die yMax]} {
+    odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] [$die yMax]
+  }
+
+  write_abstract_lef build/ftb_bank/views/ftb_bank.lef
+
+  # The cells' implant shapes are left out of the obstructions, since the
+  # top's router reads only routing and cut layers.
+  set file [open build/ftb_bank/views/ftb_bank.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obstruction 0
+  set keep 1
+  foreach line $lines {
+    if {[regexp {^  OBS} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^  END} $line]} {
+      set in_obstruction 0
+      set keep 1
+    } elseif {$in_obstruction && [regexp {^\s+LAYER (\S+) ;} $line -> name]} {
+      set layer [$tech findLayer $name]
+      set keep [expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}}]
+    }
+    if {$keep} {
+      lappend kept $line
+    }
+  }
+  set file [open build/ftb_bank/views/ftb_bank.lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+}
+
+# TIMING MODEL
+if {$view in {slow fast}} {
+  read_kit_liberty [dict create $view $memory_view]
+  read_db build/ftb_bank/5_place.odb
+  apply_kit_settings
+  set ::timing_model 1
+  read_constraints constraints/ftb_bank.sdc
+  estimate_parasitics -placement
+  write_timing_model -library_name ftb_bank_$view -cell_name ftb_bank build/ftb_bank/views/ftb_bank_$view.lib
+}
