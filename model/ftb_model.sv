@@ -115,6 +115,7 @@ package ftb_model_pkg;
     int last_release [LAYERS][LAYERS];
 
     // MEMORY
+    bit [31:0] stuck_memories;   // bit 4b+m: memory m of bank b reads bit 5 of its lane as 1
     word_t memory [ROWS][4];
     bit known [ROWS][4];
     landing_t landings [$];
@@ -134,6 +135,7 @@ package ftb_model_pkg;
 
     function new();
       edge_count = 0;
+      stuck_memories = 0;
       worst_read_latency = 0;
       worst_credit_latency = 0;
       reads_returned = 0;
@@ -336,6 +338,7 @@ package ftb_model_pkg;
       flight_t f;
       f.due = edge_count + GRANT_TO_RETURN;
       f.raw = memory[r][q.word];
+      for (int b = 0; b < 8; b++) if (stuck_memories[4*b + r % 4]) f.raw[128*b + 5] = 1;
       f.known = known[r][q.word];
       f.shift = q.shift;
       f.join_slice = q.join_slice;

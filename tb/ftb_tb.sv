@@ -112,8 +112,6 @@ module ftb_tb;
   int seed = 1;
   string ram_fault = "";
   bit [31:0] expected_fail = 0;
-  int fault_bank = -1;
-  int fault_macro = -1;
 
   ftb_model model;
 
@@ -123,11 +121,16 @@ module ftb_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    // The memory model reads bit 5 of every word as 1 in each instance whose
+    // path contains the text.
     if ($value$plusargs("ram_fault=%s", ram_fault)) begin
-      if ($sscanf(ram_fault, "u_bank%d.u_sram%d", fault_bank, fault_macro) == 2) begin
-        expected_fail = 32'b1 << (4 * fault_bank + fault_macro);
+      for (int b = 0; b < 8; b++) begin
+        for (int m = 0; m < 4; m++) begin
+          if (contains($sformatf("u_bank%0d.u_sram%0d", b, m), ram_fault)) expected_fail[4*b + m] = 1;
+        end
       end
     end
+    model.stuck_memories = expected_fail;
     clk_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     forever begin
@@ -140,6 +143,13 @@ module ftb_tb;
     #(pclk_phase_ns);
     forever #5 pclk = ~pclk;
   end
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
 
   // REPORTING
   int errors = 0;
@@ -238,7 +248,6 @@ module ftb_tb;
 
   function automatic bit data_matches(word_t seen, return_t expected);
     for (int b = 0; b < 8; b++) begin
-      if (b == fault_bank && expected.row % 4 == fault_macro) continue;
       if (seen[128*b +: 128] != expected.data[128*b +: 128]) return 0;
     end
     return 1;
@@ -889,6 +898,16 @@ module ftb_tb;
     set_config(16'h0842);
     apb_write(ADDRESS_CONFIG, 32'hFFFF0842, 0, "CONFIG write with upper bits");
     apb_check(ADDRESS_CONFIG, 32'h00000842, '1, 0, "CONFIG upper bits");
+
+    // A CONFIG write alone reaches the core with the command it launches
+    apb_write(ADDRESS_CONFIG, 32'h4842, 0, "CONFIG write without CONTROL");
+    #300;
+    model.set_masks(16'h4842);
+    traffic.push_row(3);
+    wait_idle();
+    if (model.resident_count(3) != 1) fail("the row of layer 3 did not take its new mask");
+    traffic.read_row(1, 3, 0, 2, 0, 0, 2, 1);
+    wait_idle();
 
     if (model.any_resident()) fail("rows are still resident after the misuse cases");
     if (model.err_range) fail("the model flagged a row out of range");
