@@ -899,8 +899,9 @@ module ftb_tb;
     apb_write(ADDRESS_CONFIG, 32'hFFFF0842, 0, "CONFIG write with upper bits");
     apb_check(ADDRESS_CONFIG, 32'h00000842, '1, 0, "CONFIG upper bits");
 
-    // A CONFIG write alone reaches the core with the command it launches
-    apb_write(ADDRESS_CONFIG, 32'h4842, 0, "CONFIG write without CONTROL");
+    // CONFIG writes alone reach the core, the second while the command of the first is under way
+    apb_write(ADDRESS_CONFIG, 32'h0042, 0, "first CONFIG write without CONTROL");
+    apb_write(ADDRESS_CONFIG, 32'h4842, 0, "second CONFIG write without CONTROL");
     #300;
     model.set_masks(16'h4842);
     traffic.push_row(3);
