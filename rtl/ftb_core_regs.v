@@ -17,6 +17,8 @@ module ftb_core_regs (
   input  [31:0] bist_fail
 );
 
+  reg [1:0]  settle;
+  reg        armed;
   reg        command_ack;
   reg        pull;          // no command since reset
   reg [15:0] masks;
@@ -38,10 +40,27 @@ module ftb_core_regs (
     .q   ({snap_req_sync, cmd_req_sync})
   );
 
+  // COMMAND ARMING
+  // A request still high when the core leaves reset belongs to an access
+  // that the APB side abandons once it sees the reset. The core takes a
+  // command only after the synchronizer has settled and shown the request
+  // low, so such a command never acts after the reset.
+  always @(posedge clk) begin
+    if (rst) begin
+      settle <= 2'b00;
+      armed  <= 1'b0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+      if (settle[1] & !cmd_req_sync) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
   // COMMAND
   // cmd_data is held by the APB side from the request until it sees the
   // acknowledge, so it is stable when the synchronized request arrives.
-  wire take_command = cmd_req_sync & !command_ack;
+  wire take_command = armed & cmd_req_sync & !command_ack;
 
   always @(posedge clk) begin
     if (rst) begin
