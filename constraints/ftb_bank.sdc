@@ -25,8 +25,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memory has only a typical view, so it gets twice the derate of the
-# cells, on its access time and on its setup and hold checks.
+# The memory has only a typical view, so it gets twice the cells' derate.
+# Its setup and hold checks both grow by 10% (the hold to 55 ps), which
+# takes an early factor above 1 on the checks.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
@@ -82,30 +83,35 @@ if {$mode eq "shift"} {
 if {$mode ne "shift"} {
 
   # COMMAND
-  set command [get_ports {wr_valid wr_subbank* wr_entry* rq0_* rq1_* rst}]
-  set_input_delay {*}$outside -max 620 $command
+  set command [get_ports {wr_valid wr_subbank* wr_entry* rq0_* rq1_*}]
+  set_input_delay {*}$outside -max 570 $command
   set_input_delay {*}$outside -min 0 $command
 
   set write_data [get_ports wr_data*]
-  set_input_delay {*}$outside -max 450 $write_data
+  set_input_delay {*}$outside -max 445 $write_data
   set_input_delay {*}$outside -min 0 $write_data
+
+  # RESET
+  set reset [get_ports rst]
+  set_input_delay {*}$outside -max 625 $reset
+  set_input_delay {*}$outside -min 0 $reset
 
   # READ RETURN
   set return_ready [get_ports {rd0_ready rd1_ready}]
-  set_input_delay {*}$outside -max 710 $return_ready
+  set_input_delay {*}$outside -max 715 $return_ready
   set_input_delay {*}$outside -min 0 $return_ready
 
   set return_data [get_ports {rd0_data* rd1_data*}]
-  set_output_delay {*}$outside -max 720 $return_data
+  set_output_delay {*}$outside -max 715 $return_data
   set_output_delay {*}$outside -min 0 $return_data
 
   # BIST
   set bist_command [get_ports bist_start]
-  set_input_delay {*}$outside -max 500 $bist_command
+  set_input_delay {*}$outside -max 450 $bist_command
   set_input_delay {*}$outside -min 0 $bist_command
 
   set bist_status [get_ports {bist_busy bist_pass bist_fail*}]
-  set_output_delay {*}$outside -max 600 $bist_status
+  set_output_delay {*}$outside -max 540 $bist_status
   set_output_delay {*}$outside -min 0 $bist_status
 
   # SCAN
@@ -116,11 +122,11 @@ if {$mode ne "shift"} {
   set_input_delay {*}$outside -min 0 $test_controls
 
   set scan_input [get_ports scan_in*]
-  set_input_delay {*}$outside -max 600 $scan_input
+  set_input_delay {*}$outside -max 670 $scan_input
   set_input_delay {*}$outside -min 0 $scan_input
 
   set scan_output [get_ports scan_out*]
-  set_output_delay {*}$outside -max 600 $scan_output
+  set_output_delay {*}$outside -max 655 $scan_output
   set_output_delay {*}$outside -min 0 $scan_output
 
 }

@@ -13,7 +13,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BANK_RTL = $(patsubst $(CURDIR)/%,%,$(shell $(BANK_ORFS) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'))
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-reports bank-views
-.PHONY: bank-check bank-check-gpl bank-check-bad bank-orfs-synth
+.PHONY: bank-check bank-check-gpl bank-check-bad bank-check-flow bank-orfs-synth
 
 # SYNTHESIS
 bank-synth:
@@ -77,12 +77,35 @@ bank-check: bank-place
 bank-check-gpl: bank-gpl
 	env CHECK_DB=$(BANK_BUILD)/4_gpl.odb $(BANK_OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject a database with one memory turned.
+# The check must reject a database with one memory turned, on its
+# orientation item.
 bank-check-bad: bank-gpl
 	@mkdir -p $(BANK_BUILD)/cases
 	$(BANK_OPENROAD) -log $(BANK_BUILD)/logs/turned_macro.log tests/cases/turned_macro.tcl
-	if env CHECK_DB=$(BANK_BUILD)/cases/turned_macro.odb $(BANK_OPENROAD) scripts/check_floorplan.tcl; then \
+	if env CHECK_DB=$(BANK_BUILD)/cases/turned_macro.odb $(BANK_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BANK_BUILD)/logs/check_turned_macro.log 2>&1; then \
 	  echo "check_floorplan passed a database with a turned memory"; exit 1; \
-	else \
-	  echo "check_floorplan rejected the turned memory, as it should"; \
 	fi
+	grep "^FAIL" $(BANK_BUILD)/logs/check_turned_macro.log
+	grep -q "^FAIL macro_orientation" $(BANK_BUILD)/logs/check_turned_macro.log
+	@echo "check_floorplan rejected the turned memory, as it should"
+
+# The flow's own checks must stop on a name that matches nothing, an
+# unconstrained endpoint, overlapping macros and a floating supply pin,
+# each with its own message.
+BANK_FLOW_CASES := \
+  unmatched_name:warnings.while.reading \
+  unconstrained:check_setup.reports \
+  overlap:overlaps \
+  supply:supply.pins.are.not.connected
+
+bank-check-flow: bank-pdn
+	@mkdir -p $(BANK_BUILD)/cases
+	for entry in $(BANK_FLOW_CASES); do \
+	  case=$${entry%%:*}; message=$${entry#*:}; log=$(BANK_BUILD)/logs/case_$$case.log; \
+	  if env FLOW_CASE=$$case $(BANK_OPENROAD) tests/cases/flow_checks.tcl > $$log 2>&1; then \
+	    echo "the flow's checks passed the case $$case"; exit 1; \
+	  fi; \
+	  grep -q "^Error: .*$$message" $$log || { echo "the case $$case failed for another reason, see $$log"; exit 1; }; \
+	  echo "the flow's checks stopped on the case $$case, as they should"; \
+	done

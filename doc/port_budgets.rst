@@ -1,0 +1,173 @@
+Bank port budgets
+=================
+
+Every path that crosses the boundary of ``ftb_bank`` is split between the top
+and the bank. The split is written as the bank's port delays, which count from
+the mean clock arrival at the bank's registers, like every port delay of the
+project. An input delay is the time used outside the bank, and the bank keeps
+the period less that delay and the 27 ps setup uncertainty, 882 ps in all at
+909 ps. An output delay is likewise the time left to the outside after the
+bank's output.
+
+Each bank port sees a BUFx2_ASAP7_75t_R driver and a 4 fF load, because the
+top puts a buffer beside every bank pin. The minimum delays are 0 ps, so that
+the bank meets hold at its ports without help from the top's early arrivals.
+
+Method
+------
+
+For each group of ports we estimate the top's part from the floorplan and
+measure the bank's part on the placed bank at the slow corner. The spare
+time, 882 ps less both parts, is split evenly, and the delay is rounded to
+5 ps. Where the path starts or ends at a die pin, the die's own budget is part
+of the outside time.
+
+.. list-table:: Kit figures at SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Measured on
+   * - Register clock to output
+     - 75 ps
+     - DFFHQNx1 and SDFHx1 into a light load, 72 to 82 ps
+   * - Repeated wire on M6 or M7
+     - 0.6 ps/um
+     - BUFx12f every 100 to 150 um, 46 to 61 ps for 100 um
+   * - One buffer stage
+     - 25 ps
+     - Port buffers and fanout splits, 22 to 26 ps
+   * - Unbuffered M7 over a bank
+     - 69 ps
+     - BUFx12f driving 150 um of M7
+
+The distances come from the bank floorplan and the plan's floorplan: banks of
+118.8 x 118.8 um at a column pitch of 130.8 um, a center channel of 12 um and a
+south strip of 10 um.
+
+- The top's request registers and BIST controller sit at the west end of the
+  center channel. The farthest command pins, at the west end of the south
+  edge of the east bank of the south row, are 397 um along the channel and
+  125 um across the south row away, 522 um in all.
+- The write retiming registers of a lane stand beside its bank's south edge,
+  under their own pins, less than 20 um away.
+- ``rdN_ready`` and ``rdN_data`` run between the die's south edge and the
+  farthest bank, about 400 um, of which about 120 um lie over the south row
+  where no buffer can stand.
+- The scan pins of the die are on its north edge. The south row's scan pins
+  are 131 um from them, across the north row and the center channel.
+
+Budgets
+-------
+
+.. list-table:: Core clock (``func`` and ``bist``), 909 ps
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ps)
+     - Bank, measured (ps)
+     - Spare (ps)
+     - Delay (ps)
+     - Bank keeps (ps)
+   * - ``wr_valid``, ``wr_subbank``, ``wr_entry``, ``rq0_*``, ``rq1_*`` in
+     - 410 (75 + 522 um + 25)
+     - 150
+     - 322
+     - 570
+     - 312
+   * - ``rst`` in
+     - 440 (75 + 25 test select + 522 um + 25)
+     - 72
+     - 370
+     - 625
+     - 257
+   * - ``wr_data`` in
+     - 110 (75 + 25 + 20 um)
+     - 101
+     - 671
+     - 445
+     - 437
+   * - ``rd0_ready``, ``rd1_ready`` in
+     - 715 (450 die + 25 + 400 um)
+     - 214
+     - none, 47 short
+     - 715
+     - 167
+   * - ``rd0_data``, ``rd1_data`` out
+     - 715 (400 um + 25 + 450 die)
+     - 165
+     - 2
+     - 715
+     - 167
+   * - ``bist_start`` in
+     - 410 (75 + 522 um + 25)
+     - 389
+     - 83
+     - 450
+     - 432
+   * - ``bist_busy``, ``bist_pass``, ``bist_fail`` out
+     - 420 (522 um + 25 + two gates 40 + setup 40)
+     - 221
+     - 241
+     - 540
+     - 342
+   * - ``scan_in`` in
+     - 555 (450 die + 25 + 131 um)
+     - 100, estimated
+     - 227
+     - 670
+     - 212
+   * - ``scan_out`` out
+     - 555 (131 um + 25 + 450 die)
+     - 130, estimated
+     - 197
+     - 655
+     - 227
+   * - ``scan_en``, ``test_mode`` in
+     - held at 0
+     -
+     -
+     - 450
+     - 432
+
+``rdN_ready`` has no spare. The top's 400 um with its port buffer take 265 ps
+of the 432 ps that the die's budget leaves, so the bank keeps 167 ps for the
+port buffer, the fanout to its clock gates and state registers, one select and
+the setup. At placement the bank's path is 214 ps, because synthesis merges
+the ready into the next-state logic of the buffer count and slot pointers. It
+must come down to one two-input select behind the port buffer, and the
+return buffer's selects are to be kept apart from that logic in synthesis. The
+top's side has no spare either, so neither part can give way to the other.
+
+``scan_en`` and ``test_mode`` are constants in these modes. Their delays serve
+the flow only, which releases the two inputs while it places and repairs, so
+that their trees are built and timed against the core clock, well inside
+their shift budget.
+
+The scan chains are not stitched yet, so the bank's part of ``scan_in`` and
+``scan_out`` is estimated (the pin to or from a flop anywhere in the bank).
+
+.. list-table:: Scan shift (``shift``), 5 ns
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ps)
+     - Bank (ps)
+     - Delay (ps)
+     - Bank keeps (ps)
+   * - Every input and output but ``clk`` and ``test_mode``
+     - 2,340 (2,000 die + 25 + 522 um)
+     - 423 for the ``scan_en`` tree, measured
+     - 3,400
+     - 1,573
+
+The shift mode holds ``test_mode`` at 1. Its one budget is rounded down from
+3,445 ps, the even split, since the ``scan_en`` tree to 2,862 pins is the
+longest path in the bank in this mode.
+
+Checks at placement
+-------------------
+
+At placement, with ideal clocks, the bank meets every budget above at the slow
+corner except ``rdN_ready`` (worst slack -42 ps). The timing model written
+from the placed bank gives the top these budgets as the bank's own arcs.
