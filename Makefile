@@ -8,7 +8,7 @@ include flow/bank/bank.mk
 include flow/top/top.mk
 include model/model.mk
 
-.PHONY: help bench bench-bank early ci signoff signoff-bank signoff-top
+.PHONY: help bench bench-bank early early-bank early-top picture ci signoff signoff-bank signoff-top
 
 help:
 	@echo "make ci            landing checks (bench, bank through global placement, early sign-off, floorplan check)"
@@ -25,8 +25,12 @@ bench-bank:
 	$(SIGNOFF) run signoff/ftb_bank.toml -j $(JOBS) --only lock,design,bench --out build/ci/bank_function
 
 # EARLY SIGN-OFF
-early: bank-gpl top-synth
-	$(SIGNOFF) run signoff/ftb_bank.toml -j $(JOBS) --early $(BANK_GPL_ODB) --out build/ci/bank_early
+early: early-bank early-top
+
+early-bank: bank-gpl
+	$(SIGNOFF) run signoff/ftb_bank.toml -j $(JOBS) --early build/ftb_bank/4_gpl.odb --out build/ci/bank_early
+
+early-top: top-synth
 	$(SIGNOFF) run signoff/ftb_top.toml -j $(JOBS) --early $(TOP_SYNTH_V) --out build/ci/top_early
 
 # LANDING CHECKS
@@ -41,3 +45,11 @@ signoff-bank: bank-final
 
 signoff-top: top-final signoff-bank
 	$(SIGNOFF) run signoff/ftb_top.toml -j $(JOBS)
+
+# LAYOUT PICTURES
+# PICTURE_DB names the database, PICTURE_PNG the picture.
+picture:
+	@mkdir -p build/pictures
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=build/pictures/$(notdir $(PICTURE_PNG)).boxes \
+	  openroad -exit -no_init -no_splash scripts/layout_boxes.tcl > build/pictures/$(notdir $(PICTURE_PNG)).log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/$(notdir $(PICTURE_PNG)).boxes $(PICTURE_PNG) 600

@@ -29,10 +29,12 @@ run_step bank_function make --no-print-directory bench-bank
 
 # BANK THROUGH GLOBAL PLACEMENT
 run_step bank_gpl make --no-print-directory bank-gpl
-run_step floorplan_check make --no-print-directory check-floorplan
+run_step floorplan_check make --no-print-directory bank-check-gpl
+run_step floorplan_check_bad_input make --no-print-directory bank-check-bad
 
 # EARLY SIGN-OFF
-run_step early make --no-print-directory early
+run_step bank_early make --no-print-directory early-bank
+run_step top_early make --no-print-directory early-top
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
