@@ -388,10 +388,18 @@ by the sender until acknowledged.
        ``CONFIG`` at its reset value has arrived.
    * - APB access to ``CONTROL``, ``STATUS`` or ``BIST_FAIL`` while the core
        is in reset
-     - Ends with ``apb_pslverr``, reads 0, and has no effect.
+     - Ends with ``apb_pslverr``, reads 0, and has no effect. The APB side
+       judges the core's reset from a synchronized copy of the run flop, so
+       this also holds for two to three ``pclk`` cycles after the run flop
+       sets.
    * - Core reset during such an access
-     - The access ends with ``apb_pslverr``. A ``CONTROL`` command may or may
-       not have acted before the reset, whose clearing wins.
+     - The access ends with ``apb_pslverr``, or normally if the core had
+       already answered. A ``CONTROL`` command may or may not have acted
+       before the reset, whose clearing wins. A command abandoned by the
+       reset never acts after it.
+   * - Access to ``CONTROL``, ``STATUS`` or ``BIST_FAIL`` in the first two
+       ``pclk`` cycles after an APB reset
+     - Takes up to two more wait states while the synchronizers settle.
    * - APB access while APB is in reset
      - None: ``apb_pready`` is low during reset.
 
