@@ -800,17 +800,20 @@ module ftb_tb;
 
   task automatic test_misuse();
     int first;
+    int edge_now;
+    int last;
     bring_up();
-    set_config(16'h0842);
+    set_config(16'h1842);
+
+    // Every slot of every layer resident, all credits used
+    for (int k = 0; k < RESIDENT_ROWS; k++) begin
+      for (int l = 0; l < 4; l++) traffic.push_row(l);
+    end
+    wait_idle();
 
     // A write into a resident slot waits and leaves the stored row intact
-    for (int k = 0; k < RESIDENT_ROWS; k++) traffic.push_row(0);
-    wait_idle();
     first = traffic.write_transfers;
-    traffic.push_write(0, 1);
-    traffic.push_write(0, 1);
-    traffic.push_write(0, 1);
-    traffic.push_write(0, 1);
+    for (int w = 0; w < 4; w++) traffic.push_write(0, 1);
     cycles(40);
     if (traffic.write_transfers != first + 1) fail("a write into a resident slot was not held");
     traffic.read(0, 0, 0, 0, 0, 0, 1, 0);
@@ -819,9 +822,29 @@ module ftb_tb;
     traffic.read(1, 0, 0, 3, 0, 0, 1, 1);
     wait_idle();
     traffic.read(0, 0, 0, 0, 0, 0, 1, 0);
-    for (int k = 1; k <= RESIDENT_ROWS; k++) traffic.read(0, 0, k % RESIDENT_ROWS, k % 4, 0, 0, 1, 1);
     wait_idle();
-    check_status("STATUS after a held write");
+
+    // A waiting write taken one edge before, at and after the edge that frees its slot
+    for (int l = 0; l < 4; l++) begin
+      for (int d = 0; d < 3; d++) begin
+        int slot = l == 0 ? d + 1 : d;
+        @(posedge clk);
+        edge_now = model.edge_count;
+        traffic.read(l % 2, l, slot, 3, 0, 0, (l + 1) % 4, 1);
+        traffic.push_write_at(l, edge_now + 2 + d);
+        for (int w = 1; w < 4; w++) traffic.push_write(l, 1);
+        wait_idle();
+      end
+    end
+
+    // Release of every row, each consumer from the slot after its last release
+    for (int l = 0; l < 4; l++) begin
+      last = l == 0 ? 3 : 2;
+      for (int k = 1; k <= RESIDENT_ROWS; k++) traffic.read(l % 2, l, (last + k) % RESIDENT_ROWS, k % 4, 0, 0, (l + 1) % 4, 1);
+    end
+    wait_idle();
+    if (model.any_resident()) fail("rows are still resident after the release of every slot");
+    check_status("STATUS after held writes");
 
     // Read of a row that is not resident
     traffic.read(0, 3, 5, 1, 0, 0, 0, 0);
@@ -830,14 +853,14 @@ module ftb_tb;
     check_status("STATUS after reads of rows not resident");
     clear_errors();
 
-    // Release by a consumer whose bit is clear
+    // Release by a consumer whose bit is clear, then by its own consumer
     traffic.push_row(1);
     wait_idle();
-    traffic.read(0, 1, 0, 0, 0, 0, 3, 1);
+    traffic.read(0, 1, 3, 0, 0, 0, 3, 1);
     wait_idle();
     check_status("STATUS after a release by a consumer not in the mask");
     clear_errors();
-    traffic.read(1, 1, 0, 1, 0, 0, 2, 1);
+    traffic.read(1, 1, 3, 1, 0, 0, 2, 1);
     wait_idle();
     if (model.resident_count(1) != 0) fail("the row was not freed by its own consumer");
 
@@ -850,8 +873,8 @@ module ftb_tb;
     // One consumer releasing a row on both ports at once
     traffic.push_row(1);
     wait_idle();
-    traffic.read(0, 1, 1, 0, 0, 0, 2, 1);
-    traffic.read(1, 1, 1, 1, 0, 0, 2, 1);
+    traffic.read(0, 1, 4, 0, 0, 0, 2, 1);
+    traffic.read(1, 1, 4, 1, 0, 0, 2, 1);
     wait_idle();
     check_status("STATUS after a double release");
     clear_errors();
@@ -860,11 +883,11 @@ module ftb_tb;
     traffic.push_row(1);
     traffic.push_row(1);
     wait_idle();
-    traffic.read(0, 1, 3, 0, 0, 0, 2, 1);
+    traffic.read(0, 1, 6, 0, 0, 0, 2, 1);
     wait_idle();
     check_status("STATUS after a release out of order");
     clear_errors();
-    traffic.read(0, 1, 2, 0, 0, 0, 2, 1);
+    traffic.read(0, 1, 5, 0, 0, 0, 2, 1);
     wait_idle();
     check_status("STATUS after the late release");
     clear_errors();
@@ -873,14 +896,14 @@ module ftb_tb;
     traffic.push_write(2, 0);
     traffic.push_write(2, 0);
     wait_idle();
-    traffic.read(0, 2, 0, 0, 0, 0, 3, 0);
+    traffic.read(0, 2, 3, 0, 0, 0, 3, 0);
     wait_idle();
     traffic.push_write(2, 0);
     traffic.push_write(2, 0);
     wait_idle();
     check_status("STATUS after a read of a row being written");
     clear_errors();
-    traffic.read(1, 2, 0, 2, 0, 0, 3, 1);
+    traffic.read(1, 2, 3, 2, 0, 0, 3, 1);
     wait_idle();
 
     // APB decode
@@ -895,20 +918,18 @@ module ftb_tb;
     apb_check(ADDRESS_ID, BLOCK_ID, '1, 0, "ID after a write");
     apb_check(ADDRESS_BIST_FAIL, 0, '1, 0, "BIST_FAIL after a write");
     check_status("STATUS after a write");
-    set_config(16'h0842);
-    apb_write(ADDRESS_CONFIG, 32'hFFFF0842, 0, "CONFIG write with upper bits");
-    apb_check(ADDRESS_CONFIG, 32'h00000842, '1, 0, "CONFIG upper bits");
+    apb_write(ADDRESS_CONFIG, 32'hFFFF1842, 0, "CONFIG write with upper bits");
+    apb_check(ADDRESS_CONFIG, 32'h00001842, '1, 0, "CONFIG upper bits");
 
     // CONFIG writes alone reach the core, the second while the command of the first is under way
-    apb_write(ADDRESS_CONFIG, 32'h0042, 0, "first CONFIG write without CONTROL");
-    apb_write(ADDRESS_CONFIG, 32'h4842, 0, "second CONFIG write without CONTROL");
+    apb_write(ADDRESS_CONFIG, 32'h2842, 0, "first CONFIG write without CONTROL");
+    apb_write(ADDRESS_CONFIG, 32'h0842, 0, "second CONFIG write without CONTROL");
     #300;
-    model.set_masks(16'h4842);
+    model.set_masks(16'h0842);
     traffic.push_row(3);
     wait_idle();
-    if (model.resident_count(3) != 1) fail("the row of layer 3 did not take its new mask");
-    traffic.read_row(1, 3, 0, 2, 0, 0, 2, 1);
-    wait_idle();
+    if (model.resident_count(3) != 0) fail("the row of layer 3 did not take its empty mask");
+    set_config(16'h1842);
 
     if (model.any_resident()) fail("rows are still resident after the misuse cases");
     if (model.err_range) fail("the model flagged a row out of range");

@@ -10,6 +10,7 @@ package ftb_traffic_pkg;
     bit [1:0] layer;
     word_t    data;
     bit       ignore_credit;
+    int       after_edge;
   } write_item_t;
 
   typedef struct {
@@ -146,6 +147,17 @@ package ftb_traffic_pkg;
       item.layer = 2'(layer);
       item.data = random_word();
       item.ignore_credit = ignore_credit;
+      item.after_edge = -1;
+      write_queue.push_back(item);
+    endfunction
+
+    // A write without a credit, taken no earlier than the given edge
+    function void push_write_at(int layer, int after_edge);
+      write_item_t item;
+      item.layer = 2'(layer);
+      item.data = random_word();
+      item.ignore_credit = 1;
+      item.after_edge = after_edge;
       write_queue.push_back(item);
     endfunction
 
@@ -213,6 +225,7 @@ package ftb_traffic_pkg;
       item.layer = 2'(candidates[$urandom_range(candidates.size() - 1)]);
       item.data = random_word();
       item.ignore_credit = 0;
+      item.after_edge = -1;
       return 1;
     endfunction
 
@@ -301,6 +314,7 @@ package ftb_traffic_pkg;
 
     function bit write_gate_open(write_item_t item);
       if (pause_writes) return 0;
+      if (item.after_edge >= 0 && model.edge_count + 1 < item.after_edge) return 0;
       if (next_word[item.layer] == 0 && credits[item.layer] <= 0 && !item.ignore_credit) return 0;
       return 1;
     endfunction
