@@ -118,7 +118,7 @@ if {$mode ne "shift"} {
   # The test controls are held at 0 in these modes. Their delays serve the
   # flow, which releases them to build and time their trees at this clock.
   set test_controls [get_ports {scan_en test_mode}]
-  set_input_delay {*}$outside -max 450 $test_controls
+  set_input_delay {*}$outside -max 400 $test_controls
   set_input_delay {*}$outside -min 0 $test_controls
 
   set scan_input [get_ports scan_in*]

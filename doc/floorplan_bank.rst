@@ -114,6 +114,8 @@ track that the power straps leave free.
   and the bank.
 - ``rd0_ready`` and ``rd1_ready`` stand between bits 63 and 64, at the middle of
   the data pins, close to the clock gates of both halves of the return buffers.
+  Their port buffers are fixed beside the pins, one in each of the two south
+  rows, because the bank keeps only 167 ps of the ready path.
 
 The test pins (``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``) are
 on the north edge on M5, eleven above each channel, clear of the memories.

@@ -125,10 +125,10 @@ Budgets
      - 227
    * - ``scan_en``, ``test_mode`` in
      - held at 0
+     - 423 for the ``scan_en`` tree
      -
-     -
-     - 450
-     - 432
+     - 400
+     - 482
 
 ``rdN_ready`` has no spare. The top's 400 um with its port buffer take 265 ps
 of the 432 ps that the die's budget leaves, so the bank keeps 167 ps for the
@@ -141,8 +141,9 @@ top's side has no spare either, so neither part can give way to the other.
 
 ``scan_en`` and ``test_mode`` are constants in these modes. Their delays serve
 the flow only, which releases the two inputs while it places and repairs, so
-that their trees are built and timed against the core clock, well inside
-their shift budget.
+that their trees are built and timed against the core clock. The 482 ps that
+the bank keeps fit a tree of four buffer levels to 2,862 pins, and are less
+than a third of the shift budget.
 
 The scan chains are not stitched yet, so the bank's part of ``scan_in`` and
 ``scan_out`` is estimated (the pin to or from a flop anywhere in the bank).
@@ -169,5 +170,8 @@ Checks at placement
 -------------------
 
 At placement, with ideal clocks, the bank meets every budget above at the slow
-corner except ``rdN_ready`` (worst slack -42 ps). The timing model written
-from the placed bank gives the top these budgets as the bank's own arcs.
+corner except ``rdN_ready`` (worst slack -50 ps in ``func`` and ``bist``). The
+port buffer of each ready stands fixed beside its pin, which takes the port's
+own wire from about 40 ps to 10 ps; the rest of the miss is the logic behind
+the ready. The timing model written from the placed bank gives the top these
+budgets as the bank's own arcs.

@@ -24,6 +24,28 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# READY BUFFERS
+# The bank keeps only 167 ps of the rdN_ready path, so the port buffer of
+# each ready is fixed beside its pin, one in each of the two south rows,
+# and drives the wire to the clock gates itself.
+set block [ord::get_db_block]
+set south_rows [lsort -integer -index 0 [lmap row [$block getRows] {list [lindex [$row getOrigin] 1] $row}]]
+foreach port {rd0_ready rd1_ready} entry [lrange $south_rows 0 1] {
+  set row [lindex $entry 1]
+  set bterm [$block findBTerm $port]
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "$port drives [llength $loads] pins after buffer_ports"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set site [[$row getSite] getWidth]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$buffer getMaster] getWidth]}]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation [expr {$x - $x % $site}] [lindex $entry 0]
+  $buffer setPlacementStatus FIRM
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60
 
