@@ -552,6 +552,17 @@ module ftb_tb;
     wait_idle();
   endtask
 
+  // Random streams take over from the rows that directed reads have released.
+  task automatic start_random();
+    if (!traffic.random_reads) traffic.adopt();
+    traffic.random_writes = 1;
+    traffic.random_reads = 1;
+  endtask
+
+  function automatic void check_legal(string what);
+    if (model.status() & 32'hF00) fail($sformatf("%s: legal traffic raised misuse flags %h", what, model.status() & 32'hF00));
+  endfunction
+
   task automatic stop_traffic();
     traffic.random_writes = 0;
     traffic.random_reads = 0;
@@ -671,6 +682,7 @@ module ftb_tb;
     $display("NOTE window of %0d cycles: %0d writes, %0d reads", window_length, window_writes, window_reads);
     if (window_writes < window_length || window_reads < 2 * window_length) fail("the workload did not transfer in every cycle");
     check_status("STATUS after the workload");
+    check_legal("after the workload");
   endtask
 
   task automatic test_latency();
@@ -705,6 +717,7 @@ module ftb_tb;
     $display("FIGURE read_latency_cycles %0d", worst_latency_seen);
     $display("FIGURE credit_latency_cycles %0d", model.worst_credit_latency);
     check_status("STATUS after the latency run");
+    check_legal("after the latency run");
   endtask
 
   task automatic test_conflicts();
@@ -779,6 +792,7 @@ module ftb_tb;
     wait_idle();
     if (model.any_resident()) fail("rows are still resident after the conflict cases");
     check_status("STATUS after the conflict cases");
+    check_legal("after the conflict cases");
 
     // Every slot released by every consumer, on port (c + s + L) mod 2 in
     // the first pass over the slots and on the other port in the second
@@ -796,6 +810,7 @@ module ftb_tb;
     wait_idle(20000);
     if (model.any_resident()) fail("rows are still resident after the sweep");
     check_status("STATUS after the sweep");
+    check_legal("after the sweep");
   endtask
 
   task automatic test_misuse();
@@ -845,6 +860,7 @@ module ftb_tb;
     wait_idle();
     if (model.any_resident()) fail("rows are still resident after the release of every slot");
     check_status("STATUS after held writes");
+    check_legal("after held writes");
 
     // Read of a row that is not resident
     traffic.read(0, 3, 5, 1, 0, 0, 0, 0);
@@ -938,8 +954,7 @@ module ftb_tb;
   task automatic test_ready_toggle();
     bring_up();
     set_config(16'h1842);
-    traffic.random_writes = 1;
-    traffic.random_reads = 1;
+    start_random();
     traffic.ready_mode = 1;
     cycles(1200);
     traffic.ready_mode = 3;
@@ -953,6 +968,7 @@ module ftb_tb;
     $display("NOTE %0d cycles with a full return buffer, %0d words checked", full_buffer_cycles, words_checked);
     if (full_buffer_cycles < 40) fail("the return buffers never filled");
     check_status("STATUS after toggling readies");
+    check_legal("after toggling readies");
   endtask
 
   task automatic test_random();
@@ -966,13 +982,13 @@ module ftb_tb;
     traffic.ready_pct = 30 + $urandom_range(70);
     $display("NOTE seed %0d: masks %h, write idle %0d%%, read idle %0d%%, ready %0d%%", seed, masks, traffic.write_idle_pct,
              traffic.read_idle_pct, traffic.ready_pct);
-    traffic.random_writes = 1;
-    traffic.random_reads = 1;
+    start_random();
     cycles(3000);
     traffic.ready_pct = 100;
     drain_traffic();
     if (model.any_resident()) fail("rows are still resident after the random traffic");
     check_status("STATUS after random traffic");
+    check_legal("after random traffic");
   endtask
 
   task automatic test_bist();
@@ -982,8 +998,7 @@ module ftb_tb;
     set_config(16'h1842);
 
     // Traffic first, leaving the slot pointers away from 0
-    traffic.random_writes = 1;
-    traffic.random_reads = 1;
+    start_random();
     cycles(300);
     drain_traffic();
     for (int k = 0; k < 3 || model.slot_pointer[1] == 0; k++) begin
@@ -1016,6 +1031,7 @@ module ftb_tb;
     for (int k = 1; k <= RESIDENT_ROWS; k++) traffic.read_row(0, 3, k, 0, 0, 0, 0, 1);
     wait_idle();
     check_status("STATUS at the end of the BIST run");
+    check_legal("at the end of the BIST run");
   endtask
 
   task automatic test_bist_fault();
@@ -1037,6 +1053,7 @@ module ftb_tb;
     end
     wait_idle();
     check_status("STATUS after traffic");
+    check_legal("after traffic");
   endtask
 
   task automatic test_bist_refused();
@@ -1091,8 +1108,7 @@ module ftb_tb;
     wait_idle();
 
     // Random traffic in flight
-    traffic.random_writes = 1;
-    traffic.random_reads = 1;
+    start_random();
     cycles(200);
     check_bist_result(2, 0, "BIST during traffic");
     drain_traffic();
@@ -1105,13 +1121,13 @@ module ftb_tb;
     end
     wait_idle();
     check_status("STATUS at the end of the refused BIST run");
+    check_legal("at the end of the refused BIST run");
   endtask
 
   task automatic test_reset_core();
     bring_up();
     set_config(16'h1846);
-    traffic.random_writes = 1;
-    traffic.random_reads = 1;
+    start_random();
     traffic.ready_mode = 2;
     traffic.ready_pct = 70;
     cycles(300);
@@ -1155,18 +1171,17 @@ module ftb_tb;
     wait_idle();
 
     // Core reset again in mid-traffic, then traffic goes on
-    traffic.random_writes = 1;
-    traffic.random_reads = 1;
+    start_random();
     traffic.ready_mode = 2;
     cycles(200);
     #(0.53);
     core_reset(40.0);
-    traffic.random_writes = 1;
-    traffic.random_reads = 1;
+    start_random();
     wait_running();
     cycles(300);
     drain_traffic();
     check_status("STATUS at the end of the core reset run");
+    check_legal("at the end of the core reset run");
   endtask
 
   task automatic test_reset_apb();
@@ -1175,8 +1190,7 @@ module ftb_tb;
     bit aborted;
     bring_up();
     set_config(16'h1842);
-    traffic.random_writes = 1;
-    traffic.random_reads = 1;
+    start_random();
     traffic.ready_mode = 2;
     traffic.ready_pct = 80;
     cycles(200);
@@ -1189,6 +1203,7 @@ module ftb_tb;
     cycles(300);
     apb_check(ADDRESS_ID, BLOCK_ID, '1, 0, "ID after APB reset");
     check_status("STATUS after APB reset");
+    check_legal("after APB reset");
 
     // APB reset after one CONFIG write: the core keeps what it loaded
     set_config(16'h2481);
@@ -1224,11 +1239,11 @@ module ftb_tb;
     join
     wait_running();
     if (model.masks[1] != 4'h4) fail("the core did not pull CONFIG written during its reset");
-    traffic.random_writes = 1;
-    traffic.random_reads = 1;
+    start_random();
     cycles(300);
     drain_traffic();
     check_status("STATUS at the end of the APB reset run");
+    check_legal("at the end of the APB reset run");
   endtask
 
   task automatic test_reset_both();
@@ -1247,8 +1262,7 @@ module ftb_tb;
       string transfer;
       string outcome;
 
-      traffic.random_writes = 1;
-      traffic.random_reads = 1;
+      start_random();
       traffic.ready_mode = 2;
       traffic.ready_pct = 75;
       cycles(60 + $urandom_range(60));
@@ -1291,6 +1305,7 @@ module ftb_tb;
     end
     drain_traffic();
     check_status("STATUS at the end of the reset run");
+    check_legal("at the end of the reset run");
   endtask
 
   // MAIN

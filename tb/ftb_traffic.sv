@@ -215,6 +215,16 @@ package ftb_traffic_pkg;
       return 1;
     endfunction
 
+    function void adopt();
+      for (int l = 0; l < 4; l++) begin
+        for (int c = 0; c < 4; c++) begin
+          stream_row[l][c] = rows_done[l];
+          stream_left[l][c] = 0;
+          release_pending[l][c] = 0;
+        end
+      end
+    endfunction
+
     function bit generate_write(output write_item_t item);
       int candidates [$];
       for (int l = 0; l < 4; l++) begin
