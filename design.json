@@ -9,6 +9,7 @@
     "rtl/ftb_collar.v",
     "rtl/ftb_read_xbar.v",
     "rtl/ftb_halo_aligner.v",
+    "rtl/ftb_ready_select.v",
     "rtl/ftb_return_buffer.v",
     "rtl/ftb_bist_engine.v",
     "rtl/ftb_bank.v",
@@ -25,14 +26,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ftb_tb",
-    "files": ["model/ftb_model.sv", "tb/ftb_traffic.sv", "tb/ftb_tb.sv"],
+    "files": [
+      "model/ftb_model.sv",
+      "tb/ftb_traffic.sv",
+      "tb/ftb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -53,9 +76,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/ftb_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/ftb_top.sdc"]},
-  "goal": {"figure": "bench_write_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/ftb_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_write_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -7,15 +7,24 @@
     "rtl/ftb_collar.v",
     "rtl/ftb_read_xbar.v",
     "rtl/ftb_halo_aligner.v",
+    "rtl/ftb_ready_select.v",
     "rtl/ftb_return_buffer.v",
     "rtl/ftb_bist_engine.v",
     "rtl/ftb_bank.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "ftb_tb",
     "instance": "dut.u_bank0",
@@ -56,9 +65,22 @@
   },
   "spec": "doc/partition.rst",
   "model": "model/ftb_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bank/config.mk", "sdc": ["constraints/ftb_bank.sdc"]},
-  "goal": {"figure": "bench_read_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bank/config.mk",
+    "sdc": [
+      "constraints/ftb_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

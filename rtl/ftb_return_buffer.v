@@ -44,8 +44,21 @@ module ftb_return_buffer (
   assign head_load_hold = ~has_one & push;
   assign next_load_pop = has_three | (holds_two & push);
   assign next_load_hold = holds_one & push;
-  assign head_load = ready ? head_load_pop : head_load_hold;
-  assign next_load = ready ? next_load_pop : next_load_hold;
+  // Each select stands in its own kept module, so synthesis can't fold
+  // ready into the logic in front of it.
+  ftb_ready_select u_select_head (
+    .ready        (ready),
+    .when_ready   (head_load_pop),
+    .when_waiting (head_load_hold),
+    .selected     (head_load)
+  );
+
+  ftb_ready_select u_select_next (
+    .ready        (ready),
+    .when_ready   (next_load_pop),
+    .when_waiting (next_load_hold),
+    .selected     (next_load)
+  );
 
   // STORE
   wire         store_write;
@@ -156,18 +169,34 @@ module ftb_return_buffer (
   assign write_slot_pop = (push & has_three) ? write_slot_step : write_slot;
   assign read_slot_pop = has_three ? read_slot_step : read_slot;
 
+  wire [15:0] state_pop;
+  wire [15:0] state_hold;
+  wire [15:0] state_next;
+
+  assign state_pop = {count_pop, write_slot_pop, read_slot_pop};
+  assign state_hold = {count_hold, write_slot_hold, read_slot};
+
+  genvar b;
+  generate
+    for (b = 0; b < 16; b = b + 1) begin : g_state_select
+      ftb_ready_select u_select (
+        .ready        (ready),
+        .when_ready   (state_pop[b]),
+        .when_waiting (state_hold[b]),
+        .selected     (state_next[b])
+      );
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (rst) begin
       count <= 4'd0;
       write_slot <= 6'b000001;
       read_slot <= 6'b000001;
-    end else if (ready) begin
-      count <= count_pop;
-      write_slot <= write_slot_pop;
-      read_slot <= read_slot_pop;
     end else begin
-      count <= count_hold;
-      write_slot <= write_slot_hold;
+      count <= state_next[15:12];
+      write_slot <= state_next[11:6];
+      read_slot <= state_next[5:0];
     end
   end
 

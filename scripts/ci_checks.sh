@@ -31,6 +31,7 @@ run_step bank_function make --no-print-directory bench-bank
 run_step bank_gpl make --no-print-directory bank-gpl
 run_step floorplan_check make --no-print-directory bank-check-gpl
 run_step floorplan_check_bad_input make --no-print-directory bank-check-bad
+run_step flow_checks_bad_inputs make --no-print-directory bank-check-flow
 
 # EARLY SIGN-OFF
 run_step bank_early make --no-print-directory early-bank

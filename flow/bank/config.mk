@@ -13,6 +13,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   ftb_subbank_arbiter.v \
   ftb_read_xbar.v \
   ftb_halo_aligner.v \
+  ftb_ready_select.v \
   ftb_return_buffer.v \
   ftb_bist_engine.v \
   ftb_clock_gate.v)
@@ -26,6 +27,11 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_HIERARCHICAL = 0
+
+# The return buffer's ready selects stay separate cells, so that rdN_ready
+# meets one select behind its port buffer and is not folded into the count
+# and slot logic.
+export SYNTH_KEEP_MODULES = ftb_ready_select
 
 # The stock adder map brings HAxp5 cells, which repair can't size, into
 # the aligner's shift decode. ABC's area script maps for delay and leaves
