@@ -34,8 +34,8 @@ steps.
 - Each clock's flops are ordered along a serpentine over the die, in bands
   that run east and west in turn from the north edge down. The script tries
   bands of 2, 3, 4, 6 and 8 um and keeps the order with the shortest path.
-  That order is cut into chains of equal length, which differ by one flop at
-  most.
+  That order is cut into chains of equal length. A synchronizer pair is never
+  split, so a cut may move by one flop.
 - Each chain takes the free port pair nearest to its two ends.
 
 The connections are then made.
