@@ -1250,31 +1250,40 @@ module ftb_tb;
     bring_up();
     set_config(16'h1842);
     for (int i = 0; i < 12; i++) begin
-      int handshake = i % 2;
-      int kind = (i / 2) % 3;
-      real offset = (i * 7.3) - 48.0 * $floor(i * 7.3 / 48.0);
+      int handshake = (i / 3) % 2;
+      int kind = i % 3;
+      bit late = i >= 6;
+      real offset = late ? 2.0 + 5.0 * (i - 6) : 4.0 + 12.0 * i;
       bit [31:0] data;
       bit error;
       bit aborted;
+      realtime start_time;
       realtime reset_time;
       realtime done_time;
+      bit done;
       string domain;
       string transfer;
       string outcome;
+      string when;
 
       start_random();
       traffic.ready_mode = 2;
       traffic.ready_pct = 75;
       cycles(60 + $urandom_range(60));
 
-      // An access across the clocks and a reset at one phase of it
+      // An access across the clocks, and a reset while its request and
+      // acknowledge rise or, later in the sweep, while they return to zero
+      start_time = $realtime;
+      done = 0;
       fork
         begin
           if (handshake == 0) apb_access(1, ADDRESS_CONTROL, 0, data, error, aborted);
           else apb_access(0, ADDRESS_STATUS, 0, data, error, aborted);
           done_time = $realtime;
+          done = 1;
         end
         begin
+          if (late) wait (done);
           #(offset);
           reset_time = $realtime;
           if (kind == 0) begin
@@ -1292,8 +1301,14 @@ module ftb_tb;
       domain = kind == 0 ? "core" : kind == 1 ? "APB" : "both";
       transfer = handshake == 0 ? "command" : "snapshot";
       outcome = aborted ? "aborted" : error ? "ended with pslverr" : "completed";
-      $display("NOTE reset %0d: %s reset %0.1f ns into a %s, access %s", i, domain, offset, transfer, outcome);
-      if (kind == 0 && !aborted && done_time - reset_time > 35.0 && !error) fail("an access across a core reset completed without pslverr");
+      when = late ? "after" : "into";
+      $display("NOTE reset %0d: %s reset %0.1f ns %s a %s of %0.1f ns, access %s", i, domain, offset, when, transfer,
+               done_time - start_time, outcome);
+      // The APB side sees a core reset within four pclk edges, and the access
+      // ends at the rising edge 5 ns before done_time.
+      if (kind == 0 && !aborted && done_time - 5.0 - reset_time >= 40.0 && !error) begin
+        fail($sformatf("an access ended %0.1f ns into a core reset without pslverr, reading %h", done_time - 5.0 - reset_time, data));
+      end
       if (!aborted && error && done_time < reset_time) fail("an access before the reset ended with pslverr");
       if (kind == 1 && !aborted && done_time > reset_time) fail("an access across an APB reset completed");
 
