@@ -4,9 +4,9 @@ Scan and BIST connection
 Chippewa-FTB is tested in two ways. Scan covers the logic of the top and of all
 eight banks through 88 chains. The 32 SRAM macros are tested at speed by a
 March C- BIST engine in every bank, run by a controller in the top and read out
-over APB. The chain counts and lengths below are planned from our flop counts.
-The real lengths come from the first synthesis and scan insertion, and none
-has been produced yet.
+over APB. The chain lengths below come from the chains stitched after global
+placement of each level (the scan chain notes describe how), on the placed
+databases of the trial netlist runs.
 
 Scan
 ----
@@ -22,9 +22,9 @@ chains. The macros are not scanned.
   ``presetn`` straight from their pins to the logic. It also sets the collar
   bypass, which takes the read data of each collar from the macro's data
   inputs, so the crossbar behind the macro is loaded and observed by scan.
-- In ``shift`` both clocks run at 5 ns from the tester and are timed as
-  related, so a chain may pass between the ``clk`` and ``pclk`` domains. Scan
-  ports have 2 ns budgets in that mode.
+- In ``shift`` both clocks run at 5 ns from the tester. Each chain holds the
+  flops of one clock only, so no lockup latch is needed. Scan ports have 2 ns
+  budgets in that mode.
 
 Chains
 ~~~~~~
@@ -35,22 +35,24 @@ Chains
    * - Top ports
      - Connected to
      - Chains
-     - Planned length
+     - Length (flops)
    * - ``scan_in[10b+k]``, ``scan_out[10b+k]``
      - ``u_bank<b>`` ``scan_in[k]``, ``scan_out[k]`` (``b`` 0 to 7, ``k`` 0
        to 9)
      - 80
-     - about 280 flops
+     - 284 or 285
    * - ``scan_in[80+j]``, ``scan_out[80+j]``
      - Top chain ``j`` (``j`` 0 to 7)
      - 8
-     - about 325 flops
+     - seven ``clk`` chains of 388 or 389, one ``pclk`` chain of 86
 
-The limit is 400 flops a chain, and we keep 15% spare (340 flops). A bank of
-about 2,800 flops needs nine chains at least, and ten give about 280 each. The
-top's 2,600 flops fit in eight of about 325. The bank's scan pins are on its
-north edge and the top's on the north edge of the die. Until the chains are
-stitched, ``scan_out`` of every bank is 0.
+The limit is 400 flops a chain, and we planned 15% spare (340 flops). A bank
+has 2,842 scan flops, and ten chains of 284 or 285 keep the spare. The top has
+2,721 ``clk`` and 86 ``pclk`` scan flops. With one clock a chain, its seven
+``clk`` chains hold 388 or 389 flops, under the limit but without the planned
+spare. The port that carries the ``pclk`` chain is chosen by nearness and is
+given in the chain list that the stitch writes. The bank's scan pins are on
+its north edge and the top's on the north edge of the die.
 
 Inversion
 ~~~~~~~~~
@@ -58,7 +60,7 @@ Inversion
 The ``SDFH`` flop has only a ``QN`` output, so it inverts between its scan input
 and the next flop's scan input. A bit shifted into a chain of ``n`` flops
 leaves it inverted when ``n`` is odd. The scan shift simulation takes the
-length of every chain from the stitched netlist and expects this parity.
+length of every chain from the chain list and expects this parity.
 
 BIST
 ----
