@@ -105,7 +105,6 @@ package ftb_model_pkg;
     int next_pointer [4];
     bit grant_write;
     bit grant_read [2];
-    bit conflict_seen;
 
     // SCOREBOARD
     bit resident [ROWS];
@@ -253,7 +252,6 @@ package ftb_model_pkg;
       grant_write = 0;
       grant_read[0] = 0;
       grant_read[1] = 0;
-      conflict_seen = 0;
       for (int s = 0; s < 4; s++) begin
         int count = 0;
         int winner = -1;
@@ -268,10 +266,7 @@ package ftb_model_pkg;
         if (winner == 0) grant_write = 1;
         if (winner == 1) grant_read[0] = 1;
         if (winner == 2) grant_read[1] = 1;
-        if (count >= 2) begin
-          next_pointer[s] = (winner + 1) % 3;
-          conflict_seen = 1;
-        end
+        if (count >= 2) next_pointer[s] = (winner + 1) % 3;
       end
     endfunction
 

@@ -114,6 +114,7 @@ module ftb_tb;
   bit [31:0] expected_fail = 0;
 
   ftb_model model;
+  ftb_traffic traffic;
 
   initial begin
     model = new();
@@ -170,8 +171,6 @@ module ftb_tb;
     $display("BENCH FAIL");
     $finish;
   end
-
-  ftb_traffic traffic;
 
   // OBSERVATION STATE
   bit core_in_reset = 1;
@@ -246,13 +245,6 @@ module ftb_tb;
     return text;
   endfunction
 
-  function automatic bit data_matches(word_t seen, return_t expected);
-    for (int b = 0; b < 8; b++) begin
-      if (seen[128*b +: 128] != expected.data[128*b +: 128]) return 0;
-    end
-    return 1;
-  endfunction
-
   function automatic void compare_outputs();
     for (int n = 0; n < 2; n++) begin
       if (rq_ready[n] !== model.rq_ready(n)) begin
@@ -263,7 +255,7 @@ module ftb_tb;
       end else if (rd_valid[n] && model.rd_head(n).known) begin
         return_t expected = model.rd_head(n);
         words_checked++;
-        if (!data_matches(rd_data[n], expected)) begin
+        if (rd_data[n] != expected.data) begin
           fail($sformatf("rd%0d_data differs in%s (read accepted at edge %0d)", n, lane_report(rd_data[n], expected.data),
                          expected.accepted));
         end
@@ -1035,8 +1027,6 @@ module ftb_tb;
   endtask
 
   task automatic test_bist_fault();
-    int bist_cycles;
-    bit ran;
     bring_up();
     set_config(16'h1842);
     if (expected_fail == 0) fail("no memory fault named by +ram_fault");

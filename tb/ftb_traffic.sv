@@ -183,10 +183,6 @@ package ftb_traffic_pkg;
       push_read(port, make_request(layer, row, word, shift, join_slice, consumer, last), -1, 0, -1);
     endfunction
 
-    function void read_after_write(int port, int layer, int row, int word, int consumer, bit last, int after_writes);
-      push_read(port, make_request(layer, row, word, 0, 0, consumer, last), -1, 0, after_writes);
-    endfunction
-
     // Row index counts the rows of the layer since reset or BIST.
     function void read_row(int port, int layer, int index, int word, int shift, bit join_slice, int consumer, bit last);
       push_read(port, make_request(layer, index % RESIDENT_ROWS, word, shift, join_slice, consumer, last), layer, index + 1, -1);
