@@ -173,8 +173,12 @@ module ftb_return_buffer (
   wire [15:0] state_hold;
   wire [15:0] state_next;
 
-  assign state_pop = {count_pop, write_slot_pop, read_slot_pop};
-  assign state_hold = {count_hold, write_slot_hold, read_slot};
+  // The reset is folded into both candidates, so the select drives the
+  // flops directly.
+  localparam [15:0] STATE_RESET = {4'd0, 6'b000001, 6'b000001};
+
+  assign state_pop = rst ? STATE_RESET : {count_pop, write_slot_pop, read_slot_pop};
+  assign state_hold = rst ? STATE_RESET : {count_hold, write_slot_hold, read_slot};
 
   genvar b;
   generate
@@ -189,15 +193,9 @@ module ftb_return_buffer (
   endgenerate
 
   always @(posedge clk) begin
-    if (rst) begin
-      count <= 4'd0;
-      write_slot <= 6'b000001;
-      read_slot <= 6'b000001;
-    end else begin
-      count <= state_next[15:12];
-      write_slot <= state_next[11:6];
-      read_slot <= state_next[5:0];
-    end
+    count <= state_next[15:12];
+    write_slot <= state_next[11:6];
+    read_slot <= state_next[5:0];
   end
 
 endmodule
