@@ -551,6 +551,12 @@ module ftb_tb;
     traffic.random_reads = 1;
   endtask
 
+  // Bits 8 to 11 of STATUS: unwritten, release, range, order.
+  task automatic check_misuse(input string what, input bit [3:0] flags);
+    if (model.status()[11:8] != flags) fail($sformatf("%s: the case raised flags %b in the model, meant %b", what, model.status()[11:8], flags));
+    check_status(what);
+  endtask
+
   function automatic void check_legal(string what);
     if (model.status() & 32'hF00) fail($sformatf("%s: legal traffic raised misuse flags %h", what, model.status() & 32'hF00));
   endfunction
@@ -831,14 +837,15 @@ module ftb_tb;
     traffic.read(0, 0, 0, 0, 0, 0, 1, 0);
     wait_idle();
 
-    // A waiting write taken one edge before, at and after the edge that frees its slot
+    // A waiting write taken one edge before, at and after the edge that frees
+    // its slot, with the freeing release on either port
     for (int l = 0; l < 4; l++) begin
-      for (int d = 0; d < 3; d++) begin
-        int slot = l == 0 ? d + 1 : d;
+      for (int k = 0; k < 6; k++) begin
+        int slot = l == 0 ? k + 1 : k;
         @(posedge clk);
         edge_now = model.edge_count;
-        traffic.read(l % 2, l, slot, 3, 0, 0, (l + 1) % 4, 1);
-        traffic.push_write_at(l, edge_now + 2 + d);
+        traffic.read(k % 2, l, slot, 3, 0, 0, (l + 1) % 4, 1);
+        traffic.push_write_at(l, edge_now + 2 + k / 2);
         for (int w = 1; w < 4; w++) traffic.push_write(l, 1);
         wait_idle();
       end
@@ -846,7 +853,7 @@ module ftb_tb;
 
     // Release of every row, each consumer from the slot after its last release
     for (int l = 0; l < 4; l++) begin
-      last = l == 0 ? 3 : 2;
+      last = l == 0 ? 6 : 5;
       for (int k = 1; k <= RESIDENT_ROWS; k++) traffic.read(l % 2, l, (last + k) % RESIDENT_ROWS, k % 4, 0, 0, (l + 1) % 4, 1);
     end
     wait_idle();
@@ -858,60 +865,60 @@ module ftb_tb;
     traffic.read(0, 3, 5, 1, 0, 0, 0, 0);
     traffic.read(1, 0, 1, 2, 0, 0, 2, 0);
     wait_idle();
-    check_status("STATUS after reads of rows not resident");
+    check_misuse("STATUS after reads of rows not resident", 4'b0001);
     clear_errors();
 
     // Release by a consumer whose bit is clear, then by its own consumer
     traffic.push_row(1);
     wait_idle();
-    traffic.read(0, 1, 3, 0, 0, 0, 3, 1);
+    traffic.read(0, 1, 6, 0, 0, 0, 3, 1);
     wait_idle();
-    check_status("STATUS after a release by a consumer not in the mask");
+    check_misuse("STATUS after a release by a consumer not in the mask", 4'b1010);
     clear_errors();
-    traffic.read(1, 1, 3, 1, 0, 0, 2, 1);
+    traffic.read(1, 1, 6, 1, 0, 0, 2, 1);
     wait_idle();
     if (model.resident_count(1) != 0) fail("the row was not freed by its own consumer");
 
     // Release of a row that is not resident
     traffic.read(0, 3, 0, 0, 0, 0, 1, 1);
     wait_idle();
-    check_status("STATUS after a release of a row not resident");
+    check_misuse("STATUS after a release of a row not resident", 4'b0011);
     clear_errors();
 
     // One consumer releasing a row on both ports at once
     traffic.push_row(1);
     wait_idle();
-    traffic.read(0, 1, 4, 0, 0, 0, 2, 1);
-    traffic.read(1, 1, 4, 1, 0, 0, 2, 1);
+    traffic.read(0, 1, 7, 0, 0, 0, 2, 1);
+    traffic.read(1, 1, 7, 1, 0, 0, 2, 1);
     wait_idle();
-    check_status("STATUS after a double release");
+    check_misuse("STATUS after a double release", 4'b1010);
     clear_errors();
 
     // Releases out of slot order
     traffic.push_row(1);
     traffic.push_row(1);
     wait_idle();
-    traffic.read(0, 1, 6, 0, 0, 0, 2, 1);
+    traffic.read(0, 1, 9, 0, 0, 0, 2, 1);
     wait_idle();
-    check_status("STATUS after a release out of order");
+    check_misuse("STATUS after a release out of order", 4'b1000);
     clear_errors();
-    traffic.read(0, 1, 5, 0, 0, 0, 2, 1);
+    traffic.read(0, 1, 8, 0, 0, 0, 2, 1);
     wait_idle();
-    check_status("STATUS after the late release");
+    check_misuse("STATUS after the late release", 4'b1000);
     clear_errors();
 
     // Read of a row whose write is under way
     traffic.push_write(2, 0);
     traffic.push_write(2, 0);
     wait_idle();
-    traffic.read(0, 2, 3, 0, 0, 0, 3, 0);
+    traffic.read(0, 2, 6, 0, 0, 0, 3, 0);
     wait_idle();
     traffic.push_write(2, 0);
     traffic.push_write(2, 0);
     wait_idle();
-    check_status("STATUS after a read of a row being written");
+    check_misuse("STATUS after a read of a row being written", 4'b0001);
     clear_errors();
-    traffic.read(1, 2, 3, 2, 0, 0, 3, 1);
+    traffic.read(1, 2, 6, 2, 0, 0, 3, 1);
     wait_idle();
 
     // APB decode
