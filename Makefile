@@ -20,7 +20,7 @@ help:
 
 # FUNCTION
 bench:
-	$(SIGNOFF) run signoff/ftb_top.toml -j $(JOBS) --only lock,design,bench --out build/ci/top_function
+	$(SIGNOFF) run signoff/ftb_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/ci/top_function
 
 bench-bank:
 	$(SIGNOFF) run signoff/ftb_bank.toml -j $(JOBS) --only lock,design,bench --out build/ci/bank_function

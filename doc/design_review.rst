@@ -7,8 +7,9 @@ only faults they could show. Every finding was fixed in the plan, and the fixes
 are part of *Chippewa-FTB design plan* and *Chippewa-FTB interface*. A second
 review of the corrected plan worked five more cases, listed after the first.
 
-None of the covering tests exists yet. Each is marked planned with the
-testbench run (``+test=NAME``) or sign-off run that will hold it.
+The testbench runs named below (``+test=NAME``) exist and pass on the RTL
+(sign-off function check, bench item, 16 of 16). Timing and layout checks that
+have not been run yet are marked planned.
 
 First review
 ------------
@@ -29,8 +30,8 @@ First review
      - serious
      - Every ready is gated by a run flop that the reset synchronizer clears
        and that sets at the first edge after release.
-     - planned: ``reset_core``, ``reset_apb``, ``reset_both``, four-state
-       reset simulation
+     - ``reset_core``, ``reset_apb``, ``reset_both``, four-state reset
+       check
    * - R2
      - Toggle crossings give results that depend on history after a reset of
        one side. An APB reset after one ``CONFIG`` write makes the core load
@@ -40,7 +41,7 @@ First review
      - Four-phase handshakes on levels, with data held by the sender. The core
        pulls the whole configuration after its own reset. Every one-sided
        reset has a specified outcome.
-     - planned: ``reset_apb``, ``reset_core``, ``reset_both``, sign-off
+     - ``reset_apb``, ``reset_core``, ``reset_both``. Planned: sign-off
        crossing check
    * - R3
      - A fail bit set in one cycle and ``bist_busy`` falling in the next flip a
@@ -49,7 +50,7 @@ First review
      - serious
      - APB requests a snapshot of the status through the handshake. Every
        status bit is sticky or a level.
-     - planned: ``bist``, ``bist_fault``
+     - ``bist``, ``bist_fault``
    * - R4
      - BIST started when every port was idle. A row with words 0 and 1
        written is cleared without a credit and its word pointer stays at 2. A
@@ -60,7 +61,7 @@ First review
      - A start lowers every ready from a register and waits up to 64 cycles
        for the pipelines to drain. BIST runs only with no resident slot and
        every word pointer at 0, and is otherwise refused.
-     - planned: ``bist_refused``, ``bist``
+     - ``bist_refused``, ``bist``
    * - R5
      - Macros clocked 60 ps after their drivers need 60 + 50 + 8 = 118 ps of
        hold against an earliest arrival of about 65 ps at FF, so all 552 macro
@@ -76,7 +77,7 @@ First review
        free.
      - serious
      - ``cr_count`` with two bits a layer.
-     - planned: ``conflicts``, protocol model
+     - ``conflicts`` (``cr_count`` of 2 and 3). Planned: protocol model
    * - R7
      - Reads accepted before their row was written deadlocked the single
        request register. In a 3x3 chain L0, L1, L2, two reads of L1 row 5 wait
@@ -85,14 +86,14 @@ First review
      - serious
      - A row is requested only after the transfer of its last word. Every read
        then returns within 7 cycles.
-     - planned: ``workload``, ``latency``, ``random``, both Murphi models
+     - ``workload``, ``latency``, ``random``. Planned: both Murphi models
    * - R8
      - A scoreboard lookup at acceptance takes about 470 ps even in SLVT,
        against the 402 ps left behind the 480 ps request budget.
      - serious
      - A read is compared with the write register only. The write's next slot
        is looked up a cycle ahead. Misuse is flagged a cycle later.
-     - planned: request port timing in sign-off, ``misuse``
+     - ``misuse``. Planned: request port timing in sign-off
    * - R9
      - ``rdN_ready`` was budgeted at 150 um. It runs about 400 um, 126 um of
        it over the south row, to 2,048 register bits in eight banks, and
@@ -101,7 +102,7 @@ First review
      - Each bank loads its head and next registers through about eight clock
        gates enabled by ``rdN_ready``. The ready pins sit at the middle of the
        south edge.
-     - planned: ``ready_toggle``, flat timing of the read ports
+     - ``ready_toggle``. Planned: flat timing of the read ports
    * - R10
      - ``scan_en`` was timed only in ``bist``, at 909 ps, to about 25,000 pins
        up to 550 um apart.
@@ -116,7 +117,8 @@ First review
      - minor
      - The estimate counts the port buffers. The first synthesis reports every
        level against it, and no logic is added to reach a size.
-     - planned: first synthesis of each level
+     - First synthesis: 13,946 bank cells and 13,408 top cells, no logic
+       added
 
 The first review also recounted the head-to-ready paths at about 460 ps at RVT
 against 402 ps. This is met by placement and by LVT and SLVT on those paths,
@@ -145,7 +147,7 @@ Second review
      - ``wr_ready`` stays low after every core reset until the first
        configuration pull has been loaded. The pull waits out an APB reset
        that is under way.
-     - planned: ``reset_core``, ``reset_both``
+     - ``reset_core``, ``reset_both``
    * - S2
      - Rows freed out of order return a credit for a slot that cannot yet be
        written. With a layer full, port 0's final read of slot 0 is held back
@@ -156,7 +158,7 @@ Second review
      - Each consumer releases a layer's rows in slot order, each release only
        after the previous one was transferred. Violations set ``err_order``.
        The rule is part of the protocol model.
-     - planned: protocol model, ``conflicts``, ``misuse``
+     - ``conflicts``, ``misuse`` (``err_order``). Planned: protocol model
    * - S3
      - If port delays counted from the clock pin, the request-ready path would
        leave only 2 ps for clock insertion delay.
@@ -170,11 +172,13 @@ Second review
        slot, because the slot pointers were not reset.
      - serious
      - BIST sets every slot pointer to 0. A refused BIST changes nothing.
-     - planned: ``bist``, ``bist_refused``
+     - ``bist`` (rows land in slot 0 of every layer after BIST),
+       ``bist_refused``
    * - S5
      - The change of the BIST select was never timed at the core clock.
      - minor
      - ``func`` leaves the select free, so its change is timed at 909 ps. The
        BIST engine keeps every memory enable low for six cycles around each
        change.
-     - planned: ``func`` timing in sign-off, ``bist``
+     - ``bist`` (no transfer lost at the switch). Planned: ``func`` timing in
+       sign-off
