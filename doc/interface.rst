@@ -148,6 +148,11 @@ The APB ports follow AMBA APB (``apb_psel``, ``apb_penable``, ``apb_pwrite``,
 ``apb_pready``, ``apb_pslverr``) on ``pclk``. ``scan_en``, ``test_mode``,
 ``scan_in[87:0]`` and ``scan_out[87:0]`` are described in the scan and BIST
 connection notes. In functional use ``scan_en`` and ``test_mode`` are 0.
+With ``test_mode`` at 1 the two reset synchronizers are bypassed: ``rst_n``
+and ``presetn`` then reset their domains at the next edge of their clocks and
+release them at the first edge after they rise, so the run flop sets at the
+second edge and ``rqN_ready`` can be high after it. The rest of the block
+behaves as in functional use while ``scan_en`` is 0.
 
 Normal operation
 ----------------
@@ -270,8 +275,14 @@ that keeps competing therefore waits at most two cycles.
      - The write waits (``wr_ready`` low) until the slot is freed. The slot
        is freed one cycle after the grant of the freeing read, so that read
        reaches the memory first.
-   * - Write and read of one row that is not complete (a misuse)
-     - Order free: the read returns the old or the new word. Error flagged.
+   * - Read transferred at the same edge as its row's last word (a misuse
+       of the request rule)
+     - The read waits for that word to reach the memory and returns the new
+       data. ``err_unwritten`` is set.
+   * - Read of a row whose last word has not been transferred (a misuse)
+     - The read is served from the memory as it stands, in rotating order
+       with any write of that row, so it returns the old or the new words.
+       ``err_unwritten`` is set.
 
 Misuse
 ~~~~~~
