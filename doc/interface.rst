@@ -149,9 +149,10 @@ The APB ports follow AMBA APB (``apb_psel``, ``apb_penable``, ``apb_pwrite``,
 ``scan_in[87:0]`` and ``scan_out[87:0]`` are described in the scan and BIST
 connection notes. In functional use ``scan_en`` and ``test_mode`` are 0.
 With ``test_mode`` at 1 the two reset synchronizers are bypassed: ``rst_n``
-and ``presetn`` then reset their domains at the next edge of their clocks and
-release them at the first edge after they rise, so the run flop sets at the
-second edge and ``rqN_ready`` can be high after it. The rest of the block
+and ``presetn`` then act on their domains directly. The run flop sets at the
+first ``clk`` edge after ``rst_n`` rises, and a request can be transferred at
+the edge after that. The APB side likewise answers from the second ``pclk``
+edge after ``presetn`` rises, plus its settling wait states. The rest of the block
 behaves as in functional use while ``scan_en`` is 0.
 
 Normal operation
