@@ -1,0 +1,44 @@
+Runs
+====
+
+One line a run that decided something. Times are setup slack at the slow
+corner (ASAP7 SS, 5% OCV, 27 ps uncertainty) in ``func``; ``bist`` gave the
+same figures in every bank run so far. Hold is judged only once a clock tree
+exists. Area is standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - bank-p1
+     - 7c0b31e
+     - bank
+     - detailed placement
+     - -49.6
+     - -655.5
+     - not run
+     - not run
+     - not run
+     - 2,153
+     - bank_placement.rst
+   * - bank-p2
+     - 9a88f7a
+     - bank
+     - detailed placement
+     - -28.9
+     - -339.6
+     - not run
+     - not run
+     - not run
+     - 2,107
+     - bank_placement.rst
