@@ -119,10 +119,34 @@ proc has_load {name} {
   return 0
 }
 
+# A node or net of the SPEF that the reader cannot find is left out of the
+# net with only a warning, so every warning stops the run.
+proc read_level_spef {args} {
+  global spef_warnings
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    fail "read_spef $args: $message"
+  }
+  foreach line [split $text "\n"] {
+    if {[string match Warning* $line]} {
+      lappend spef_warnings $line
+    }
+  }
+}
+
 if {$parasitics eq "spef"} {
-  read_spef $top_spef
+  set spef_warnings {}
+  read_level_spef $top_spef
   foreach bank $banks {
-    read_spef -path $bank $bank_spef
+    read_level_spef -path $bank $bank_spef
+  }
+  if {[llength $spef_warnings]} {
+    set file [open $reports/${run}_spef_warnings.rpt w]
+    puts $file [join $spef_warnings "\n"]
+    close $file
+    fail "[llength $spef_warnings] warnings while reading the SPEF, first: [lindex $spef_warnings 0]"
   }
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -133,7 +157,8 @@ if {$parasitics eq "spef"} {
     fail "the annotation report could not be read"
   }
   set missing {}
-  foreach line [split $annotation "\n"] {
+  set unannotated_part [string range $annotation 0 [string first "partially" $annotation]]
+  foreach line [split $unannotated_part "\n"] {
     if {[regexp {^ (\S+)$} $line -> name] && [has_load $name]} {
       lappend missing $name
     }
@@ -142,7 +167,7 @@ if {$parasitics eq "spef"} {
     set file [open $reports/${run}_unannotated.rpt w]
     puts $file $annotation
     close $file
-    fail "[llength $missing] loaded drivers without parasitics and $partial partly annotated, first [lindex $missing 0], listed in $reports/${run}_unannotated.rpt"
+    fail "[llength $missing] loaded drivers without parasitics and $partial with some loads left out, listed in $reports/${run}_unannotated.rpt"
   }
   puts "flat_timing: every loaded driver annotated from $top_spef and $bank_spef, and $unannotated unannotated drivers have no load"
 } else {
