@@ -396,7 +396,11 @@ if {"clock" in $items} {
   } else {
     apply_kit_settings
     if {$routed} {
+      file mkdir build/checks/targets
+      define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef build/checks/targets/$level.spef
+      read_spef build/checks/targets/$level.spef
       set source "extracted"
     } else {
       estimate_parasitics -placement
