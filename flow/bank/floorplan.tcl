@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+set_thread_count 8
 source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/bank/grid.tcl
@@ -9,7 +10,7 @@ set memory_view $platform/lib/NLDM/fakeram_256x128.lib
 read_kit_liberty [dict create slow $memory_view fast $memory_view]
 read_kit_lef
 read_lef $platform/lef/fakeram_256x128.lef
-read_verilog build/ftb_bank/orfs/results/asap7/ftb_bank/base/1_2_yosys.v
+read_verilog build/ftb_bank/synth/ftb_bank.v
 link_design ftb_bank
 apply_kit_settings
 set block [ord::get_db_block]

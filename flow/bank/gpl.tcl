@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+set_thread_count 8
 source flow/common/checks.tcl
 
 set memory_view $platform/lib/NLDM/fakeram_256x128.lib
@@ -48,6 +49,10 @@ foreach port {rd0_ready rd1_ready} entry [lrange $south_rows 0 1] {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60
+
+# SCAN CHAINS
+set scan_chain_file build/ftb_bank/4_gpl.chains
+source flow/common/scan_stitch.tcl
 
 # CHECKS
 global_connect

@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+set_thread_count 8
 source flow/common/checks.tcl
 source flow/bank/grid.tcl
 

@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+set_thread_count 8
 source flow/common/checks.tcl
 
 set memory_view $platform/lib/NLDM/fakeram_256x128.lib

@@ -1,15 +1,33 @@
 source flow/common/kit.tcl
+set_thread_count 8
 source flow/common/checks.tcl
 
 set stage $::env(BANK_STAGE)
 set mode $::env(SIGNOFF_MODE)
 set memory_view $platform/lib/NLDM/fakeram_256x128.lib
 read_kit_liberty [dict create slow $memory_view fast $memory_view]
-read_db build/ftb_bank/$stage.odb
+set database [dict get {5_place 5_place.odb 6_cts 6_cts.odb 7_grt 7_grt.odb final final/ftb_bank.odb} $stage]
+read_db build/ftb_bank/$database
 apply_kit_settings
+set ::clock_tree_built [expr {$stage ne "5_place"}]
 read_constraints constraints/ftb_bank.sdc
 check_constraints
-estimate_parasitics -placement
+
+# PARASITICS
+# The routed bank reads its extracted parasitics once for each corner.
+switch $stage {
+  5_place - 6_cts {
+    estimate_parasitics -placement
+  }
+  7_grt {
+    estimate_parasitics -global_routing
+  }
+  final {
+    foreach corner {slow fast} {
+      read_spef -corner $corner build/ftb_bank/final/ftb_bank.spef
+    }
+  }
+}
 
 set report [open build/ftb_bank/reports/${stage}_$mode.rpt w]
 
@@ -59,14 +77,28 @@ puts $report [format "flavors RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" \
 
 # TIMING
 foreach corner {slow fast} {
-  puts $report [format "setup %s: WNS %.1f ps, TNS %.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]]
+  foreach check {setup hold} min_max {max min} {
+    puts $report [format "%s %s: WNS %.1f ps, TNS %.1f ps" $check $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $min_max]]]
+  }
 }
 puts $report "\nworst endpoints at the slow corner"
 foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -corner slow] {
   puts $report [format "%8.1f  %s -> %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+puts $report "\nworst hold endpoints at the fast corner"
+foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -corner fast] {
+  puts $report [format "%8.1f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 close $report
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 1 >> build/ftb_bank/reports/${stage}_$mode.rpt
+set file build/ftb_bank/reports/${stage}_$mode.rpt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $file
+report_checks -path_delay min -corner fast -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $file
+if {$::clock_tree_built} {
+  report_clock_skew -digits 1 >> $file
+  report_clock_latency -digits 1 >> $file
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file

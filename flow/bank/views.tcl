@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+set_thread_count 8
 source flow/common/checks.tcl
 source flow/bank/grid.tcl
 
@@ -10,7 +11,7 @@ set memory_view $platform/lib/NLDM/fakeram_256x128.lib
 # bank instead blocks M1 to M5 whole and M6 between the bands, and leaves
 # the bands and M7 to the top.
 if {$view eq "lef"} {
-  read_db build/ftb_bank/5_place.odb
+  read_db build/ftb_bank/final/ftb_bank.odb
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
@@ -66,10 +67,11 @@ if {$view eq "lef"} {
 # TIMING MODEL
 if {$view in {slow fast}} {
   read_kit_liberty [dict create $view $memory_view]
-  read_db build/ftb_bank/5_place.odb
+  read_db build/ftb_bank/final/ftb_bank.odb
   apply_kit_settings
   set ::timing_model 1
+  set ::clock_tree_built 1
   read_constraints constraints/ftb_bank.sdc
-  estimate_parasitics -placement
+  read_spef -corner $view build/ftb_bank/final/ftb_bank.spef
   write_timing_model -library_name ftb_bank_$view -cell_name ftb_bank build/ftb_bank/views/ftb_bank_$view.lib
 }

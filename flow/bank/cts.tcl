@@ -1,0 +1,271 @@
+source flow/common/kit.tcl
+set_thread_count 8
+source flow/common/checks.tcl
+source flow/bank/grid.tcl
+
+set memory_view $platform/lib/NLDM/fakeram_256x128.lib
+read_kit_liberty [dict create slow $memory_view fast $memory_view]
+read_db build/ftb_bank/5_place.odb
+apply_kit_settings
+set block [ord::get_db_block]
+
+read_constraints constraints/ftb_bank.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a tree of their own, away from
+# the registers that drive them. Their clock pins are taken off the clock
+# net here and hung on the register tree once it is built.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories $inst
+  }
+}
+set memories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $memories]
+set clock_net [[$block findBTerm clk] getNet]
+foreach memory $memories {
+  set pin [$memory findITerm clk]
+  if {[$pin getNet] ne $clock_net} {
+    error "[$memory getName]/clk is not on the clock net"
+  }
+  $pin disconnect
+}
+
+# CLOCK GATE SPLIT
+# A gate that drives a whole head or store register sits a full subtree
+# ahead of its flops, and that subtree's delay comes off the rdN_ready path
+# to its enable. Each gate is split by halving its flops along the longer
+# side until a group holds at most 16, and every group gets its own gate
+# beside it, which drives the flops without further buffers.
+proc split_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $index] $iterm}]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gates [lsort [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]]
+set gate_count 0
+foreach name $gates {
+  set gate [$block findInst $name]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [split_groups $sinks 16]
+  $gate swapMaster $gate_master
+  set part 0
+  foreach group $groups {
+    if {$part == 0} {
+      set part_gate $gate
+    } else {
+      set part_gate [odb::dbInst_create $block $gate_master ${name}_part$part]
+      foreach pin {CLK ENA SE} {
+        [$part_gate findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set part_net [odb::dbNet_create $block [$gated_net getName]_part$part]
+      [$part_gate findITerm GCLK] connect $part_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+    }
+    set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+    $part_gate setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $part_gate setPlacementStatus PLACED
+    incr part
+    incr gate_count
+  }
+}
+puts "clock gates: [llength $gates] split into $gate_count"
+detailed_placement
+
+# CLOCK TREE
+# Leaves of at most 16 sinks within 20 um keep every clock pin well under
+# the 60 ps slew limit at the slow corner.
+set_max_transition 50 -clock_path [get_clocks clk]
+clock_tree_synthesis \
+  -clk_nets clk \
+  -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 20 \
+  -apply_ndr none
+
+# ROOT BUFFER
+# The builder drives its branches from the middle of the sinks, over 100 um
+# from the pin, so the port's driver would see the whole wire. A strong
+# buffer at the west channel, the nearest free place to the pin over
+# memory 0, takes the port's loads and drives that wire itself.
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {[[[lindex $memories 0] getBBox] xMax] / 1e3 + $macro_halo + 0.5}]
+set root_y [expr {[$clock_pin yMin] / 1e3}]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net clk -location [list $root_x $root_y] \
+  -buffer_name clock_root -net_name clock_root
+puts [format "root buffer at %.1f %.1f um" $root_x $root_y]
+
+set ::clock_tree_built 1
+read_constraints constraints/ftb_bank.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
+# MEMORY CLOCK TAPS
+# Each memory gets a buffer of its own beside its clock pin, fed from the
+# ungated tree net that brings the memory clock nearest to 15 ps ahead of
+# the earliest register that drives the memory's inputs. A later memory
+# clock would add to its 55 ps hold.
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+      lappend nets {*}[tree_nets $out]
+    }
+  }
+  return $nets
+}
+
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [get_property $pin arrival_max_rise]
+    }
+  }
+  return 0
+}
+
+proc driver_arrivals {memory} {
+  set inputs [get_pins -of_objects [get_cells [$memory getName]] -filter "direction == input"]
+  set late {}
+  set early {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} {
+      lappend late [get_property $clock_pin arrival_max_rise]
+      lappend early [get_property $clock_pin arrival_min_rise]
+    }
+  }
+  return [list $late $early]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+report_worst_slack -max
+set tree [tree_nets $clock_net]
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+foreach memory $memories {
+  set pin [$memory findITerm clk]
+  set box [$pin getBBox]
+  lassign [driver_arrivals $memory] late early
+  set first [tcl::mathfunc::min {*}$late]
+
+  set name [$memory getName]
+  regsub {\.u_macro$} $name {} name
+  set tap [odb::dbInst_create $block $tap_master ${name}_clock_tap]
+  set tap_net [odb::dbNet_create $block ${name}_clock]
+  [$tap findITerm Y] connect $tap_net
+  $pin connect $tap_net
+  set pin_x [expr {[$box xMin] < [[$memory getBBox] xMin] + 1000 ? [$box xMin] - ($macro_halo + 1.0) * 1000 : [$box xMax] + ($macro_halo + 0.5) * 1000}]
+  $tap setLocation [expr {int($pin_x)}] [expr {int([$box yMin] - ($macro_halo + 1.0) * 1000)}]
+  $tap setPlacementStatus PLACED
+
+  # Every net of the tree that reaches 20 to 250 ps ahead of that register
+  # is tried. The tap's wire does not scale with the corner, so the offset
+  # is measured at both corners, and the net that brings the worse of the
+  # two nearest to 15 ps ahead is kept.
+  set best ""
+  foreach net $tree {
+    set lead [expr {$first - [net_arrival $net]}]
+    if {$lead < 20 || $lead > 250} continue
+    [$tap findITerm A] connect $net
+    estimate_parasitics -placement
+    set clock_pin [get_pins [$memory getName]/clk]
+    set slow_offset [expr {[get_property $clock_pin arrival_max_rise] - $first}]
+    set fast_offset [expr {[get_property $clock_pin arrival_min_rise] - [tcl::mathfunc::min {*}$early]}]
+    set miss [expr {max(abs($slow_offset + 15), abs($fast_offset + 15))}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+      set best_offsets [list $slow_offset $fast_offset]
+    }
+    [$tap findITerm A] disconnect
+  }
+  [$tap findITerm A] connect $best
+  puts [format "%s clock tapped from %s, %.1f ps at the slow and %.1f ps at the fast corner against its first driver" \
+    [$memory getName] [$best getName] {*}$best_offsets]
+}
+
+# MEMORY CLOCK CHECK
+# Offsets are the memory's clock arrival less that of its earliest, mean
+# and latest driving register, late at the slow corner and early at the
+# fast. The flow stops on a memory clocked after the mean of its drivers.
+estimate_parasitics -placement
+report_worst_slack -max
+puts [format "%-18s %8s %8s %8s %8s %8s" memory corner arrival first mean last]
+set late_memories {}
+foreach memory $memories {
+  set pin [get_pins [$memory getName]/clk]
+  lassign [driver_arrivals $memory] late early
+  foreach corner {slow fast} values [list $late $early] property {arrival_max_rise arrival_min_rise} {
+    set arrival [get_property $pin $property]
+    set first [tcl::mathfunc::min {*}$values]
+    set last [tcl::mathfunc::max {*}$values]
+    puts [format "%-18s %8s %8.1f %8.1f %8.1f %8.1f" [$memory getName] $corner $arrival \
+      [expr {$arrival - $first}] [expr {$arrival - [mean $values]}] [expr {$arrival - $last}]]
+    if {$arrival > [mean $values]} {
+      lappend late_memories "[$memory getName] at $corner"
+    }
+  }
+}
+if {[llength $late_memories]} {
+  error "memory clock later than the mean of its drivers: [join $late_memories {, }]"
+}
+
+# CLOCK REPORT
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+# TIMING REPAIR
+# Hold is repaired at both corners with a margin, because the fast corner's
+# hold inside a bank reads 4 to 6 ps worse in flat timing and the routed
+# parasitics differ from the placement estimate.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 12
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+global_connect
+check_macros
+check_supply_pins
+
+write_db build/ftb_bank/6_cts.odb
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,97 @@
+source flow/common/kit.tcl
+set_thread_count 8
+source flow/common/checks.tcl
+
+set memory_view $platform/lib/NLDM/fakeram_256x128.lib
+read_kit_liberty [dict create slow $memory_view fast $memory_view]
+read_db build/ftb_bank/8_route.odb
+apply_kit_settings
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints constraints/ftb_bank.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# PARASITICS
+# Extraction drops the router's patches from the database in memory, so
+# the routing stage extracts in its own session after writing the
+# database, and the ECO reads its file.
+foreach corner {slow fast} {
+  read_spef -corner $corner build/ftb_bank/8_route.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# STARTING POINT
+# Cells and the pin count of every net are recorded, so that the nets
+# whose pins changed can have their wires removed before routing again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# REPAIR
+# Only new and resized cells move in legalization, so the rest of the
+# routing stays as it is.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 8
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $changed} {
+      lappend changed $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || $net in $changed} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    lappend changed $net
+  }
+}
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] nets to route again"
+
+# ROUTING
+global_route -end_incremental
+if {[llength $changed]} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  detailed_route \
+    -output_drc build/ftb_bank/reports/8_eco_drc.rpt \
+    -verbose 1
+  check_antennas
+}
+
+global_connect
+check_supply_pins
+
+write_db build/ftb_bank/8_eco.odb

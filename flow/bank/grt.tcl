@@ -1,0 +1,50 @@
+source flow/common/kit.tcl
+set_thread_count 8
+source flow/common/checks.tcl
+
+set memory_view $platform/lib/NLDM/fakeram_256x128.lib
+read_kit_liberty [dict create slow $memory_view fast $memory_view]
+read_db build/ftb_bank/6_cts.odb
+apply_kit_settings
+
+set ::clock_tree_built 1
+read_constraints constraints/ftb_bank.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# ROUTING LAYERS
+# Signals route from M2 and the clock from M4, both up to M6. M7 and the
+# M6 bands, which are blockages in this database, stay free for the top.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# GLOBAL ROUTE
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file build/ftb_bank/reports/7_grt_congestion.rpt \
+  -verbose
+
+# TIMING REPAIR
+# The routed wires replace the placement estimate, so the last setup and
+# hold misses are repaired on them and the changed nets routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+  -congestion_report_file build/ftb_bank/reports/7_grt_congestion_repair.rpt
+
+# CHECKS
+global_connect
+check_supply_pins
+
+write_db build/ftb_bank/7_grt.odb
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
