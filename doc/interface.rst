@@ -208,6 +208,16 @@ of a row only after the release of the row before it was transferred, on
 either port. A block with a full layer can otherwise hold a write for a slot
 that waits on a release that the array cannot issue.
 
+A consumer issues the release of a row only after all its other reads of that
+row have been transferred, on either port. A read transferred on the other
+port at the same edge as the release counts as earlier. Without this rule a
+halo read held behind a full return buffer could read a freed slot, or a
+later row, with no error flagged.
+
+Under these two rules the block never makes a write wait on returned data
+being taken, so the compute array may hold ``rdN_ready`` low while its own
+write waits.
+
 Ready rules
 ~~~~~~~~~~~
 
@@ -313,7 +323,8 @@ cannot occur.
    * - ``err_order``
      - Release of layer ``L`` by consumer ``c`` of any slot other than the
        one after that consumer's last release of ``L`` (slot 0 after reset
-       or BIST).
+       or BIST). Releases are taken in the order of their transfer, port 0
+       first at one edge, not in the order of their grants.
      - The release acts as requested.
 
 APB registers
