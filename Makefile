@@ -6,8 +6,9 @@ JOBS ?= 4
 
 include flow/bank/bank.mk
 include flow/top/top.mk
--include model/model.mk
+include model/model.mk
 include flow/common/scan.mk
+include scripts/checks.mk
 
 .PHONY: help bench bench-bank early early-bank early-top picture ci signoff signoff-bank signoff-top
 
