@@ -77,7 +77,7 @@ First review
        free.
      - serious
      - ``cr_count`` with two bits a layer.
-     - ``conflicts`` (``cr_count`` of 2 and 3). Planned: protocol model
+     - ``conflicts`` (``cr_count`` of 2 and 3), issue pipeline model
    * - R7
      - Reads accepted before their row was written deadlocked the single
        request register. In a 3x3 chain L0, L1, L2, two reads of L1 row 5 wait
@@ -86,7 +86,7 @@ First review
      - serious
      - A row is requested only after the transfer of its last word. Every read
        then returns within 7 cycles.
-     - ``workload``, ``latency``, ``random``. Planned: both Murphi models
+     - ``workload``, ``latency``, ``random``, protocol and issue pipeline models
    * - R8
      - A scoreboard lookup at acceptance takes about 470 ps even in SLVT,
        against the 402 ps left behind the 480 ps request budget.
@@ -158,7 +158,7 @@ Second review
      - Each consumer releases a layer's rows in slot order, each release only
        after the previous one was transferred. Violations set ``err_order``.
        The rule is part of the protocol model.
-     - ``conflicts``, ``misuse`` (``err_order``). Planned: protocol model
+     - ``conflicts``, ``misuse`` (``err_order``), protocol model (fails without the rule)
    * - S3
      - If port delays counted from the clock pin, the request-ready path would
        leave only 2 ps for clock insertion delay.
