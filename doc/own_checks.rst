@@ -356,11 +356,12 @@ level. These tables describe the stock tree, not the design.
   latencies, 750 ps to 10.0 ns at SS with wires estimated from placement,
   come from long clock wires that the stock tree leaves unbuffered.
 - ``make design-targets-routed`` also routes the bank copy for three
-  iterations (about 30 minutes) and reads the table with extracted
-  parasitics. At SS the registers see 525 to 842 ps and the memory clock pins
-  315 to 479 ps. The stock tree gives the memories a tree of their own, and
-  they are clocked 87 to 279 ps before their drivers at SS and 10 to 102 ps
-  at FF, so ``memory_clock`` fails there, as it must.
+  iterations (about 35 minutes) and reads the table with extracted
+  parasitics. At SS the registers see 346 to 633 ps and the memory clock pins
+  366 to 476 ps. The stock tree gives the memories a tree of their own: at SS
+  they are clocked 25 to 161 ps before their drivers, and at FF memories 2
+  and 3 are up to 24 ps after theirs. ``memory_clock`` fails there, as it
+  must.
 
 .. list-table:: Bad inputs, ``make design-targets-bad``
    :header-rows: 1
