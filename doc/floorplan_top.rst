@@ -1,0 +1,218 @@
+Top floorplan
+=============
+
+``ftb_top`` places its eight banks in two rows of four, every bank in R0, with
+banks 0 to 3 in the south row and 4 to 7 in the north row, both from west to
+east. The top's own logic stands in the channels between them and in thin
+strips along the die's edges. The compute array abuts the south edge, the
+layer sequencer the west edge, and APB and test the north edge.
+
+The floorplan script reads the bank outline from the bank's abstract and
+derives every size below from it, so the die follows the bank at each
+hand-off. The figures here are for the current abstract, a bank of 118.8 x
+118.8 um.
+
+Die size
+--------
+
+Bank origins stand on a grid of 0.432 um across the rows, the smallest step
+that is a multiple of both the 0.054 um site and the 0.048 um M5 pitch. The
+bank's M5 pins then fall on the top's M5 tracks. Up the die they stand on the
+0.27 um row grid. Each step is the largest that keeps a channel at or below
+12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Value (um)
+   * - West strip
+     - 12 bank steps of 0.432 um
+     - 5.184
+   * - Column step
+     - largest multiple of 0.432 not above the bank width plus 12
+     - 130.464
+   * - Vertical channel
+     - column step less the bank width
+     - 11.664
+   * - Die width
+     - west strip, three column steps and one bank width
+     - 515.376
+   * - Core margin, south and north
+     - one row, so the outer rails keep their vias
+     - 0.27
+   * - South strip
+     - 37 rows
+     - 9.99
+   * - Row step
+     - largest multiple of 0.27 not above the bank height plus 12
+     - 130.68
+   * - Center channel
+     - row step less the bank height
+     - 11.88
+   * - North strip
+     - 19 rows
+     - 5.13
+   * - Die height
+     - margins, south strip, row step, bank height and north strip
+     - 265.14
+
+The die is 136,647 um2, of which the banks take 112,907 um2 (82.6%). The east
+edge carries no ports, so the east column of banks ends at the die's edge.
+
+Channels and rows
+-----------------
+
+Rows stop 1.08 um beside a bank and two rows (0.54 um) above and below it.
+Every row segment, including the short rows of the vertical channels and the
+40 rows of the center channel, carries a tap cell at each end. Between the
+ends, taps stand every 50 um, offset by 25 um in alternate rows, so no cell
+lies more than 25 um from a tap in its row, within the kit's 30 um.
+
+We use the channels as follows.
+
+- The south strip holds the compute array's port buffers in its lowest rows
+  and the write retiming flops of lanes 0 to 3 in its top three rows, right
+  below the pins of banks 0 to 3.
+- The center channel holds the write retiming flops of lanes 4 to 7 in its
+  top three rows, right below the pins of banks 4 to 7, and most of the top's
+  logic below them.
+- The request registers and the arbiter copy stand at the west end of the
+  center channel. The vertical channels and the west strip take the rest of
+  the logic where global placement finds it shortest.
+- The north and west strips hold the APB, test and sequencer port buffers.
+
+Placement by script
+-------------------
+
+A few groups of cells are placed by query before global placement and fixed
+while it runs, so that the logic around them gathers where the plan wants
+it.
+
+- Every port buffer stands on the free site nearest its pin, so the outside
+  driver sees only the pin's own wire. The farthest is 1.0 um from its pin.
+- Each write retiming flop of lane ``b`` stands in bank ``b``'s three lane
+  rows, as near as the taps and its neighbours allow to the bank pin that it
+  drives. The lane's clock gate stands in the row below, at the lane's
+  middle.
+- The request registers of both read ports and of the write port, the write
+  pointers and the arbiter copy, 108 flops in all, are packed around a point
+  at the west end of the center channel, 5 um inside the west strip. The
+  sequencer pins face them, and the write controls are 130 um straight
+  down the west strip.
+- The buffer count and ``rdN_valid`` register of each return tracker stand at
+  the port's handshake pins, because ``rdN_ready`` enters the count in the
+  same cycle.
+- Each ``rdN_ready`` reaches both banks of a column through one BUFx12f
+  under the south bank's pin, which drives that pin and, straight up over
+  the bank, the north bank's pin.
+
+After global placement the scan enable tree is built the same way. Every 16
+neighbouring scan enable pins in a 30 um bin get a buffer at their centre,
+then every 16 of those in a bin three times larger, until the port buffer
+drives 16 or fewer. Repair works in the functional mode, where ``scan_en`` is
+constant, and on its own it strings the 2,800 loads into one chain about
+3 ns long.
+
+All of them are released before repair, so that repair can size them and
+legalization can move them. The scoreboard, the credit logic and the rest
+are placed by timing-driven global placement. Placement regions were tried
+for the request registers and the lanes and dropped, because global
+placement keeps every other cell out of a region, including the port
+buffers and the logic that feeds its members.
+
+Pins
+----
+
+The south edge carries the compute array's buses on M5. Column ``c`` carries
+write lanes ``c`` and ``c+4`` and both read ports' lanes ``c`` and ``c+4``,
+bit by bit in the same order as the bank's own pins, so that no bus turns
+sideways. The write controls stand at the west end of the edge, and the read
+handshakes at its middle, below the central vertical channel. The full order
+is given in *Die pin order*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place
+   * - South
+     - M5
+     - ``wr_*``, ``rd0_*``, ``rd1_*``
+     - Data under their column at 0.144 um, ``wr_valid``, ``wr_ready``,
+       ``wr_layer`` at the west end, read handshakes at the middle
+   * - West
+     - M4
+     - ``rq0_*``, ``rq1_*``, ``cr_count``, ``rst_n``
+     - 0.24 um apart, centred on the center channel
+   * - North
+     - M5
+     - ``clk``, ``pclk``, ``presetn``, ``apb_*``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - ``clk`` at the middle, APB west of it, test controls east of it, each
+       bank's scan ports over its column
+
+Power grid
+----------
+
+The top's grid reaches every bank through the bank's M6 supply straps, which
+run across the bank every 14 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M7
+     - vertical straps over the whole die, landing on every bank's M6 straps
+     - 0.544
+     - 10.8 per pair
+   * - M8
+     - horizontal mesh
+     - 1.6
+     - 10.0 per pair
+   * - M9
+     - vertical mesh under the SoC's bumps, supply pins of the block
+     - 1.6
+     - 50 per rail
+
+The M7 straps take about 11% of the M7 tracks, which leaves the 424 tracks a
+column that the north row's buses need over the south row. The rails reach M7
+through via stacks in the strips and channels. The vias between M6 and M7
+and between M8 and M9 use a cut pitch of 0.078 and 0.114 um, because the
+default arrays break the deck's via spacing there. Signals route on M2 to M7,
+the clock on M4 to M7.
+
+Flow
+----
+
+The stages run one OpenROAD session each and rerun only when the content of
+an input changes. Each stops on a constraint that matches nothing, an
+unconstrained endpoint, a bank off the plan, or a supply pin or instance that
+the grid does not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+   * - ``top-synth``
+     - Synthesis with the bank as a black box, RVT only
+   * - ``top-floorplan``
+     - Die, banks, rows and taps, pins, scan flops, port buffers and lane flops
+   * - ``top-pdn``
+     - Power grid and its connection check
+   * - ``top-place``
+     - Timing-driven global placement, repair with LVT and SLVT allowed,
+       detailed placement
+   * - ``top-report``
+     - Timing of the placed top in every mode

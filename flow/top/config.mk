@@ -1,0 +1,23 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/ftb_bank/views
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = ftb_top
+export DESIGN_NICKNAME = ftb_top
+
+BANK_UNITS = ftb_bank ftb_sram ftb_collar ftb_read_xbar ftb_halo_aligner ftb_return_buffer ftb_bist_engine
+export VERILOG_FILES = $(filter-out $(BANK_UNITS:%=$(PROJECT_ROOT)/rtl/%.v),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ftb_top.sdc
+
+# BANK PARTITION
+# The bank is read from its abstract only. Its Liberty cell stands in for the
+# module, so synthesis keeps every instance as a black box.
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/ftb_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/ftb_bank_slow.lib
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = RVT
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_HIERARCHICAL = 0

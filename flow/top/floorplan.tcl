@@ -1,0 +1,168 @@
+source flow/top/setup.tcl
+source flow/top/rows.tcl
+
+# NETLIST
+load_design $build/synth/ftb_top.v
+set block [ord::get_db_block]
+read_mode func
+check_top_constraints
+
+# DIE
+# The die is built around the bank outline that the abstract gives.
+set bank_master [[ord::get_db] findMaster ftb_bank]
+set outline [plan_outline [$bank_master getWidth] [$bank_master getHeight]]
+set die_width [expr {[dict get $outline die_width] / 1000.0}]
+set die_height [expr {[dict get $outline die_height] / 1000.0}]
+set core_low [expr {[dict get $outline core_low] / 1000.0}]
+set core_high [expr {[dict get $outline core_high] / 1000.0}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_low $die_width $core_high]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+puts [format "top: die %.3f x %.3f um, column gap %.3f um, center channel %.3f um" $die_width $die_height \
+  [expr {[dict get $outline column_gap] / 1000.0}] \
+  [expr {([dict get $outline center_high] - [dict get $outline center_low]) / 1000.0}]]
+
+# BANKS
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $bank_master} continue
+  if {![regexp {^u_bank(\d)$} [$inst getName] -> bank]} {
+    error "bank [$inst getName] has no place in the plan"
+  }
+  lassign [lindex [dict get $outline origins] $bank] x y
+  place_macro -macro_name [$inst getName] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -orientation R0 -exact
+}
+check_macros
+check_bank_plan
+
+# ROWS AND TAPS
+# Rows stop 1.08 um beside a bank and two rows above and below it. Every row
+# segment, the channel rows included, gets a tap at each end, and taps stand
+# 50 um apart in between, offset by 25 um in alternate rows.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 0.54
+
+# PINS
+source flow/top/pins.tcl
+
+# SYNTHESIS BUFFERS
+# Repair buffers each net again for its placed loads.
+remove_buffers
+
+# SCAN FLOPS
+# The reset synchronizers keep their asynchronous flops and stay out of the
+# chains.
+set swapped [swap_scan_flops [$block findNet scan_en]]
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master] && ![string match DFFASR* $master]} { incr plain }
+}
+puts "top: $swapped scan flops swapped, $plain plain flops left"
+if {$plain} {
+  error "$plain flops have no scan twin"
+}
+
+# PORT BUFFERS
+# Each port gets a buffer on the free site nearest its pin, so the outside
+# driver and load see a short wire, and the buffer is fixed for global
+# placement.
+# scan_en is held in the functional mode that buffer_ports works in, which
+# then leaves it out, so its buffer is inserted by name.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -buffer_name scan_en_input -net_name scan_enable
+rows_init
+set buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set pin [$bterm getBBox]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $inst]
+    }
+  }
+}
+set displacement 0
+foreach buffer [lsort -integer -index 0 $buffers] {
+  lassign $buffer x y inst
+  set displacement [expr {max($displacement, [place_near $inst $x $y])}]
+}
+puts "top: [llength $buffers] port buffers placed, farthest [expr {$displacement / 1000.0}] um from its pin"
+
+# READ READY FANOUT
+# Each rdN_ready must reach both banks of every column in the cycle. One
+# strong buffer a column stands under the south bank's pin and drives it and,
+# straight up over that bank, the north bank's pin.
+foreach port {rd0_ready rd1_ready} {
+  for {set c 0} {$c < 4} {incr c} {
+    set pin [[[$block findInst u_bank$c] findITerm $port] getBBox]
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
+      -load_pins [list u_bank$c/$port u_bank[expr {$c + 4}]/$port] \
+      -buffer_name ${port}_column$c -net_name ${port}_column$c]
+    place_near [sta::sta_to_db_inst $buffer] [$pin xMin] [$pin yMin]
+  }
+}
+
+# WRITE RETIMING FLOPS
+# Each flop stands as close as the taps and its neighbours allow to the bank
+# pin that it drives, and is fixed for global placement.
+set lanes [dict create]
+set gates [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_write_stage\.head_data\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    dict lappend lanes [expr {$bit / 128}] [list $bit $inst]
+  } elseif {[regexp {^u_write_stage\.g_lane\\?\[(\d)\\?\]\.u_gate} [$inst getName] -> lane]} {
+    dict set gates $lane $inst
+  }
+}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set bank [$block findInst u_bank$lane]
+  set top [expr {[lindex [$bank getLocation] 1] - $plan_lane_halo - $plan_row_height}]
+  set targets {}
+  foreach flop [dict get $lanes $lane] {
+    lassign $flop bit inst
+    set pin [[$bank findITerm "wr_data\[[expr {$bit % 128}]\]"] getBBox]
+    lappend targets [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $inst]
+  }
+  foreach target [lsort -integer -index 0 $targets] {
+    place_near [lindex $target 1] [lindex $target 0] $top
+  }
+  set middle [expr {[lindex [$bank getLocation] 0] + [[$bank getMaster] getWidth] / 2}]
+  place_near [dict get $gates $lane] $middle [expr {$top - $plan_lane_rows * $plan_row_height}]
+}
+puts "top: [dict size $lanes] lanes of write retiming flops placed"
+
+# REQUEST REGISTERS
+# The request registers, the arbiter copy and the write pointers are packed
+# around one point at the west end of the center channel, between the
+# sequencer pins and the write controls, and fixed for global placement, so
+# that the logic of the request-to-ready paths gathers around them.
+set anchor_x [expr {$plan_west_strip + 5000}]
+set anchor_y [expr {([dict get $outline center_low] + [dict get $outline center_high]) / 2}]
+set requests 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(read_port[01]|arbiter)\.|^u_write_stage\.(g_layer|head_(?!data))} [$inst getName]]} {
+    place_near $inst $anchor_x $anchor_y
+    incr requests
+  }
+}
+puts "top: $requests request and pointer registers placed"
+
+# RETURN COUNTS
+# Each return tracker's buffer count and rdN_valid register stand at the
+# port's handshake pins, because rdN_ready enters the count in the cycle.
+set counts 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tracker([01])\.(count|rd_valid|granted)} [$inst getName] -> port]} {
+    set pin [[$block findBTerm rd${port}_ready] getBBox]
+    place_near $inst [$pin xMin] [$pin yMin]
+    incr counts
+  }
+}
+puts "top: $counts return count registers placed"
+
+write_db $build/floorplan/ftb_top.odb
+report_stage floorplan

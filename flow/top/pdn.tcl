@@ -1,0 +1,36 @@
+source flow/top/setup.tcl
+load_design $build/floorplan/ftb_top.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2 in the strips and channels. M7 straps cross every bank
+# and land on its M6 supply straps. M8 and a bump-aligned M9 carry the supply
+# over the die, with each rail's M9 straps 50 um apart.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5 -extend_to_boundary
+
+# Vias above M5 at the default cut spacing break the deck's via spacing, so
+# their cut pitch is set from the cut width and the deck's space.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# BANK SUPPLY PINS
+define_pdn_grid -name bank -macro -cells ftb_bank -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_grid
+
+write_db $build/pdn/ftb_top.odb
+report_stage pdn

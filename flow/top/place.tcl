@@ -1,0 +1,94 @@
+source flow/top/setup.tcl
+load_design $build/pdn/ftb_top.odb
+set block [ord::get_db_block]
+read_mode func
+check_top_constraints
+
+# VT POLICY
+# RVT is the main flavour. LVT and SLVT are held back until timing repair.
+set fast_flavors [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
+set_dont_use $fast_flavors
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_tns
+report_wns
+
+# SCAN ENABLE TREE
+# scan_en is constant in the functional mode that repair works in, and repair
+# on its own strings its 2,800 loads into one long chain. The tree is built
+# here instead, bottom up: every 16 neighbouring loads in a 30 um bin get a
+# buffer at their centre, then every 16 of those buffers in a bin three times
+# larger, until the port buffer drives 16 or fewer.
+set port_net [[$block findBTerm scan_en] getNet]
+foreach iterm [$port_net getITerms] {
+  set enable_net [[[$iterm getInst] findITerm Y] getNet]
+}
+set bin 30000
+set cell BUFx4f_ASAP7_75t_R
+while {1} {
+  set loads {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= 16} break
+  set groups [dict create]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y $iterm]
+  }
+  dict for {key members} $groups {
+    set members [lsort -integer -index 0 $members]
+    for {set i 0} {$i < [llength $members]} {incr i 16} {
+      set chunk [lrange $members $i [expr {$i + 15}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach member $chunk {
+        lassign $member x y iterm
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set n [llength $chunk]
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name scan_enable -net_name scan_enable \
+        -location [list [expr {$sum_x / $n / 1000.0}] [expr {$sum_y / $n / 1000.0}]]
+    }
+  }
+  set bin [expr {$bin * 3}]
+  set cell BUFx12f_ASAP7_75t_R
+}
+
+# The port buffers and write retiming flops were fixed for global placement
+# only, so that repair can size them and legalization can move them.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] eq "FIRM" && ![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# REPAIR
+# Nets that cross the die, such as the bank commands, get a buffer at least
+# every 200 um. Repair skips nets that the mode holds constant, so scan_en and
+# test_mode are released while it runs, to buffer the scan enable tree that
+# shift times at 5 ns.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 200
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_dont_use $fast_flavors
+apply_kit_settings
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+check_macros
+check_bank_plan
+
+# Repair adds cells whose supply pins are still open.
+global_connect
+check_supply_pins
+estimate_parasitics -placement
+
+write_db $build/place/ftb_top.odb
+report_stage place
