@@ -21,6 +21,7 @@ package ftb_model_pkg;
     bit [1:0] consumer;
     bit       release_row;
     int       accepted;   // edge of the request transfer
+    bit       unwritten;  // transferred at the edge of its row's last word
   } request_t;
 
   typedef struct {
@@ -115,6 +116,7 @@ package ftb_model_pkg;
 
     // MEMORY
     bit [31:0] stuck_memories;   // bit 4b+m: memory m of bank b reads bit 5 of its lane as 1
+    bit read_bypass;             // test mode, in which the collars return their data inputs
     word_t memory [ROWS][4];
     bit known [ROWS][4];
     landing_t landings [$];
@@ -135,6 +137,7 @@ package ftb_model_pkg;
     function new();
       edge_count = 0;
       stuck_memories = 0;
+      read_bypass = 0;
       worst_read_latency = 0;
       worst_credit_latency = 0;
       reads_returned = 0;
@@ -283,6 +286,11 @@ package ftb_model_pkg;
       return n == 0 ? returns0.size() : returns1.size();
     endfunction
 
+    function bit push_due(int n);
+      if (n == 0) return flights0.size() > 0 && flights0[0].due <= edge_count + 1;
+      return flights1.size() > 0 && flights1[0].due <= edge_count + 1;
+    endfunction
+
     function bit rd_valid(int n);
       return returns_waiting(n) > 0;
     endfunction
@@ -334,7 +342,7 @@ package ftb_model_pkg;
       f.due = edge_count + GRANT_TO_RETURN;
       f.raw = memory[r][q.word];
       for (int b = 0; b < 8; b++) if (stuck_memories[4*b + r % 4]) f.raw[128*b + 5] = 1;
-      f.known = known[r][q.word];
+      f.known = known[r][q.word] && !read_bypass;
       f.shift = q.shift;
       f.join_slice = q.join_slice;
       f.accepted = q.accepted;
@@ -344,7 +352,7 @@ package ftb_model_pkg;
       if (q.row >= RESIDENT_ROWS) begin
         err_range = 1;
       end else begin
-        if (!resident[r]) err_unwritten = 1;
+        if (!resident[r] || q.unwritten) err_unwritten = 1;
         if (q.release_row) begin
           if (int'(q.row) != (last_release[q.layer][q.consumer] + 1) % RESIDENT_ROWS) err_order = 1;
           last_release[q.layer][q.consumer] = q.row;
@@ -390,6 +398,7 @@ package ftb_model_pkg;
       int freed [LAYERS];
       free_t next_frees [$];
       bit port1_first;
+      int completed_row;
       edge_count++;
 
       // Write grant
@@ -446,6 +455,7 @@ package ftb_model_pkg;
       push_returns(1);
 
       // Acceptances
+      completed_row = wr_fire && word_pointer[wr_layer] == 3 ? physical(wr_layer, slot_pointer[wr_layer]) : -1;
       if (wr_fire) begin
         write_head.valid = 1;
         write_head.layer = wr_layer;
@@ -463,12 +473,14 @@ package ftb_model_pkg;
         read_head[0] = rq0;
         read_head[0].valid = 1;
         read_head[0].accepted = edge_count;
+        read_head[0].unwritten = physical(rq0.layer, rq0.row) == completed_row;
         outstanding[0]++;
       end
       if (rq1_fire) begin
         read_head[1] = rq1;
         read_head[1].valid = 1;
         read_head[1].accepted = edge_count;
+        read_head[1].unwritten = physical(rq1.layer, rq1.row) == completed_row;
         outstanding[1]++;
       end
 

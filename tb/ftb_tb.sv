@@ -192,7 +192,10 @@ module ftb_tb;
   int reads_timed = 0;
   int credit_seen [4][4];
   int after_last_word_reads = 0;
+  int last_word_edge_reads = 0;
+  int first_request_edge = 0;
   int full_buffer_cycles = 0;
+  int store_turns [RETURN_DEPTH + 1];   // pops with a word pushed at the same edge, by words waiting
   int config_loads = 0;
 
   // WORKLOAD WINDOW
@@ -282,6 +285,7 @@ module ftb_tb;
         head_timed[1] = 0;
       end
       awaiting_run = 1;
+      first_request_edge = 0;
       model.reset();
       if (posedges_in_reset >= 2) begin
         if (wr_ready || rq_ready[0] || rq_ready[1]) fail("a ready is high during core reset");
@@ -298,16 +302,19 @@ module ftb_tb;
     end
 
     // RUN AFTER RESET
+    // In test mode the run flop sets at the first edge after the release.
     if (awaiting_run) begin
+      int earliest = test_mode ? 1 : 2;
+      int latest = test_mode ? 1 : 6;
       if (wr_ready || rq_ready[0] || rq_ready[1]) begin
         if (!(rq_ready[0] && rq_ready[1])) fail("the request readies did not rise together after core reset");
-        if (posedges_since_release < 2 || posedges_since_release > 6) begin
+        if (posedges_since_release < earliest || posedges_since_release > latest) begin
           fail($sformatf("readies rose %0d edges after the core reset release", posedges_since_release));
         end
         awaiting_run = 0;
         model.start_run();
-      end else if (posedges_since_release > 6) begin
-        fail("no ready rose within six edges of the core reset release");
+      end else if (posedges_since_release > latest) begin
+        fail($sformatf("no ready rose within %0d edges of the core reset release", latest));
         awaiting_run = 0;
         model.start_run();
       end
@@ -359,6 +366,7 @@ module ftb_tb;
     end
 
     // NEXT EDGE
+    model.read_bypass = test_mode;
     drive_inputs(model.edge_count);
     next_edge = model.edge_count + 1;
     wr_fire = wr_valid && wr_ready;
@@ -381,9 +389,14 @@ module ftb_tb;
             int'(q.row) == (traffic.rows_done[0] - 1) % RESIDENT_ROWS) begin
           after_last_word_reads++;
         end
+        if (wr_fire && model.word_pointer[wr_layer] == 3 && q.layer == wr_layer && q.row == model.slot_pointer[wr_layer]) begin
+          last_word_edge_reads++;
+        end
+        if (first_request_edge == 0) first_request_edge = posedges_since_release + 1;
         traffic.requested(n, next_edge);
       end
       if (rd_fire[n]) begin
+        if (model.push_due(n)) store_turns[model.returns_waiting(n)]++;
         if (n == 0 && accept_edges0.size() > 0) void'(accept_edges0.pop_front());
         if (n == 1 && accept_edges1.size() > 0) void'(accept_edges1.pop_front());
         head_timed[n] = 0;
@@ -443,6 +456,36 @@ module ftb_tb;
     apb_penable = 0;
     apb_pwrite = 0;
     if (write && address == ADDRESS_CONFIG && !error && !aborted) apb_config = value[15:0];
+  endtask
+
+  // The APB reset ends just after a falling pclk edge and an ID read starts
+  // at once, so that its setup phase is the first rising edge after the reset.
+  task automatic apb_release_and_read_id(input int answer_edge, input string what);
+    int edge_index;
+    @(negedge pclk);
+    #1;
+    presetn = 1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = ADDRESS_ID;
+    @(negedge pclk);
+    apb_penable = 1;
+    edge_index = 2;
+    #4;
+    while (!apb_pready && edge_index < 40) begin
+      @(negedge pclk);
+      #4;
+      edge_index++;
+    end
+    if (!apb_pready) fail($sformatf("%s: the access never completed", what));
+    else if (edge_index != answer_edge) begin
+      fail($sformatf("%s: completed at pclk edge %0d after the reset, expected %0d", what, edge_index, answer_edge));
+    end
+    else if (apb_pslverr || apb_prdata != BLOCK_ID) fail($sformatf("%s: read %h, pslverr %0b", what, apb_prdata, apb_pslverr));
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
   endtask
 
   task automatic apb_write(input bit [11:0] address, input bit [31:0] value, input bit expect_error, input string what);
@@ -921,6 +964,30 @@ module ftb_tb;
     traffic.read(1, 2, 6, 2, 0, 0, 3, 1);
     wait_idle();
 
+    // Reads transferred at the edge of their row's last word, on either port
+    // and on both at once: each waits for that word and returns the new data
+    for (int k = 0; k < 6; k++) begin
+      int l = k % 3 == 0 ? 0 : k % 3 == 1 ? 2 : 3;
+      int port = k % 2;
+      int slot = traffic.rows_done[l] % RESIDENT_ROWS;
+      int counted = last_word_edge_reads;
+      bit both = k % 3 == 2;
+      first = traffic.write_transfers;
+      traffic.push_row(l);
+      traffic.push_read(port, traffic.make_request(l, slot, 3, 2 * k + 1, port, 0, 0), -1, 0, first + 3);
+      if (both) traffic.push_read(1 - port, traffic.make_request(l, slot, 3 - k / 3, 0, 0, 0, 0), -1, 0, first + 3);
+      wait_idle();
+      if (last_word_edge_reads != counted + 1 + both) fail($sformatf("a read of layer %0d missed the edge of its last word", l));
+      check_misuse($sformatf("STATUS after a read of layer %0d at the edge of its last word", l), 4'b0001);
+      clear_errors();
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (l == 1) continue;
+      for (int k = 2; k >= 1; k--) traffic.read(l % 2, l, (traffic.rows_done[l] - k) % RESIDENT_ROWS, 0, 0, 0, (l + 1) % 4, 1);
+    end
+    wait_idle();
+    check_misuse("STATUS after the release of the rows read at their last word", 4'b0000);
+
     // APB decode
     apb_check(ADDRESS_CONTROL, 0, '1, 0, "CONTROL reads 0");
     apb_check(12'h014, 0, '1, 1, "read of an unused address");
@@ -950,7 +1017,14 @@ module ftb_tb;
     if (model.err_range) fail("the model flagged a row out of range");
   endtask
 
+  // One of the eight words of a layer's two rows, read unshifted.
+  task automatic read_slice(input int port, input int layer, input int slots [4], input int index);
+    traffic.read(port, layer, (slots[layer] + index / 4 % 2) % RESIDENT_ROWS, index % 4, 0, 0, 0, 0);
+  endtask
+
   task automatic test_ready_toggle();
+    int slots [4];
+    bit [15:0] ready_patterns [8] = '{16'hFFFF, 16'hAAAA, 16'h6DB6, 16'hF0F0, 16'h8421, 16'hFBDE, 16'h3C3C, 16'hB5A5};
     bring_up();
     set_config(16'h1842);
     start_random();
@@ -964,8 +1038,49 @@ module ftb_tb;
     traffic.ready_in_phase = 0;
     drain_traffic();
     traffic.ready_mode = 0;
+
+    // Full return buffers emptied in patterns of rdN_ready while new reads
+    // arrive, so that words enter the store at edges that move head and next
+    for (int l = 0; l < 4; l++) begin
+      slots[l] = traffic.rows_done[l] % RESIDENT_ROWS;
+      traffic.push_row(l);
+      traffic.push_row(l);
+    end
+    wait_idle();
+    foreach (store_turns[w]) store_turns[w] = 0;
+    for (int p = 0; p < 8; p++) begin
+      int waited = 0;
+      traffic.ready_mode = 3;
+      for (int n = 0; n < 2; n++) begin
+        for (int k = 0; k < RETURN_DEPTH; k++) read_slice(n, 2 * n + p % 2, slots, k + p);
+      end
+      while (model.returns_waiting(0) < RETURN_DEPTH || model.returns_waiting(1) < RETURN_DEPTH) begin
+        @(posedge clk);
+        if (++waited > 100) begin
+          fail("a return buffer did not fill to eight words");
+          break;
+        end
+      end
+      for (int n = 0; n < 2; n++) begin
+        for (int k = 0; k < 3 * RETURN_DEPTH; k++) read_slice(n, 2 * n + 1 - p % 2, slots, 3 * k + p);
+      end
+      traffic.ready_pattern[0] = ready_patterns[p];
+      traffic.ready_pattern[1] = ready_patterns[(p + 3) % 8];
+      traffic.ready_mode = 4;
+      wait_idle();
+    end
+    traffic.ready_mode = 0;
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < 2; k++) traffic.read(k, l, (slots[l] + k) % RESIDENT_ROWS, 0, 0, 0, (l + 1) % 4, 1);
+    end
+    wait_idle();
     $display("NOTE %0d cycles with a full return buffer, %0d words checked", full_buffer_cycles, words_checked);
+    $display("NOTE pops with a word pushed at the same edge, with 1 to 7 words waiting: %0d %0d %0d %0d %0d %0d %0d",
+             store_turns[1], store_turns[2], store_turns[3], store_turns[4], store_turns[5], store_turns[6], store_turns[7]);
     if (full_buffer_cycles < 40) fail("the return buffers never filled");
+    for (int w = 3; w < RETURN_DEPTH; w++) begin
+      if (store_turns[w] < 8) fail($sformatf("a word entered the store with %0d waiting at only %0d pops", w, store_turns[w]));
+    end
     check_status("STATUS after toggling readies");
     check_legal("after toggling readies");
   endtask
@@ -1110,13 +1225,15 @@ module ftb_tb;
     check_bist_result(2, 0, "BIST during traffic");
     drain_traffic();
 
-    // After draining
-    check_bist_result(1, 0, "BIST after draining");
-    for (int l = 0; l < 4; l++) begin
-      traffic.push_row(l);
-      traffic.read_row(1, l, 0, 2, 3, 1, (l + 1) % 4, 1);
+    // After draining, twice, so that the second run starts where the first ended
+    for (int k = 0; k < 2; k++) begin
+      check_bist_result(1, 0, k == 0 ? "BIST after draining" : "second BIST run");
+      for (int l = 0; l < 4; l++) begin
+        traffic.push_row(l);
+        traffic.read_row(k, l, 0, 2, 3, 1, (l + 1) % 4, 1);
+      end
+      wait_idle();
     end
-    wait_idle();
     check_status("STATUS at the end of the refused BIST run");
     check_legal("at the end of the refused BIST run");
   endtask
@@ -1176,6 +1293,56 @@ module ftb_tb;
     start_random();
     wait_running();
     cycles(300);
+    drain_traffic();
+
+    // Both resets in test mode, with reads held over the release. The
+    // collars then return their data inputs, so read data is checked only
+    // after the return to functional mode.
+    test_mode = 1;
+    cycles(4);
+    rst_n = 0;
+    presetn = 0;
+    apb_config = 0;
+    #(40.0);
+    traffic.read(0, 1, 0, 2, 0, 0, 0, 0);
+    traffic.read(1, 1, 1, 3, 7, 1, 0, 0);
+    fork
+      begin
+        @(negedge clk);
+        #(0.2);
+        rst_n = 1;
+      end
+      apb_release_and_read_id(2, "ID read at once after an APB reset in test mode");
+    join
+    wait_running();
+    if (first_request_edge != 2) begin
+      fail($sformatf("in test mode the first request was taken at edge %0d after the reset", first_request_edge));
+    end
+    wait_idle();
+    check_misuse("STATUS after reads held over a reset in test mode", 4'b0001);
+    clear_errors();
+    set_config(16'h1846);
+    traffic.push_row(1);
+    traffic.read_row(0, 1, 0, 3, 4, 1, 2, 0);
+    traffic.read_row(1, 1, 0, 1, 0, 0, 2, 1);
+    wait_idle();
+
+    // Back to functional mode through a reset of both sides
+    test_mode = 0;
+    cycles(4);
+    fork
+      core_reset(40.0);
+      apb_reset(40.0);
+    join
+    wait_running();
+    set_config(16'h1846);
+    traffic.read(0, 1, 0, 3, 0, 0, 2, 0);
+    traffic.read(1, 1, 0, 0, 11, 1, 2, 0);
+    wait_idle();
+    check_misuse("STATUS after reads of the row written in test mode", 4'b0001);
+    clear_errors();
+    start_random();
+    cycles(200);
     drain_traffic();
     check_status("STATUS at the end of the core reset run");
     check_legal("at the end of the core reset run");

@@ -59,9 +59,10 @@ package ftb_traffic_pkg;
     bit [3:0] write_layers;
     int write_idle_pct;
     int read_idle_pct;
-    int ready_mode;   // 0 high, 1 toggling, 2 random, 3 low
+    int ready_mode;   // 0 high, 1 toggling, 2 random, 3 low, 4 pattern
     int ready_pct;
     bit ready_in_phase;
+    bit [15:0] ready_pattern [2];
 
     function new(ftb_model model);
       this.model = model;
@@ -76,6 +77,8 @@ package ftb_traffic_pkg;
       ready_mode = 0;
       ready_pct = 100;
       ready_in_phase = 0;
+      ready_pattern[0] = '1;
+      ready_pattern[1] = '1;
       rd_ready[0] = 0;
       rd_ready[1] = 0;
       write_item = '{default: 0};
@@ -357,6 +360,7 @@ package ftb_traffic_pkg;
           0: rd_ready[n] = 1;
           1: rd_ready[n] = ready_in_phase ? cycle[0] : cycle[0] ^ n[0];
           2: rd_ready[n] = $urandom_range(99) < ready_pct;
+          4: rd_ready[n] = ready_pattern[n][cycle % 16];
           default: rd_ready[n] = 0;
         endcase
       end
