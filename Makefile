@@ -32,8 +32,24 @@ early: early-bank early-top
 early-bank: bank-gpl
 	$(SIGNOFF) run signoff/ftb_bank.toml -j $(JOBS) --early build/ftb_bank/4_gpl.odb --out build/ci/bank_early
 
-early-top: top-synth
-	$(SIGNOFF) run signoff/ftb_top.toml -j $(JOBS) --early $(TOP_SYNTH_V) --out build/ci/top_early
+# The top's early check reads its synthesized netlist against an abstract of
+# the globally placed bank, so CI needs no routed bank.
+EARLY_TOP = build/ci/top_synth
+EARLY_TOP_V = $(EARLY_TOP)/results/asap7/ftb_top/base/1_2_yosys.v
+EARLY_BANK_VIEWS = build/ci/bank_views
+EARLY_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+EARLY_KIT = $(FLOW_HOME)/platforms/asap7
+
+early-top: bank-gpl
+	@mkdir -p $(EARLY_BANK_VIEWS)
+	EARLY_DB=build/ftb_bank/4_gpl.odb EARLY_LEF=$(EARLY_BANK_VIEWS)/ftb_bank.lef \
+	  openroad -exit -no_init -no_splash scripts/early_bank_lef.tcl > build/ci/early_bank_lef.log 2>&1
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	  WORK_HOME=$(CURDIR)/$(EARLY_TOP) NUM_CORES=$(JOBS) \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(EARLY_RTL))" SYNTH_BLACKBOXES=ftb_bank \
+	  ADDITIONAL_LEFS=$(EARLY_KIT)/lef/fakeram_256x128.lef ADDITIONAL_LIBS=$(EARLY_KIT)/lib/NLDM/fakeram_256x128.lib \
+	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(CURDIR)/$(EARLY_TOP_V)
+	$(SIGNOFF) run signoff/ftb_top.toml -j $(JOBS) -D bank_views=$(EARLY_BANK_VIEWS) --early $(EARLY_TOP_V) --out build/ci/top_early
 
 # LANDING CHECKS
 ci:

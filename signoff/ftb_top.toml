@@ -2,10 +2,20 @@ include = "signoff/ftb_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+bank_views = "build/ftb_bank/views"
+bank_final = "build/ftb_bank/final"
+
 [files]
 synth = "build/ftb_top/synth/ftb_top.v"
 odb = "build/ftb_top/final/ftb_top.odb"
 gds = "build/ftb_top/final/ftb_top.gds"
+
+[[macro]]
+name = "ftb_bank"
+lef = "$bank_views/ftb_bank.lef"
+lib = { slow = "$bank_views/ftb_bank_slow.lib", fast = "$bank_views/ftb_bank_fast.lib" }
+gds = "$bank_final/ftb_bank.gds"
 
 [[macro]]
 name = "fakeram_256x128"
