@@ -77,7 +77,8 @@
   "spec": "doc/interface.rst",
   "model": "model/ftb_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "ftb_bank"
   ],
   "platform": "asap7",
   "flow": {

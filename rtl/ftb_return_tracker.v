@@ -15,21 +15,47 @@ module ftb_return_tracker (
   reg [3:0] outstanding;   // accepted and not yet returned
 
   wire push = granted[2];
-  wire pop = rd_ready & rd_valid;
-  wire [3:0] count_next = count + {3'd0, push} - {3'd0, pop};
+
+  // CANDIDATES
+  // Every next value is formed for both values of rd_ready from registers
+  // and the request transfer, and rd_ready only chooses between them, so
+  // the late ready meets one select before each flop.
+  wire [3:0] count_hold = count + {3'd0, push};
+  wire [3:0] count_taken = rd_valid ? count_hold - 4'd1 : count_hold;
+  wire [3:0] outstanding_hold = accept ? outstanding + 4'd1 : outstanding;
+  wire [3:0] outstanding_taken = rd_valid ? outstanding_hold - 4'd1 : outstanding_hold;
+
+  wire [8:0] state_ready;
+  wire [8:0] state_waiting;
+  wire [8:0] state_next;
+
+  assign state_ready = rst ? 9'd0 : {count_taken != 4'd0, count_taken, outstanding_taken};
+  assign state_waiting = rst ? 9'd0 : {count_hold != 4'd0, count_hold, outstanding_hold};
+
+  genvar b;
+  generate
+    for (b = 0; b < 9; b = b + 1) begin : g_select
+      ftb_ready_select u_select (
+        .ready        (rd_ready),
+        .when_ready   (state_ready[b]),
+        .when_waiting (state_waiting[b]),
+        .selected     (state_next[b])
+      );
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin
       granted <= 3'd0;
-      count <= 4'd0;
-      rd_valid <= 1'b0;
-      outstanding <= 4'd0;
     end else begin
       granted <= {granted[1:0], grant};
-      count <= count_next;
-      rd_valid <= count_next != 4'd0;
-      outstanding <= outstanding + {3'd0, accept} - {3'd0, pop};
     end
+  end
+
+  always @(posedge clk) begin
+    rd_valid <= state_next[8];
+    count <= state_next[7:4];
+    outstanding <= state_next[3:0];
   end
 
   assign room = ~outstanding[3];
