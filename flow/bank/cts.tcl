@@ -116,13 +116,67 @@ set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {[[[lindex $memories 0] getBBox] xMax] / 1e3 + $macro_halo + 0.5}]
 set root_y [expr {[$clock_pin yMin] / 1e3}]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net clk -location [list $root_x $root_y] \
-  -buffer_name clock_root -net_name clock_root
+  -buffer_name clock_root_buffer -net_name clock_root
 puts [format "root buffer at %.1f %.1f um" $root_x $root_y]
 
 set ::clock_tree_built 1
 read_constraints constraints/ftb_bank.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+
+# GATED BRANCH DELAY
+# The builder balances the gates' clock pins, not the flops behind them, so
+# the gated flops come a gate delay ahead of the others. Buffers are put in
+# front of the gates' branch until the two groups' mean arrivals are within
+# 15 ps at the slow corner, which also moves the gates' clock towards the
+# mean and gives their rdN_ready enables that time.
+proc clock_driver {pin} {
+  set net [$pin getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc group_means {} {
+  set gated {}
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set driver [clock_driver [$inst findITerm CLK]]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      lappend gated $arrival
+    } else {
+      lappend free $arrival
+    }
+  }
+  return [list [mean $gated] [mean $free]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set branch [clock_driver [[$block findInst [lindex $gates 0]] findITerm CLK]]
+while 1 {
+  set upper [clock_driver [$branch findITerm A]]
+  if {$upper eq "" || [string match clock_root* [$upper getName]]} break
+  set branch $upper
+}
+lassign [$branch getLocation] branch_x branch_y
+for {set added 0} {$added < 6} {incr added} {
+  lassign [group_means] gated_mean free_mean
+  puts [format "gated flops %.1f ps, other flops %.1f ps" $gated_mean $free_mean]
+  if {$free_mean - $gated_mean <= 15} break
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
+    -load_pins [get_pins [$branch getName]/A] -location [list [expr {$branch_x / 1e3}] [expr {$branch_y / 1e3}]] \
+    -buffer_name gated_branch_delay -net_name gated_branch
+  estimate_parasitics -placement
+}
+puts "gated branch: $added delay buffers in front of [$branch getName]"
 
 # MEMORY CLOCK TAPS
 # Each memory gets a buffer of its own beside its clock pin, fed from the
@@ -164,10 +218,6 @@ proc driver_arrivals {memory} {
     }
   }
   return [list $late $early]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 report_worst_slack -max
@@ -245,11 +295,32 @@ if {[llength $late_memories]} {
 report_clock_skew
 report_clock_latency -include_internal_latency
 
+# The tree's buffers keep their size and flavor from here on, because
+# timing repair would otherwise swap single tree buffers to faster flavors
+# and move whole branches against each other. The gates stay free, since
+# their enables must be buffered.
+# Their supply pins are connected first, because global_connect skips
+# cells that are not to be touched.
+global_connect
+foreach net $tree {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match *_clock_tap [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # TIMING REPAIR
 # Hold is repaired at both corners with a margin, because the fast corner's
 # hold inside a bank reads 4 to 6 ps worse in flat timing and the routed
 # parasitics differ from the placement estimate.
-repair_design
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 12
 

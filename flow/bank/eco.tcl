@@ -39,7 +39,7 @@ foreach net [$block getNets] {
 # Only new and resized cells move in legalization, so the rest of the
 # routing stays as it is.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 8
 foreach inst [$block getInsts] {

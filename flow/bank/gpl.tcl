@@ -54,6 +54,18 @@ global_placement -timing_driven -density 0.60
 set scan_chain_file build/ftb_bank/4_gpl.chains
 source flow/common/scan_stitch.tcl
 
+# SCAN INPUT BUFFERS
+# The scan inputs had no loads when the ports were buffered, so each gets
+# its port buffer now, under its pin.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2e3}]
+  set y [expr {[$pin yMin] / 1e3 - 1.0}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name scan_in_buffer_$port -net_name scan_in_net_$port
+}
+
 # CHECKS
 global_connect
 check_macros

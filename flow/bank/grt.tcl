@@ -26,11 +26,13 @@ global_route \
 # TIMING REPAIR
 # The routed wires replace the placement estimate, so the last setup and
 # hold misses are repaired on them and the changed nets routed again.
+# Extraction reads long nets up to a fifth slower than the estimate, so
+# slew and capacitance are repaired with that margin.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 12
 detailed_placement

@@ -44,6 +44,9 @@ foreach inst [$block getInsts] {
     dict set areas macros [expr {[dict get $areas macros] + $area}]
     continue
   }
+  if {[string match FILLER* $name]} {
+    continue
+  }
   if {[string match TAPCELL* $name]} {
     dict incr counts taps
     dict set areas taps [expr {[dict get $areas taps] + $area}]
