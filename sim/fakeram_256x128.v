@@ -21,14 +21,21 @@ module fakeram_256x128 (
 
   // FAULT SELECTION
   // With +ram_fault=TEXT, the instance whose path contains TEXT reads bit 5
-  // of every word as 1.
+  // of every word as 1. Each dot-separated part of TEXT is matched in turn,
+  // anywhere after the part before it, because a flattened netlist renames
+  // the levels inside a partition (u_sram2 becomes \u_u_sram2.u_macro).
   reg [2047:0] path;
   reg [1023:0] fault_text;
   integer      path_length;
   integer      text_length;
+  integer      part_start;
+  integer      part_end;
+  integer      search;
   integer      start;
   integer      k;
   reg          same;
+  reg          found;
+  reg          all_found;
 
   initial begin
     stuck_high = 128'd0;
@@ -45,15 +52,32 @@ module fakeram_256x128 (
         if (fault_text[8*k +: 8] != 8'd0)
           text_length = k + 1;
       end
-      for (start = 0; start + text_length <= path_length; start = start + 1) begin
-        same = text_length > 0;
-        for (k = 0; k < text_length; k = k + 1) begin
-          if (path[8*(start + k) +: 8] != fault_text[8*k +: 8])
-            same = 1'b0;
+
+      // Strings are held with their first character in the top byte.
+      all_found = text_length > 0;
+      search = path_length;
+      part_end = text_length;
+      while (part_end > 0 && all_found) begin
+        part_start = part_end;
+        while (part_start > 0 && fault_text[8*(part_start - 1) +: 8] != ".")
+          part_start = part_start - 1;
+        found = 1'b0;
+        for (start = search - (part_end - part_start); start >= 0 && !found; start = start - 1) begin
+          same = 1'b1;
+          for (k = 0; k < part_end - part_start; k = k + 1) begin
+            if (path[8*(start + k) +: 8] != fault_text[8*(part_start + k) +: 8])
+              same = 1'b0;
+          end
+          if (same) begin
+            found = 1'b1;
+            search = start;
+          end
         end
-        if (same)
-          stuck_high[5] = 1'b1;
+        all_found = all_found & found;
+        part_end = part_start - 1;
       end
+      if (all_found)
+        stuck_high[5] = 1'b1;
     end
   end
 
