@@ -42,3 +42,36 @@ exists. Area is standard-cell area without taps and macros.
      - not run
      - 2,107
      - bank_placement.rst
+   * - bank-s1
+     - c3e646a
+     - bank
+     - GDS and whole sign-off
+     - -158
+     - not read
+     - -1.3 (FF)
+     - 0
+     - 0
+     - 2,334
+     - bank_signoff.rst
+   * - bank-s2
+     - 6e5b580
+     - bank
+     - GDS and whole sign-off
+     - -160
+     - -5,721
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 2,363
+     - bank_signoff.rst
+   * - top-p1
+     - 4c0a5b3
+     - top
+     - detailed placement
+     - -190
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - top_placement.rst

@@ -1,0 +1,80 @@
+Bank to GDS and its first sign-off runs
+=======================================
+
+The bank was taken from placement through its clock tree, global and detailed
+routing, an ECO stage on the routed database, fill and GDS by the stages in
+the bank back-end notes (``make bank-final``), and judged by ``signoff run
+signoff/ftb_bank.toml``, whole, in ``func``, ``bist`` and ``shift`` at SS, TT
+and FF.
+
+Run bank-s1
+-----------
+
+Routing was clean (0 router violations, DRC and LVS passing), but the final
+netlist gave one name to a cell and a net::
+
+    ERROR: Cannot add cell `\clock_root3798' because a signal with the same name was already created
+
+so every check that reads the netlist (gate simulation, equivalence, RTL
+match, structure, crossings, power, drop) stopped, and the net had no
+parasitics. The root buffer of the clock tree was given its own name in the
+next run.
+
+Run bank-s2
+-----------
+
+Twenty-three checks pass, among them equivalence, crossings, routing, DRC, LVS,
+clocks (skew 44 ps, latency 262 ps, slew 45.6 ps), coverage and mutants (27 of
+30). Five fail::
+
+    slack       setup/func/SS  -0.16022 ns, rd1_ready to u_buffer1.u_gate_next_high.u_icg_part1/ENA; 65 of 6364 endpoints miss
+    electrical  slew/func/FF   54 pins over; worst _20045_/A1 0.3458 ns (at most 0.32)
+    ir          drop/VDD       1.2514 % (at most 0.8), 8.76 mV at _19740_ (90.369, 2.16)
+    gatesim     synth/test=bist_fault,ram_fault=u_bank5.u_sram2  BENCH FAIL ... rd0_data differs in lane 5
+    record      runs/signoff.csv has no row for ftb_bank
+
+- Setup. The input delay of ``rdN_ready`` counts from the mean clock arrival at
+  the registers (199 to 262 ps), while the return buffers' clock gates are
+  clocked about 117 ps earlier, above the branch they gate. The gate's enable
+  setup (72 to 83 ps at a slow enable slew) comes on top. Only 167 ps of the
+  cycle are the bank's, so the path cannot close as it stands. The next pass
+  must either clock the gates close to their registers (small gated groups
+  with no buffer below the gate) or move the ready's choice from the gate
+  enables to the registers' data, and rebudget the port with the top.
+- Gate simulation. The flattened netlist renames ``u_sram2`` to
+  ``\u_u_sram2.u_macro``, so the memory model's fault match found no memory
+  and the bench saw good data where it predicted the stuck bit. The model now
+  matches each part of the name in turn. The run must be repeated.
+- Slew and drop are open items of the back end: repair was run at SS only,
+  and the grid is fed from the M6 block pins, farthest from the south return
+  buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-s1
+     - bank-s2
+   * - Setup WNS, SS (ps)
+     - -158
+     - -160
+   * - Hold WNS, FF (ps)
+     - -1.3
+     - +9.1
+   * - Checks passing
+     - 15
+     - 23
+   * - Placed cells
+     - 16,006
+     - 16,337
+   * - Utilization
+     - 57.0%
+     - 57.2%
+   * - Power, workload (mW)
+     - not run
+     - 33.2
+
+Not checked: flat timing with the top, which has no routed database yet.
+
+.. image:: pictures/bank_final_s2.png
+   :width: 400

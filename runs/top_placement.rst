@@ -1,0 +1,32 @@
+Top placement at 909 ps
+=======================
+
+The top level placed with its eight banks as hard macros from the bank's
+placement views, scan flops swapped in, 5% OCV and the 27 ps setup
+uncertainty, ideal clock (``make top-place``, commit 4c0a5b3). It holds 22,669
+placed cells and 2,819 flops, most of them in the west half of the center
+channel, where the request registers, the arbiter copy and the scoreboard are
+guided.
+
+The commit's run ended at -190 ps in ``func`` and ``bist`` and +400 ps in
+``shift``. A later placement of the same RTL with the top flow's scripts then
+in progress gave these worst endpoints at the slow corner::
+
+    u_tracker1.outstanding[3]$_SDFF_PP0_/D   -103.18
+    u_tracker0.outstanding[3]$_SDFF_PP0_/D    -76.84
+    u_credit.event_mask[7]$_DFF_P_/D          -35.42
+    u_bank4/rd1_ready (ftb_bank)              -34.92
+    u_scoreboard.g_slot[42].consumers[3]$_DFF_P_/D  -24.39
+
+The return trackers' counters took ``rdN_ready`` (450 ps into the cycle at the
+pin, at the middle of the south edge) through their add and subtract. The
+tracker now forms its next state for both values of the ready from registers
+and the request transfer, and the ready only selects, through the kept
+``ftb_ready_select`` cells (commit f14fb16). That change has not been placed
+yet. The ``rd1_ready`` pins of the north banks miss their budget by 35 ps on
+the 400 um from the pin, which the bank's budget leaves no room for.
+
+Not run: the clock tree, routing and any hold analysis of the top.
+
+.. image:: pictures/top_place_p1.png
+   :width: 500
