@@ -9,9 +9,9 @@ built in ASAP7 at 1.1 GHz (909 ps) as eight instances of one hardened bank
 partition (`ftb_bank`, four 256x128 SRAMs each, 32 in all) around a top level
 (`ftb_top`), with memory BIST and scan.
 
-<img src="runs/pictures/bank_final_s1.png" width="300" alt="routed bank partition">
+<img src="runs/pictures/bank_final_s2.png" width="300" alt="routed bank partition">
 
-The routed bank partition (run bank-s1): the four memories in two facing pairs
+The routed bank partition (run bank-s2): the four memories in two facing pairs
 along the north edge, the return buffers and crossbar in the south part, clock
 gates in red.
 
@@ -28,17 +28,18 @@ are listed below and in `signoff/pending`.
 | Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, f14fb16 |
 | BIST of all 32 memories | 12,000 cycles or fewer | 5,146 | bench `+test=bist`, f14fb16 |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, control passes | top function check, f14fb16 |
-| Coverage | 90% lines and branches | 98.9% lines, 98.7% branches | bank-s1 |
-| Bank setup slack, SS, `func` | 0 | -158 ps (`rdN_ready` to clock gate enables) | bank-s1 |
-| Bank hold slack, FF | 0 | -1.3 ps | bank-s1 |
-| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s1 |
-| Bank utilization | 54% at RTL freeze | 57.0% routed, 54.3% from synthesis | bank-s1 |
+| Coverage | 90% lines and branches | 98.9% lines, 98.7% branches | bank-s2 |
+| Bank setup slack, SS, `func` and `bist` | 0 | -160 ps (`rdN_ready` to clock gate enables) | bank-s2 |
+| Bank hold slack, FF | 0 | +9.1 ps | bank-s2 |
+| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s2 |
+| Bank clock tree | slew 60 ps at TT | skew 44 ps, latency 262 ps, slew 45.6 ps | bank-s2 |
+| Bank utilization | 54% at RTL freeze | 57.2% routed, 54.3% from synthesis | bank-s2 |
 | Bank placed setup slack, ideal clock | about -45 ps | -28.9 ps | bank-p2 |
-| Top placed setup slack, ideal clock | about -45 ps | see runs | top-p1 |
-| SLVT share | 28% of cells at most | 1.8% bank | bank-s1 |
+| Top placed setup slack, ideal clock | about -45 ps | -190 ps (return tracker counters) | top-p1 |
+| SLVT share | 28% of cells at most | 1.8% bank, 6.9% top | bank-s1, top-p1 |
 | Scan chains | 400 flops at most | bank 285, top 389 | placed databases, stitched copies |
-| Static IR drop | 0.8% bank, 2.2% top | not measured yet | |
-| Placed cells | about 191,000 | about 150,700 (8 x 16,006 bank + 22,669 top) | bank-s1, top-p1 |
+| Static IR drop | 0.8% bank, 2.2% top | 1.25% bank, top not run | bank-s2 |
+| Placed cells | about 191,000 | about 153,400 (8 x 16,337 bank + 22,669 top) | bank-s2, top-p1 |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
 and are estimates. `runs/runs.rst` lists every run and its record.
@@ -95,9 +96,14 @@ made again from the committed files.
 - Setup at the bank's `rdN_ready` clock gate enables after the clock tree
   (-158 ps at SS): the gates are clocked about 117 ps before the registers,
   and the budget left in the bank is 167 ps.
-- The bank's final netlist repeats a name (`clock_root3798`) as a cell and a
-  net, so the netlist checks (gate simulation, equivalence, structure,
-  crossings, power, drop) could not read it in run bank-s1.
+- The bank's static drop (1.25% against 0.8%) and 54 pins over the slew
+  limit at FF (run bank-s2).
+- Gate simulation of `bist_fault` failed in run bank-s2 because the memory
+  model did not find the flattened memory; the model was changed and the run
+  must be repeated.
+- The top's placed setup slack (-190 ps in top-p1) is far from the target of
+  about -45 ps; the return tracker was restructured for it and is not placed
+  yet.
 - The top level is placed only. Its clock tree, routing and sign-off, flat
   timing across the top and all eight banks, and static IR drop are not run.
 - The top's `clk` chains hold 389 flops, under the limit of 400 but without
