@@ -285,6 +285,7 @@ module ftb_tb;
         head_timed[1] = 0;
       end
       awaiting_run = 1;
+      bist_armed = 0;
       first_request_edge = 0;
       model.reset();
       if (posedges_in_reset >= 2) begin
@@ -858,6 +859,7 @@ module ftb_tb;
     int first;
     int edge_now;
     int last;
+    int next_slot;
     bring_up();
     set_config(16'h1842);
 
@@ -904,6 +906,32 @@ module ftb_tb;
     check_status("STATUS after held writes");
     check_legal("after held writes");
 
+    // A full layer whose next slot is freed one edge before, at and after the
+    // last word of the row ahead of it, so that the slot pointer moves onto a
+    // slot as it is freed
+    for (int l = 0; l < 4; l++) begin
+      int base = traffic.rows_done[l];
+      for (int k = 0; k < RESIDENT_ROWS; k++) traffic.push_row(l);
+      wait_idle();
+      for (int d = 0; d < 3; d++) begin
+        int slot = (base + 2 * d) % RESIDENT_ROWS;
+        traffic.read(d % 2, l, slot, 0, 0, 0, (l + 1) % 4, 1);
+        for (int w = 0; w < 3; w++) traffic.push_write(l, 1);
+        wait_idle();
+        @(posedge clk);
+        edge_now = model.edge_count;
+        traffic.read(1 - d % 2, l, (slot + 1) % RESIDENT_ROWS, 1, 0, 0, (l + 1) % 4, 1);
+        traffic.push_write_at(l, edge_now + 2 + d);
+        for (int w = 0; w < 4; w++) traffic.push_write(l, 1);
+        wait_idle();
+      end
+      for (int k = 6; k < 6 + RESIDENT_ROWS; k++) traffic.read(l % 2, l, (base + k) % RESIDENT_ROWS, k % 4, 0, 0, (l + 1) % 4, 1);
+      wait_idle();
+    end
+    if (model.any_resident()) fail("rows are still resident after the release of every slot");
+    check_status("STATUS after slots freed as the pointer moves");
+    check_legal("after slots freed as the pointer moves");
+
     // Read of a row that is not resident
     traffic.read(0, 3, 5, 1, 0, 0, 0, 0);
     traffic.read(1, 0, 1, 2, 0, 0, 2, 0);
@@ -912,13 +940,14 @@ module ftb_tb;
     clear_errors();
 
     // Release by a consumer whose bit is clear, then by its own consumer
+    next_slot = traffic.rows_done[1] % RESIDENT_ROWS;
     traffic.push_row(1);
     wait_idle();
-    traffic.read(0, 1, 6, 0, 0, 0, 3, 1);
+    traffic.read(0, 1, next_slot, 0, 0, 0, 3, 1);
     wait_idle();
     check_misuse("STATUS after a release by a consumer not in the mask", 4'b1010);
     clear_errors();
-    traffic.read(1, 1, 6, 1, 0, 0, 2, 1);
+    traffic.read(1, 1, next_slot, 1, 0, 0, 2, 1);
     wait_idle();
     if (model.resident_count(1) != 0) fail("the row was not freed by its own consumer");
 
@@ -929,39 +958,42 @@ module ftb_tb;
     clear_errors();
 
     // One consumer releasing a row on both ports at once
+    next_slot = traffic.rows_done[1] % RESIDENT_ROWS;
     traffic.push_row(1);
     wait_idle();
-    traffic.read(0, 1, 7, 0, 0, 0, 2, 1);
-    traffic.read(1, 1, 7, 1, 0, 0, 2, 1);
+    traffic.read(0, 1, next_slot, 0, 0, 0, 2, 1);
+    traffic.read(1, 1, next_slot, 1, 0, 0, 2, 1);
     wait_idle();
     check_misuse("STATUS after a double release", 4'b1010);
     clear_errors();
 
     // Releases out of slot order
+    next_slot = traffic.rows_done[1] % RESIDENT_ROWS;
     traffic.push_row(1);
     traffic.push_row(1);
     wait_idle();
-    traffic.read(0, 1, 9, 0, 0, 0, 2, 1);
+    traffic.read(0, 1, (next_slot + 1) % RESIDENT_ROWS, 0, 0, 0, 2, 1);
     wait_idle();
     check_misuse("STATUS after a release out of order", 4'b1000);
     clear_errors();
-    traffic.read(0, 1, 8, 0, 0, 0, 2, 1);
+    traffic.read(0, 1, next_slot, 0, 0, 0, 2, 1);
     wait_idle();
     check_misuse("STATUS after the late release", 4'b1000);
     clear_errors();
 
     // Read of a row whose write is under way
+    next_slot = traffic.rows_done[2] % RESIDENT_ROWS;
     traffic.push_write(2, 0);
     traffic.push_write(2, 0);
     wait_idle();
-    traffic.read(0, 2, 6, 0, 0, 0, 3, 0);
+    traffic.read(0, 2, next_slot, 0, 0, 0, 3, 0);
     wait_idle();
     traffic.push_write(2, 0);
     traffic.push_write(2, 0);
     wait_idle();
     check_misuse("STATUS after a read of a row being written", 4'b0001);
     clear_errors();
-    traffic.read(1, 2, 6, 2, 0, 0, 3, 1);
+    traffic.read(1, 2, next_slot, 2, 0, 0, 3, 1);
     wait_idle();
 
     // Reads transferred at the edge of their row's last word, on either port
@@ -1239,6 +1271,7 @@ module ftb_tb;
   endtask
 
   task automatic test_reset_core();
+    int slots [4];
     bring_up();
     set_config(16'h1846);
     start_random();
@@ -1272,6 +1305,24 @@ module ftb_tb;
     wait_idle();
     if (model.resident_count(0) != 0) fail("the first row after core reset was not freed by consumers 1 and 2");
     check_status("STATUS after core reset");
+    clear_errors();
+
+    // Rows resident at a core reset are gone after it, so releases by the
+    // consumers of their masks, on either port, raise errors and send no credit
+    for (int l = 0; l < 4; l++) begin
+      slots[l] = traffic.rows_done[l] % RESIDENT_ROWS;
+      traffic.push_row(l);
+    end
+    wait_idle();
+    core_reset(40.0);
+    wait_running();
+    traffic.read(0, 0, slots[0], 0, 0, 0, 1, 1);
+    traffic.read(1, 0, slots[0], 1, 0, 0, 2, 1);
+    traffic.read(0, 1, slots[1], 2, 0, 0, 2, 1);
+    traffic.read(1, 2, slots[2], 3, 0, 0, 3, 1);
+    traffic.read(0, 3, slots[3], 3, 0, 0, 0, 1);
+    wait_idle();
+    check_misuse("STATUS after releases of rows resident before a core reset", 4'b1011);
     clear_errors();
 
     // Two CONFIG writes just before a core reset: the core loads the second
@@ -1483,6 +1534,27 @@ module ftb_tb;
       cycles(100);
     end
     drain_traffic();
+
+    // A BIST start cut by a core reset at points across its command. It may
+    // act before the reset, whose clearing wins, and never acts after it.
+    for (int k = 0; k < 20; k++) begin
+      bit [31:0] data;
+      bit error;
+      bit aborted;
+      bist_armed = 1;
+      @(posedge pclk);
+      #1;
+      fork
+        apb_access(1, ADDRESS_CONTROL, 32'h1, data, error, aborted);
+        begin
+          #(2.5 * k);
+          core_reset(40.0);
+        end
+      join
+      wait_running();
+      cycles(40);
+      check_status("STATUS after a BIST start cut by a core reset");
+    end
     check_status("STATUS at the end of the reset run");
     check_legal("at the end of the reset run");
   endtask
