@@ -78,9 +78,9 @@ We use the channels as follows.
 - The center channel holds the write retiming flops of lanes 4 to 7 in its
   top three rows, right below the pins of banks 4 to 7, and most of the top's
   logic below them.
-- The request registers and the arbiter copy stand at the west end of the
-  center channel. The vertical channels and the west strip take the rest of
-  the logic where global placement finds it shortest.
+- The request registers, the arbiter copy and the scoreboard stand at the
+  west end of the center channel. The vertical channels and the west strip
+  take the rest of the logic where global placement finds it shortest.
 - The north and west strips hold the APB, test and sequencer port buffers.
 
 Placement by script
@@ -101,6 +101,12 @@ it.
   at the west end of the center channel, 5 um inside the west strip. The
   sequencer pins face them, and the write controls are 130 um straight
   down the west strip.
+- The 1,280 scoreboard flops, in slot order, fill all 40 rows of the center
+  channel at half density eastward from just beyond the request registers.
+  The slot decoders and the lookup trees of the read and write registers then
+  span about 90 um. Left to global placement, the scoreboard spread over
+  300 um of the channel, and its lookup into the credit stage missed by
+  80 ps.
 - The buffer count and ``rdN_valid`` register of each return tracker stand at
   the port's handshake pins, because ``rdN_ready`` enters the count in the
   same cycle.
@@ -116,8 +122,8 @@ constant, and on its own it strings the 2,800 loads into one chain about
 3 ns long.
 
 All of them are released before repair, so that repair can size them and
-legalization can move them. The scoreboard, the credit logic and the rest
-are placed by timing-driven global placement. Placement regions were tried
+legalization can move them. The logic between them, the credit stage and
+the rest are placed by timing-driven global placement. Placement regions were tried
 for the request registers and the lanes and dropped, because global
 placement keeps every other cell out of a region, including the port
 buffers and the logic that feeds its members.

@@ -21,3 +21,6 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT
 export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_HIERARCHICAL = 0
+# The return trackers choose their next state by rdN_ready through these
+# selects, which must stay the last gate before each register.
+export SYNTH_KEEP_MODULES = ftb_ready_select

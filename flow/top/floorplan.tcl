@@ -151,12 +151,39 @@ foreach inst [$block getInsts] {
 }
 puts "top: $requests request and pointer registers placed"
 
+# SCOREBOARD
+# The 1,280 scoreboard flops, in slot order, fill every row of the center
+# channel eastward from just beyond the request registers. Each keeps three
+# times its width, so that their logic finds room among them, and the slot
+# decoders and lookup trees span about 130 um instead of the channel.
+set slots {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_scoreboard\.g_slot\\?\[(\d+)\\?\]} [$inst getName] -> slot]} {
+    lappend slots [list $slot $inst]
+  }
+}
+set anchor_x [expr {$plan_west_strip + 15000}]
+foreach slot [lsort -integer -index 0 $slots] {
+  place_near [lindex $slot 1] $anchor_x $anchor_y 20 3
+}
+puts "top: [llength $slots] scoreboard flops placed"
+
+# RESET SYNCHRONIZERS
+# Each synchronizer stands at its reset pin, since the pin's input delay and
+# the bound on the release leave about 400 ps for the wire to it.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(core|apb)_reset\.} [$inst getName] -> domain]} {
+    set pin [[$block findBTerm [dict get {core rst_n apb presetn} $domain]] getBBox]
+    place_near $inst [$pin xMin] [$pin yMin]
+  }
+}
+
 # RETURN COUNTS
 # Each return tracker's buffer count and rdN_valid register stand at the
 # port's handshake pins, because rdN_ready enters the count in the cycle.
 set counts 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_tracker([01])\.(count|rd_valid|granted)} [$inst getName] -> port]} {
+  if {[regexp {^u_tracker([01])\.(count|rd_valid)} [$inst getName] -> port]} {
     set pin [[$block findBTerm rd${port}_ready] getBBox]
     place_near $inst [$pin xMin] [$pin yMin]
     incr counts

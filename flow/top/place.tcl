@@ -10,7 +10,10 @@ set fast_flavors [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
 set_dont_use $fast_flavors
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# At the platform's 0.6 the west end of the center channel overflows, and the
+# credit and scoreboard logic splits between the west strip and the channel
+# between columns 0 and 1, 125 um apart, on the same paths.
+global_placement -timing_driven -density 0.7 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_tns
 report_wns

@@ -41,16 +41,18 @@ proc row_fit {y x width} {
   return ""
 }
 
-# Fixes the cell on the free site nearest to (x, y) within eight rows, and
-# returns its distance from there.
-proc place_near {inst x y} {
+# Fixes the cell on the free site nearest to (x, y) within reach rows, and
+# returns its distance from there. A spread above 1 keeps that many cell
+# widths for it, so that the logic around it has room.
+proc place_near {inst x y {reach 8} {spread 1}} {
   global row_segments row_orient row_taken plan_row_height
   set width [[$inst getMaster] getWidth]
-  set x [expr {$x - $width / 2}]
+  set room [expr {$width * $spread}]
+  set x [expr {$x - $room / 2}]
   set best ""
   foreach row [dict keys $row_segments] {
-    if {abs($row - $y) > 8 * $plan_row_height} continue
-    set fit [row_fit $row $x $width]
+    if {abs($row - $y) > $reach * $plan_row_height} continue
+    set fit [row_fit $row $x $room]
     if {$fit eq ""} continue
     set cost [expr {abs($fit - $x) + abs($row - $y)}]
     if {$best eq "" || $cost < [lindex $best 0]} {
@@ -64,6 +66,6 @@ proc place_near {inst x y} {
   $inst setOrient [dict get $row_orient $row]
   $inst setLocation $fit $row
   $inst setPlacementStatus FIRM
-  dict lappend row_taken $row [list $fit [expr {$fit + $width}]]
+  dict lappend row_taken $row [list $fit [expr {$fit + $room}]]
   return $cost
 }
