@@ -75,3 +75,14 @@ exists. Area is standard-cell area without taps and macros.
      - not run
      - not read
      - top_placement.rst
+   * - top-p2
+     - b198312
+     - top
+     - detailed placement
+     - -30
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - top_placement.rst

@@ -26,7 +26,28 @@ and the request transfer, and the ready only selects, through the kept
 yet. The ``rd1_ready`` pins of the north banks miss their budget by 35 ps on
 the 400 um from the pin, which the bank's budget leaves no room for.
 
+Run top-p2 (commit b198312) placed the restructured trackers, packed the
+scoreboard beside the request registers and placed at a density of 0.7. It
+reached -30 ps in ``func`` and ``bist`` and +451 ps in ``shift``, with 23,581
+cells and 7.3% SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS func, SS (ps)
+     - WNS shift, SS (ps)
+     - Cells
+   * - top-p1
+     - -190
+     - +400
+     - 22,669
+   * - top-p2
+     - -30
+     - +451
+     - 23,581
+
 Not run: the clock tree, routing and any hold analysis of the top.
 
-.. image:: pictures/top_place_p1.png
+.. image:: pictures/top_place_p2.png
    :width: 500

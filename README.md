@@ -35,11 +35,11 @@ are listed below and in `signoff/pending`.
 | Bank clock tree | slew 60 ps at TT | skew 44 ps, latency 262 ps, slew 45.6 ps | bank-s2 |
 | Bank utilization | 54% at RTL freeze | 57.2% routed, 54.3% from synthesis | bank-s2 |
 | Bank placed setup slack, ideal clock | about -45 ps | -28.9 ps | bank-p2 |
-| Top placed setup slack, ideal clock | about -45 ps | -190 ps (return tracker counters) | top-p1 |
-| SLVT share | 28% of cells at most | 1.8% bank, 6.9% top | bank-s1, top-p1 |
+| Top placed setup slack, ideal clock | about -45 ps | -30 ps | top-p2 |
+| SLVT share | 28% of cells at most | 1.8% bank, 7.3% top | bank-s2, top-p2 |
 | Scan chains | 400 flops at most | bank 285, top 389 | placed databases, stitched copies |
 | Static IR drop | 0.8% bank, 2.2% top | 1.25% bank, top not run | bank-s2 |
-| Placed cells | about 191,000 | about 153,400 (8 x 16,337 bank + 22,669 top) | bank-s2, top-p1 |
+| Placed cells | about 191,000 | about 154,300 (8 x 16,337 bank + 23,581 top) | bank-s2, top-p2 |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
 and are estimates. `runs/runs.rst` lists every run and its record.
@@ -99,11 +99,8 @@ made again from the committed files.
 - The bank's static drop (1.25% against 0.8%) and 54 pins over the slew
   limit at FF (run bank-s2).
 - Gate simulation of `bist_fault` failed in run bank-s2 because the memory
-  model did not find the flattened memory; the model was changed and the run
-  must be repeated.
-- The top's placed setup slack (-190 ps in top-p1) is far from the target of
-  about -45 ps; the return tracker was restructured for it and is not placed
-  yet.
+  model did not find the flattened memory. With the model changed, the gate
+  simulation check alone passes (24 of 24); the whole run is to be repeated.
 - The top level is placed only. Its clock tree, routing and sign-off, flat
   timing across the top and all eight banks, and static IR drop are not run.
 - The top's `clk` chains hold 389 flops, under the limit of 400 but without
