@@ -18,9 +18,10 @@ sub-banks. At 128 bytes a word this is 140.8 GB/s written and 281.6 GB/s read.
 Ports, registers and the outcome of every request are specified in
 *Chippewa-FTB interface*. The bank ports and the issue pipeline, cycle by
 cycle, are in *Bank partition and issue pipeline*. Here we give the
-organization behind them and derive the main sizes and margins. Apart from a
-unit check of the sub-bank arbiter, nothing has been run yet, so every area,
-delay and count below is a plan or an estimate. The SRAM figures rest on the
+organization behind them and derive the main sizes and margins. The areas,
+delays and counts below are the plan's estimates, made before the first
+synthesis. Measured figures stand in the runs table with the run that made
+them, and in the documents of the floorplans and the back end. The SRAM figures rest on the
 kit's abstract, typical-only macro model and are estimates throughout.
 
 Levels and names
