@@ -6,6 +6,10 @@ set memory_view $platform/lib/NLDM/fakeram_256x128.lib
 read_kit_liberty [dict create slow $memory_view fast $memory_view]
 read_db build/ftb_bank/8_route.odb
 apply_kit_settings
+
+# Nets of over 32 loads are split in repair. A buffer of the first routed
+# bank drove 143 pins, and its extracted wire gave them 340 ps of slew.
+set_max_fanout 32 [current_design]
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

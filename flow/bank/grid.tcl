@@ -38,3 +38,9 @@ set m6_width 0.544
 set m6_spacing 0.096
 set m6_pitch $band_period
 set m6_offset [expr {fmod($band_first + $band_height + 0.6 - $core_bottom, $m6_pitch)}]
+
+# The logic below the lowest pair would otherwise hang 14 um from its only
+# M6 strap, and the first routed bank dropped 1.25% there against the 0.8%
+# that the bank is given. One more pair halfway down feeds it from both
+# sides.
+set m6_south_offset [expr {$m6_offset / 2 - $m6_width - $m6_spacing / 2}]

@@ -7,6 +7,10 @@ read_kit_liberty [dict create slow $memory_view fast $memory_view]
 read_db build/ftb_bank/6_cts.odb
 apply_kit_settings
 
+# Nets of over 32 loads are split in repair. A buffer of the first routed
+# bank drove 143 pins, and its extracted wire gave them 340 ps of slew.
+set_max_fanout 32 [current_design]
+
 set ::clock_tree_built 1
 read_constraints constraints/ftb_bank.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
