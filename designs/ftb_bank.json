@@ -57,7 +57,7 @@
       "+test=random +seed=1",
       "+test=bist",
       "+test=bist_fault +ram_fault=u_bank5.u_sram2",
-      "+test=bist_refused +ram_fault=u_sram1",
+      "+test=bist_refused +ram_fault=u_sram",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both"

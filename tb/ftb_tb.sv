@@ -1266,6 +1266,13 @@ module ftb_tb;
       end
       wait_idle();
     end
+
+    // A refused start clears the results of the runs before it
+    traffic.push_row(2);
+    wait_idle();
+    check_bist_result(0, 0, "BIST refused after two runs");
+    traffic.read_row(1, 2, traffic.rows_done[2] - 1, 0, 0, 0, 3, 1);
+    wait_idle();
     check_status("STATUS at the end of the refused BIST run");
     check_legal("at the end of the refused BIST run");
   endtask
@@ -1378,8 +1385,10 @@ module ftb_tb;
     traffic.read_row(1, 1, 0, 1, 0, 0, 2, 1);
     wait_idle();
 
-    // Back to functional mode through a reset of both sides
+    // Back to functional mode through a reset of both sides, with rdN_ready
+    // low from before the reset until the return buffers are full
     test_mode = 0;
+    traffic.ready_mode = 3;
     cycles(4);
     fork
       core_reset(40.0);
@@ -1387,8 +1396,12 @@ module ftb_tb;
     join
     wait_running();
     set_config(16'h1846);
-    traffic.read(0, 1, 0, 3, 0, 0, 2, 0);
-    traffic.read(1, 1, 0, 0, 11, 1, 2, 0);
+    for (int k = 0; k < RETURN_DEPTH; k++) begin
+      traffic.read(0, 1, 0, k % 4, 0, 0, 2, 0);
+      traffic.read(1, 1, 0, 3 - k % 4, k, 1, 2, 0);
+    end
+    cycles(30);
+    traffic.ready_mode = 2;
     wait_idle();
     check_misuse("STATUS after reads of the row written in test mode", 4'b0001);
     clear_errors();
