@@ -155,11 +155,15 @@ Power grid
    * - M6
      - VDD and VSS straps, 0.544 um, 0.096 um apart, to the east and west
        edges; these are the bank's supply pins
-     - 14 um, each pair 0.6 um above a band, and at 14.1 and 28.1 um below
-       the bands
+     - 14 um, each pair 0.6 um above a band, and at 6.6, 14.1 and 28.1 um
+       below the bands
    * - Memories
      - Their M4 supply stripes connect to the M5 straps above them
      -
+
+The pair at 6.6 um breaks the 14 um pitch. Without it the logic next to
+the south edge was fed from one side only, and the first routed bank
+dropped 1.25% there, against the bank's 0.8%.
 
 The M5 offset keeps every strap pair clear of the memory edges (at 0, 0.52
 and 4.88 um modulo 5.4 um), so every pair that crosses a memory lands its

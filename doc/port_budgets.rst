@@ -175,3 +175,42 @@ port buffer of each ready stands fixed beside its pin, which takes the port's
 own wire from about 40 ps to 10 ps; the rest of the miss is the logic behind
 the ready. The timing model written from the placed bank gives the top these
 budgets as the bank's own arcs.
+
+Checks after routing
+--------------------
+
+With the clock tree built, the ``rdN_ready`` paths end at the enables of
+the return buffers' clock gates, and these miss far more than at
+placement. The first routed bank misses by 158 ps at SS in the sign-off.
+The worst path, from ``rd1_ready`` to a gate of ``next_high``, is made up
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - Input delay after the mean clock arrival
+     - 715
+   * - Port buffer, fanout buffers, ready select
+     - 143
+   * - Gate's clock ahead of the mean arrival
+     - 98
+   * - Gating setup of ICGx4 at SS
+     - 83
+   * - Setup uncertainty
+     - 27
+   * - Sum, against the 909 ps period
+     - 1,066
+
+Two of these parts were not in the budget. A gate's clock comes ahead of
+its flops by the gate's own delay, which is about 55 ps at SS for 16
+flops, and the gating check of the kit's clock gate needs 70 to 85 ps of
+setup, against about 30 ps for a flop. Even with the gate clocked at the
+mean arrival, and with the bank's part at its 167 ps, the path misses by
+about 60 ps. No flow setting recovers that, so the return buffer must load
+its head and next registers through a select in front of each flop
+instead of through clock gates enabled by ``rdN_ready``, or the plan must
+give this port more time. We estimate the select at about 150 ps from the
+pin for 256 flops a port (a buffer tree of three levels and one select),
+within the 167 ps that the bank keeps.

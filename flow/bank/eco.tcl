@@ -39,10 +39,36 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
+# SLEW ON EXTRACTED WIRES
+# A few nets read far more slew on their extracted wires than repair saw
+# on its estimate, and repair_design here works on wire load models. The
+# loads that read over 300 ps against the kit's 320 ps limit are moved
+# behind a buffer of their own, placed among them.
+set slow_loads [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] && [get_property $pin slew_max] > 300} {
+      dict lappend slow_loads [$net getName] $iterm
+    }
+  }
+}
+global_route -start_incremental
+dict for {name iterms} $slow_loads {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+    -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1e3}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1e3}]] \
+    -buffer_name slew_buffer -net_name slew_net
+}
+puts "eco: [dict size $slow_loads] nets with loads over 300 ps of slew, each behind a new buffer"
+
 # REPAIR
 # Only new and resized cells move in legalization, so the rest of the
 # routing stays as it is.
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 8
