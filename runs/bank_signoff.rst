@@ -74,6 +74,42 @@ clocks (skew 44 ps, latency 262 ps, slew 45.6 ps), coverage and mutants (27 of
      - not run
      - 33.2
 
+Runs bank-s3 and bank-s4
+------------------------
+
+An M6 strap pair halfway down the logic below the memories, which had been
+fed from one side, took the drop from 1.25% to 0.74%, and an ECO that puts
+loads reading over 300 ps of extracted slew behind a buffer of their own
+cleared the slew misses. With the memory model matching flattened names, gate
+simulation passes from run bank-s3. Run bank-s4 passes every check but slack
+and record::
+
+    slack  setup/func/SS  -165.1 ps, 65 endpoints, TNS -5.45 ns, all rdN_ready to clock gate enables
+
+The miss is 715 ps of input delay, 143 ps in the bank, the gate clocked 98 ps
+ahead of the mean register arrival and 83 ps of gating setup. Even with the
+gate clocked at the mean it would miss by about 60 ps, so it needs the RTL or
+the budget changed, not the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-s2
+     - bank-s4
+   * - Setup WNS, SS (ps)
+     - -160
+     - -165
+   * - Hold WNS, FF (ps)
+     - +9.1
+     - +8.9
+   * - Static drop
+     - 1.25%
+     - 0.74%
+   * - Slew pins over, FF
+     - 54
+     - 0
+
 Not checked: flat timing with the top, which has no routed database yet.
 
 .. image:: pictures/bank_final_s2.png

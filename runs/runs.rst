@@ -86,3 +86,14 @@ exists. Area is standard-cell area without taps and macros.
      - not run
      - not read
      - top_placement.rst
+   * - bank-s4
+     - 476ea0b
+     - bank
+     - GDS and whole sign-off
+     - -165
+     - -5,450
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 2,389
+     - bank_signoff.rst

@@ -29,17 +29,17 @@ are listed below and in `signoff/pending`.
 | BIST of all 32 memories | 12,000 cycles or fewer | 5,146 | bench `+test=bist`, f14fb16 |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, control passes | top function check, f14fb16 |
 | Coverage | 90% lines and branches | 98.9% lines, 98.7% branches | bank-s2 |
-| Bank setup slack, SS, `func` and `bist` | 0 | -160 ps (`rdN_ready` to clock gate enables) | bank-s2 |
-| Bank hold slack, FF | 0 | +9.1 ps | bank-s2 |
-| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s2 |
-| Bank clock tree | slew 60 ps at TT | skew 44 ps, latency 262 ps, slew 45.6 ps | bank-s2 |
-| Bank utilization | 54% at RTL freeze | 57.2% routed, 54.3% from synthesis | bank-s2 |
+| Bank setup slack, SS, `func` and `bist` | 0 | -165 ps (`rdN_ready` to clock gate enables) | bank-s4 |
+| Bank hold slack, FF | 0 | +8.9 ps | bank-s4 |
+| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s4 |
+| Bank clock tree | slew 60 ps at TT | skew 48 ps, latency 262 ps, slew 46 ps | bank-s4 |
+| Bank utilization | 54% at RTL freeze | 57.4% routed, 54.3% from synthesis | bank-s4 |
 | Bank placed setup slack, ideal clock | about -45 ps | -28.9 ps | bank-p2 |
 | Top placed setup slack, ideal clock | about -45 ps | -30 ps | top-p2 |
 | SLVT share | 28% of cells at most | 1.8% bank, 7.3% top | bank-s2, top-p2 |
 | Scan chains | 400 flops at most | bank 285, top 389 | placed databases, stitched copies |
-| Static IR drop | 0.8% bank, 2.2% top | 1.25% bank, top not run | bank-s2 |
-| Placed cells | about 191,000 | about 154,300 (8 x 16,337 bank + 23,581 top) | bank-s2, top-p2 |
+| Static IR drop | 0.8% bank, 2.2% top | 0.74% bank, top not run | bank-s4 |
+| Placed cells | about 191,000 | about 155,800 (8 x 16,524 bank + 23,581 top) | bank-s4, top-p2 |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
 and are estimates. `runs/runs.rst` lists every run and its record.
@@ -94,13 +94,10 @@ made again from the committed files.
 ## Open items
 
 - Setup at the bank's `rdN_ready` clock gate enables after the clock tree
-  (-158 ps at SS): the gates are clocked about 117 ps before the registers,
-  and the budget left in the bank is 167 ps.
-- The bank's static drop (1.25% against 0.8%) and 54 pins over the slew
-  limit at FF (run bank-s2).
-- Gate simulation of `bist_fault` failed in run bank-s2 because the memory
-  model did not find the flattened memory. With the model changed, the gate
-  simulation check alone passes (24 of 24); the whole run is to be repeated.
+  (-165 ps at SS in bank-s4): the gates are clocked about 98 ps before the
+  mean register arrival, their gating setup is 83 ps, and the bank keeps
+  167 ps of the cycle for this input. It needs the ready's select moved from
+  the gate enables to the registers' data, or a new port budget.
 - The top level is placed only. Its clock tree, routing and sign-off, flat
   timing across the top and all eight banks, and static IR drop are not run.
 - The top's `clk` chains hold 389 flops, under the limit of 400 but without
