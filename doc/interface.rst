@@ -153,7 +153,10 @@ and ``presetn`` then act on their domains directly. The run flop sets at the
 first ``clk`` edge after ``rst_n`` rises, and a request can be transferred at
 the edge after that. The APB side likewise answers from the second ``pclk``
 edge after ``presetn`` rises, plus its settling wait states. The rest of the block
-behaves as in functional use while ``scan_en`` is 0.
+behaves as in functional use while ``scan_en`` is 0, except that the collars'
+test bypass replaces each memory's read data with its data input. Returned
+words are therefore not the stored rows in test mode, while writes still reach
+the memories.
 
 Normal operation
 ----------------
@@ -311,7 +314,8 @@ cannot occur.
      - Case
      - Effect
    * - ``err_unwritten``
-     - Read of a row that is neither resident nor in the write register.
+     - Read of a row that is neither resident nor in the write register, or
+       transferred at the same edge as its row's last word.
      - Data is read from the memory as it stands.
    * - ``err_release``
      - Release by a consumer whose mask bit is clear, or of a row that is
