@@ -110,6 +110,14 @@ the budget changed, not the flow.
      - 54
      - 0
 
+Run bank-s5 repeated bank-s4 on the same database with ``--record`` and wrote
+the main figures to ``runs/signoff.csv``. It passed 24 checks with slack open.
+Its ``ir``, ``electrical`` and ``record`` items failed only because the pending
+list still held rows for them, which were then removed::
+
+    fail pending/*: nothing fails under the pending row ftb_bank:record: remove the row
+    SIGNOFF FAIL ftb_bank (not signed off): 24 passed; failed: ir, electrical, record; open: slack
+
 Not checked: flat timing with the top, which has no routed database yet.
 
 .. image:: pictures/bank_final_s2.png
