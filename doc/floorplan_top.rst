@@ -110,6 +110,8 @@ it.
 - The buffer count and ``rdN_valid`` register of each return tracker stand at
   the port's handshake pins, because ``rdN_ready`` enters the count in the
   same cycle.
+- Each reset synchronizer stands at its reset pin, since the pin's input
+  delay and the bound on the release leave about 400 ps for the wire.
 - Each ``rdN_ready`` reaches both banks of a column through one BUFx12f
   under the south bank's pin, which drives that pin and, straight up over
   the bank, the north bank's pin.
@@ -204,7 +206,9 @@ Flow
 The stages run one OpenROAD session each and rerun only when the content of
 an input changes. Each stops on a constraint that matches nothing, an
 unconstrained endpoint, a bank off the plan, or a supply pin or instance that
-the grid does not reach.
+the grid does not reach. An output port whose driver has no timing arc at
+all, as the bank's scan outputs had before its chains were stitched, is
+listed and not counted as unconstrained, since no path reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +222,72 @@ the grid does not reach.
    * - ``top-pdn``
      - Power grid and its connection check
    * - ``top-place``
-     - Timing-driven global placement, repair with LVT and SLVT allowed,
-       detailed placement
+     - Timing-driven global placement at a target density of 0.7, the scan
+       enable tree, repair with LVT and SLVT allowed, detailed placement
    * - ``top-report``
      - Timing of the placed top in every mode
+
+Results at placement
+--------------------
+
+The figures below are from placement with ideal clocks and estimated wires,
+at the slow corner for setup. The banks are timed by the abstract and timing
+views of the placed and clock-tree-built bank, so every path across the
+boundary is an estimate until the bank is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 515.376 x 265.140 um
+   * - Top logic, synthesis buffers removed
+     - 13,844 cells, 2,819 flops
+   * - With port and ready buffers, before placement
+     - 17,216 cells
+   * - Placed
+     - 23,567 cells, SLVT 6.7%, LVT 0.3%
+   * - Setup WNS and TNS, ``func`` and ``bist``
+     - -73.3 ps, -1,167 ps (fast corner +30.5 ps)
+   * - Setup WNS, ``shift``
+     - +465.5 ps
+   * - Run time, floorplan, grid and placement
+     - 19 s, 69 s, 389 s
+
+The plan counted about 12,000 cells and 2,600 flops for the top before
+repair, plus about 3,200 port buffers. Placement and timing repair add about
+6,300 buffers, most of them on the scoreboard's decoders and lookup trees and
+on the nets that cross the die.
+
+A second placement of the same netlist content, built in another folder,
+ended at -54.4 ps with the same cell count, so the placed slack moves by
+about 20 ps from run to run.
+
+.. list-table:: Worst paths at placement
+   :header-rows: 1
+
+   * - Slack (ps)
+     - From
+     - To
+     - Cause
+   * - -73.3
+     - ``u_bank0/bist_busy``
+     - ``u_bist_ctrl.fail_reg``
+     - 500 um from the bank to the controller, then five gates that combine
+       the eight banks' status before the register
+   * - -30.2
+     - ``rd1_ready``
+     - ``u_bank7/rd1_ready``
+     - the bank's own part of the ready exceeds its budget
+   * - -25.5
+     - ``u_credit.event_consumer``
+     - ``u_scoreboard.g_slot[].held``
+     - release decode across the scoreboard
+   * - -24.5
+     - ``rq1_valid``
+     - ``u_tracker1.outstanding``
+     - the request transfer enters the count before the ready select
+
+Hold, the clock tree, routing, static IR drop and DRC are not run at this
+stage.

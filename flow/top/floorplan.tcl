@@ -139,7 +139,8 @@ puts "top: [dict size $lanes] lanes of write retiming flops placed"
 # The request registers, the arbiter copy and the write pointers are packed
 # around one point at the west end of the center channel, between the
 # sequencer pins and the write controls, and fixed for global placement, so
-# that the logic of the request-to-ready paths gathers around them.
+# that the logic of the request-to-ready paths gathers around them. The BIST
+# controller stays free, because its status inputs come from every bank.
 set anchor_x [expr {$plan_west_strip + 5000}]
 set anchor_y [expr {([dict get $outline center_low] + [dict get $outline center_high]) / 2}]
 set requests 0
