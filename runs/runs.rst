@@ -97,3 +97,14 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 2,389
      - bank_signoff.rst
+   * - top-p3
+     - b6b1bc4
+     - top
+     - detailed placement
+     - -73.3
+     - -1,167
+     - not run
+     - not run
+     - not run
+     - not read
+     - top_placement.rst

@@ -47,6 +47,24 @@ cells and 7.3% SLVT.
      - +451
      - 23,581
 
+Run top-p3 (commit b6b1bc4) placed the reset synchronizers at their pins and
+left the BIST controller to placement, on the bank's newer views from its
+clock-tree stage. It ended at -73.3 ps (TNS -1,167 ps) in ``func`` and
+``bist`` and +465.5 ps in ``shift``. The same inputs built in another folder
+gave -54.4 ps, so placement varies by about 20 ps between runs. The worst
+paths::
+
+    -73.3  u_bank0/bist_busy -> u_bist_ctrl.fail_reg  (219 ps in the bank, 500 um, OR5 AO21 AOI221 NOR2 OA21)
+    -30.2  rd1_ready -> u_bank7/rd1_ready             (the bank's part, 214 ps against 167 ps kept)
+    -25.5  u_credit.event_consumer -> scoreboard held (release decode)
+    -24.5  rq1_valid -> u_tracker1.outstanding        (increment ahead of the ready select)
+
+The first and last are RTL paths for the next pass: the BIST controller should
+register the eight banks' status before combining it, and the tracker's
+request transfer should meet one select, as ``rdN_ready`` does. The top's
+placement target (about -45 ps) is therefore met in top-p2 but not by the
+flow as it stands in top-p3.
+
 Not run: the clock tree, routing and any hold analysis of the top.
 
 .. image:: pictures/top_place_p2.png

@@ -35,7 +35,7 @@ are listed below and in `signoff/pending`.
 | Bank clock tree | slew 60 ps at TT | skew 48 ps, latency 262 ps, slew 46 ps | bank-s4 |
 | Bank utilization | 54% at RTL freeze | 57.4% routed, 54.3% from synthesis | bank-s4 |
 | Bank placed setup slack, ideal clock | about -45 ps | -28.9 ps | bank-p2 |
-| Top placed setup slack, ideal clock | about -45 ps | -30 ps | top-p2 |
+| Top placed setup slack, ideal clock | about -45 ps | -30 ps in top-p2, -73 ps in top-p3 (BIST status path) | top-p2, top-p3 |
 | SLVT share | 28% of cells at most | 1.8% bank, 7.3% top | bank-s2, top-p2 |
 | Scan chains | 400 flops at most | bank 285, top 389 | placed databases, stitched copies |
 | Static IR drop | 0.8% bank, 2.2% top | 0.74% bank, top not run | bank-s4 |
@@ -98,6 +98,8 @@ made again from the committed files.
   mean register arrival, their gating setup is 83 ps, and the bank keeps
   167 ps of the cycle for this input. It needs the ready's select moved from
   the gate enables to the registers' data, or a new port budget.
+- The top's latest placement (top-p3) misses by 73 ps on the banks' BIST
+  status into the BIST controller, an RTL path to register first.
 - The top level is placed only. Its clock tree, routing and sign-off, flat
   timing across the top and all eight banks, and static IR drop are not run.
 - The top's `clk` chains hold 389 flops, under the limit of 400 but without
