@@ -99,9 +99,9 @@ First review
        it over the south row, to 2,048 register bits in eight banks, and
        misses 432 ps by about 140 ps at RVT.
      - serious
-     - Each bank loads its head and next registers through about eight clock
-       gates enabled by ``rdN_ready``. The ready pins sit at the middle of the
-       south edge.
+     - The ready pins sit at the middle of the south edge, and each bank's
+       ready meets one select in front of its head and next registers (first
+       built as clock gate enables, changed after layout, see C1).
      - ``ready_toggle``. Planned: flat timing of the read ports
    * - R10
      - ``scan_en`` was timed only in ``bist``, at 909 ps, to about 25,000 pins
@@ -182,3 +182,46 @@ Second review
        change.
      - ``bist`` (no transfer lost at the switch). Planned: ``func`` timing in
        sign-off
+
+Changes after layout
+--------------------
+
+These changes come from layout reports. Each was worked through the same
+cases as the reviews above (the path's parts against its budget at SS, the
+ready and reset behaviour at the ports), before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - C1
+     - In the routed bank, ``rd1_ready`` reached the enable of a head gate
+       151 ps after the pin, and the gate, clocked 98 ps ahead of its flops,
+       needed 83 ps of gating setup. The path missed by 165 ps at SS
+       (run bank-s4).
+     - serious
+     - The head and next gates open from registers whenever a load is
+       possible for either value of the ready, and the ready chooses each
+       bit's next value through one kept select. The port and its budget
+       stay as they were.
+     - ``ready_toggle``, ``random``, bank sign-off timing
+   * - C2
+     - The eight banks' BIST status reached the controller's fail register
+       through 500 um of wire and five gates, -73 ps at SS in the placed top
+       (run top-p3).
+     - minor
+     - The controller registers the banks' busy, pass and fail bits before
+       combining them. BIST takes one cycle more (5,147).
+     - ``bist``, ``bist_fault``, ``bist_refused``
+   * - C3
+     - A read request's transfer passed the return tracker's increment before
+       the ready select, -24.5 ps at SS in the placed top (run top-p3).
+     - minor
+     - The tracker forms both sums from registers, and the transfer only
+       chooses between them.
+     - ``workload``, ``ready_toggle``, ``random``

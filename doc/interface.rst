@@ -360,7 +360,8 @@ with ``apb_pslverr`` and read 0. Writes to read-only registers end with
      - ``CONTROL``
      - WO
      - 0
-     - Bit 0 ``bist_start``, bit 1 ``err_clear``. Reads 0.
+     - Bit 0 ``bist_start``, bit 1 ``err_clear``. Reads 0, and a write
+       completes with ``apb_prdata`` at 0.
    * - 0x00C
      - ``STATUS``
      - RO

@@ -153,9 +153,11 @@ head and next, are registers loaded through clock gates, and the head drives
 ``rdN_data`` directly. The other six are a small circular store. The buffer
 count ``n`` (0 to 8) is kept in the bank and, as a replica, in the top's
 return tracker. A word is pushed at E4. At each edge, the head is popped when
-``rdN_ready`` is high and ``n`` is at least 1. The enables of head and next
-depend on ``rdN_ready`` only through an AND or a two-input select at the clock
-gate, so no pointer arithmetic lies on that path. The top accepts a read only
+``rdN_ready`` is high and ``n`` is at least 1. The clock gates of head and
+next open whenever a load is possible for either value of ``rdN_ready``, from
+registers only. ``rdN_ready`` then chooses each bit's next value through one
+two-input select, so no pointer arithmetic lies on that path. A ready on the
+gate enables, as first built, missed the gating setup by 165 ps (run bank-s4). The top accepts a read only
 while fewer than eight reads of the port are accepted and not yet returned, so
 a buffer never overflows.
 

@@ -157,9 +157,11 @@ uncertainty.
   eight banks, about 400 um from its pin at the middle of the south edge, of
   which 126 um lie over the south row where no buffer can stand. Driving the
   2,048 head and next register bits directly was estimated to miss by about
-  140 ps at RVT. Each bank therefore loads them through about eight clock
-  gates enabled by ``rdN_ready``, with no pointer arithmetic on the path. The
-  bank's ``rdN_ready`` input has its own budget, taken from this path.
+  140 ps at RVT. The top therefore does no pointer arithmetic on the path,
+  and each bank's ready passes one buffer tree and one two-input select in
+  front of each head and next register bit. The clock gates of those
+  registers open from registers only. The bank's ``rdN_ready`` input has its
+  own budget, taken from this path.
 - The write register has 909 - 410 - 27 = 472 ps from the pins. Its data bits
   travel straight north in their column. Its load enable (``wr_valid`` with
   ``wr_ready``) must reach all 1,024 bits, up to about 600 um from the write
@@ -193,7 +195,7 @@ Bank partition
      - Byte shift of the lane with the previous slice when joined
    * - ``ftb_return_buffer``
      - 2
-     - Eight entries of 128 bits, head and next behind clock gates
+     - Eight entries of 128 bits, head and next loaded through a ready select
    * - ``ftb_bist_engine``
      - 1
      - March C- on the four macros in two passes, with a fail bit for each

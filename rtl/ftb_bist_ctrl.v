@@ -40,9 +40,29 @@ module ftb_bist_ctrl (
   reg         pass_reg;
   reg         refused_reg;
   reg  [31:0] fail_reg;
+  reg  [7:0]  busy_seen;
+  reg  [7:0]  pass_seen;
+  reg  [31:0] fail_seen;
 
-  wire all_busy = &bank_busy;
-  wire all_idle = ~|bank_busy;
+  // BANK STATUS
+  // The banks' status is registered beside the controller before it is
+  // combined, because the far banks' wires take most of the cycle. The
+  // sequence therefore sees every bank a cycle late, and all three fields
+  // from the same edge.
+  always @(posedge clk) begin
+    if (rst) begin
+      busy_seen <= 8'h00;
+      pass_seen <= 8'h00;
+      fail_seen <= 32'h00000000;
+    end else begin
+      busy_seen <= bank_busy;
+      pass_seen <= bank_pass;
+      fail_seen <= bank_fail;
+    end
+  end
+
+  wire all_busy = &busy_seen;
+  wire all_idle = ~|busy_seen;
   wire clean    = drained & !any_resident & words_zero;
   wire expired  = count == RUN_LAST;
 
@@ -112,7 +132,7 @@ module ftb_bist_ctrl (
           if (expired) begin
             state    <= CLEAR;
             clear    <= 1'b1;
-            fail_reg <= bank_fail;
+            fail_reg <= fail_seen;
           end else if (all_busy) begin
             state <= FALL;
           end
@@ -123,8 +143,8 @@ module ftb_bist_ctrl (
           if (expired | all_idle) begin
             state    <= CLEAR;
             clear    <= 1'b1;
-            fail_reg <= bank_fail;
-            pass_reg <= !expired & (&bank_pass) & !(|bank_fail);
+            fail_reg <= fail_seen;
+            pass_reg <= !expired & (&pass_seen) & !(|fail_seen);
           end
         end
 

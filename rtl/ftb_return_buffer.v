@@ -30,35 +30,18 @@ module ftb_return_buffer (
   assign holds_one = count == 4'd1;
   assign holds_two = count == 4'd2;
 
-  // LOAD ENABLES
-  // Each enable is chosen by ready between two candidates computed from
-  // registers, so ready meets only this select before the clock gates.
+  // LOAD CONDITIONS
+  // Each register has one condition for a pop and one for a held head, both
+  // from registers and push only.
   wire head_load_pop;
   wire head_load_hold;
   wire next_load_pop;
   wire next_load_hold;
-  wire head_load;
-  wire next_load;
 
   assign head_load_pop = has_two | push;
   assign head_load_hold = ~has_one & push;
   assign next_load_pop = has_three | (holds_two & push);
   assign next_load_hold = holds_one & push;
-  // Each select stands in its own kept module, so synthesis can't fold
-  // ready into the logic in front of it.
-  ftb_ready_select u_select_head (
-    .ready        (ready),
-    .when_ready   (head_load_pop),
-    .when_waiting (head_load_hold),
-    .selected     (head_load)
-  );
-
-  ftb_ready_select u_select_next (
-    .ready        (ready),
-    .when_ready   (next_load_pop),
-    .when_waiting (next_load_hold),
-    .selected     (next_load)
-  );
 
   // STORE
   wire         store_write;
@@ -96,8 +79,20 @@ module ftb_return_buffer (
                    | store_masked[767:640];
 
   // HEAD AND NEXT
+  // The gates open whenever either value of ready could load, so their
+  // enables come from registers only. ready then chooses each flop's data
+  // through a kept select, because a ready on the gate enables missed the
+  // gating setup by 165 ps.
   wire [127:0] head_in;
   wire [127:0] next_in;
+  wire [127:0] head_popped;
+  wire [127:0] head_held;
+  wire [127:0] next_popped;
+  wire [127:0] next_held;
+  wire [127:0] head_next;
+  wire [127:0] next_next;
+  wire         head_open;
+  wire         next_open;
   wire         head_low_clk;
   wire         head_high_clk;
   wire         next_low_clk;
@@ -105,49 +100,74 @@ module ftb_return_buffer (
 
   assign head_in = has_two ? {next_high, next_low} : push_data;
   assign next_in = has_three ? store_out : push_data;
+  assign head_popped = head_load_pop ? head_in : {head_high, head_low};
+  assign head_held = head_load_hold ? head_in : {head_high, head_low};
+  assign next_popped = next_load_pop ? next_in : {next_high, next_low};
+  assign next_held = next_load_hold ? next_in : {next_high, next_low};
+  assign head_open = head_load_pop | head_load_hold;
+  assign next_open = next_load_pop | next_load_hold;
+
+  genvar d;
+  generate
+    for (d = 0; d < 128; d = d + 1) begin : g_data_select
+      ftb_ready_select u_head (
+        .ready        (ready),
+        .when_ready   (head_popped[d]),
+        .when_waiting (head_held[d]),
+        .selected     (head_next[d])
+      );
+
+      ftb_ready_select u_next (
+        .ready        (ready),
+        .when_ready   (next_popped[d]),
+        .when_waiting (next_held[d]),
+        .selected     (next_next[d])
+      );
+    end
+  endgenerate
 
   ftb_clock_gate u_gate_head_low (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_open),
     .test_enable (scan_en),
     .gated_clk   (head_low_clk)
   );
 
   ftb_clock_gate u_gate_head_high (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_open),
     .test_enable (scan_en),
     .gated_clk   (head_high_clk)
   );
 
   ftb_clock_gate u_gate_next_low (
     .clk         (clk),
-    .enable      (next_load),
+    .enable      (next_open),
     .test_enable (scan_en),
     .gated_clk   (next_low_clk)
   );
 
   ftb_clock_gate u_gate_next_high (
     .clk         (clk),
-    .enable      (next_load),
+    .enable      (next_open),
     .test_enable (scan_en),
     .gated_clk   (next_high_clk)
   );
 
   always @(posedge head_low_clk) begin
-    head_low <= head_in[63:0];
+    head_low <= head_next[63:0];
   end
 
   always @(posedge head_high_clk) begin
-    head_high <= head_in[127:64];
+    head_high <= head_next[127:64];
   end
 
   always @(posedge next_low_clk) begin
-    next_low <= next_in[63:0];
+    next_low <= next_next[63:0];
   end
 
   always @(posedge next_high_clk) begin
-    next_high <= next_in[127:64];
+    next_high <= next_next[127:64];
   end
 
   assign head_data = {head_high, head_low};

@@ -17,13 +17,19 @@ module ftb_return_tracker (
   wire push = granted[2];
 
   // CANDIDATES
-  // Every next value is formed for both values of rd_ready from registers
-  // and the request transfer, and rd_ready only chooses between them, so
-  // the late ready meets one select before each flop.
+  // Every next value is formed for both values of rd_ready, and rd_ready
+  // only chooses between them, so the late ready meets one select before
+  // each flop.
   wire [3:0] count_hold = count + {3'd0, push};
   wire [3:0] count_taken = rd_valid ? count_hold - 4'd1 : count_hold;
-  wire [3:0] outstanding_hold = accept ? outstanding + 4'd1 : outstanding;
-  wire [3:0] outstanding_taken = rd_valid ? outstanding_hold - 4'd1 : outstanding_hold;
+  wire [3:0] outstanding_more = outstanding + 4'd1;
+  wire [3:0] outstanding_less = rd_valid ? outstanding - 4'd1 : outstanding;
+
+  // The request transfer is late as well, so it only chooses between sums
+  // formed from registers.
+  wire [3:0] outstanding_hold = accept ? outstanding_more : outstanding;
+  wire [3:0] outstanding_taken_more = rd_valid ? outstanding : outstanding_more;
+  wire [3:0] outstanding_taken = accept ? outstanding_taken_more : outstanding_less;
 
   wire [8:0] state_ready;
   wire [8:0] state_waiting;

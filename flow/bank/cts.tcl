@@ -227,6 +227,7 @@ proc driver_arrivals {memory} {
 report_worst_slack -max
 set tree [tree_nets $clock_net]
 set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set tap_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 foreach memory $memories {
   set pin [$memory findITerm clk]
   set box [$pin getBBox]
@@ -243,30 +244,40 @@ foreach memory $memories {
   $tap setLocation [expr {int($pin_x)}] [expr {int([$box yMin] - ($macro_halo + 1.0) * 1000)}]
   $tap setPlacementStatus PLACED
 
-  # Every net of the tree that reaches 20 to 250 ps ahead of that register
-  # is tried. The tap's wire does not scale with the corner, so the offset
-  # is measured at both corners, and the net that brings the worse of the
-  # two nearest to 15 ps ahead is kept.
+  # Every net of the tree that reaches up to 250 ps ahead of that register
+  # is tried with four tap sizes. The tap's wire does not scale with the
+  # corner, so the memory's lead on its first and last driver is measured
+  # at both corners, and the choice with the widest margin to the window of
+  # 0 to 30 ps ahead of every driver is kept.
   set best ""
   foreach net $tree {
     set lead [expr {$first - [net_arrival $net]}]
-    if {$lead < 20 || $lead > 250} continue
+    if {$lead < 0 || $lead > 250} continue
     [$tap findITerm A] connect $net
-    estimate_parasitics -placement
-    set clock_pin [get_pins [$memory getName]/clk]
-    set slow_offset [expr {[get_property $clock_pin arrival_max_rise] - $first}]
-    set fast_offset [expr {[get_property $clock_pin arrival_min_rise] - [tcl::mathfunc::min {*}$early]}]
-    set miss [expr {max(abs($slow_offset + 15), abs($fast_offset + 15))}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $net
-      set best_miss $miss
-      set best_offsets [list $slow_offset $fast_offset]
+    foreach size $tap_sizes {
+      $tap swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set clock_pin [get_pins [$memory getName]/clk]
+      set slow_arrival [get_property $clock_pin arrival_max_rise]
+      set fast_arrival [get_property $clock_pin arrival_min_rise]
+      set slow_first [expr {$first - $slow_arrival}]
+      set slow_last [expr {[tcl::mathfunc::max {*}$late] - $slow_arrival}]
+      set fast_first [expr {[tcl::mathfunc::min {*}$early] - $fast_arrival}]
+      set fast_last [expr {[tcl::mathfunc::max {*}$early] - $fast_arrival}]
+      set margin [tcl::mathfunc::min $slow_first $fast_first [expr {30 - $slow_last}] [expr {30 - $fast_last}]]
+      if {$best eq "" || $margin > $best_margin} {
+        set best $net
+        set best_size $size
+        set best_margin $margin
+        set best_offsets [list $slow_first $slow_last $fast_first $fast_last]
+      }
     }
     [$tap findITerm A] disconnect
   }
+  $tap swapMaster [[ord::get_db] findMaster $best_size]
   [$tap findITerm A] connect $best
-  puts [format "%s clock tapped from %s, %.1f ps at the slow and %.1f ps at the fast corner against its first driver" \
-    [$memory getName] [$best getName] {*}$best_offsets]
+  puts [format "%s clock tapped from %s by %s, ahead of its drivers by %.1f to %.1f ps at the slow and %.1f to %.1f ps at the fast corner" \
+    [$memory getName] [$best getName] $best_size {*}$best_offsets]
 }
 
 # MEMORY CLOCK CHECK
