@@ -38,6 +38,9 @@ module ftb_return_buffer (
   wire next_load_pop;
   wire next_load_hold;
 
+  wire not_ready;
+
+  assign not_ready = ~ready;
   assign head_load_pop = has_two | push;
   assign head_load_hold = ~has_one & push;
   assign next_load_pop = has_three | (holds_two & push);
@@ -112,6 +115,7 @@ module ftb_return_buffer (
     for (d = 0; d < 128; d = d + 1) begin : g_data_select
       ftb_ready_select u_head (
         .ready        (ready),
+        .waiting      (not_ready),
         .when_ready   (head_popped[d]),
         .when_waiting (head_held[d]),
         .selected     (head_next[d])
@@ -119,6 +123,7 @@ module ftb_return_buffer (
 
       ftb_ready_select u_next (
         .ready        (ready),
+        .waiting      (not_ready),
         .when_ready   (next_popped[d]),
         .when_waiting (next_held[d]),
         .selected     (next_next[d])
@@ -205,6 +210,7 @@ module ftb_return_buffer (
     for (b = 0; b < 16; b = b + 1) begin : g_state_select
       ftb_ready_select u_select (
         .ready        (ready),
+        .waiting      (not_ready),
         .when_ready   (state_pop[b]),
         .when_waiting (state_hold[b]),
         .selected     (state_next[b])

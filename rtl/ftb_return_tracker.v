@@ -15,6 +15,7 @@ module ftb_return_tracker (
   reg [3:0] outstanding;   // accepted and not yet returned
 
   wire push = granted[2];
+  wire not_ready = ~rd_ready;
 
   // CANDIDATES
   // Every next value is formed for both values of rd_ready, and rd_ready
@@ -43,6 +44,7 @@ module ftb_return_tracker (
     for (b = 0; b < 9; b = b + 1) begin : g_select
       ftb_ready_select u_select (
         .ready        (rd_ready),
+        .waiting      (not_ready),
         .when_ready   (state_ready[b]),
         .when_waiting (state_waiting[b]),
         .selected     (state_next[b])

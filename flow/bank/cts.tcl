@@ -244,7 +244,7 @@ foreach memory $memories {
   $tap setLocation [expr {int($pin_x)}] [expr {int([$box yMin] - ($macro_halo + 1.0) * 1000)}]
   $tap setPlacementStatus PLACED
 
-  # Every net of the tree that reaches up to 250 ps ahead of that register
+  # Every net of the tree that reaches 15 to 250 ps ahead of that register
   # is tried with four tap sizes. The tap's wire does not scale with the
   # corner, so the memory's lead on its first and last driver is measured
   # at both corners, and the choice with the widest margin to the window of
@@ -252,7 +252,7 @@ foreach memory $memories {
   set best ""
   foreach net $tree {
     set lead [expr {$first - [net_arrival $net]}]
-    if {$lead < 0 || $lead > 250} continue
+    if {$lead < 15 || $lead > 250} continue
     [$tap findITerm A] connect $net
     foreach size $tap_sizes {
       $tap swapMaster [[ord::get_db] findMaster $size]
