@@ -14,6 +14,23 @@ set_dont_use $fast_flavors
 # credit and scoreboard logic splits between the west strip and the channel
 # between columns 0 and 1, 125 um apart, on the same paths.
 global_placement -timing_driven -density 0.7 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+set scan_chain_file $build/place/ftb_top.chains
+source flow/common/scan_stitch.tcl
+
+# SCAN INPUT BUFFERS
+# The top's own scan inputs had no loads when the ports were buffered, so
+# each gets its port buffer now, on the free site nearest its pin.
+source flow/top/rows.tcl
+rows_init
+foreach port $ports {
+  set bterm [$block findBTerm "scan_in\[$port\]"]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
+    -buffer_name scan_in_buffer_$port -net_name scan_in_net_$port]
+  set pin [$bterm getBBox]
+  place_near [sta::sta_to_db_inst $buffer] [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin]
+}
 estimate_parasitics -placement
 report_tns
 report_wns

@@ -27,7 +27,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/ftb_top.sdc flow/top/config.mk $(BANK_
 TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_V) constraints/ftb_top.sdc $(TOP_BANK_VIEWS) $(TOP_COMMON) \
 	flow/top/setup.tcl flow/top/checks.tcl flow/top/plan.tcl flow/top/rows.tcl flow/top/pins.tcl flow/top/floorplan.tcl
 TOP_PDN_INPUTS = $(TOP_FLOORPLAN_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/pdn.tcl
-TOP_PLACE_INPUTS = $(TOP_PDN_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/place.tcl
+TOP_PLACE_INPUTS = $(TOP_PDN_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/rows.tcl flow/top/place.tcl
 
 define top_stamp
 	@mkdir -p $(@D)
