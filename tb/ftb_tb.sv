@@ -422,10 +422,12 @@ module ftb_tb;
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] value,
                             output bit [31:0] data, output bit error, output bit aborted);
     int waited = 0;
+    bit core_held;
     data = 0;
     error = 0;
     aborted = 0;
     @(negedge pclk);
+    core_held = !rst_n;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -435,6 +437,7 @@ module ftb_tb;
     apb_penable = 1;
     forever begin
       #4;
+      core_held &= !rst_n;
       if (!presetn) begin
         aborted = 1;
         break;
@@ -452,6 +455,18 @@ module ftb_tb;
         break;
       end
     end
+
+    // Read data of writes
+    if (write && !aborted && data != 0) begin
+      if (address == ADDRESS_CONTROL && !error) fail($sformatf("CONTROL write completed with apb_prdata %h", data));
+      if (!(address inside {ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_BIST_FAIL})) begin
+        fail($sformatf("write to unused address %h ended with apb_prdata %h", address, data));
+      end
+      if (core_held && address inside {ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_BIST_FAIL}) begin
+        fail($sformatf("write to %h during core reset ended with apb_prdata %h", address, data));
+      end
+    end
+
     @(negedge pclk);
     apb_psel = 0;
     apb_penable = 0;
@@ -1296,7 +1311,9 @@ module ftb_tb;
         traffic.ready_mode = 0;
         apb_check(ADDRESS_STATUS, 0, '1, 1, "STATUS during core reset");
         apb_check(ADDRESS_BIST_FAIL, 0, '1, 1, "BIST_FAIL during core reset");
+        apb_check(ADDRESS_CONTROL, 0, '1, 1, "CONTROL during core reset");
         apb_write(ADDRESS_CONTROL, 32'h1, 1, "BIST start during core reset");
+        apb_write(ADDRESS_STATUS, 32'hFFFFFFFF, 1, "write to STATUS during core reset");
         apb_check(ADDRESS_ID, BLOCK_ID, '1, 0, "ID during core reset");
         apb_check(ADDRESS_CONFIG, 32'h1846, '1, 0, "CONFIG during core reset");
 
@@ -1449,6 +1466,7 @@ module ftb_tb;
         apb_check(ADDRESS_STATUS, 0, '1, 1, "STATUS during core reset");
         apb_check(ADDRESS_BIST_FAIL, 0, '1, 1, "BIST_FAIL during core reset");
         apb_write(ADDRESS_CONTROL, 32'h2, 1, "error clear during core reset");
+        apb_write(ADDRESS_BIST_FAIL, 32'hFFFFFFFF, 1, "write to BIST_FAIL during core reset");
       end
     join
     wait_running();
