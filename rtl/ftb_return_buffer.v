@@ -1,4 +1,4 @@
-// Eight-entry return buffer of one read port, whose head drives the port.
+// Eight-entry return buffer of one read port, whose oldest word drives the port.
 module ftb_return_buffer (
   input          clk,
   input          rst,
@@ -9,59 +9,52 @@ module ftb_return_buffer (
   output [127:0] head_data
 );
 
-  reg [3:0]  count;
-  reg [5:0]  write_slot;   // one-hot
-  reg [5:0]  read_slot;    // one-hot
-  reg [63:0] head_low;
-  reg [63:0] head_high;
-  reg [63:0] next_low;
-  reg [63:0] next_high;
+  reg [3:0] count;         // words in the buffer
+  reg [1:0] staged;        // words in the output stage
+  reg [4:0] write_slot;    // one-hot
+  reg [4:0] read_slot;     // one-hot
 
   // OCCUPANCY
-  wire has_one;
-  wire has_two;
-  wire has_three;
-  wire holds_one;
-  wire holds_two;
+  wire [3:0] stored;
+  wire       has_one;
+  wire       stage_free;
+  wire       store_empty;
 
+  assign stored = count - {2'd0, staged};
   assign has_one = count != 4'd0;
-  assign has_two = count >= 4'd2;
-  assign has_three = count >= 4'd3;
-  assign holds_one = count == 4'd1;
-  assign holds_two = count == 4'd2;
+  assign stage_free = staged != 2'd3;
+  assign store_empty = stored == 4'd0;
 
-  // LOAD CONDITIONS
-  // Each register has one condition for a pop and one for a held head, both
-  // from registers and push only.
-  wire head_load_pop;
-  wire head_load_hold;
-  wire next_load_pop;
-  wire next_load_hold;
+  // OUTPUT STAGE FILL
+  // Three output registers rotate. The oldest word is shown, and a free
+  // register is filled one edge after it was freed, so every load enable
+  // comes from registers. ready only moves the shown pointer and the counts.
+  reg  [2:0] shown;        // one-hot, the register with the oldest word
+  wire [2:0] fill_target;
+  wire       fill;
+  wire       fill_from_store;
+  wire       push_to_store;
 
-  wire not_ready;
-
-  assign not_ready = ~ready;
-  assign head_load_pop = has_two | push;
-  assign head_load_hold = ~has_one & push;
-  assign next_load_pop = has_three | (holds_two & push);
-  assign next_load_hold = holds_one & push;
+  assign fill_target = staged == 2'd0 ? shown
+                     : staged == 2'd1 ? {shown[1:0], shown[2]}
+                     : {shown[0], shown[2:1]};
+  assign fill_from_store = !store_empty;
+  assign fill = stage_free & (fill_from_store | push);
+  assign push_to_store = push & !(fill & !fill_from_store);
 
   // STORE
-  wire         store_write;
-  wire [767:0] store_masked;
+  wire [639:0] store_masked;
   wire [127:0] store_out;
-
-  assign store_write = push & has_two;
 
   genvar k;
   generate
-    for (k = 0; k < 6; k = k + 1) begin : g_store
+    for (k = 0; k < 5; k = k + 1) begin : g_store
       wire        entry_clk;
       reg [127:0] entry;
 
       ftb_clock_gate u_gate (
         .clk         (clk),
-        .enable      (store_write & write_slot[k]),
+        .enable      (push_to_store & write_slot[k]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -78,136 +71,97 @@ module ftb_return_buffer (
                    | store_masked[255:128]
                    | store_masked[383:256]
                    | store_masked[511:384]
-                   | store_masked[639:512]
-                   | store_masked[767:640];
+                   | store_masked[639:512];
 
-  // HEAD AND NEXT
-  // The gates open whenever either value of ready could load, so their
-  // enables come from registers only. ready then chooses each flop's data
-  // through a kept select, because a ready on the gate enables missed the
-  // gating setup by 165 ps.
-  wire [127:0] head_in;
-  wire [127:0] next_in;
-  wire [127:0] head_popped;
-  wire [127:0] head_held;
-  wire [127:0] next_popped;
-  wire [127:0] next_held;
-  wire [127:0] head_next;
-  wire [127:0] next_next;
-  wire         head_open;
-  wire         next_open;
-  wire         head_low_clk;
-  wire         head_high_clk;
-  wire         next_low_clk;
-  wire         next_high_clk;
+  // OUTPUT REGISTERS
+  wire [127:0] fill_data;
+  wire [383:0] stage_words;
 
-  assign head_in = has_two ? {next_high, next_low} : push_data;
-  assign next_in = has_three ? store_out : push_data;
-  assign head_popped = head_load_pop ? head_in : {head_high, head_low};
-  assign head_held = head_load_hold ? head_in : {head_high, head_low};
-  assign next_popped = next_load_pop ? next_in : {next_high, next_low};
-  assign next_held = next_load_hold ? next_in : {next_high, next_low};
-  assign head_open = head_load_pop | head_load_hold;
-  assign next_open = next_load_pop | next_load_hold;
+  assign fill_data = fill_from_store ? store_out : push_data;
 
-  genvar d;
+  genvar s;
   generate
-    for (d = 0; d < 128; d = d + 1) begin : g_data_select
-      ftb_ready_select u_head (
-        .ready        (ready),
-        .waiting      (not_ready),
-        .when_ready   (head_popped[d]),
-        .when_waiting (head_held[d]),
-        .selected     (head_next[d])
+    for (s = 0; s < 3; s = s + 1) begin : g_stage
+      wire       low_clk;
+      wire       high_clk;
+      reg [63:0] low;
+      reg [63:0] high;
+
+      ftb_clock_gate u_gate_low (
+        .clk         (clk),
+        .enable      (fill & fill_target[s]),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
       );
 
-      ftb_ready_select u_next (
-        .ready        (ready),
-        .waiting      (not_ready),
-        .when_ready   (next_popped[d]),
-        .when_waiting (next_held[d]),
-        .selected     (next_next[d])
+      ftb_clock_gate u_gate_high (
+        .clk         (clk),
+        .enable      (fill & fill_target[s]),
+        .test_enable (scan_en),
+        .gated_clk   (high_clk)
       );
+
+      always @(posedge low_clk) begin
+        low <= fill_data[63:0];
+      end
+
+      always @(posedge high_clk) begin
+        high <= fill_data[127:64];
+      end
+
+      assign stage_words[128*s +: 128] = {high, low};
     end
   endgenerate
 
-  ftb_clock_gate u_gate_head_low (
-    .clk         (clk),
-    .enable      (head_open),
-    .test_enable (scan_en),
-    .gated_clk   (head_low_clk)
-  );
+  // OUTPUT SELECT
+  // Each group of 16 bits has its own copy of the shown pointer, so that
+  // no copy drives more than 16 selects.
+  wire [23:0] shown_copies;
 
-  ftb_clock_gate u_gate_head_high (
-    .clk         (clk),
-    .enable      (head_open),
-    .test_enable (scan_en),
-    .gated_clk   (head_high_clk)
-  );
+  genvar g;
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_group
+      wire [2:0] select = shown_copies[3*g +: 3];
 
-  ftb_clock_gate u_gate_next_low (
-    .clk         (clk),
-    .enable      (next_open),
-    .test_enable (scan_en),
-    .gated_clk   (next_low_clk)
-  );
+      assign head_data[16*g +: 16] = ({16{select[0]}} & stage_words[16*g +: 16])
+                                   | ({16{select[1]}} & stage_words[128 + 16*g +: 16])
+                                   | ({16{select[2]}} & stage_words[256 + 16*g +: 16]);
+    end
+  endgenerate
 
-  ftb_clock_gate u_gate_next_high (
-    .clk         (clk),
-    .enable      (next_open),
-    .test_enable (scan_en),
-    .gated_clk   (next_high_clk)
-  );
-
-  always @(posedge head_low_clk) begin
-    head_low <= head_next[63:0];
-  end
-
-  always @(posedge head_high_clk) begin
-    head_high <= head_next[127:64];
-  end
-
-  always @(posedge next_low_clk) begin
-    next_low <= next_next[63:0];
-  end
-
-  always @(posedge next_high_clk) begin
-    next_high <= next_next[127:64];
-  end
-
-  assign head_data = {head_high, head_low};
-
-  // COUNT AND SLOTS
+  // NEXT STATE
+  // Both candidates are formed from registers and push, and ready chooses
+  // between them through one kept select for every state bit.
+  wire       not_ready;
   wire [3:0] count_hold;
   wire [3:0] count_pop;
-  wire [5:0] write_slot_step;
-  wire [5:0] read_slot_step;
-  wire [5:0] write_slot_hold;
-  wire [5:0] write_slot_pop;
-  wire [5:0] read_slot_pop;
+  wire [1:0] staged_hold;
+  wire [1:0] staged_pop;
+  wire [2:0] shown_step;
+  wire [4:0] write_slot_next;
+  wire [4:0] read_slot_next;
 
+  assign not_ready = ~ready;
   assign count_hold = count + {3'd0, push};
   assign count_pop = count_hold - {3'd0, has_one};
-  assign write_slot_step = {write_slot[4:0], write_slot[5]};
-  assign read_slot_step = {read_slot[4:0], read_slot[5]};
-  assign write_slot_hold = store_write ? write_slot_step : write_slot;
-  assign write_slot_pop = (push & has_three) ? write_slot_step : write_slot;
-  assign read_slot_pop = has_three ? read_slot_step : read_slot;
+  assign staged_hold = staged + {1'b0, fill};
+  assign staged_pop = staged_hold - {1'b0, has_one};
+  assign shown_step = has_one ? {shown[1:0], shown[2]} : shown;
+  assign write_slot_next = push_to_store ? {write_slot[3:0], write_slot[4]} : write_slot;
+  assign read_slot_next = (fill & fill_from_store) ? {read_slot[3:0], read_slot[4]} : read_slot;
 
-  wire [15:0] state_pop;
-  wire [15:0] state_hold;
-  wire [15:0] state_next;
+  localparam [8:0] STATE_RESET = {4'd0, 2'd0, 3'b001};
 
-  // The reset is folded into both candidates, so the select drives the
-  // flops directly.
-  localparam [15:0] STATE_RESET = {4'd0, 6'b000001, 6'b000001};
+  wire [8:0] state_pop;
+  wire [8:0] state_hold;
+  wire [8:0] state_next;
 
-  assign state_pop = rst ? STATE_RESET : {count_pop, write_slot_pop, read_slot_pop};
-  assign state_hold = rst ? STATE_RESET : {count_hold, write_slot_hold, read_slot};
+  assign state_pop = rst ? STATE_RESET : {count_pop, staged_pop, shown_step};
+  assign state_hold = rst ? STATE_RESET : {count_hold, staged_hold, shown};
 
   genvar b;
   generate
-    for (b = 0; b < 16; b = b + 1) begin : g_state_select
+    for (b = 0; b < 9; b = b + 1) begin : g_state_select
       ftb_ready_select u_select (
         .ready        (ready),
         .waiting      (not_ready),
@@ -219,9 +173,44 @@ module ftb_return_buffer (
   endgenerate
 
   always @(posedge clk) begin
-    count <= state_next[15:12];
-    write_slot <= state_next[11:6];
-    read_slot <= state_next[5:0];
+    count <= state_next[8:5];
+    staged <= state_next[4:3];
+    shown <= state_next[2:0];
+  end
+
+  // The copies take the same next value as shown, each through selects of
+  // its own.
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_copy
+      wire [2:0] copy_next;
+      reg  [2:0] copy;
+
+      for (b = 0; b < 3; b = b + 1) begin : g_bit
+        ftb_ready_select u_select (
+          .ready        (ready),
+          .waiting      (not_ready),
+          .when_ready   (state_pop[b]),
+          .when_waiting (state_hold[b]),
+          .selected     (copy_next[b])
+        );
+      end
+
+      always @(posedge clk) begin
+        copy <= copy_next;
+      end
+
+      assign shown_copies[3*g +: 3] = copy;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 5'b00001;
+      read_slot <= 5'b00001;
+    end else begin
+      write_slot <= write_slot_next;
+      read_slot <= read_slot_next;
+    end
   end
 
 endmodule

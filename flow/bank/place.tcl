@@ -20,6 +20,32 @@ check_constraints
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
+# READY TREES
+# Each ready and its complement reach about 270 select inputs across the
+# south half of the bank. Placement and repair strung them through eight
+# buffers (160 ps), so their buffers are removed and the trees built again
+# here by location before repair sizes them.
+source flow/common/fanout_tree.tcl
+set block [ord::get_db_block]
+foreach port {rd0_ready rd1_ready} {
+  set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set ready_net [[$port_buffer findITerm Y] getNet]
+  set removed [collapse_buffers $ready_net]
+  set inverters [lmap iterm [$ready_net getITerms] {
+    expr {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $inverters] != 1} {
+    error "$port: expected one inverter for its complement, found [llength $inverters]"
+  }
+  set complement_net [[[lindex $inverters 0] findITerm Y] getNet]
+  incr removed [collapse_buffers $complement_net]
+  set inverter [lindex $inverters 0]
+  set count [build_fanout_tree $ready_net ${port}_tree BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL 16 20 [list [$inverter getName]]]
+  incr count [build_fanout_tree $complement_net ${port}_complement_tree BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL 16 20]
+  puts "$port: $removed buffers removed, $count tree buffers built"
+}
+estimate_parasitics -placement
+
 # ELECTRICAL REPAIR
 repair_design
 
