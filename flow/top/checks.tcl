@@ -34,7 +34,7 @@ proc report_stage {name} {
   set flavors [dict create R 0 L 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     incr cells
     if {[$master isSequential]} { incr flops }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} { dict incr flavors $flavor }

@@ -7,13 +7,26 @@ TOP_SYNTH_V = $(TOP_BUILD)/synth/ftb_top.v
 TOP_FLOORPLAN_ODB = $(TOP_BUILD)/floorplan/ftb_top.odb
 TOP_PDN_ODB = $(TOP_BUILD)/pdn/ftb_top.odb
 TOP_PLACE_ODB = $(TOP_BUILD)/place/ftb_top.odb
+TOP_CTS_ODB = $(TOP_BUILD)/cts/ftb_top.odb
+TOP_GRT_ODB = $(TOP_BUILD)/grt/ftb_top.odb
+TOP_ROUTE_ODB = $(TOP_BUILD)/route/ftb_top.odb
+TOP_ECO_ODB = $(TOP_BUILD)/eco/ftb_top.odb
+TOP_FINAL_ODB = $(TOP_BUILD)/final/ftb_top.odb
+TOP_GDS = $(TOP_BUILD)/final/ftb_top.gds
+BANK_FINAL ?= build/ftb_bank/final
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-pin-order top-report FORCE
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final
+.PHONY: top-pin-order top-report FORCE
 
 top-synth: $(TOP_SYNTH_V)
 top-floorplan: $(TOP_FLOORPLAN_ODB)
 top-pdn: $(TOP_PDN_ODB)
 top-place: $(TOP_PLACE_ODB)
+top-cts: $(TOP_CTS_ODB)
+top-grt: $(TOP_GRT_ODB)
+top-route: $(TOP_ROUTE_ODB)
+top-eco: $(TOP_ECO_ODB)
+top-final: $(TOP_GDS)
 
 # CONTENT STAMPS
 # A stage reruns only when the content of one of its inputs changes. The
@@ -28,6 +41,12 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_V) constraints/ftb_top.sdc $(TOP_BANK_VIEWS) 
 	flow/top/setup.tcl flow/top/checks.tcl flow/top/plan.tcl flow/top/rows.tcl flow/top/pins.tcl flow/top/floorplan.tcl
 TOP_PDN_INPUTS = $(TOP_FLOORPLAN_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/pdn.tcl
 TOP_PLACE_INPUTS = $(TOP_PDN_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/rows.tcl flow/top/place.tcl
+TOP_CTS_INPUTS = $(TOP_PLACE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/cts.tcl
+TOP_GRT_INPUTS = $(TOP_CTS_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/grt.tcl
+TOP_ROUTE_INPUTS = $(TOP_GRT_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/route.tcl
+TOP_ECO_INPUTS = $(TOP_ROUTE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/eco.tcl
+TOP_FINAL_INPUTS = $(TOP_ECO_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/final.tcl
+TOP_GDS_INPUTS = $(TOP_FINAL_ODB) $(BANK_FINAL)/ftb_bank.gds $(BANK_VIEWS)/ftb_bank.lef
 
 define top_stamp
 	@mkdir -p $(@D)
@@ -47,10 +66,31 @@ $(TOP_BUILD)/stamps/pdn.sha256: $(TOP_PDN_INPUTS) FORCE
 $(TOP_BUILD)/stamps/place.sha256: $(TOP_PLACE_INPUTS) FORCE
 	$(call top_stamp,$(TOP_PLACE_INPUTS))
 
+$(TOP_BUILD)/stamps/cts.sha256: $(TOP_CTS_INPUTS) FORCE
+	$(call top_stamp,$(TOP_CTS_INPUTS))
+
+$(TOP_BUILD)/stamps/grt.sha256: $(TOP_GRT_INPUTS) FORCE
+	$(call top_stamp,$(TOP_GRT_INPUTS))
+
+$(TOP_BUILD)/stamps/route.sha256: $(TOP_ROUTE_INPUTS) FORCE
+	$(call top_stamp,$(TOP_ROUTE_INPUTS))
+
+$(TOP_BUILD)/stamps/eco.sha256: $(TOP_ECO_INPUTS) FORCE
+	$(call top_stamp,$(TOP_ECO_INPUTS))
+
+$(TOP_BUILD)/stamps/final.sha256: $(TOP_FINAL_INPUTS) FORCE
+	$(call top_stamp,$(TOP_FINAL_INPUTS))
+
+$(TOP_BUILD)/stamps/gds.sha256: $(TOP_GDS_INPUTS) FORCE
+	$(call top_stamp,$(TOP_GDS_INPUTS))
+
 # BANK VIEWS
 # The bank's abstract and timing views come from its own flow.
 ifeq ($(BANK_VIEWS),build/ftb_bank/views)
 $(TOP_BANK_VIEWS): | bank-views
+endif
+ifeq ($(BANK_FINAL),build/ftb_bank/final)
+$(BANK_FINAL)/ftb_bank.gds: | bank-final
 endif
 
 # SYNTHESIS
@@ -90,15 +130,63 @@ $(TOP_PDN_ODB): $(TOP_BUILD)/stamps/pdn.sha256
 $(TOP_PLACE_ODB): $(TOP_BUILD)/stamps/place.sha256
 	$(call top_stage,place)
 
+$(TOP_CTS_ODB): $(TOP_BUILD)/stamps/cts.sha256
+	$(call top_stage,cts)
+
+$(TOP_GRT_ODB): $(TOP_BUILD)/stamps/grt.sha256
+	$(call top_stage,grt)
+
+$(TOP_ROUTE_ODB): $(TOP_BUILD)/stamps/route.sha256
+	$(call top_stage,route)
+
+# The last setup, hold and slew misses are repaired on the routed database
+# with its extracted parasitics, and only the changed nets are routed again.
+$(TOP_ECO_ODB): $(TOP_BUILD)/stamps/eco.sha256
+	$(call top_stage,eco)
+
+$(TOP_FINAL_ODB): $(TOP_BUILD)/stamps/final.sha256
+	$(call top_stage,final)
+
+# GDS
+# The kit's cells stream from their own GDS and each bank from the bank's
+# final GDS. The memories inside the bank have none, and stay empty.
+TOP_KIT = $(FLOW_HOME)/platforms/asap7
+TOP_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(abspath $(BANK_VIEWS)/ftb_bank.lef)
+TOP_STREAMS = $(foreach flavor,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	$(BANK_FINAL)/ftb_bank.gds
+
+$(TOP_GDS): $(TOP_BUILD)/stamps/gds.sha256
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(TOP_KIT)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt \
+	  --lef-files $(TOP_LEFS) \
+	  --reference-dir $(@D)
+	env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=ftb_top \
+	  -rd in_def=$(@D)/ftb_top.def \
+	  -rd in_files="$(TOP_STREAMS)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
+	  || { tail -n 20 $(@D)/gds.log; echo "top: gds failed"; exit 1; }
+	@grep -E '^\[(ERROR|WARNING)\]' $(@D)/gds.log || true
+
 # REPORTS
-# Timing of the placed top in every mode, each in its own session.
-top-report: $(TOP_PLACE_ODB)
+# Timing of one stage's database in every mode, each in its own session:
+# placement and the tree on the placement estimate, the routed stages on
+# their extracted parasitics.
+TOP_REPORT_STAGE ?= place
+top-report: $(TOP_BUILD)/$(TOP_REPORT_STAGE)/ftb_top.odb
 	@for mode in func bist shift; do \
-	  SIGNOFF_MODE=$$mode TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_VIEWS) \
+	  SIGNOFF_MODE=$$mode TOP_STAGE=$(TOP_REPORT_STAGE) TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_VIEWS) \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/top/report.tcl \
-	    > $(TOP_BUILD)/place/report_$$mode.log 2>&1 \
-	  || { tail -n 40 $(TOP_BUILD)/place/report_$$mode.log; exit 1; }; \
-	  grep -E '^top:' $(TOP_BUILD)/place/report_$$mode.log; \
+	    > $(TOP_BUILD)/$(TOP_REPORT_STAGE)/report_$$mode.log 2>&1 \
+	  || { tail -n 40 $(TOP_BUILD)/$(TOP_REPORT_STAGE)/report_$$mode.log; exit 1; }; \
+	  grep -E '^top:' $(TOP_BUILD)/$(TOP_REPORT_STAGE)/report_$$mode.log; \
 	done
 
 # PIN ORDER

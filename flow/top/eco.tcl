@@ -1,0 +1,119 @@
+source flow/top/setup.tcl
+load_design $build/route/ftb_top.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_mode func
+
+# PARASITICS
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route/ftb_top.spef
+}
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "top: route %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+
+# STARTING POINT
+# Cells and the pin count of every net are recorded, so that the nets
+# whose pins changed can have their wires removed before routing again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# SLEW ON EXTRACTED WIRES
+# Loads that read over 300 ps of slew on their extracted wires, against
+# the kit's 320 ps limit, are moved behind a buffer of their own, placed
+# among them, because repair here works on wire load models and misses
+# them.
+set slow_loads [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] && [get_property $pin slew_max] > 300} {
+      dict lappend slow_loads [$net getName] $iterm
+    }
+  }
+}
+global_route -start_incremental
+dict for {name iterms} $slow_loads {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+    -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1e3}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1e3}]] \
+    -buffer_name slew_buffer -net_name slew_net
+}
+puts "top: [dict size $slow_loads] nets with loads over 300 ps of slew, each behind a new buffer"
+
+# REPAIR
+# Only new and resized cells move in legalization, so the rest of the
+# routing stays as it is.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 8
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $changed} {
+      lappend changed $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || $net in $changed} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    lappend changed $net
+  }
+}
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "top: [llength $changed] nets to route again"
+
+# ROUTING
+global_route -end_incremental
+if {[llength $changed]} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route \
+    -output_drc $build/eco/drc.rpt \
+    -verbose 1
+  check_antennas
+}
+
+global_connect
+check_supply_pins
+
+write_db $build/eco/ftb_top.odb
+report_stage eco

@@ -1,0 +1,53 @@
+source flow/top/setup.tcl
+load_design $build/cts/ftb_top.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_mode func
+
+# ROUTING LAYERS
+# Signals route from M2 and the clock from M4, both up to M7. The banks'
+# abstracts block M1 to M5 and the used part of M6 over each bank, so the
+# wires that cross the south row take the M6 bands and M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $build/grt/congestion.rpt \
+  -verbose
+
+# TIMING REPAIR
+# The routed wires replace the placement estimate, so the last setup and
+# hold misses are repaired on them and the changed nets routed again.
+# Extraction reads long nets up to a fifth slower than the estimate, so
+# slew and capacitance are repaired with that margin.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 12
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+  -congestion_report_file $build/grt/congestion_repair.rpt
+
+# CHECKS
+global_connect
+check_supply_pins
+
+write_db $build/grt/ftb_top.odb
+
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "top: grt %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+report_stage grt
