@@ -11,6 +11,7 @@ include flow/common/scan.mk
 include scripts/checks.mk
 
 .PHONY: help bench bench-bank early early-bank early-top picture ci signoff signoff-bank signoff-top
+.PHONY: signoff-targets signoff-flat signoff-xcheck signoff-scan
 
 help:
 	@echo "make ci            landing checks (bench, bank through global placement, early sign-off, floorplan check)"
@@ -56,13 +57,42 @@ ci:
 	bash scripts/ci_checks.sh
 
 # SIGN-OFF
-signoff: signoff-bank signoff-top
+# Each level's command run, then the project's own checks on the final
+# databases and netlists. Every step runs even when one before it failed, and
+# the target fails at the end if any did.
+SIGNOFF_STEPS = signoff-bank signoff-top signoff-targets signoff-flat signoff-xcheck signoff-scan
+
+signoff: bank-views top-final
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and every own check passed"
 
 signoff-bank: bank-final
 	$(SIGNOFF) run signoff/ftb_bank.toml -j $(JOBS)
 
-signoff-top: top-final signoff-bank
+signoff-top: top-final
 	$(SIGNOFF) run signoff/ftb_top.toml -j $(JOBS)
+
+signoff-targets:
+	$(MAKE) --no-print-directory design-targets \
+	  TARGETS_BANK_DB=build/ftb_bank/final/ftb_bank.odb TARGETS_TOP_DB=build/ftb_top/final/ftb_top.odb
+
+signoff-flat:
+	$(MAKE) --no-print-directory flat-timing
+
+signoff-xcheck:
+	$(MAKE) --no-print-directory reset-xcheck \
+	  XCHECK_NETLIST="build/ftb_top/final/ftb_top.v build/ftb_bank/final/ftb_bank.v"
+
+signoff-scan:
+	$(MAKE) --no-print-directory scan-sim-bank \
+	  SCAN_BANK_NETLIST=build/ftb_bank/final/ftb_bank.v SCAN_BANK_CHAINS=build/ftb_bank/4_gpl.chains
+	$(MAKE) --no-print-directory scan-sim-top \
+	  SCAN_TOP_NETLIST=build/ftb_top/final/ftb_top.v SCAN_TOP_CHAINS=build/ftb_top/place/ftb_top.chains \
+	  SCAN_BANK_NETLIST=build/ftb_bank/final/ftb_bank.v SCAN_BANK_CHAINS=build/ftb_bank/4_gpl.chains
 
 # LAYOUT PICTURES
 # PICTURE_DB names the database, PICTURE_PNG the picture.

@@ -100,7 +100,7 @@ First review
        misses 432 ps by about 140 ps at RVT.
      - serious
      - The ready pins sit at the middle of the south edge, and each bank's
-       ready meets one select in front of its head and next registers (first
+       ready reaches only the pointer and counts of its return buffers (first
        built as clock gate enables, changed after layout, see C1).
      - ``ready_toggle``. Planned: flat timing of the read ports
    * - R10
@@ -205,10 +205,12 @@ ready and reset behaviour at the ports), before the RTL changed.
        needed 83 ps of gating setup. The path missed by 165 ps at SS
        (run bank-s4).
      - serious
-     - The head and next gates open from registers whenever a load is
-       possible for either value of the ready, and the ready chooses each
-       bit's next value through one kept select. The port and its budget
-       stay as they were.
+     - Three output registers rotate, and a register freed by a pop is
+       filled at the next edge, so every load enable comes from registers.
+       The ready chooses only the shown pointer (one copy for every 16 bits)
+       and the counts, 33 selects a port. A select in front of all 256 head
+       and next flops, tried first, missed by 66 ps at placement on the
+       ready's buffer tree. The port and its budget stay as they were.
      - ``ready_toggle``, ``random``, bank sign-off timing
    * - C2
      - The eight banks' BIST status reached the controller's fail register

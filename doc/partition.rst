@@ -148,18 +148,27 @@ apart.
 Return buffer
 -------------
 
-Each port of a bank has an eight-entry return buffer. Its first two entries,
-head and next, are registers loaded through clock gates, and the head drives
-``rdN_data`` directly. The other six are a small circular store. The buffer
-count ``n`` (0 to 8) is kept in the bank and, as a replica, in the top's
-return tracker. A word is pushed at E4. At each edge, the head is popped when
-``rdN_ready`` is high and ``n`` is at least 1. The clock gates of head and
-next open whenever a load is possible for either value of ``rdN_ready``, from
-registers only. ``rdN_ready`` then chooses each bit's next value through one
-two-input select, so no pointer arithmetic lies on that path. A ready on the
-gate enables, as first built, missed the gating setup by 165 ps (run bank-s4). The top accepts a read only
-while fewer than eight reads of the port are accepted and not yet returned, so
-a buffer never overflows.
+Each port of a bank has an eight-entry return buffer. Three output registers
+rotate, and the oldest word among them drives ``rdN_data`` through a
+three-way select. The other five entries are a small circular store. The
+buffer count ``n`` (0 to 8) is kept in the bank and, as a replica, in the
+top's return tracker. A word is pushed at E4. At each edge, the oldest word
+is popped when ``rdN_ready`` is high and ``n`` is at least 1.
+
+An output register that is freed by a pop is filled at the next edge, from
+the store or from the pushed word, so every load enable of the output
+registers and of the store comes from registers. Since at least two of the
+oldest words stay in the output stage whenever ``n`` is 2 or more, the port
+still returns a word every cycle. ``rdN_ready`` only chooses the next value of
+the shown pointer and of the two counts, each bit through one kept select.
+The shown pointer has a copy for every 16 data bits, so the ready reaches 33
+select inputs a port. A first version loaded two head registers through
+clock gates enabled by the ready and missed the gating setup by 165 ps
+(run bank-s4). A second one put a ready select in front of each of their 256
+flops and missed by 66 ps at placement on the ready's buffer tree.
+
+The top accepts a read only while fewer than eight reads of the port are
+accepted and not yet returned, so a buffer never overflows.
 
 BIST engine
 -----------

@@ -158,10 +158,10 @@ uncertainty.
   which 126 um lie over the south row where no buffer can stand. Driving the
   2,048 head and next register bits directly was estimated to miss by about
   140 ps at RVT. The top therefore does no pointer arithmetic on the path,
-  and each bank's ready passes one buffer tree and one two-input select in
-  front of each head and next register bit. The clock gates of those
-  registers open from registers only. The bank's ``rdN_ready`` input has its
-  own budget, taken from this path.
+  and in each bank the ready only moves the pointer of three rotating output
+  registers and the counts, 33 flops a port, each through one select. The
+  registers' load enables come from registers only. The bank's ``rdN_ready``
+  input has its own budget, taken from this path.
 - The write register has 909 - 410 - 27 = 472 ps from the pins. Its data bits
   travel straight north in their column. Its load enable (``wr_valid`` with
   ``wr_ready``) must reach all 1,024 bits, up to about 600 um from the write
@@ -195,7 +195,7 @@ Bank partition
      - Byte shift of the lane with the previous slice when joined
    * - ``ftb_return_buffer``
      - 2
-     - Eight entries of 128 bits, head and next loaded through a ready select
+     - Eight entries of 128 bits, three rotating output registers and a store of five
    * - ``ftb_bist_engine``
      - 1
      - March C- on the four macros in two passes, with a fail bit for each

@@ -144,7 +144,7 @@ bank-views: bank-final
 	$(BANK_STAGE) $(BANK_BUILD)/views/ftb_bank.stamp $(BANK_BUILD)/views/ftb_bank.lef \
 	  $(BANK_FINAL)/ftb_bank.stamp flow/bank/views.tcl flow/bank/grid.tcl constraints/ftb_bank.sdc $(BANK_COMMON) -- \
 	  env BANK_VIEW=lef $(BANK_OPENROAD) -log $(BANK_BUILD)/logs/views_lef.log flow/bank/views.tcl
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(BANK_STAGE) $(BANK_BUILD)/views/ftb_bank_$$corner.stamp $(BANK_BUILD)/views/ftb_bank_$$corner.lib \
 	    $(BANK_FINAL)/ftb_bank.stamp flow/bank/views.tcl constraints/ftb_bank.sdc $(BANK_COMMON) -- \
 	    env BANK_VIEW=$$corner $(BANK_OPENROAD) -log $(BANK_BUILD)/logs/views_$$corner.log flow/bank/views.tcl || exit 1; \

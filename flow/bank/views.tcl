@@ -65,8 +65,23 @@ if {$view eq "lef"} {
 }
 
 # TIMING MODEL
-if {$view in {slow fast}} {
+# The typical view serves the top's power and typical-corner checks. The
+# kit's reader knows the slow and fast corners only, so its libraries are
+# read here by name.
+if {$view eq "typical"} {
+  define_corners typical
+  foreach flavor {RVT LVT SLVT} {
+    foreach group [list AO_${flavor}_TT_nldm_211120.lib.gz INVBUF_${flavor}_TT_nldm_220122.lib.gz \
+                        OA_${flavor}_TT_nldm_211120.lib.gz SIMPLE_${flavor}_TT_nldm_211120.lib.gz \
+                        SEQ_${flavor}_TT_nldm_220123.lib] {
+      read_liberty -corner typical $platform/lib/NLDM/asap7sc7p5t_$group
+    }
+  }
+  read_liberty -corner typical $memory_view
+} elseif {$view in {slow fast}} {
   read_kit_liberty [dict create $view $memory_view]
+}
+if {$view in {slow fast typical}} {
   read_db build/ftb_bank/final/ftb_bank.odb
   apply_kit_settings
   set ::timing_model 1
