@@ -28,8 +28,8 @@ bank's M5 pins then fall on the top's M5 tracks. Up the die they stand on the
      - Rule
      - Value (um)
    * - West strip
-     - 12 bank steps of 0.432 um
-     - 5.184
+     - 80 bank steps of 0.432 um
+     - 34.56
    * - Column step
      - largest multiple of 0.432 not above the bank width plus 12
      - 130.464
@@ -38,7 +38,7 @@ bank's M5 pins then fall on the top's M5 tracks. Up the die they stand on the
      - 11.664
    * - Die width
      - west strip, three column steps and one bank width
-     - 515.376
+     - 544.752
    * - Core margin, south and north
      - one row, so the outer rails keep their vias
      - 0.27
@@ -58,8 +58,32 @@ bank's M5 pins then fall on the top's M5 tracks. Up the die they stand on the
      - margins, south strip, row step, bank height and north strip
      - 265.14
 
-The die is 136,647 um2, of which the banks take 112,907 um2 (82.6%). The east
+The die is 144,435 um2, of which the banks take 112,907 um2 (78.2%). The east
 edge carries no ports, so the east column of banks ends at the die's edge.
+
+The west strip holds most of the top's logic. It was first 5.2 um wide, with
+that logic packed into the west end of the 11.9 um center channel. Global
+routing of that placement (top-p3 with the new RTL) overflowed by about
+526,000 gcell edges. Most of it lay over banks 0, 1, 4 and 5, within 60 um
+above and below the channel, where the logic's horizontal wires spilled onto
+the banks' M6 bands. Spreading the logic along the whole channel (placement
+density 0.45) raised the wire length and the overflow to 705,000 and cost
+330 ps on the scoreboard. A 34.6 um strip, which is not a channel between
+banks and so has no 12 um limit, gives that logic every layer from M2 to M7
+next to the sequencer pins, and the overflow fell to 196,000 with the die
+29 um wider.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7, the clock on M4 to M7. With M7 as the top of the
+global router's range, the router took M7 over each bank for a shelf between
+the bank's blocked M6 and the end of the range, and left it no capacity. A
+placement whose overflow was 314,000 after the first pass had 205,000 of it
+on M7. M8 is therefore in the global router's range with no capacity, so no
+guide uses it, and M7 over the banks keeps its tracks (1,652,000 to 2,429,000
+edges, and 7,400 of overflow on M7 after the first pass). The detailed router
+stops at M7.
 
 Channels and rows
 -----------------
@@ -78,9 +102,10 @@ We use the channels as follows.
 - The center channel holds the write retiming flops of lanes 4 to 7 in its
   top three rows, right below the pins of banks 4 to 7, and most of the top's
   logic below them.
-- The request registers, the arbiter copy and the scoreboard stand at the
-  west end of the center channel. The vertical channels and the west strip
-  take the rest of the logic where global placement finds it shortest.
+- The request registers, the arbiter copy and the scoreboard stand in the
+  middle of the west strip, beside the sequencer pins. The vertical channels
+  and the center channel take the rest of the logic where global placement
+  finds it shortest.
 - The north and west strips hold the APB, test and sequencer port buffers.
 
 Placement by script
@@ -97,16 +122,14 @@ it.
   drives. The lane's clock gate stands in the row below, at the lane's
   middle.
 - The request registers of both read ports and of the write port, the write
-  pointers and the arbiter copy, 108 flops in all, are packed around a point
-  at the west end of the center channel, 5 um inside the west strip. The
+  pointers and the arbiter copy, 108 flops in all, are packed around the
+  middle of the west strip at the height of the center channel. The
   sequencer pins face them, and the write controls are 130 um straight
   down the west strip.
-- The 1,280 scoreboard flops, in slot order, fill all 40 rows of the center
-  channel at half density eastward from just beyond the request registers.
-  The slot decoders and the lookup trees of the read and write registers then
-  span about 90 um. Left to global placement, the scoreboard spread over
-  300 um of the channel, and its lookup into the credit stage missed by
-  80 ps.
+- The 1,280 scoreboard flops, in slot order, are packed around the same
+  point at a third of the row density, within 16 um above and below it. Left
+  to global placement, the scoreboard spread over 300 um of the center
+  channel, and its lookup into the credit stage missed by 80 ps.
 - The buffer count and ``rdN_valid`` register of each return tracker stand at
   the port's handshake pins, because ``rdN_ready`` enters the count in the
   same cycle.

@@ -11,7 +11,12 @@ bank's output.
 
 Each bank port sees a BUFx2_ASAP7_75t_R driver and a 4 fF load, because the
 top puts a buffer beside every bank pin. The minimum delays are 0 ps, so that
-the bank meets hold at its ports without help from the top's early arrivals.
+the bank meets hold at its ports without help from the top's early arrivals,
+except at ``rdN_ready``. Its setup and hold windows in the bank overlapped
+by about 18 ps (the routed bank of commit 0168859 read -8.8 ps of setup and
+-9.4 ps of hold on the same return buffer counters). Its minimum is 20 ps,
+which the top's die port buffer and column buffer give ahead of every bank
+pin at the fast corner. Flat timing must show that margin.
 
 Method
 ------
@@ -51,9 +56,12 @@ south strip of 10 um.
   125 um across the south row away, 522 um in all.
 - The write retiming registers of a lane stand beside its bank's south edge,
   under their own pins, less than 20 um away.
-- ``rdN_ready`` and ``rdN_data`` run between the die's south edge and the
-  farthest bank, about 400 um, of which about 120 um lie over the south row
-  where no buffer can stand.
+- ``rdN_ready`` runs from the middle of the die's south edge to the farthest
+  bank, about 400 um, of which about 120 um lie over the south row where no
+  buffer can stand.
+- ``rdN_data`` of each lane runs straight down its column to its die pins, as
+  the pin order gives it. From a north bank that is 141 um (the center
+  channel, 119 um over the south bank and the south strip).
 - The scan pins of the die are on its north edge. The south row's scan pins
   are 131 um from them, across the north row and the center channel.
 
@@ -94,11 +102,11 @@ Budgets
      - 715
      - 167
    * - ``rd0_data``, ``rd1_data`` out
-     - 715 (400 um + 25 + 450 die)
+     - 555 (119 um unbuffered + 25 + 25 + 450 die)
      - 165
-     - 2
-     - 715
-     - 167
+     - 162
+     - 635
+     - 247
    * - ``bist_start`` in
      - 410 (75 + 522 um + 25)
      - 389
@@ -129,6 +137,12 @@ Budgets
      -
      - 400
      - 482
+
+``rdN_data`` was first budgeted at 715 ps over 400 um, the ready's distance,
+which left the bank 167 ps. The data of a lane never leaves its column, so
+the budget was derived again from the 141 um above. The bank's output select
+of the rotating return buffer then fits (the routed bank of commit 0168859
+read -26 ps against the old budget).
 
 ``rdN_ready`` has no spare. The top's 400 um with its port buffer take 265 ps
 of the 432 ps that the die's budget leaves, so the bank keeps 167 ps for the

@@ -33,7 +33,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["rd0_ready", "rd1_ready"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.715]
+input_ns = [0.020, 0.715]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -61,7 +61,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["rd0_data*", "rd1_data*"]
 modes = ["func", "bist"]
-output_ns = [0.0, 0.715]
+output_ns = [0.0, 0.635]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -84,6 +84,13 @@ name = ["*"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rd0_ready", "rd1_ready"]
+modes = ["shift"]
+input_ns = [0.020, 3.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

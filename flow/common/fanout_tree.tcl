@@ -48,7 +48,7 @@ proc build_fanout_tree {net prefix leaf_master upper_master group bin_um {kept {
       for {set first 0} {$first < [llength $members]} {incr first $group} {
         set chunk [lrange $members $first [expr {$first + $group - 1}]]
         set buffer [odb::dbInst_create $block $master ${prefix}_${level}_$index]
-        set branch [odb::dbNet_create $block ${prefix}_${level}_$index]
+        set branch [odb::dbNet_create $block ${prefix}_net_${level}_$index]
         set sum_x 0
         set sum_y 0
         foreach member $chunk {

@@ -112,13 +112,38 @@ set spine [list \
   [list bank_west_end $west_x $center_y bank_west] \
   [list bank_east $x3 $center_y bank_junction]]
 
-set spine_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+# Segments longer than 65 um get repeaters, and the spine is SLVT. With
+# 130 um segments in RVT each buffer took 70 to 90 ps behind its wire, and
+# bank 0's pin was reached at 494 ps at the slow corner.
+set expanded {}
+foreach node $spine {
+  lassign $node name x y parent
+  if {$parent ne ""} {
+    foreach other $spine {
+      if {[lindex $other 0] eq $parent} {
+        lassign $other - parent_x parent_y
+      }
+    }
+    set length [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
+    set steps [expr {int(ceil($length / 65000.0))}]
+    for {set k 1} {$k < $steps} {incr k} {
+      set step_x [expr {$parent_x + ($x - $parent_x) * $k / $steps}]
+      set step_y [expr {$parent_y + ($y - $parent_y) * $k / $steps}]
+      lappend expanded [list ${name}_step$k $step_x $step_y $parent]
+      set parent ${name}_step$k
+    }
+  }
+  lappend expanded [list $name $x $y $parent]
+}
+set spine $expanded
+
+set spine_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set spine_nets [dict create]
 set spine_places [dict create]
 foreach node $spine {
   lassign $node name x y parent
   set buffer [odb::dbInst_create $block $spine_master clock_spine_$name]
-  set net [odb::dbNet_create $block clock_spine_$name]
+  set net [odb::dbNet_create $block clock_spine_net_$name]
   [$buffer findITerm Y] connect $net
   [$buffer findITerm A] connect [expr {$parent eq "" ? $clock_net : [dict get $spine_nets $parent]}]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -133,7 +158,7 @@ set taps [dict create]
 proc add_tap {name x y net} {
   global block tap_master taps
   set tap [odb::dbInst_create $block $tap_master clock_tap_$name]
-  set tap_net [odb::dbNet_create $block clock_tap_$name]
+  set tap_net [odb::dbNet_create $block clock_tap_net_$name]
   [$tap findITerm A] connect $net
   [$tap findITerm Y] connect $tap_net
   $tap setLocation [expr {int($x)}] [expr {int($y) + 600}]

@@ -44,6 +44,10 @@ foreach net [$block getNets] {
     }
   }
 }
+# The same layer range as global routing, M8 without capacity.
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
 dict for {name iterms} $slow_loads {
   set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
@@ -106,9 +110,22 @@ puts "top: [llength $changed] nets to route again"
 global_route -end_incremental
 if {[llength $changed]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route \
-    -output_drc $build/eco/drc.rpt \
-    -verbose 1
+
+  # The router can stop on a pin of an untouched net that a new neighbour
+  # left without an access point (DRT-1231). Every signal wire is then taken
+  # up, the guides kept, and the whole top routed again.
+  if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "top: $message, routing every signal net again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+  }
   check_antennas
 }
 

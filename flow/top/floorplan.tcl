@@ -141,7 +141,7 @@ puts "top: [dict size $lanes] lanes of write retiming flops placed"
 # sequencer pins and the write controls, and fixed for global placement, so
 # that the logic of the request-to-ready paths gathers around them. The BIST
 # controller stays free, because its status inputs come from every bank.
-set anchor_x [expr {$plan_west_strip + 5000}]
+set anchor_x [expr {$plan_west_strip / 2}]
 set anchor_y [expr {([dict get $outline center_low] + [dict get $outline center_high]) / 2}]
 set requests 0
 foreach inst [$block getInsts] {
@@ -163,9 +163,9 @@ foreach inst [$block getInsts] {
     lappend slots [list $slot $inst]
   }
 }
-set anchor_x [expr {$plan_west_strip + 15000}]
+set anchor_x [expr {$plan_west_strip / 2}]
 foreach slot [lsort -integer -index 0 $slots] {
-  place_near [lindex $slot 1] $anchor_x $anchor_y 20 3
+  place_near [lindex $slot 1] $anchor_x $anchor_y 60 3
 }
 puts "top: [llength $slots] scoreboard flops placed"
 

@@ -8,8 +8,14 @@ read_mode func
 # Signals route from M2 and the clock from M4, both up to M7. The banks'
 # abstracts block M1 to M5 and the used part of M6 over each bank, so the
 # wires that cross the south row take the M6 bands and M7.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# With M7 as the top routing layer, the global router takes M7 over a bank
+# for a shelf between a blocked M6 and the end of the range, and blocks it:
+# the placed top read 205,000 of its 314,000 overflow on M7. M8 therefore
+# joins the range with no capacity, so that no guide uses it, and the
+# detailed router stops at M7.
+set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 
 # GLOBAL ROUTE
 global_route \

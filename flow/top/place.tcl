@@ -31,6 +31,47 @@ foreach port $ports {
   set pin [$bterm getBBox]
   place_near [sta::sta_to_db_inst $buffer] [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin]
 }
+
+# SCAN LINK REPEATERS
+# A chain's ends can lie 400 um from its pins on the north edge, and repair
+# left those wires whole (348 ps from the scan input buffer to the chain's
+# first flop). Each link gets a repeater every 70 um on the straight line
+# between its ends. Each new repeater takes over the net's loads, so they are
+# placed from the driver out.
+proc repeat_link {net_name x0 y0 x1 y1 prefix} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int($length / 70000)}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set x [expr {($x0 + ($x1 - $x0) * $k / ($count + 1.0)) / 1000.0}]
+    set y [expr {($y0 + ($y1 - $y0) * $k / ($count + 1.0)) / 1000.0}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net_name -location [list $x $y] \
+      -buffer_name ${prefix}_repeater -net_name ${prefix}_link
+  }
+  return $count
+}
+set repeaters 0
+foreach port $ports {
+  set in_term [$block findBTerm "scan_in\[$port\]"]
+  set in_buffer [[lindex [[$in_term getNet] getITerms] 0] getInst]
+  set in_net [[$in_buffer findITerm Y] getNet]
+  set pin [$in_term getBBox]
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr repeaters [repeat_link [$in_net getName] [$pin xMin] [$pin yMin] $x $y scan_in_$port]
+    }
+  }
+  set out_term [$block findBTerm "scan_out\[$port\]"]
+  set out_net [$out_term getNet]
+  set pin [$out_term getBBox]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr repeaters [repeat_link [$out_net getName] $x $y [$pin xMin] [$pin yMin] scan_out_$port]
+    }
+  }
+}
+puts "top: $repeaters scan link repeaters"
 estimate_parasitics -placement
 report_tns
 report_wns

@@ -11,7 +11,7 @@ set plan_m4_pitch 48
 set plan_m4_offset 12
 
 # STRIPS AND CHANNELS
-set plan_west_strip [expr {12 * $plan_bank_step}]
+set plan_west_strip [expr {80 * $plan_bank_step}]
 set plan_south_strip [expr {37 * $plan_row_height}]
 set plan_north_strip [expr {19 * $plan_row_height}]
 set plan_channel_limit 12000

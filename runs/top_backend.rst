@@ -1,0 +1,104 @@
+Top level past placement
+========================
+
+These runs took the top from placement to its first clock tree and global
+route, on the RTL with the rotating return buffer and the registered BIST
+status (commit 0168859 and later). They decided the top's floorplan and its
+routing layers. Times are setup slack at the slow corner in ``func``.
+
+Run top-p4: the first clock tree and global route
+-------------------------------------------------
+
+The top's own chains were stitched in its flow for the first time (commit
+7f4ead4), 7 ``clk`` chains of 395 or 396 flops and one ``pclk`` chain of 86.
+The placed top read -49 ps, on the link from a scan input to its chain's
+first flop. After the clock tree (commit f8ab695), the constraints showed
+three faults::
+
+    -327.0  scan_in -> first flop of the pclk chain   (clk-referenced input into a pclk path bound)
+    -305.3  rst_n -> test bypass gate of the reset      (a path-delay bound without clock latency)
+    -492.0  hold, shift, pclk -> clk                    (clocks timed as related, trees 600 ps apart)
+
+The scan pins and ``scan_en`` are now timed against both clocks, each
+clock's own chains kept apart from the other's by exceptions, the crossing
+bounds apply in shift as well, and the reset bound ends at clocked pins
+only (commit af61b81).
+
+Global routing of that placement did not converge. After five extra passes
+it overflowed by 526,616 gcell edges, and each pass took about a minute::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              639834        290515           45.40%            14 /  2 / 86618
+    M6              746607        275919           36.96%            15 /  2 / 93019
+    M7              991996        363500           36.64%             2 / 12 / 191902
+    Total          4328339       1721853           39.78%            48 / 35 / 526616
+
+Two causes were found.
+
+- The top's logic was packed into the west end of the 11.9 um center
+  channel. Its horizontal wires spilled onto the banks' M6 bands, within
+  60 um above and below the channel, over banks 0, 1, 4 and 5.
+- M7 over every bank had no capacity. The global router takes the top
+  routing layer over a macro whose layer below is blocked for a shelf, and
+  blocks it. The north row's returns and write lanes cross the south row on
+  M7, so every one of them overflowed.
+
+Runs top-p5 and top-p6: where the logic stands
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Overflow after five passes
+     - Wire length (um)
+     - Placed WNS (ps)
+   * - top-p4
+     - logic in the center channel, density 0.7
+     - 526,616
+     - 1,108,960
+     - -49
+   * - top-p5
+     - scoreboard spread, density 0.45, routability-driven
+     - 704,928
+     - 1,423,604
+     - -399 (scoreboard)
+   * - top-p6
+     - west strip of 34.6 um holds the logic, density 0.7
+     - 195,883
+     - 787,653
+     - -126 (scan link)
+
+Spreading raised the wire length and cost the scoreboard 330 ps. A wide west
+strip, next to the sequencer pins, gives that logic every layer from M2 to M7
+and is not a channel between banks. It was kept (commit of this record).
+
+Run top-g2: M8 in the global router's range
+-------------------------------------------
+
+On top-p6's placement, M8 was added to the router's range with its capacity
+set to zero, so that M7 is no longer the top of the range. Both runs stopped
+after the first pass::
+
+    Layer         Original      Derated       Overflow
+    M7 before     1652239       1118231                   205013
+    M7 after      2428693       1697305                     7423
+    Total before                                          314448
+    Total after                                           110071
+
+The remaining overflow is horizontal (M2, M4 and M6) around the west strip.
+The flow's global route now uses this range and the detailed router stops at
+M7.
+
+Scan links
+----------
+
+The top's chain ends lie up to 400 um from their pins on the north edge.
+Repair left those wires whole, 348 ps from a scan input buffer to its
+chain's first flop. Repeaters every 70 um along each link took that path from
+-114 ps to -12 ps before sizing, on top-p6's database. They are in the place
+stage from this commit on.
+
+Not run in these runs: detailed routing, hold analysis after routing, and
+any sign-off of the top.
