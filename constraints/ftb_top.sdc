@@ -53,9 +53,6 @@ set apb [at_mean_arrival pclk]
 if {$mode eq "shift"} {
 
   # SHIFT PORTS
-  # Both clocks come from the tester at 5 ns. Every chain stays within one
-  # clock's registers, so the clocks keep the bounds of their crossings below
-  # as in functional use.
   set core_inputs [get_ports {rst_n wr_* rd0_* rd1_* rq0_* rq1_* scan_en test_mode scan_in[*]} -filter "direction == input"]
   set core_outputs [get_ports {wr_* rd0_* rd1_* rq0_* rq1_* cr_count[*] scan_out[*]} -filter "direction == output"]
   set apb_inputs [get_ports {presetn apb_*} -filter "direction == input"]
@@ -131,30 +128,34 @@ if {$mode eq "shift"} {
 }
 
 # CLOCK CROSSINGS
-# Core and APB clocks are asynchronous, in shift as well. Every crossing is
-# a four-phase handshake through a two-flop synchronizer, with its data held
-# by the sender until acknowledged, so one core period bounds the skew
-# between the request and its data.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Hold between asynchronous clocks has no meaning.
+# Core and APB clocks are asynchronous. Every crossing is a four-phase
+# handshake through a two-flop synchronizer, with its data held by the
+# sender until acknowledged, so one core period bounds the skew between the
+# request and its data. In shift both clocks come from the tester at 5 ns and
+# are timed as related for setup. Hold between them has no meaning in any
+# mode, and their trees differ by about 600 ps of insertion delay.
+if {$mode ne "shift"} {
+  set_max_delay 900 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+  # The acknowledges and the status snapshot back to APB, bounded alike.
+  set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+}
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# The acknowledges and the status snapshot back to APB, bounded alike.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # SCAN PINS ON BOTH CLOCKS
-# The scan pins and scan_en serve the chains of both clocks, so they are
-# timed against pclk as well. Every chain stays within one clock's
-# registers, so a scan pin's delay against one clock never reaches the other
-# clock's registers.
+# The scan pins serve the chains of both clocks, so they are timed against
+# pclk as well. Every chain stays within one clock's registers, so in the
+# functional modes, where the clocks are bounded as asynchronous, a scan
+# pin's delay against one clock never reaches the other clock's registers.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports scan_out[*]]
 set_input_delay {*}$apb -max $scan_budget -add_delay $scan_inputs
 set_input_delay {*}$apb -min 0 -add_delay $scan_inputs
 set_output_delay {*}$apb -max $scan_budget -add_delay $scan_outputs
 set_output_delay {*}$apb -min 0 -add_delay $scan_outputs
-set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through $scan_inputs -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through $scan_outputs -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through $scan_outputs -to [get_clocks clk]
+if {$mode ne "shift"} {
+  set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -through $scan_inputs -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $scan_outputs -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -through $scan_outputs -to [get_clocks clk]
+}

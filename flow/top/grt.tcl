@@ -18,10 +18,17 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 
 # GLOBAL ROUTE
+# A route with overflow is kept for its congestion map, and the stage then
+# stops, since detailed routing starts only from a route without overflow.
 global_route \
-  -congestion_iterations 100 \
+  -allow_congestion \
+  -congestion_iterations 30 \
   -congestion_report_file $build/grt/congestion.rpt \
   -verbose
+if {[file size $build/grt/congestion.rpt] > 0} {
+  write_db $build/grt/ftb_top_congested.odb
+  error "global route left overflow, see $build/grt/congestion.rpt"
+}
 
 # TIMING REPAIR
 # The routed wires replace the placement estimate, so the last setup and
