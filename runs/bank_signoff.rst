@@ -122,3 +122,73 @@ Not checked: flat timing with the top, which has no routed database yet.
 
 .. image:: pictures/bank_final_s2.png
    :width: 400
+
+Runs bank-s6 and bank-s7: the rotating return buffer
+----------------------------------------------------
+
+Both runs built the bank from scratch on the RTL of commit 0168859, in which
+``rdN_ready`` reaches only the return buffers' shown pointer copies and
+counts.
+
+Run bank-s6 (flow of commit af61b81) was timed by sign-off alone (timing
+checks only). Setup and hold then missed on the same 33 flops a port, with
+every other endpoint met::
+
+    fail setup/func/SS: -0.00884 ns, rd0_ready to u_buffer0.g_copy[3].copy[2]; 22 of 6472 endpoints miss
+    fail hold/func/SS: -0.009427 ns, rd0_ready to u_buffer0.count[2]; 15 of 6472 endpoints miss
+
+The routed data outputs had also read -26 ps at the old 715 ps budget. The
+``rdN_data`` budget was derived again from each lane's own 141 um (635 ps),
+and ``rdN_ready`` got a 20 ps minimum from the top's two buffers (see the
+port budgets). The ECO stage had stopped once on DRT-1231 (a scan enable pin
+without access point) and now routes every signal net again when that
+happens. The tree nets built in placement were named like their buffers,
+which hid them from the SPEF reader, and now have names of their own.
+
+Run bank-s7 (flow of commit a99e59d) was a whole sign-off run, with
+``--record`` afterwards in ``runs/signoff.csv``::
+
+    OPEN  slack        52 of 54 items passed
+            fail setup/func/SS: -0.025041 ns, rd0_ready to u_buffer0.g_copy[1].copy[0]; 27 of 6472 endpoints miss
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 0.93071 % (at most 0.8), 6.51 mV at clkbuf_3_6__f_clk_regs (78.732, 47.52)
+    SIGNOFF FAIL ftb_bank (not signed off): 25 passed; failed: ir, record; open: slack
+
+``record`` failed only against the figures of bank-s5, which were then
+replaced. Hold now passes at every corner and mode (+2.0 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-s4
+     - bank-s7
+   * - Setup WNS, SS (ps)
+     - -165
+     - -25.0
+   * - Hold WNS (ps)
+     - +8.9
+     - +2.0
+   * - Static drop
+     - 0.74%
+     - 0.93%
+   * - Synthesized cells
+     - 13,865
+     - 14,352
+   * - Utilization, routed
+     - 57.4%
+     - 57.4%
+   * - Clock skew, latency, slew (ps)
+     - 48, 262, 46
+     - 55, 271, 42
+   * - Power (mW)
+     -
+     - 33.6
+
+Memory clocks are tapped from branch nets of the tree, never after the
+first driver at either corner. They lead their drivers by 25 to 77 ps at the
+slow corner, which misses the plan's 30 ps. The design targets check was not
+run on this database.
+
+.. image:: pictures/bank_final_s7.png
+   :width: 400

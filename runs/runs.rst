@@ -108,3 +108,102 @@ exists. Area is standard-cell area without taps and macros.
      - not run
      - not read
      - top_placement.rst
+   * - bank-p3
+     - 8840c7e
+     - bank
+     - detailed placement
+     - -53.6
+     - -27,355
+     - not run
+     - not run
+     - not run
+     - not read
+     - bank_placement.rst
+   * - bank-p4
+     - c4cadbb
+     - bank
+     - detailed placement
+     - -67.2
+     - -36,020
+     - not run
+     - not run
+     - not run
+     - not read
+     - bank_placement.rst
+   * - bank-p5
+     - 0168859
+     - bank
+     - detailed placement
+     - -15.9
+     - -49.5
+     - not run
+     - not run
+     - not run
+     - not read
+     - bank_placement.rst
+   * - bank-s6
+     - af61b81
+     - bank
+     - sign-off, timing checks
+     - -8.8
+     - -66.1
+     - -9.4
+     - 0
+     - not run
+     - not read
+     - bank_signoff.rst
+   * - bank-s7
+     - a99e59d
+     - bank
+     - sign-off, whole
+     - -25.0
+     - -423.4
+     - +2.0
+     - 0
+     - 0
+     - 2,400
+     - bank_signoff.rst
+   * - top-p4
+     - f8ab695
+     - top
+     - global route (stopped)
+     - -327 after the tree
+     - -10,254
+     - +7.8
+     - 526,616
+     - not run
+     - not read
+     - top_backend.rst
+   * - top-p5
+     - a99e59d (probe)
+     - top
+     - global route, five passes
+     - -399
+     - not read
+     - not run
+     - 704,928
+     - not run
+     - not read
+     - top_backend.rst
+   * - top-p6
+     - a99e59d (probe)
+     - top
+     - global route, five passes
+     - -126
+     - not read
+     - not run
+     - 195,883
+     - not run
+     - not read
+     - top_backend.rst
+   * - top-r1
+     - a99e59d
+     - top
+     - global route, 30 passes
+     - -78.9 after the tree
+     - -4,895
+     - +4.6
+     - 37,914
+     - not run
+     - not read
+     - top_backend.rst

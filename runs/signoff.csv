@@ -1,18 +1,18 @@
 name,figure,value
-ftb_bank,bench_bist_cycles,5146
+ftb_bank,bench_bist_cycles,5147
 ftb_bank,bench_credit_latency_cycles,4
 ftb_bank,bench_read_gbps,281.6
 ftb_bank,bench_read_latency_cycles,6
 ftb_bank,bench_write_gbps,140.8
-ftb_bank,cell_area_um2,2388.93
+ftb_bank,cell_area_um2,2399.85
 ftb_bank,core_area_um2,14049.3
 ftb_bank,die_area_um2,14113.4
 ftb_bank,excepted_endpoints,0
 ftb_bank,exceptions,4
-ftb_bank,hold_slack_ns,0.00892
+ftb_bank,hold_slack_ns,0.001981
 ftb_bank,period_ns,0.909
-ftb_bank,power_mw,33.1972
-ftb_bank,setup_slack_ns,-0.165142
-ftb_bank,synth_cells,13865
-ftb_bank,timed_endpoints,22877
-ftb_bank,wire_length_um,162154
+ftb_bank,power_mw,33.6189
+ftb_bank,setup_slack_ns,-0.025041
+ftb_bank,synth_cells,14352
+ftb_bank,timed_endpoints,23255
+ftb_bank,wire_length_um,161957

@@ -102,3 +102,71 @@ stage from this commit on.
 
 Not run in these runs: detailed routing, hold analysis after routing, and
 any sign-off of the top.
+
+Run top-r1: the flow to global route
+------------------------------------
+
+The top's own flow with the west strip, the scan link repeaters and the
+layer range above (flow of commit a99e59d) ran to the global route stage on
+the bank's views of run bank-s7, with the constraints of commit a99e59d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+     - Time
+   * - placement
+     - -114 (scan link before repeaters, top-p6)
+     -
+     - not run
+     - 23,025
+     - 355 s
+   * - clock tree, slow corner
+     - -78.9
+     - -4,895
+     - +4.6
+     - 29,739
+     - 419 s
+   * - clock tree, fast corner
+     - +80.4
+     - 0
+     - +8.4
+     -
+     -
+
+The clock tree, late arrivals at the slow corner::
+
+    sinks              corner      min     mean      max
+    clk registers        slow    611.5    667.3    685.3
+    bank registers       slow    663.7    672.8    684.8
+    pclk registers       slow    122.3    123.0    123.8
+
+The SLVT spine with repeaters reaches the banks' pins at 387 to 408 ps, against
+469 to 497 ps in top-p4. The top's registers still spread over 74 ps, so
+some port registers lie more than 30 ps from the mean.
+
+Global routing ran its 30 extra passes in 58 minutes and kept 37,914 of
+overflow (526,616 in top-p4), so the stage stopped before detailed routing
+as the flow requires::
+
+    M5              764448        254622           33.31%             2 /  6 / 5065
+    M6              892711        165783           18.57%             7 /  1 / 10918
+    M7             1697305        339213           19.99%             2 /  8 / 12997
+    Total          6074250       1737195           28.60%            27 / 26 / 37914
+
+All of the overflow lies around the middle of the west strip, from 100 to
+160 um up the die and over the west edge of banks 0 and 4. The picture shows
+why: global placement packed the request registers, the scoreboard and their
+logic into one blob about 60 um high at the strip's middle, and left the
+strip's upper and lower thirds empty. The next run spreads that logic over
+the strip's full height.
+
+.. image:: pictures/top_cts_r1.png
+   :width: 500
+
+Not run: detailed routing, the ECO, GDS, flat timing and any sign-off run of
+the top.

@@ -9,37 +9,43 @@ built in ASAP7 at 1.1 GHz (909 ps) as eight instances of one hardened bank
 partition (`ftb_bank`, four 256x128 SRAMs each, 32 in all) around a top level
 (`ftb_top`), with memory BIST and scan.
 
-<img src="runs/pictures/bank_final_s2.png" width="300" alt="routed bank partition">
+<img src="runs/pictures/bank_final_s7.png" width="300" alt="routed bank partition">
 
-The routed bank partition (run bank-s2): the four memories in two facing pairs
-along the north edge, the return buffers and crossbar in the south part, clock
-gates in red.
+The routed bank partition (run bank-s7): the four memories in two facing
+pairs along the north edge, the return buffers and crossbar in the south
+part, clock gates in red.
 
-**Status: not signed off.** No level has reached SIGNOFF PASS. The open items
-are listed below and in `signoff/pending`.
+**Status: not signed off.** No level has reached SIGNOFF PASS. The bank has
+reached GDS and a whole sign-off run with two items open. The top has reached
+its clock tree and a global route that still overflows. The open items are
+listed below and in `signoff/pending`. The RTL is not frozen yet.
 
 ## Targets and measured results
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Write throughput | 140 GB/s | 140.8 GB/s | bench `+test=workload`, f14fb16 |
-| Read throughput | 280 GB/s | 281.6 GB/s | bench `+test=workload`, f14fb16 |
-| Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, f14fb16 |
-| Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, f14fb16 |
-| BIST of all 32 memories | 12,000 cycles or fewer | 5,146 | bench `+test=bist`, f14fb16 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, control passes | top function check, f14fb16 |
-| Coverage | 90% lines and branches | 98.9% lines, 98.7% branches | bank-s2 |
-| Bank setup slack, SS, `func` and `bist` | 0 | -165 ps (`rdN_ready` to clock gate enables) | bank-s4 |
-| Bank hold slack, FF | 0 | +8.9 ps | bank-s4 |
-| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s4 |
-| Bank clock tree | slew 60 ps at TT | skew 48 ps, latency 262 ps, slew 46 ps | bank-s4 |
-| Bank utilization | 54% at RTL freeze | 57.4% routed, 54.3% from synthesis | bank-s4 |
-| Bank placed setup slack, ideal clock | about -45 ps | -28.9 ps | bank-p2 |
-| Top placed setup slack, ideal clock | about -45 ps | -30 ps in top-p2, -73 ps in top-p3 (BIST status path) | top-p2, top-p3 |
-| SLVT share | 28% of cells at most | 1.8% bank, 7.3% top | bank-s2, top-p2 |
-| Scan chains | 400 flops at most | bank 285, top 389 | placed databases, stitched copies |
-| Static IR drop | 0.8% bank, 2.2% top | 0.74% bank, top not run | bank-s4 |
-| Placed cells | about 191,000 | about 155,800 (8 x 16,524 bank + 23,581 top) | bank-s4, top-p2 |
+| Write throughput | 140 GB/s | 140.8 GB/s | bench `+test=workload`, bank-s7 (a99e59d) |
+| Read throughput | 280 GB/s | 281.6 GB/s | bench `+test=workload`, bank-s7 (a99e59d) |
+| Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, bank-s7 (a99e59d) |
+| Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, bank-s7 (a99e59d) |
+| BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, bank-s7 (a99e59d) |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% | bank-s7 (a99e59d) |
+| Coverage | 90% lines and branches | 98.9% lines, 98.8% branches | bank-s7 (a99e59d) |
+| Bank setup slack, SS, `func` and `bist` | 0 | -25 ps (`rdN_ready` to the return buffers' pointer copies) | bank-s7 (a99e59d) |
+| Bank hold slack, all corners | 0 | +2.0 ps | bank-s7 (a99e59d) |
+| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s7 (a99e59d) |
+| Bank clock tree | slew 60 ps | skew 55 ps, latency 271 ps, slew 42 ps | bank-s7 (a99e59d) |
+| Bank memory clock lead | 0 to 30 ps | 25 to 77 ps at SS, never late | bank-s7 (a99e59d), CTS log |
+| Bank static IR drop | 0.8% | 0.93% | bank-s7 (a99e59d) |
+| Bank utilization | 54% at RTL freeze | 57.4% routed | bank-s7 (a99e59d) |
+| Bank placed setup slack, ideal clock | about -45 ps | -15.9 ps | bank-p5 (0168859) |
+| Top placed setup slack, ideal clock | about -45 ps | -30 ps in top-p2; -114 ps in top-p6, all on scan links, -12 ps with repeaters | top-p2, top-p6 |
+| Top setup slack after the clock tree | 0 | -78.9 ps | top-r1 (a99e59d) |
+| Top global route | no overflow | 37,914 | top-r1 (a99e59d) |
+| SLVT share | 28% of cells at most | top 8.3% (the bank was not counted in this pass) | top-r1 (a99e59d) |
+| Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
+| Top static IR drop | 2.2% | not run | |
+| Placed cells | about 191,000 | about 163,800 (8 x 16,752 bank + 29,739 top after its tree) | bank-s7, top-r1 |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
 and are estimates. `runs/runs.rst` lists every run and its record.
@@ -67,8 +73,9 @@ Other targets:
 |---|---|
 | `make model` | Murphi models of the row protocol and the issue pipeline (outside CI) |
 | `make bank-final bank-views` | bank partition to GDS and its timing views |
-| `make top-place` | top level through detailed placement |
-| `make signoff` | every level through sign-off |
+| `make top-place`, `top-cts`, `top-grt` | top level through placement, clock tree and global route |
+| `make top-final` | top level to GDS (the global route stage stops while it overflows) |
+| `make signoff` | every level to GDS, each level's sign-off run, then the own checks on the final databases |
 | `make reset-xcheck`, `flat-timing`, `design-targets` | the project's own checks |
 | `make scan-sim-bank`, `scan-sim-top` | scan shift simulation through every chain |
 
@@ -93,14 +100,16 @@ made again from the committed files.
 
 ## Open items
 
-- Setup at the bank's `rdN_ready` clock gate enables after the clock tree
-  (-165 ps at SS in bank-s4): the gates are clocked about 98 ps before the
-  mean register arrival, their gating setup is 83 ps, and the bank keeps
-  167 ps of the cycle for this input. It needs the ready's select moved from
-  the gate enables to the registers' data, or a new port budget.
-- The top's latest placement (top-p3) misses by 73 ps on the banks' BIST
-  status into the BIST controller, an RTL path to register first.
-- The top level is placed only. Its clock tree, routing and sign-off, flat
-  timing across the top and all eight banks, and static IR drop are not run.
-- The top's `clk` chains hold 389 flops, under the limit of 400 but without
-  the planned 15% spare.
+- Bank setup, -25 ps at SS on `rdN_ready` into the return buffers' shown
+  pointer copies (27 endpoints, run bank-s7). The ready now reaches 33 flops
+  a port, down from the clock gate enables that missed by 165 ps.
+- Bank static drop, 0.93% against 0.8%, at a clock buffer in the middle of
+  the bank.
+- Memory clocks lead their drivers by up to 77 ps at SS, against the plan's
+  30 ps. They are never later than a driver.
+- The top's global route keeps 37,914 of overflow, all around the packed
+  logic in the middle of the west strip. Detailed routing, GDS, flat timing,
+  the top's static drop and its sign-off are not run.
+- The top's clock tree spreads its registers over 74 ps at SS, so some port
+  registers lie more than 30 ps from the mean arrival.
+- The RTL freeze is not declared, because the top has not been routed.
