@@ -77,13 +77,12 @@ The bank's tree is short. ``clk`` enters at the middle of the west edge,
 over memory 0, and the nearest free place is the west channel 19 um
 east of the pin. The tree has four parts.
 
-- **Clock gate split.** The return buffers load their head, next and store
-  registers through 20 clock gates of 64 to 136 flops each. Each gate is
-  split by halving its flops along the longer side of their spread until
-  a group holds 16, which gives 128 gates. Every gate is an ICGx4 placed
-  at the middle of its group, and it drives its flops with no buffer
-  between. The enable and test enable of the copies are those of the
-  original gate.
+- **Clock gate split.** The return buffers load their three output
+  registers and their store through clock gates of 64 to 128 flops each.
+  Each gate is split by halving its flops along the longer side of their
+  spread until a group holds 16. Every gate is an ICGx4 placed at the
+  middle of its group, and it drives its flops with no buffer between. The
+  enable and test enable of the copies are those of the original gate.
 - **Tree.** ``clock_tree_synthesis`` builds the tree for the ``clk`` net
   only, with BUFx4, BUFx8 and BUFx12f, clusters of 16 sinks within 20 um,
   and no non-default rule. The gated nets are not listed, so the builder
@@ -96,13 +95,20 @@ east of the pin. The tree has four parts.
   port's load instead.
 - **Memory clocks.** The memories' clock pins are taken off ``clk``
   before the tree is built, because the builder would give them a tree of
-  their own. Afterwards each memory gets a BUFx8 beside its clock pin. The
-  script tries every buffer net of the ungated tree that reaches 20 to
-  250 ps ahead of the earliest register that drives the memory's inputs,
-  and keeps the one whose memory clock comes nearest to 15 ps ahead of
-  that register at both corners. The stage prints each memory's arrival
-  against its first, mean and last driving register, and stops if a
-  memory is clocked after the mean of its drivers.
+  their own. Afterwards each memory gets a buffer beside its clock pin. The
+  script tries every branch net of the ungated tree (one that drives further
+  tree buffers) that reaches up to 250 ps ahead of the earliest register
+  that drives the memory's inputs, with a BUFx4 and a BUFx8. Of the choices
+  that clock the memory no later than that register at either corner, it
+  keeps the one nearest to 30 ps ahead of the latest driving register, and
+  a second pass chooses again with every other tap in place. The leaf nets
+  were left out, since they took minutes a memory and clocked the memories
+  after their drivers at the fast corner. At the end of the stage in run bank-s7
+  the memories lead their earliest driving register by 32 to 59 ps and
+  their latest by 85 to 112 ps at the slow corner (7 to 25 ps and 31 to
+  49 ps at the fast corner), so the plan's 30 ps is missed. Their drivers
+  alone spread over about 53 ps. The stage prints each
+  memory's arrival against its first, mean and last driving register.
 
 The tree's buffers and the memory taps are marked not to be touched once
 the taps are in. In the first pass, timing repair swapped single tree

@@ -186,7 +186,7 @@ replaced. Hold now passes at every corner and mode (+2.0 ps at SS).
      - 33.6
 
 Memory clocks are tapped from branch nets of the tree, never after the
-first driver at either corner. They lead their drivers by 25 to 77 ps at the
+first driver at either corner. They lead their drivers by 32 to 112 ps at the
 slow corner, which misses the plan's 30 ps. The design targets check was not
 run on this database.
 

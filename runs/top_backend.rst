@@ -120,11 +120,11 @@ the bank's views of run bank-s7, with the constraints of commit a99e59d.
      - Cells
      - Time
    * - placement
-     - -114 (scan link before repeaters, top-p6)
-     -
+     - -24.2 (``wr_ready``)
+     - not read
      - not run
-     - 23,025
-     - 355 s
+     - 23,077
+     - 401 s
    * - clock tree, slow corner
      - -78.9
      - -4,895
@@ -138,7 +138,9 @@ the bank's views of run bank-s7, with the constraints of commit a99e59d.
      -
      -
 
-The clock tree, late arrivals at the slow corner::
+At placement the next worst paths are the scoreboard's consumer masks
+(-10.7 ps) and a scan output link (-9.5 ps), so the top meets its placement
+target of about -45 ps. The clock tree, late arrivals at the slow corner::
 
     sinks              corner      min     mean      max
     clk registers        slow    611.5    667.3    685.3

@@ -35,11 +35,11 @@ listed below and in `signoff/pending`. The RTL is not frozen yet.
 | Bank hold slack, all corners | 0 | +2.0 ps | bank-s7 (a99e59d) |
 | Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s7 (a99e59d) |
 | Bank clock tree | slew 60 ps | skew 55 ps, latency 271 ps, slew 42 ps | bank-s7 (a99e59d) |
-| Bank memory clock lead | 0 to 30 ps | 25 to 77 ps at SS, never late | bank-s7 (a99e59d), CTS log |
+| Bank memory clock lead | 0 to 30 ps | 32 to 112 ps at SS over the drivers, never late | bank-s7 (a99e59d), clock tree stage log |
 | Bank static IR drop | 0.8% | 0.93% | bank-s7 (a99e59d) |
 | Bank utilization | 54% at RTL freeze | 57.4% routed | bank-s7 (a99e59d) |
 | Bank placed setup slack, ideal clock | about -45 ps | -15.9 ps | bank-p5 (0168859) |
-| Top placed setup slack, ideal clock | about -45 ps | -30 ps in top-p2; -114 ps in top-p6, all on scan links, -12 ps with repeaters | top-p2, top-p6 |
+| Top placed setup slack, ideal clock | about -45 ps | -24.2 ps (`wr_ready`), scoreboard -10.7 ps, scan links -9.5 ps | top-r1 (a99e59d) |
 | Top setup slack after the clock tree | 0 | -78.9 ps | top-r1 (a99e59d) |
 | Top global route | no overflow | 37,914 | top-r1 (a99e59d) |
 | SLVT share | 28% of cells at most | top 8.3% (the bank was not counted in this pass) | top-r1 (a99e59d) |
@@ -105,8 +105,9 @@ made again from the committed files.
   a port, down from the clock gate enables that missed by 165 ps.
 - Bank static drop, 0.93% against 0.8%, at a clock buffer in the middle of
   the bank.
-- Memory clocks lead their drivers by up to 77 ps at SS, against the plan's
-  30 ps. They are never later than a driver.
+- Memory clocks lead their drivers by 32 to 112 ps at SS, against the plan's
+  30 ps, because the drivers alone spread over about 53 ps. They are never
+  later than a driver.
 - The top's global route keeps 37,914 of overflow, all around the packed
   logic in the middle of the west strip. Detailed routing, GDS, flat timing,
   the top's static drop and its sign-off are not run.
