@@ -164,8 +164,12 @@ All of the overflow lies around the middle of the west strip, from 100 to
 160 um up the die and over the west edge of banks 0 and 4. The picture shows
 why: global placement packed the request registers, the scoreboard and their
 logic into one blob about 60 um high at the strip's middle, and left the
-strip's upper and lower thirds empty. The next run spreads that logic over
-the strip's full height.
+strip's upper and lower thirds empty.
+
+A lower placement density does not spread that blob. With five extra passes
+on the M2 to M8 range, top-r1's placement (density 0.7) kept 67,023 of
+overflow, and the same flow at density 0.5 kept 69,216, more of it on M6.
+The next run places the scoreboard over the strip's full height instead.
 
 .. image:: pictures/top_cts_r1.png
    :width: 500
