@@ -151,7 +151,7 @@ Power grid
    * - M5
      - VDD and VSS straps, 0.12 um, 0.072 um apart, over the whole bank
        including the memories
-     - 5.4 um from x = 2.0 um
+     - 2.7 um from x = 1.0 um
    * - M6
      - VDD and VSS straps, 0.544 um, 0.096 um apart, to the east and west
        edges; these are the bank's supply pins
@@ -166,8 +166,10 @@ the south edge was fed from one side only, and the first routed bank
 dropped 1.25% there, against the bank's 0.8%.
 
 The M5 offset keeps every strap pair clear of the memory edges (at 0, 0.52
-and 4.88 um modulo 5.4 um), so every pair that crosses a memory lands its
-vias. The M6 straps are the widest that M6 allows, because they are sparse,
+and 2.18 um modulo 2.7 um), so every pair that crosses a memory lands its
+vias. The M5 pitch was 5.4 um up to run bank-s7, where a clock buffer
+between the memories dropped 0.93% against 0.8%. Its rails met an M2 to M5
+via stack only every 5.4 um, and M5 was 14% used, so the pitch was halved. The M6 straps are the widest that M6 allows, because they are sparse,
 and they leave the upper part of each gap between bands free, where the clock
 pin is. pdngen also makes pins of the M1 and M2 rail ends on the west and east
 edges; the flow removes those shapes, because the top feeds the bank over its

@@ -1,7 +1,7 @@
 BANK_BUILD := build/ftb_bank
 BANK_STAGE := sh flow/common/stage.sh
 BANK_OPENROAD := openroad -exit -no_init -threads 8
-BANK_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/scan_stitch.tcl
+BANK_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/fanout_tree.tcl
 BANK_NETLIST := $(BANK_BUILD)/orfs/results/asap7/ftb_bank/base/1_2_yosys.v
 BANK_MODES := func bist shift
 

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 set_thread_count 8
 source flow/common/checks.tcl
+source flow/common/fanout_tree.tcl
 source flow/bank/grid.tcl
 
 set memory_view $platform/lib/NLDM/fakeram_256x128.lib
@@ -363,7 +364,12 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
+# The ready inputs keep their paths free of hold buffers, since the hold
+# buffers that repair put behind the select gates cost the ready path 40 ps
+# (bank-s7) while the register side of those gates had slack to spare.
+foreach port {rd0_ready rd1_ready} { set_port_path_dont_touch $port 1 }
 repair_timing -hold -hold_margin 12
+foreach port {rd0_ready rd1_ready} { set_port_path_dont_touch $port 0 }
 
 # LEGALIZATION
 detailed_placement

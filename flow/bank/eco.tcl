@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 set_thread_count 8
 source flow/common/checks.tcl
+source flow/common/fanout_tree.tcl
 
 set memory_view $platform/lib/NLDM/fakeram_256x128.lib
 read_kit_liberty [dict create slow $memory_view fast $memory_view]
@@ -71,7 +72,12 @@ puts "eco: [dict size $slow_loads] nets with loads over 300 ps of slew, each beh
 # routing stays as it is.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
+# The ready inputs keep their paths free of hold buffers, since the hold
+# buffers that repair put behind the select gates cost the ready path 40 ps
+# (bank-s7) while the register side of those gates had slack to spare.
+foreach port {rd0_ready rd1_ready} { set_port_path_dont_touch $port 1 }
 repair_timing -hold -hold_margin 8
+foreach port {rd0_ready rd1_ready} { set_port_path_dont_touch $port 0 }
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

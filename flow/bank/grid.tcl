@@ -13,11 +13,14 @@ set core_top [expr {$bank_height - 0.27}]
 
 # M5 STRAPS
 # The offset keeps every pair clear of the macro edges, which lie at
-# 0, 0.52 and 4.88 um modulo the pitch, so each pair lands its vias.
+# 0, 0.52 and 2.18 um modulo the pitch, so each pair lands its vias.
+# At a pitch of 5.4 um a clock buffer between the macros dropped 0.93%
+# against the bank's 0.8% (bank-s7), with the M2 to M5 vias every 5.4 um
+# along its rails, so the pitch is halved. M5 was 14% used there.
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
-set m5_offset 2.0
+set m5_pitch 2.7
+set m5_offset 1.0
 
 # M6 BANDS
 # Six equal bands over the macros, with a third of the M6 tracks, stay

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 set_thread_count 8
 source flow/common/checks.tcl
+source flow/common/fanout_tree.tcl
 
 set memory_view $platform/lib/NLDM/fakeram_256x128.lib
 read_kit_liberty [dict create slow $memory_view fast $memory_view]
@@ -38,7 +39,12 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
+# The ready inputs keep their paths free of hold buffers, since the hold
+# buffers that repair put behind the select gates cost the ready path 40 ps
+# (bank-s7) while the register side of those gates had slack to spare.
+foreach port {rd0_ready rd1_ready} { set_port_path_dont_touch $port 1 }
 repair_timing -hold -hold_margin 12
+foreach port {rd0_ready rd1_ready} { set_port_path_dont_touch $port 0 }
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \

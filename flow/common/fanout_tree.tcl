@@ -72,3 +72,50 @@ proc build_fanout_tree {net prefix leaf_master upper_master group bin_um {kept {
   }
   return $added
 }
+
+# Marks or clears, as don't-touch, every net from a port through its buffers
+# and inverters and through the first two logic gates on each branch, which
+# are the select gates that the port drives. Hold repair then buffers the
+# register side of those gates, not the port's path.
+proc set_port_path_dont_touch {port_name flag} {
+  set block [ord::get_db_block]
+  set nets [list [list [[$block findBTerm $port_name] getNet] 0]]
+  set count 0
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    if {[$net isDoNotTouch] == $flag} continue
+    $net setDoNotTouch $flag
+    incr count
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+      set logic [expr {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
+      if {$depth + $logic > 2} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] [expr {$depth + $logic}]]
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Marks or clears, as don't-touch, every net on the buffer path that drives
+# the pins of a pattern, back to the first driver that is not a buffer.
+proc set_driver_path_dont_touch {pin_pattern flag} {
+  set nets {}
+  foreach pin [get_pins $pin_pattern] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  foreach net $nets { $net setDoNotTouch $flag }
+  return [llength $nets]
+}

@@ -65,7 +65,12 @@ puts "top: [dict size $slow_loads] nets with loads over 300 ps of slew, each beh
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
+# The ready paths to the banks keep free of hold buffers. In top-r1 hold
+# repair put three buffers (95 ps at SS) on the trunk that rd0_ready shares
+# with the return tracker, whose own loads needed them.
+set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 1
 repair_timing -hold -hold_margin 8
+set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {

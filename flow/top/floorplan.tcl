@@ -153,19 +153,31 @@ foreach inst [$block getInsts] {
 puts "top: $requests request and pointer registers placed"
 
 # SCOREBOARD
-# The 1,280 scoreboard flops, in slot order, fill every row of the center
-# channel eastward from just beyond the request registers. Each keeps three
-# times its width, so that their logic finds room among them, and the slot
-# decoders and lookup trees span about 130 um instead of the channel.
+# The 256 slots stand as an array of 8 columns and 32 slot rows over the
+# middle 140 um of the west strip, slot s in column s mod 8 and slot row
+# s div 8, around the request registers. A row index decodes into 16 high
+# lines, each of which reaches two slot rows, and 16 low lines, each of
+# which runs up one column, so the decoders and lookup trees follow the
+# array. Packed at the anchor and spilling into the center channel
+# (top-r1), the scoreboard and its logic left 37,914 of global route
+# overflow around the strip's middle.
+set columns 8
+set slot_rows 32
+set array_height 140000
+set column_pitch [expr {($plan_west_strip - 3000) / $columns}]
+set row_pitch [expr {$array_height / $slot_rows}]
+set array_low [expr {$anchor_y - $array_height / 2}]
 set slots {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_scoreboard\.g_slot\\?\[(\d+)\\?\]} [$inst getName] -> slot]} {
     lappend slots [list $slot $inst]
   }
 }
-set anchor_x [expr {$plan_west_strip / 2}]
 foreach slot [lsort -integer -index 0 $slots] {
-  place_near [lindex $slot 1] $anchor_x $anchor_y 60 3
+  lassign $slot index inst
+  set x [expr {1500 + ($index % $columns) * $column_pitch + $column_pitch / 2}]
+  set y [expr {$array_low + ($index / $columns) * $row_pitch + $row_pitch / 2}]
+  place_near $inst $x $y 4
 }
 puts "top: [llength $slots] scoreboard flops placed"
 

@@ -42,7 +42,12 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
+# The ready paths to the banks keep free of hold buffers. In top-r1 hold
+# repair put three buffers (95 ps at SS) on the trunk that rd0_ready shares
+# with the return tracker, whose own loads needed them.
+set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 1
 repair_timing -hold -hold_margin 12
+set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose

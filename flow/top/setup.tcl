@@ -4,6 +4,7 @@ set start_time [clock seconds]
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/fanout_tree.tcl
 source flow/top/checks.tcl
 source flow/top/plan.tcl
 # The fast views of a few XOR and half-adder cells have arcs that the slow
