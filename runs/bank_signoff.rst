@@ -192,3 +192,73 @@ run on this database.
 
 .. image:: pictures/bank_final_s7.png
    :width: 400
+
+Run bank-s8: M5 pitch and ready paths without hold buffers
+-----------------------------------------------------------
+
+Two findings of bank-s7 changed the flow (commit 3830f78), and the bank was
+built again from floorplan to views and signed off whole.
+
+- The drop of 0.93% sat at a clock buffer between the memories, whose
+  rails met an M2 to M5 via stack only every 5.4 um. M5 was 14% used, so
+  the M5 strap pitch was halved to 2.7 um.
+- The worst setup paths of bank-s7 carried a hold buffer between the two
+  gates of the ready select (40 ps at SS), put there by the ECO's hold
+  repair. The ready's nets, up to the select outputs, are now don't-touch
+  while hold is repaired, so repair buffers the register side.
+
+::
+
+    OPEN  slack        43 of 54 items passed
+            fail setup/func/SS: -0.037247 ns, rd1_ready to u_buffer1.shown[2]; 68 of 6472 endpoints miss
+            fail hold/func/FF: -0.003577 ns, scan_in[8] to u_buffer1.g_store[0].entry[117]/SI; 1 of 6472 endpoints miss
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row ftb_bank:ir: remove the row
+    SIGNOFF FAIL ftb_bank (not signed off): 25 passed; failed: ir, record; open: slack
+
+The drop is now 0.30% (VSS) and 0.27% (VDD), and the pending row was
+removed. ``record`` failed on the wire length (165,420 um against 161,960
+um), which was then recorded with ``--only routing --record``.
+
+The ready path itself is 106 ps from the pin to the shown pointer, against
+about 150 ps in bank-s7, with no hold buffer on it. The slack still misses,
+because this tree clocks the shown pointers 65 ps ahead of the mean register
+arrival that the port's input delay counts from (22 ps in bank-s7). The
+next fix is in the clock tree, not in the ready path: the return buffers'
+pointer registers need a branch that arrives at the mean, or later.
+
+The hold miss of 3.6 ps is a scan input straight into its first flop. The
+ECO's hold repair reported it (RSZ-0064, -14.7 ps left within its margin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-s7
+     - bank-s8
+   * - Setup WNS, SS (ps)
+     - -25.0 (27 endpoints)
+     - -37.2 (68 endpoints)
+   * - Hold WNS (ps)
+     - +2.0
+     - -3.6 (one endpoint)
+   * - Static drop
+     - 0.93%
+     - 0.30%
+   * - Placed cells
+     - 16,752
+     - 17,266
+   * - Clock skew, latency, slew (ps)
+     - 55, 271, 42
+     - 38, 329, 42
+   * - Power (mW)
+     - 33.6
+     - 33.9
+
+The views of this run are the ones the top's run top-r2 reads. The build
+that made them started before the last edit of the common tree script
+(a procedure that only the top calls), so a later make rebuilds the bank
+from its floorplan with the same result expected, not yet seen.
+
+.. image:: pictures/bank_final_s8.png
+   :width: 400

@@ -207,3 +207,36 @@ exists. Area is standard-cell area without taps and macros.
      - not run
      - not read
      - top_backend.rst
+   * - bank-s8
+     - 3830f78
+     - bank
+     - sign-off, whole
+     - -37.2
+     - -1,302
+     - -3.6
+     - 0
+     - 0
+     - 2,447
+     - bank_signoff.rst
+   * - top-p7
+     - 3830f78 (probe, 100 um array)
+     - top
+     - global route, five passes
+     - -2.8
+     - not read
+     - not run
+     - 3,361
+     - not run
+     - not read
+     - top_backend.rst
+   * - top-p8
+     - 3830f78 (probe, 140 um array, spread requests)
+     - top
+     - global route, five passes
+     - -69.7
+     - -20,187
+     - not run
+     - 2,543
+     - not run
+     - not read
+     - top_backend.rst

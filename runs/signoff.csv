@@ -15,4 +15,4 @@ ftb_bank,power_mw,33.6189
 ftb_bank,setup_slack_ns,-0.025041
 ftb_bank,synth_cells,14352
 ftb_bank,timed_endpoints,23255
-ftb_bank,wire_length_um,161957
+ftb_bank,wire_length_um,165421

@@ -1,5 +1,5 @@
 TOP_BUILD = build/ftb_top
-TOP_THREADS = 4
+TOP_THREADS = 8
 BANK_VIEWS ?= build/ftb_bank/views
 TOP_BANK_VIEWS = $(BANK_VIEWS)/ftb_bank.lef $(BANK_VIEWS)/ftb_bank_slow.lib $(BANK_VIEWS)/ftb_bank_fast.lib
 

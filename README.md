@@ -9,14 +9,14 @@ built in ASAP7 at 1.1 GHz (909 ps) as eight instances of one hardened bank
 partition (`ftb_bank`, four 256x128 SRAMs each, 32 in all) around a top level
 (`ftb_top`), with memory BIST and scan.
 
-<img src="runs/pictures/bank_final_s7.png" width="300" alt="routed bank partition">
+<img src="runs/pictures/bank_final_s8.png" width="300" alt="routed bank partition">
 
-The routed bank partition (run bank-s7): the four memories in two facing
+The routed bank partition (run bank-s8): the four memories in two facing
 pairs along the north edge, the return buffers and crossbar in the south
 part, clock gates in red.
 
 **Status: not signed off.** No level has reached SIGNOFF PASS. The bank has
-reached GDS and a whole sign-off run with two items open. The top has reached
+reached GDS and a whole sign-off run with its slack open. The top has reached
 its clock tree and a global route that still overflows. The open items are
 listed below and in `signoff/pending`. The RTL is not frozen yet.
 
@@ -24,19 +24,19 @@ listed below and in `signoff/pending`. The RTL is not frozen yet.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Write throughput | 140 GB/s | 140.8 GB/s | bench `+test=workload`, bank-s7 (a99e59d) |
-| Read throughput | 280 GB/s | 281.6 GB/s | bench `+test=workload`, bank-s7 (a99e59d) |
-| Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, bank-s7 (a99e59d) |
-| Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, bank-s7 (a99e59d) |
-| BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, bank-s7 (a99e59d) |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% | bank-s7 (a99e59d) |
-| Coverage | 90% lines and branches | 98.9% lines, 98.8% branches | bank-s7 (a99e59d) |
-| Bank setup slack, SS, `func` and `bist` | 0 | -25 ps (`rdN_ready` to the return buffers' pointer copies) | bank-s7 (a99e59d) |
-| Bank hold slack, all corners | 0 | +2.0 ps | bank-s7 (a99e59d) |
-| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s7 (a99e59d) |
-| Bank clock tree | slew 60 ps | skew 55 ps, latency 271 ps, slew 42 ps | bank-s7 (a99e59d) |
+| Write throughput | 140 GB/s | 140.8 GB/s | bench `+test=workload`, bank-s8 (3830f78) |
+| Read throughput | 280 GB/s | 281.6 GB/s | bench `+test=workload`, bank-s8 (3830f78) |
+| Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, bank-s8 (3830f78) |
+| Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, bank-s8 (3830f78) |
+| BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, bank-s8 (3830f78) |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% | bank-s8 (3830f78) |
+| Coverage | 90% lines and branches | 98.9% lines, 98.8% branches | bank-s7 (a99e59d); the check passed again in bank-s8 |
+| Bank setup slack, SS, `func` and `bist` | 0 | -37.2 ps (`rdN_ready` to the return buffers' shown pointers, 68 endpoints) | bank-s8 (3830f78) |
+| Bank hold slack, all corners | 0 | -3.6 ps (one scan input to its first flop) | bank-s8 (3830f78) |
+| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s8 (3830f78) |
+| Bank clock tree | slew 60 ps | skew 38 ps, latency 329 ps, slew 42 ps | bank-s8 (3830f78) |
 | Bank memory clock lead | 0 to 30 ps | 32 to 112 ps at SS over the drivers, never late | bank-s7 (a99e59d), clock tree stage log |
-| Bank static IR drop | 0.8% | 0.93% | bank-s7 (a99e59d) |
+| Bank static IR drop | 0.8% | 0.30% | bank-s8 (3830f78) |
 | Bank utilization | 54% at RTL freeze | 57.4% routed | bank-s7 (a99e59d) |
 | Bank placed setup slack, ideal clock | about -45 ps | -15.9 ps | bank-p5 (0168859) |
 | Top placed setup slack, ideal clock | about -45 ps | -24.2 ps (`wr_ready`), scoreboard -10.7 ps, scan links -9.5 ps | top-r1 (a99e59d) |
@@ -100,11 +100,11 @@ made again from the committed files.
 
 ## Open items
 
-- Bank setup, -25 ps at SS on `rdN_ready` into the return buffers' shown
-  pointer copies (27 endpoints, run bank-s7). The ready now reaches 33 flops
-  a port, down from the clock gate enables that missed by 165 ps.
-- Bank static drop, 0.93% against 0.8%, at a clock buffer in the middle of
-  the bank.
+- Bank setup, -37.2 ps at SS on `rdN_ready` into the return buffers' shown
+  pointers (68 endpoints, run bank-s8). The ready path is 106 ps with no
+  hold buffer on it, but the tree clocks those registers 65 ps ahead of the
+  mean register arrival that the port delay counts from.
+- Bank hold, -3.6 ps at FF on one scan input into its first flop (bank-s8).
 - Memory clocks lead their drivers by 32 to 112 ps at SS, against the plan's
   30 ps, because the drivers alone spread over about 53 ps. They are never
   later than a driver.
