@@ -102,8 +102,8 @@ We use the channels as follows.
 - The center channel holds the write retiming flops of lanes 4 to 7 in its
   top three rows, right below the pins of banks 4 to 7, and most of the top's
   logic below them.
-- The request registers, the arbiter copy and the scoreboard stand in the
-  middle of the west strip, beside the sequencer pins. The vertical channels
+- The request registers and the arbiter copy stand in the middle of the
+  west strip, beside the sequencer pins, inside the scoreboard's array. The vertical channels
   and the center channel take the rest of the logic where global placement
   finds it shortest.
 - The north and west strips hold the APB, test and sequencer port buffers.
@@ -126,10 +126,18 @@ it.
   middle of the west strip at the height of the center channel. The
   sequencer pins face them, and the write controls are 130 um straight
   down the west strip.
-- The 1,280 scoreboard flops, in slot order, are packed around the same
-  point at a third of the row density, within 16 um above and below it. Left
-  to global placement, the scoreboard spread over 300 um of the center
-  channel, and its lookup into the credit stage missed by 80 ps.
+- The 256 scoreboard slots stand as an array of 8 columns and 32 slot rows
+  over the middle 140 um of the west strip, slot ``s`` in column ``s mod 8``
+  and slot row ``s div 8``. A row index decodes into 16 high lines and 16
+  low lines, so each high line reaches two slot rows and each low line runs
+  up one column. Packed around the request registers at a third of the row
+  density, the scoreboard ran on into the center channel, and 856 nets left
+  the packed area eastward through a channel 12 um high. That placement
+  kept 37,914 of global route overflow (run top-r1). The array took the
+  overflow after five passes from 67,023 to 3,361 and the wire length from
+  1.15 m to 0.63 m (run top-p7). Left to global placement alone, the
+  scoreboard spread over 300 um of the center channel, and its lookup into
+  the credit stage missed by 80 ps.
 - The buffer count and ``rdN_valid`` register of each return tracker stand at
   the port's handshake pins, because ``rdN_ready`` enters the count in the
   same cycle.

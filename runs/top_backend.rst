@@ -176,3 +176,114 @@ The next run places the scoreboard over the strip's full height instead.
 
 Not run: detailed routing, the ECO, GDS, flat timing and any sign-off run of
 the top.
+
+Runs top-p7 and top-p8: the scoreboard as an array in the strip
+----------------------------------------------------------------
+
+Most of top-r1's overflow came from the scoreboard. Its 1,280 flops were
+placed in slot order from the anchor eastward, so they filled the strip's
+middle rows and ran on into the center channel as far as x = 150 um. A count
+of the nets leaving the packed area (x below 36 um, y from 90 to 170 um)
+found 856 of them going east, most of them the scoreboard's own slot logic,
+through a channel 12 um high and the banks' M6 bands::
+
+    near 647 east 856 south 60 north 2
+
+The slots now stand as an array of 8 columns and 32 slot rows inside the
+strip (slot s in column s mod 8 and slot row s div 8). Each high line of a
+row index decode then reaches two slot rows, and each low line one column.
+Both probes ran the top's floorplan to placement on bank-s7's views and a
+global route of five extra passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Array
+     - Overflow after five passes
+     - Wire length (um)
+     - Placed WNS (ps)
+   * - top-r1
+     - none, packed at the anchor
+     - 67,023
+     - 1,151,191 (30 passes)
+     - -24.2
+   * - top-p7
+     - 100 um high
+     - 3,361
+     - 632,882
+     - -2.8
+   * - top-p8
+     - 140 um high, request registers spread
+     - 2,543
+     - 652,144
+     - -69.7 (``u_tracker1.rd_valid``, 921 endpoints)
+
+In top-p8 the request registers also kept twice their width around the
+anchor, and the placed slack fell to -69.7 ps. The flow keeps the 140 um
+array with the request registers packed as before. The placed utilization of
+top-p7's array was 0.35 to 0.70 in 5 um bins, highest at the anchor, and the
+rest of its overflow lay there.
+
+Run top-r2: the flow on bank-s8's views
+---------------------------------------
+
+The whole top flow (commit a41b317, 8 threads) ran from synthesis on the
+views of bank-s8. The hold repair of the clock tree, global route and ECO
+stages now leaves the buffer paths from ``rd0_ready`` and ``rd1_ready`` to
+the banks untouched. In top-r1 the tree stage had put three hold buffers
+(95 ps at SS) on the trunk that ``rd0_ready`` shares with the return
+tracker, and the path to ``u_bank7`` read -126.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+     - Time
+   * - placement
+     - -32.9 (``wr_ready``)
+     - not read
+     - not run
+     - 22,655
+     - 487 s
+   * - clock tree, slow corner
+     - -107.8
+     - -23,226
+     - -56.0
+     - 27,319
+     - 571 s
+   * - clock tree, fast corner
+     - +49.4
+     - 0
+     - -20.4
+     -
+     -
+
+Hold repair at the clock tree added 3,748 buffers, most of them on the write
+data into the retiming flops, and stopped at -48.9 ps on the return
+tracker's count (RSZ-0064)::
+
+    final |  0 |  3748 |  0 |  +0.2% | -48.918 | -77.060 | u_tracker1.count[0]$_DFF_P_/D
+
+A probe of the tree stage's database (placement parasitics) shows why the
+same registers miss both ways. The tree clocks ``u_tracker1.count[0]`` at
+703.5 ps and ``u_tracker1.rd_valid`` at 618.2 ps, against the mean register
+arrival of 629.2 ps that the port delays count from. The count's path from
+``rd1_ready`` is two cells (40 ps), so it misses hold by 44 ps. The
+``rd_valid`` path takes the ready through the banks' trunk, the complement
+inverter and a 114 ps wire back to the tracker, and misses setup by 73 ps::
+
+     30.2 1227.4 ^ place12922/Y (BUFx16f_ASAP7_75t_SL)
+     56.4 1283.8 ^ rebuffer15188/Y (BUFx12f_ASAP7_75t_SL)
+     40.2 1324.0 ^ wire13508/Y (BUFx16f_ASAP7_75t_SL)
+     35.1 1359.1 v _28868_/Y (INVx8_ASAP7_75t_SL)
+    114.2 1499.7 v place10282/Y (BUFx12f_ASAP7_75t_SL)
+
+Both are port registers, which the plan keeps within 30 ps of the mean. The
+next pass puts the trackers' registers on one balanced branch, and gives the
+tracker's ready and its complement a branch of their own at the port buffer,
+apart from the banks' trunk.
