@@ -240,3 +240,14 @@ exists. Area is standard-cell area without taps and macros.
      - not run
      - not read
      - top_backend.rst
+   * - top-r2
+     - a41b317
+     - top
+     - global route, 30 passes
+     - -107.8 after the tree
+     - -23,226
+     - -56.0
+     - 335
+     - not run
+     - not read
+     - top_backend.rst

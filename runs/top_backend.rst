@@ -287,3 +287,24 @@ Both are port registers, which the plan keeps within 30 ps of the mean. The
 next pass puts the trackers' registers on one balanced branch, and gives the
 tracker's ready and its complement a branch of their own at the port buffer,
 apart from the banks' trunk.
+
+The global route ran its 30 extra passes in 27 minutes and kept 335 of
+overflow, against 37,914 in top-r1, so the stage stopped before detailed
+routing::
+
+    M6              892711         78852            8.83%             1 /  0 / 127
+    M7             1697305        185320           10.92%             1 /  1 / 80
+    Total          6074039       1353045           22.28%             5 /  5 / 335
+
+All of it lies within 60 um of the anchor of the request registers, at the
+height of the center channel (x below 60 um, y from 100 to 160 um), where the
+request registers, their logic and the sequencer's port buffers meet the
+middle of the scoreboard's array. Spreading the request registers (top-p8)
+cost 67 ps of placed slack, so the next pass keeps them packed and leaves
+the array's middle slot rows open for them instead.
+
+Not run in top-r2: detailed routing, the ECO, GDS, flat timing and any
+sign-off run of the top.
+
+.. image:: pictures/top_place_r2.png
+   :width: 500

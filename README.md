@@ -17,7 +17,7 @@ part, clock gates in red.
 
 **Status: not signed off.** No level has reached SIGNOFF PASS. The bank has
 reached GDS and a whole sign-off run with its slack open. The top has reached
-its clock tree and a global route that still overflows. The open items are
+its clock tree and a global route that still overflows by 335. The open items are
 listed below and in `signoff/pending`. The RTL is not frozen yet.
 
 ## Targets and measured results
@@ -39,13 +39,13 @@ listed below and in `signoff/pending`. The RTL is not frozen yet.
 | Bank static IR drop | 0.8% | 0.30% | bank-s8 (3830f78) |
 | Bank utilization | 54% at RTL freeze | 57.4% routed | bank-s7 (a99e59d) |
 | Bank placed setup slack, ideal clock | about -45 ps | -15.9 ps | bank-p5 (0168859) |
-| Top placed setup slack, ideal clock | about -45 ps | -24.2 ps (`wr_ready`), scoreboard -10.7 ps, scan links -9.5 ps | top-r1 (a99e59d) |
-| Top setup slack after the clock tree | 0 | -78.9 ps | top-r1 (a99e59d) |
-| Top global route | no overflow | 37,914 | top-r1 (a99e59d) |
-| SLVT share | 28% of cells at most | top 8.3% (the bank was not counted in this pass) | top-r1 (a99e59d) |
+| Top placed setup slack, ideal clock | about -45 ps | -32.9 ps (`wr_ready`) | top-r2 (a41b317) |
+| Top setup slack after the clock tree | 0 | -107.8 ps; hold -56.0 ps at SS, -20.4 ps at FF | top-r2 (a41b317) |
+| Top global route | no overflow | 335 after 30 passes | top-r2 (a41b317) |
+| SLVT share | 28% of cells at most | top 3.3% after its tree (the bank was not counted in this pass) | top-r2 (a41b317) |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
 | Top static IR drop | 2.2% | not run | |
-| Placed cells | about 191,000 | about 163,800 (8 x 16,752 bank + 29,739 top after its tree) | bank-s7, top-r1 |
+| Placed cells | about 191,000 | about 165,400 (8 x 17,266 bank + 27,319 top after its tree) | bank-s8, top-r2 |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
 and are estimates. `runs/runs.rst` lists every run and its record.
@@ -108,9 +108,11 @@ made again from the committed files.
 - Memory clocks lead their drivers by 32 to 112 ps at SS, against the plan's
   30 ps, because the drivers alone spread over about 53 ps. They are never
   later than a driver.
-- The top's global route keeps 37,914 of overflow, all around the packed
-  logic in the middle of the west strip. Detailed routing, GDS, flat timing,
-  the top's static drop and its sign-off are not run.
-- The top's clock tree spreads its registers over 74 ps at SS, so some port
-  registers lie more than 30 ps from the mean arrival.
+- The top's global route keeps 335 of overflow after 30 passes (37,914 in
+  top-r1), all within 60 um of the request registers' anchor in the west
+  strip (run top-r2). Detailed routing, GDS, flat timing, the top's static
+  drop and its sign-off are not run.
+- The top's clock tree clocks its port registers up to 74 ps from the mean
+  arrival. The return trackers' registers, at 618 to 704 ps against a mean
+  of 629 ps, miss setup by 73 ps and hold by 44 ps (top-r2).
 - The RTL freeze is not declared, because the top has not been routed.
