@@ -103,7 +103,8 @@ We use the channels as follows.
   top three rows, right below the pins of banks 4 to 7, and most of the top's
   logic below them.
 - The request registers and the arbiter copy stand in the middle of the
-  west strip, beside the sequencer pins, inside the scoreboard's array. The vertical channels
+  west strip, beside the sequencer pins, between the two halves of the
+  scoreboard's array. The vertical channels
   and the center channel take the rest of the logic where global placement
   finds it shortest.
 - The north and west strips hold the APB, test and sequencer port buffers.
@@ -127,15 +128,19 @@ it.
   sequencer pins face them, and the write controls are 130 um straight
   down the west strip.
 - The 256 scoreboard slots stand as an array of 8 columns and 32 slot rows
-  over the middle 140 um of the west strip, slot ``s`` in column ``s mod 8``
-  and slot row ``s div 8``. A row index decodes into 16 high lines and 16
+  in the west strip, slot ``s`` in column ``s mod 8`` and slot row
+  ``s div 8``, at a pitch of 4.375 um. The lower and upper 16 slot rows
+  stand 24 um apart, and the request registers sit in the gap. A row index decodes into 16 high lines and 16
   low lines, so each high line reaches two slot rows and each low line runs
   up one column. Packed around the request registers at a third of the row
   density, the scoreboard ran on into the center channel, and 856 nets left
   the packed area eastward through a channel 12 um high. That placement
   kept 37,914 of global route overflow (run top-r1). The array took the
   overflow after five passes from 67,023 to 3,361 and the wire length from
-  1.15 m to 0.63 m (run top-p7). Left to global placement alone, the
+  1.15 m to 0.63 m (run top-p7), and 30 passes left 335 at the request
+  registers (top-r2). The gap took that to 318 (top-r3), now nearly all
+  vertical overflow on M3 and M5 over the packed request registers
+  themselves. Left to global placement alone, the
   scoreboard spread over 300 um of the center channel, and its lookup into
   the credit stage missed by 80 ps.
 - The buffer count and ``rdN_valid`` register of each return tracker stand at

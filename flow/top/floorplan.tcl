@@ -153,20 +153,23 @@ foreach inst [$block getInsts] {
 puts "top: $requests request and pointer registers placed"
 
 # SCOREBOARD
-# The 256 slots stand as an array of 8 columns and 32 slot rows over the
-# middle 140 um of the west strip, slot s in column s mod 8 and slot row
-# s div 8, around the request registers. A row index decodes into 16 high
-# lines, each of which reaches two slot rows, and 16 low lines, each of
-# which runs up one column, so the decoders and lookup trees follow the
-# array. Packed at the anchor and spilling into the center channel
-# (top-r1), the scoreboard and its logic left 37,914 of global route
-# overflow around the strip's middle.
+# The 256 slots stand as an array of 8 columns and 32 slot rows in the
+# west strip, slot s in column s mod 8 and slot row s div 8. A row index
+# decodes into 16 high lines, each of which reaches two slot rows, and 16
+# low lines, each of which runs up one column, so the decoders and lookup
+# trees follow the array. Packed at the anchor and spilling into the
+# center channel (top-r1), the scoreboard and its logic left 37,914 of
+# global route overflow around the strip's middle. Over the strip's middle
+# 140 um (top-r2) it left 335, all around the request registers, so the
+# array's two halves now stand 24 um apart and leave the anchor's rows to
+# the request logic.
 set columns 8
 set slot_rows 32
 set array_height 140000
+set anchor_gap 24000
 set column_pitch [expr {($plan_west_strip - 3000) / $columns}]
 set row_pitch [expr {$array_height / $slot_rows}]
-set array_low [expr {$anchor_y - $array_height / 2}]
+set array_low [expr {$anchor_y - ($array_height + $anchor_gap) / 2}]
 set slots {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_scoreboard\.g_slot\\?\[(\d+)\\?\]} [$inst getName] -> slot]} {
@@ -176,7 +179,8 @@ foreach inst [$block getInsts] {
 foreach slot [lsort -integer -index 0 $slots] {
   lassign $slot index inst
   set x [expr {1500 + ($index % $columns) * $column_pitch + $column_pitch / 2}]
-  set y [expr {$array_low + ($index / $columns) * $row_pitch + $row_pitch / 2}]
+  set slot_row [expr {$index / $columns}]
+  set y [expr {$array_low + $slot_row * $row_pitch + $row_pitch / 2 + ($slot_row >= $slot_rows / 2 ? $anchor_gap : 0)}]
   place_near $inst $x $y 4
 }
 puts "top: [llength $slots] scoreboard flops placed"
