@@ -78,8 +78,8 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 $shift_inputs
   set_output_delay {*}$outside -max 3400 $shift_outputs
   set_output_delay {*}$outside -min 0 $shift_outputs
-  # The ready's minimum as in functional use, from the top's two buffers.
-  set_input_delay {*}$outside -min 20 [get_ports {rd0_ready rd1_ready}]
+  # The ready's minimum as in functional use.
+  set_input_delay {*}$outside -min 50 [get_ports {rd0_ready rd1_ready}]
 }
 
 if {$mode ne "shift"} {
@@ -101,9 +101,10 @@ if {$mode ne "shift"} {
   # READ RETURN
   set return_ready [get_ports {rd0_ready rd1_ready}]
   set_input_delay {*}$outside -max 715 $return_ready
-  # The top's ready passes its die port buffer and a column buffer before
-  # any bank pin, at least 20 ps at the fast corner.
-  set_input_delay {*}$outside -min 20 $return_ready
+  # The top's ready passes its die port buffer, a trunk and a column buffer
+  # before any bank pin, and reached the banks at least 59 ps after their
+  # mean register arrival at the fast corner (top-r3 after its tree).
+  set_input_delay {*}$outside -min 50 $return_ready
 
   set return_data [get_ports {rd0_data* rd1_data*}]
   set_output_delay {*}$outside -max 635 $return_data

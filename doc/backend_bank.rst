@@ -109,6 +109,17 @@ east of the pin. The tree has four parts.
   49 ps at the fast corner), so the plan's 30 ps is missed. Their drivers
   alone spread over about 53 ps. The stage prints each
   memory's arrival against its first, mean and last driving register.
+- **Ready registers.** The return buffers' state registers whose next
+  value ``rdN_ready`` selects (shown pointer and its copies, count, staged
+  count) capture from an input whose delay counts from the mean register
+  arrival, and the 5% derates take about a tenth of the insertion delay off
+  that path. In bank-s8 they sat 10 ps ahead of the mean and missed setup
+  by 37 ps. Each of their leaf nets now gets delay buffers in front of its
+  clock pins, one step at a time, with whichever of BUFx12f, BUFx8 and
+  BUFx4 brings the leaf nearest to 40 ps after the mean at the slow corner,
+  or none. A single BUFx4 on 15 flops had added 48 ps. The hold of the
+  same paths bounds the window from the other side, at the slow corner as
+  much as at the fast one, since the ready's paths carry no hold buffers.
 
 The tree's buffers and the memory taps are marked not to be touched once
 the taps are in. In the first pass, timing repair swapped single tree

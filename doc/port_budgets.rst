@@ -14,9 +14,13 @@ top puts a buffer beside every bank pin. The minimum delays are 0 ps, so that
 the bank meets hold at its ports without help from the top's early arrivals,
 except at ``rdN_ready``. Its setup and hold windows in the bank overlapped
 by about 18 ps (the routed bank of commit 0168859 read -8.8 ps of setup and
--9.4 ps of hold on the same return buffer counters). Its minimum is 20 ps,
-which the top's die port buffer and column buffer give ahead of every bank
-pin at the fast corner. Flat timing must show that margin.
+-9.4 ps of hold on the same return buffer counters). Its minimum is 50 ps.
+The top's ready passes its die port buffer, a trunk and a column buffer
+ahead of every bank pin, and after the top's clock tree (run top-r3) it
+reached the banks at least 59 ps after their mean register arrival at the
+fast corner. The first budget of 20 ps left the bank no room to clock the
+ready's registers after the mean, which its setup needs (see the clock tree
+section of the bank's back-end notes). Flat timing must show the margin.
 
 Method
 ------

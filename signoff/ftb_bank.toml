@@ -33,7 +33,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["rd0_ready", "rd1_ready"]
 modes = ["func", "bist"]
-input_ns = [0.020, 0.715]
+input_ns = [0.050, 0.715]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -90,7 +90,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["rd0_ready", "rd1_ready"]
 modes = ["shift"]
-input_ns = [0.020, 3.4]
+input_ns = [0.050, 3.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -183,6 +183,77 @@ for {set added 0} {$added < 6} {incr added} {
 }
 puts "gated branch: $added delay buffers in front of [$branch getName]"
 
+# READY REGISTERS
+# The state registers whose next value rdN_ready selects capture from an
+# input whose budget counts from the mean register arrival, and the 5%
+# derates then take a tenth of the insertion delay off the window (bank-s8
+# missed setup by 37 ps there). Their hold at the slow corner bounds the
+# window from the other side. Each of their leaf nets gets the delay buffers
+# in front of its clock pins that bring it nearest to 40 ps after the mean
+# at the slow corner. One BUFx4 on 15 flops added 48 ps in a first try, so
+# each step keeps whichever size comes nearest, or none.
+proc register_mean {} {
+  set values {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend values [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  return [mean $values]
+}
+
+set ready_leaves [dict create]
+foreach pin [get_fanout -from [get_ports {rd0_ready rd1_ready}] -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set leaf [[[$inst findITerm CLK] getNet] getName]
+  if {![dict exists $ready_leaves $leaf] || $inst ni [dict get $ready_leaves $leaf]} {
+    dict lappend ready_leaves $leaf $inst
+  }
+}
+set ready_target [expr {[register_mean] + 40}]
+set ready_delays 0
+dict for {leaf insts} $ready_leaves {
+  set pins [lmap inst $insts {get_pins [$inst getName]/CLK}]
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  set location [list [expr {[mean $xs] / 1e3}] [expr {[mean $ys] / 1e3}]]
+  for {set k 0} {$k < 3} {incr k} {
+    set error [expr {abs([mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $ready_target)}]
+    set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location $location \
+      -buffer_name ready_clock_delay -net_name ready_clock]]
+    set best ""
+    foreach size {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
+      $delay swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set size_error [expr {abs([mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $ready_target)}]
+      if {$size_error < $error} {
+        set best $size
+        set error $size_error
+      }
+    }
+    if {$best eq ""} {
+      set upstream [[$delay findITerm A] getNet]
+      set downstream [[$delay findITerm Y] getNet]
+      foreach iterm [$downstream getITerms] {
+        if {[$iterm getInst] eq $delay} continue
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $downstream
+      estimate_parasitics -placement
+      break
+    }
+    $delay swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    incr ready_delays
+  }
+  puts [format "ready registers on %s: %d, at %.1f ps against %.1f ps" $leaf [llength $insts] \
+    [mean [lmap pin $pins {get_property $pin arrival_max_rise}]] $ready_target]
+}
+puts "ready registers: [dict size $ready_leaves] leaf nets, $ready_delays delay buffers"
+
 # MEMORY CLOCK TAPS
 # Each memory gets a buffer of its own beside its clock pin, fed from the
 # ungated tree net that brings the memory clock nearest to 15 ps ahead of

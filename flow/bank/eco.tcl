@@ -78,6 +78,27 @@ repair_timing -setup -repair_tns 100
 foreach port {rd0_ready rd1_ready} { set_port_path_dont_touch $port 1 }
 repair_timing -hold -hold_margin 8
 foreach port {rd0_ready rd1_ready} { set_port_path_dont_touch $port 0 }
+
+# Hold repair can leave a few endpoints inside its margin (RSZ-0064), as a
+# scan input into its first flop in bank-s8. Each one that misses outright,
+# is not behind a ready input and has 30 ps of setup to spare gets a buffer
+# in front of its pin. That scan input had less, and a buffer there missed
+# setup by 23 ps in bank-s9.
+set ready_endpoints [lmap pin [get_fanout -from [get_ports {rd0_ready rd1_ready}] -endpoints_only -flat] {get_full_name $pin}]
+set leftovers 0
+set misses [lsort -unique [lmap path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0] {
+  get_full_name [get_property $path endpoint]
+}]]
+foreach name $misses {
+  if {[string first / $name] < 0 || $name in $ready_endpoints} continue
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < 30} continue
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
+    -buffer_name hold_leftover -net_name hold_leftover_net
+  incr leftovers
+}
+puts "eco: $leftovers hold endpoints left by repair, each behind a buffer"
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
