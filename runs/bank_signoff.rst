@@ -262,3 +262,100 @@ from its floorplan with the same result expected, not yet seen.
 
 .. image:: pictures/bank_final_s8.png
    :width: 400
+
+Run bank-s9: ready registers clocked after the mean
+----------------------------------------------------
+
+Bank-s8 missed setup by 37 ps on the ``rdN_ready`` paths into the return
+buffers' state registers. The ready path itself was 106 ps, but its input
+delay counts from the mean register arrival, the capturing registers sat
+about 10 ps ahead of that mean, and the 5% derates take another tenth of
+the 330 ps insertion delay off the window. The clock tree stage now puts
+delay buffers in front of the clock pins of those registers, a leaf net at
+a time, until each leaf is near a target after the mean at the slow
+corner. The hold of the same paths is the other bound, and those paths
+carry no hold buffers. Three builds were made in a separate work tree from
+the clock tree stage on (the stages before it were unchanged), each signed
+off whole.
+
+- **s9a** (target 28 ps, one BUFx4 a leaf, ``rdN_ready`` minimum 45 ps).
+  One BUFx4 on 15 flops added 48 ps on the placement estimate and 57 ps
+  once routed. The routed bank missed hold at the slow corner by 14 ps on
+  the ready paths, so the ready's minimum input delay was raised to 50 ps
+  (see below) and each step now keeps whichever of BUFx12f, BUFx8 and BUFx4
+  comes nearest to the target, or none. The sign-off of s9a itself broke
+  on two faults of the new ECO step, which gave a hold buffer's net the
+  buffer's own name (Yosys refused the netlist) and streamed the GDS with
+  a technology file copied from another build folder (its LEF paths are
+  relative). Both were fixed. Its timing on the flow's own extraction was
+  -10.9 ps of setup on the ready paths, +25.9 ps of hold at SS and +42.7 ps
+  at FF.
+- **s9b** stopped in the ECO with a crash in ``get_property`` on a path
+  end after a buffer had been inserted. The ECO now collects the endpoint
+  names first.
+- **s9c** (target 40 ps, minimum 50 ps) is the run recorded below.
+
+The ready's minimum input delay went from 20 to 50 ps. The top's ready
+reaches every bank pin through its die port buffer, a trunk buffer and a
+column buffer, and after the top's clock tree (top-r3) no bank pin saw it
+earlier than 59 ps after that bank's mean register arrival at the fast
+corner. The port budget document gives the new figure.
+
+::
+
+    OPEN  slack        50 of 54 items passed
+            fail setup/func/SS: -0.027889 ns (at least 0), scan_in[8] to u_buffer1.g_store[0].entry[117]$_DFF_P_/SI; 12 of 6472 endpoints miss
+            fail output_setup/func/SS: -0.000287 ns (at least 0), u_buffer1.g_copy[4].copy[1]$_DFF_P_/QN to rd1_data[71]; 1 of 272 endpoints miss
+    FAIL  clocks       13 of 15 items passed
+            fail port_skew/func/SS/clk: 0.056418 ns (at most 0.04545), u_buffer0.g_copy[0].copy[2]$_DFF_P_/CLK at 0.3506, mean 0.2942; 46 of 1048 port registers over
+    SIGNOFF FAIL ftb_bank (not signed off): 26 passed; failed: clocks; open: slack
+
+The ready paths left the list of setup misses, and hold passes at every
+corner (+7.2 ps at SS). The worst setup path is now the scan input
+``scan_in[8]`` into its first flop, timed at speed in ``func``. Its window
+is narrow at both ends (budget 670 ps in, minimum 0 ps): in bank-s8 it
+missed hold by 3.6 ps, and here the clock tree stage's hold repair put a
+buffer on it and it misses setup by 28 ps. The next misses (-8 ps) are
+the aligners' shift registers into the stage registers. The new failure
+is the port skew: the ready registers now stand 56 ps after the mean,
+against 45 ps that the sign-off allows a port register. At the target of
+28 ps (s9a) they stayed within it, and missed setup by 11 ps. So this
+clock-only fix cannot close both: the ready path itself must become about
+10 ps shorter, or its budget must move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-s8
+     - bank-s9 (s9c)
+   * - Setup WNS, SS (ps)
+     - -37.2 (68 endpoints)
+     - -27.9 (12 endpoints, scan input)
+   * - Ready paths, setup at SS (ps)
+     - -37.2
+     - above -3.1 (not among the worst five)
+   * - Hold WNS (ps)
+     - -3.6
+     - +7.2
+   * - Port skew (ps, limit 45)
+     - 21.4
+     - 56.4
+   * - Clock skew, latency (ps)
+     - 38, 329
+     - 68, 294
+   * - Placed cells
+     - 17,266
+     - 16,868
+   * - Static drop
+     - 0.30%
+     - 0.28%
+   * - Power (mW)
+     - 33.9
+     - 33.8
+
+The top's run top-r3 was built on the views of bank-s8, which the main
+build folder keeps. Bank-s9's views were not used by any top run.
+
+.. image:: pictures/bank_final_s9.png
+   :width: 400

@@ -251,3 +251,14 @@ exists. Area is standard-cell area without taps and macros.
      - not run
      - not read
      - top_backend.rst
+   * - bank-s9
+     - 2f1fa11
+     - bank
+     - sign-off, whole (third build, s9c)
+     - -27.9
+     - -59.2
+     - +7.2
+     - 0
+     - 0
+     - 2,415
+     - bank_signoff.rst
