@@ -116,10 +116,11 @@ global_route -end_incremental
 if {[llength $changed]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 
+  # Three passes at most, as the route stage stops after six.
   # The router can stop on a pin of an untouched net that a new neighbour
   # left without an access point (DRT-1231). Every signal wire is then taken
   # up, the guides kept, and the whole top routed again.
-  if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1} message]} {
+  if {[catch {detailed_route -droute_end_iter 3 -output_drc $build/eco/drc.rpt -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
@@ -129,7 +130,7 @@ if {[llength $changed]} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+    detailed_route -droute_end_iter 3 -output_drc $build/eco/drc.rpt -verbose 1
   }
   check_antennas
 }
