@@ -35,6 +35,20 @@ if {[llength $open]} {
   error "[llength $open] input pins are not connected, first [lindex $open 0]"
 }
 
+# NET NAMES
+# The clock tree stage gave its delay buffers and their output nets one
+# name, and Yosys refuses a netlist in which a net and a cell share a name
+# (top-r3), so such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "top: $renamed nets renamed apart from cells"
+
 # FINAL DATABASE
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
