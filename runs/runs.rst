@@ -262,3 +262,14 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 2,415
      - bank_signoff.rst
+   * - top-r3
+     - d97cdd0, f235d40, 962b63b
+     - top
+     - GDS; sign-off without DRC
+     - -456.6 (-540.9 at outputs)
+     - -97,920
+     - -29.3
+     - 318
+     - 3,891
+     - 3,348
+     - top_backend.rst

@@ -16,3 +16,4 @@ ftb_bank,setup_slack_ns,-0.025041
 ftb_bank,synth_cells,14352
 ftb_bank,timed_endpoints,23255
 ftb_bank,wire_length_um,165421
+ftb_top,synth_cells,16516

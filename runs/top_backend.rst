@@ -308,3 +308,211 @@ sign-off run of the top.
 
 .. image:: pictures/top_place_r2.png
    :width: 500
+
+Run top-r3: the first pass to GDS
+---------------------------------
+
+The whole top flow ran again on bank-s8's views, with the scoreboard's two
+array halves 24 um apart around the request registers (commit d97cdd0 to
+global route, f235d40 from detailed route on, 8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+     - Time
+   * - placement
+     - -75.9 (``scan_out[85]``)
+     - -1,414 at the endpoints
+     - not run
+     - 22,876
+     - 390 s
+   * - clock tree, slow corner
+     - -93.4
+     - -15,473
+     - -24.6
+     - 27,338
+     - 714 s
+   * - clock tree, fast corner
+     - +35.5
+     - 0
+     - +0.4
+     - -
+     -
+   * - global route, slow corner
+     - -645.0
+     - -231,662
+     - -28.6
+     - 27,338
+     - 987 s
+
+The gap took the global route's overflow after 30 passes from 335 to 318,
+and moved it onto the packed request registers themselves, nearly all of
+it vertical (M3 85, M5 113)::
+
+    M5              764446        205820           26.92%             0 /  2 / 113
+    M6              892711         64360            7.21%             2 /  0 / 71
+    Total          6074049       1222553           20.13%             4 /  7 / 318
+
+The stage used to stop on any overflow. It now leaves up to 1,000 to the
+detailed router and stops above that.
+
+On the global route's parasitics the top read -645 ps. A probe of the same
+route shows why: the congestion passes sent a few nets around the request
+registers, and a scan link into the scoreboard reads 2.1 ns of slew there::
+
+     49.3 1482.4 ^ scan_in_86_repeater13659/Y (BUFx4f_ASAP7_75t_SL)
+    705.8 2188.2 ^ u_scoreboard.g_slot[62].consumers[0]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+
+With two passes instead of 30 the worst path was -164.8 ps, from the BIST
+controller's hold register to the enables of the write lanes' clock
+gates. The stage's ``repair_design`` on these parasitics ran 35 minutes
+without finishing its first pass and was stopped, so the stage now repairs
+nothing, and the extracted wires are left to the ECO.
+
+The first detailed route ran without a limit and left 22,213 violations
+after its first pass, 13,781 after the second and 14,090 after the third,
+so it was stopped 50 minutes in. The route stage now ends after six passes,
+and the ECO, whose own router passes would rework the whole die while that
+many violations stand, is taken out of the chain to GDS for this pass.
+
+Detailed route ran its passes numbered 0 to 6 in 92 minutes (5,540 s) and
+left 3,891 violations, 700 mm of wire and 408,170 vias:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 22,213
+     - 13,781
+     - 14,090
+     - 7,261
+     - 5,371
+     - 4,531
+     - 3,891
+
+Of the 3,891, 3,608 lie in one 40 um square of the west strip, x 0 to 40 um
+and y 120 to 160 um, around the packed request registers. The rest are
+spread along the south strip at up to 28 in a 40 um square. By type they are
+1,565 end-of-line keep-outs, 1,265 shorts, 806 spacing and 255 cut spacing
+misses, on M3 (1,298), M2 (1,174), M4 (662) and M5 (425). The packing of
+the 108 request registers around one point is therefore the top's routing
+problem, not the array, and the next pass must give that logic more room
+while keeping the request-to-ready paths short.
+
+The final stage put in fillers and wrote the GDS with the eight banks of
+bank-s8 (27,338 cells, SLVT 4.1%). Its first netlist broke every check of
+the sign-off that reads it with Yosys, because 635 nets shared their
+cell's name (``insert_buffer`` given the same name for both), and the
+final stage now renames them.
+
+The design targets check on the final database passed every item: the
+widest channel is 11.88 um, 3,080 pins stand on the south edge, 49 on the
+west and 262 on the north, every bus pin is under its column, the least
+free M6 share over a bank is 33.5%, signals use M2 to M7, and SLVT is 4.1%.
+The clock item noted 546 to 713 ps of insertion at SS (skew 166 ps over 2,787
+sinks) and 343 to 472 ps at FF.
+
+Sign-off of top-r3
+~~~~~~~~~~~~~~~~~~
+
+The top's sign-off ran once with every check but DRC (commit 962b63b, 14
+cores, 21 minutes), since the command's own notes put DRC last at a top and
+this layout keeps its router violations::
+
+    FAIL  slack        33 of 57 items passed
+            fail setup/func/SS: -0.45658 ns (at least 0), u_read_port1.head_entry[6]$_SDFFE_PP0P_/QN to u_bank3/rq1_entry[6]; 1390 of 7256 endpoints miss, by 97.92 ns in all
+            fail output_setup/func/SS: -0.54091 ns (at least 0), u_scoreboard.g_slot[54].held$_SDFFE_PP0P_/QN to scan_out[87]; 719 of 2183 endpoints miss, by 77.09 ns in all
+            fail hold/func/SS: -0.02931 ns (at least 0), u_scoreboard.g_slot[27].held$_SDFFE_PP0P_/QN to u_scoreboard.g_slot[35].consumers[0]$_DFF_P_/SI; 14 of 7256 endpoints miss
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 1360 pins over; worst wire14013/A 1.472 ns (at most 0.32)
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 101 shorts: wr_data[1001] to wr_data[489], VDD to VSS to _00123_ to _00159_ ...
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 2.7856 % (at most 2.2), 19.5 mV at place13492 (483.138, 5.67)
+    FAIL  clocks       22 of 24 items passed
+            fail port_skew/func/SS/clk: 0.047062 ns (at most 0.04545), u_write_stage.head_data[983]$_DFF_P_/CLK at 0.6103, mean 0.6574
+    SIGNOFF FAIL ftb_top (not signed off): 17 passed; failed: structure, crossings, routing, ir, lvs, slack, clocks, electrical, constrained, exceptions, levels, record; not run: drc
+
+Bench, coverage, mutants, gate-level simulation of the final netlists,
+equivalence, the power grid, parasitics, placement, macros, power and the
+SDC passed. What failed, and why:
+
+- ``routing`` and ``lvs``: the router's violations, 101 of them shorts.
+- ``slack`` and ``electrical``: without an ECO, the nets that the router
+  sent round the request registers keep up to 1.5 ns of slew, and the worst
+  setup paths run through them. Removal in ``shift`` misses by 130 ps on
+  ``rst_n`` into the core reset synchronizer.
+- ``ir``: VSS drops 2.79% at the south strip's east end, against 2.2%;
+  VDD passes.
+- ``clocks``: 16 write retiming flops stand 47 ps ahead of the mean.
+- ``crossings``, ``constrained``, ``exceptions``: the configuration lists
+  none of the 70 crossings, scan paths between ``clk`` and ``pclk`` have no
+  bound in ``func``, and four false paths at the end of the SDC match
+  nothing. These were never judged before, since no earlier top run reached
+  a netlist.
+- ``structure``: ``apb_pwdata[31:16]`` is unread, as the specification has
+  it (no register is wider than 16 bits). The configuration now lists them
+  with that reason.
+- ``levels``: the bank's own report is not a pass.
+- ``record``: the top had no row in the figures file, which was then
+  written with ``--only size --record``.
+
+Flat timing (``make flat-timing FLAT_RUN=r3``) read the top's and bank-s8's
+sign-off netlists and parasitics, with each bank's SPEF on its own path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Top to bank setup (ps)
+     - Bank to top setup (ps)
+   * - ``func``, SS
+     - -544.5
+     - -29.3
+     - -515.4
+     - -427.2
+   * - ``func``, FF
+     - -363.7
+     - -27.8
+     - -237.9
+     - -193.8
+   * - ``bist``, SS and FF
+     - as ``func``
+     - as ``func``
+     - as ``func``
+     - as ``func``
+   * - ``shift``, SS
+     - met
+     - -137.7
+     - met
+     - met
+   * - ``shift``, FF
+     - met
+     - -77.5 (top to bank -27.8)
+     - met
+     - met
+
+The scan shift simulation of the top's final netlist with bank-s8's
+(``make scan-sim-top``) passed: all 88 chains returned their pattern over
+496 shifts. So did the bank's own (10 chains, 390 shifts).
+
+Not run in top-r3: the ECO and DRC. The port budgets were not revised from flat timing, since
+its misses come from the top's unrepaired wires and not from the split.
+
+.. image:: pictures/top_final_r3.png
+   :width: 500
