@@ -3,9 +3,9 @@ load_design $build/grt/ftb_top.odb
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The router is stopped after its sixth pass. In top-r3 the second and
-# third passes still left about 14,000 violations each, and the first pass
-# to GDS takes the route as it then stands.
+# The router stops after its pass numbered 6. In top-r3 without a limit
+# the passes numbered 1 and 2 still left about 14,000 violations each, and
+# the first pass to GDS takes the route as the limit leaves it.
 detailed_route \
   -droute_end_iter 6 \
   -output_drc $build/route/drc.rpt \
