@@ -1,4 +1,5 @@
 source flow/top/setup.tcl
+source flow/top/clock.tcl
 load_design $build/place/ftb_top.odb
 set block [ord::get_db_block]
 read_mode func
@@ -285,10 +286,6 @@ set insertion [dict create \
   slow [view_insertion $bank_views/ftb_bank_slow.lib] \
   fast [view_insertion $bank_views/ftb_bank_fast.lib]]
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 # Mean late arrival at the slow corner and early arrival at the fast
 # corner of the clock pins that a tap reaches.
 proc tap_arrivals {tap} {
@@ -357,14 +354,17 @@ for {set round 0} {$round < 8} {incr round} {
   set share 0.9
 }
 
+# GATE GROUPS
+# In top-r3 a group of lane 7 stood 47 ps ahead of the register mean after
+# routing, over the port skew limit of 45 ps.
+delay_gate_groups 20.0 2
+
 # CLOCK REPORT
 # Arrivals in ps, late at the slow corner and early at the fast corner.
 # A bank's registers follow its pin by the view's insertion delay.
 global_connect
 estimate_parasitics -placement
-set registers [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? [continue] : $pin}
-}]
+set registers [register_pins]
 puts [format "%-16s %8s %8s %8s %8s" sinks corner min mean max]
 foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
   set values [lmap pin $registers {get_property $pin $property}]

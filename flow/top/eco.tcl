@@ -1,4 +1,5 @@
 source flow/top/setup.tcl
+source flow/top/clock.tcl
 load_design $build/route/ftb_top.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -59,6 +60,13 @@ dict for {name iterms} $slow_loads {
 }
 puts "top: [dict size $slow_loads] nets with loads over 300 ps of slew, each behind a new buffer"
 
+# GATE GROUPS
+# On the extracted wires the write lane groups spread further than on the
+# tree stage's estimate. In top-r3 three groups of lane 7 stood 47 to 50 ps
+# ahead of the register mean after routing, and at most 17 ps at the tree
+# stage.
+delay_gate_groups 30.0 1
+
 # REPAIR
 # Only new and resized cells move in legalization, so the rest of the
 # routing stays as it is.
@@ -116,7 +124,7 @@ global_route -end_incremental
 if {[llength $changed]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 
-  # Three passes at most, as the route stage stops after six.
+  # Three passes at most, after the route stage's eight.
   # The router can stop on a pin of an untouched net that a new neighbour
   # left without an access point (DRT-1231). Every signal wire is then taken
   # up, the guides kept, and the whole top routed again.

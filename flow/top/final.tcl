@@ -1,5 +1,5 @@
 source flow/top/setup.tcl
-load_design $build/route/ftb_top.odb
+load_design $build/eco/ftb_top.odb
 
 # FILL
 # Plain fillers only, because decap cells placed after routing can break

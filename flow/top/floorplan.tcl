@@ -136,17 +136,20 @@ for {set lane 0} {$lane < 8} {incr lane} {
 puts "top: [dict size $lanes] lanes of write retiming flops placed"
 
 # REQUEST REGISTERS
-# The request registers, the arbiter copy and the write pointers are packed
+# The request registers, the arbiter copy and the write pointers stand
 # around one point at the west end of the center channel, between the
-# sequencer pins and the write controls, and fixed for global placement, so
-# that the logic of the request-to-ready paths gathers around them. The BIST
-# controller stays free, because its status inputs come from every bank.
+# sequencer pins and the write controls, and are fixed for global placement,
+# so that the logic of the request-to-ready paths gathers around them. Each
+# keeps twice its width free beside it. Packed without that room (top-r3),
+# the 108 registers left 3,608 of the 3,891 router violations in the 40 um
+# square around them. The BIST controller stays free, because its status
+# inputs come from every bank.
 set anchor_x [expr {$plan_west_strip / 2}]
 set anchor_y [expr {([dict get $outline center_low] + [dict get $outline center_high]) / 2}]
 set requests 0
 foreach inst [$block getInsts] {
   if {[regexp {^u_(read_port[01]|arbiter)\.|^u_write_stage\.(g_layer|head_(?!data))} [$inst getName]]} {
-    place_near $inst $anchor_x $anchor_y
+    place_near $inst $anchor_x $anchor_y 12 2
     incr requests
   }
 }
@@ -161,12 +164,15 @@ puts "top: $requests request and pointer registers placed"
 # center channel (top-r1), the scoreboard and its logic left 37,914 of
 # global route overflow around the strip's middle. Over the strip's middle
 # 140 um (top-r2) it left 335, all around the request registers, so the
-# array's two halves now stand 24 um apart and leave the anchor's rows to
-# the request logic.
+# array's two halves stand apart and leave the anchor's rows to the request
+# logic. In probes of placement and five global route passes, a gap of
+# 24 um left 700 of overflow around the anchor, 36 um left 219 at a placed
+# WNS of -13 ps, and 48 um left 53 but stretched the scoreboard's and the
+# BIST controller's paths to -113 ps.
 set columns 8
 set slot_rows 32
 set array_height 140000
-set anchor_gap 24000
+set anchor_gap 36000
 set column_pitch [expr {($plan_west_strip - 3000) / $columns}]
 set row_pitch [expr {$array_height / $slot_rows}]
 set array_low [expr {$anchor_y - ($array_height + $anchor_gap) / 2}]

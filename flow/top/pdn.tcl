@@ -10,13 +10,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # Rails on M1 and M2 in the strips and channels. M7 straps cross every bank
 # and land on its M6 supply straps. M8 and a bump-aligned M9 carry the supply
-# over the die, with each rail's M9 straps 50 um apart.
+# over the die, each rail's M9 bundle under its bump line, 50 um apart.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5 -extend_to_boundary
+
+# The south strip lies 40 to 50 um from the nearest VSS bump line, and with
+# single 1.6 um M9 straps VSS dropped 2.79% there (top-r3, limit 2.2%). The
+# deck allows M8 and M9 at most 2 um wide, so each bump line gets five
+# straps of 2 um, 4.5 um apart. pdngen drops a strap that stands closer than
+# 2.5 um to another one.
+foreach shift {-9.0 -4.5 0.0 4.5 9.0} {
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset [expr {12.5 + $shift}] -extend_to_boundary
+}
 
 # Vias above M5 at the default cut spacing break the deck's via spacing, so
 # their cut pitch is set from the cut width and the deck's space.

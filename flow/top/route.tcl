@@ -3,11 +3,11 @@ load_design $build/grt/ftb_top.odb
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The router stops after its pass numbered 6. In top-r3 without a limit
-# the passes numbered 1 and 2 still left about 14,000 violations each, and
-# the first pass to GDS takes the route as the limit leaves it.
+# The router stops after its pass numbered 8 at the latest, and the ECO's
+# passes go on from there. In top-r3 without a limit the passes numbered 1
+# and 2 still left about 14,000 violations each.
 detailed_route \
-  -droute_end_iter 6 \
+  -droute_end_iter 8 \
   -output_drc $build/route/drc.rpt \
   -verbose 1
 

@@ -41,11 +41,11 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_V) constraints/ftb_top.sdc $(TOP_BANK_VIEWS) 
 	flow/top/setup.tcl flow/top/checks.tcl flow/top/plan.tcl flow/top/rows.tcl flow/top/pins.tcl flow/top/floorplan.tcl
 TOP_PDN_INPUTS = $(TOP_FLOORPLAN_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/pdn.tcl
 TOP_PLACE_INPUTS = $(TOP_PDN_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/rows.tcl flow/top/place.tcl
-TOP_CTS_INPUTS = $(TOP_PLACE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/cts.tcl
+TOP_CTS_INPUTS = $(TOP_PLACE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/cts.tcl
 TOP_GRT_INPUTS = $(TOP_CTS_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/grt.tcl
 TOP_ROUTE_INPUTS = $(TOP_GRT_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/route.tcl
-TOP_ECO_INPUTS = $(TOP_ROUTE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/eco.tcl
-TOP_FINAL_INPUTS = $(TOP_ROUTE_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/final.tcl
+TOP_ECO_INPUTS = $(TOP_ROUTE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/eco.tcl
+TOP_FINAL_INPUTS = $(TOP_ECO_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/final.tcl
 TOP_GDS_INPUTS = $(TOP_FINAL_ODB) $(BANK_FINAL)/ftb_bank.gds $(BANK_VIEWS)/ftb_bank.lef
 
 define top_stamp
@@ -141,9 +141,6 @@ $(TOP_ROUTE_ODB): $(TOP_BUILD)/stamps/route.sha256
 
 # The last setup, hold and slew misses are repaired on the routed database
 # with its extracted parasitics, and only the changed nets are routed again.
-# The ECO stands outside the chain to GDS while the route keeps thousands of
-# violations, because its router passes would then rework the whole die
-# rather than the changed nets. make top-eco runs it on its own.
 $(TOP_ECO_ODB): $(TOP_BUILD)/stamps/eco.sha256
 	$(call top_stage,eco)
 
