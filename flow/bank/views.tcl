@@ -89,4 +89,12 @@ if {$view in {slow fast typical}} {
   read_constraints constraints/ftb_bank.sdc
   read_spef -corner $view build/ftb_bank/final/ftb_bank.spef
   write_timing_model -library_name ftb_bank_$view -cell_name ftb_bank build/ftb_bank/views/ftb_bank_$view.lib
+
+  # MEAN LATENCY
+  # The bank's port delays count from its registers' mean clock arrival, so
+  # the top clocks the bank's pin that much ahead of its own mean. The model
+  # gives only the earliest and the latest register.
+  set file [open build/ftb_bank/views/ftb_bank_$view.latency w]
+  puts $file [format "%.3f" [mean_clock_arrival clk $view]]
+  close $file
 }

@@ -267,24 +267,27 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 # BALANCE
-# Port budgets count from the mean arrival at the top's registers, and the
-# bank's timing views count from its clock pin, so a bank's pin must lead
-# that mean by the insertion delay that its view gives. The registers of
-# banks 0 and 4, at the west end of the bank spine, are reached last.
-# Every tap and bank tap is brought up to the latest of them by delay
-# buffers in front of it, at the slow corner, in a few rounds.
-proc view_insertion {file} {
+# Port budgets count from the mean arrival at each level's registers, and
+# the bank's timing views count from its clock pin, so a bank's pin must
+# lead the top's mean by the bank's own mean register latency, which its
+# views stage writes beside the models. The timing model's latest register
+# would put the bank's mean 38 ps ahead of the top's (bank-s9, 332 against
+# 294 ps at the slow corner) and take that from every path into the bank.
+# The registers of banks 0 and 4, at the west end of the bank spine, are
+# reached last. Every tap and bank tap is brought up to the latest of them
+# by delay buffers in front of it, at the slow corner, in a few rounds.
+proc view_latency {file} {
   set handle [open $file]
-  set text [read $handle]
+  set value [string trim [read $handle]]
   close $handle
-  if {![regexp {timing_type : max_clock_tree_path;[^v]*values\("([-0-9.]+)"} $text -> value]} {
-    error "$file gives no max_clock_tree_path"
+  if {![string is double -strict $value]} {
+    error "$file holds no latency"
   }
   return $value
 }
 set insertion [dict create \
-  slow [view_insertion $bank_views/ftb_bank_slow.lib] \
-  fast [view_insertion $bank_views/ftb_bank_fast.lib]]
+  slow [view_latency $bank_views/ftb_bank_slow.latency] \
+  fast [view_latency $bank_views/ftb_bank_fast.latency]]
 
 # Mean late arrival at the slow corner and early arrival at the fast
 # corner of the clock pins that a tap reaches.
@@ -361,7 +364,7 @@ delay_gate_groups 20.0 2
 
 # CLOCK REPORT
 # Arrivals in ps, late at the slow corner and early at the fast corner.
-# A bank's registers follow its pin by the view's insertion delay.
+# A bank's registers follow its pin by the bank's mean latency.
 global_connect
 estimate_parasitics -placement
 set registers [register_pins]

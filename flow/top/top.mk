@@ -2,6 +2,7 @@ TOP_BUILD = build/ftb_top
 TOP_THREADS = 8
 BANK_VIEWS ?= build/ftb_bank/views
 TOP_BANK_VIEWS = $(BANK_VIEWS)/ftb_bank.lef $(BANK_VIEWS)/ftb_bank_slow.lib $(BANK_VIEWS)/ftb_bank_fast.lib
+TOP_BANK_LATENCY = $(BANK_VIEWS)/ftb_bank_slow.latency $(BANK_VIEWS)/ftb_bank_fast.latency
 
 TOP_SYNTH_V = $(TOP_BUILD)/synth/ftb_top.v
 TOP_FLOORPLAN_ODB = $(TOP_BUILD)/floorplan/ftb_top.odb
@@ -41,7 +42,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_V) constraints/ftb_top.sdc $(TOP_BANK_VIEWS) 
 	flow/top/setup.tcl flow/top/checks.tcl flow/top/plan.tcl flow/top/rows.tcl flow/top/pins.tcl flow/top/floorplan.tcl
 TOP_PDN_INPUTS = $(TOP_FLOORPLAN_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/pdn.tcl
 TOP_PLACE_INPUTS = $(TOP_PDN_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/rows.tcl flow/top/place.tcl
-TOP_CTS_INPUTS = $(TOP_PLACE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/cts.tcl
+TOP_CTS_INPUTS = $(TOP_PLACE_ODB) $(TOP_BANK_LATENCY) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/cts.tcl
 TOP_GRT_INPUTS = $(TOP_CTS_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/grt.tcl
 TOP_ROUTE_INPUTS = $(TOP_GRT_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/route.tcl
 TOP_ECO_INPUTS = $(TOP_ROUTE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/eco.tcl
@@ -87,7 +88,7 @@ $(TOP_BUILD)/stamps/gds.sha256: $(TOP_GDS_INPUTS) FORCE
 # BANK VIEWS
 # The bank's abstract and timing views come from its own flow.
 ifeq ($(BANK_VIEWS),build/ftb_bank/views)
-$(TOP_BANK_VIEWS): | bank-views
+$(TOP_BANK_VIEWS) $(TOP_BANK_LATENCY): | bank-views
 endif
 ifeq ($(BANK_FINAL),build/ftb_bank/final)
 $(BANK_FINAL)/ftb_bank.gds: | bank-final
