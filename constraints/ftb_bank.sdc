@@ -127,7 +127,7 @@ if {$mode ne "shift"} {
   set_input_delay {*}$outside -min 0 $test_controls
 
   set scan_input [get_ports scan_in*]
-  set_input_delay {*}$outside -max 670 $scan_input
+  set_input_delay {*}$outside -max 600 $scan_input
   set_input_delay {*}$outside -min 0 $scan_input
 
   set scan_output [get_ports scan_out*]

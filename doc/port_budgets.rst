@@ -125,10 +125,10 @@ Budgets
      - 342
    * - ``scan_in`` in
      - 555 (450 die + 25 + 131 um)
-     - 100, estimated
-     - 227
-     - 670
-     - 212
+     - 240, measured (bank-s9)
+     - 87
+     - 600
+     - 282
    * - ``scan_out`` out
      - 555 (131 um + 25 + 450 die)
      - 130, estimated
@@ -163,8 +163,11 @@ that their trees are built and timed against the core clock. The 482 ps that
 the bank keeps fit a tree of four buffer levels to 2,862 pins, and are less
 than a third of the shift budget.
 
-The scan chains are not stitched yet, so the bank's part of ``scan_in`` and
-``scan_out`` is estimated (the pin to or from a flop anywhere in the bank).
+The bank's part of ``scan_out`` is estimated (the pin from a flop anywhere
+in the bank). ``scan_in`` was first budgeted the same way at 670 ps, which
+left the bank 212 ps. The routed bank-s9 took 240 ps from ``scan_in[8]`` to
+the first flop of its chain in the return buffer, across the bank, and
+missed by 28 ps. The budget was split again from that figure.
 
 .. list-table:: Scan shift (``shift``), 5 ns
    :header-rows: 1

@@ -47,7 +47,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.670]
+input_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
