@@ -123,14 +123,16 @@ it.
   drives. The lane's clock gate stands in the row below, at the lane's
   middle.
 - The request registers of both read ports and of the write port, the write
-  pointers and the arbiter copy, 108 flops in all, are packed around the
-  middle of the west strip at the height of the center channel. The
-  sequencer pins face them, and the write controls are 130 um straight
-  down the west strip.
+  pointers and the arbiter copy, 108 flops in all, stand around the
+  middle of the west strip at the height of the center channel, each with
+  twice its width free beside it. The sequencer pins face them, and the
+  write controls are 130 um straight down the west strip. Packed without
+  that room (top-r3), they left 3,608 of the router's 3,891 violations in
+  the 40 um square around them.
 - The 256 scoreboard slots stand as an array of 8 columns and 32 slot rows
   in the west strip, slot ``s`` in column ``s mod 8`` and slot row
   ``s div 8``, at a pitch of 4.375 um. The lower and upper 16 slot rows
-  stand 24 um apart, and the request registers sit in the gap. A row index decodes into 16 high lines and 16
+  stand 36 um apart, and the request registers sit in the gap. A row index decodes into 16 high lines and 16
   low lines, so each high line reaches two slot rows and each low line runs
   up one column. Packed around the request registers at a third of the row
   density, the scoreboard ran on into the center channel, and 856 nets left
@@ -138,9 +140,45 @@ it.
   kept 37,914 of global route overflow (run top-r1). The array took the
   overflow after five passes from 67,023 to 3,361 and the wire length from
   1.15 m to 0.63 m (run top-p7), and 30 passes left 335 at the request
-  registers (top-r2). The gap took that to 318 (top-r3), now nearly all
-  vertical overflow on M3 and M5 over the packed request registers
-  themselves. Left to global placement alone, the
+  registers (top-r2). A gap of 24 um took that to 318 (top-r3), now nearly
+  all vertical overflow on M3 and M5 over the packed request registers
+  themselves. Probes of placement and five global route passes on bank-s9's
+  views then compared the gap and the room beside the request registers:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Gap (um)
+       - Room (cell widths)
+       - Overflow, all and around the anchor
+       - WNS after placement's repair (ps)
+     * - 24
+       - 1 (top-r3's placement, bank-s8's views)
+       - 893, 749
+       - -75.9
+     * - 24
+       - 2
+       - 1,221, 802
+       - +0.5
+     * - 24
+       - 3
+       - 818, 816
+       - -7.5
+     * - 36
+       - 2
+       - 783, 222
+       - +0.2
+     * - 36
+       - 3
+       - 842, 284
+       - -22.4
+     * - 48
+       - 2
+       - 196, 53
+       - -85.5
+
+  The 48 um gap stretched the scoreboard's and the BIST controller's paths,
+  so the flow takes 36 um and twice the width. Left to global placement alone, the
   scoreboard spread over 300 um of the center channel, and its lookup into
   the credit stage missed by 80 ps.
 - The buffer count and ``rdN_valid`` register of each return tracker stand at
@@ -222,12 +260,21 @@ run across the bank every 14 um.
      - 10.8 per pair
    * - M8
      - horizontal mesh
-     - 1.6
+     - 2.0
      - 10.0 per pair
    * - M9
-     - vertical mesh under the SoC's bumps, supply pins of the block
-     - 1.6
+     - vertical bundles of five straps, 4.5 um apart, under the SoC's bump
+       lines, supply pins of the block
+     - 2.0 each
      - 50 per rail
+
+The M9 bundles and the wider M8 came after top-r3, whose VSS dropped 2.79%
+at the south strip's east end against the 2.2% that the top keeps. The
+sign-off's analysis takes M7 to M9 at 0.4 ohm a square, and the south strip
+lies 40 to 50 um from the nearest VSS bump line, so the single 1.6 um M9
+strap under each line carried most of the drop. The deck allows M8 and M9 at
+most 2 um wide. On top-r3's layout with only the grid rebuilt, three straps
+a line read 2.01% and five read 1.84%.
 
 The M7 straps take about 11% of the M7 tracks, which leaves the 424 tracks a
 column that the north row's buses need over the south row. The rails reach M7
