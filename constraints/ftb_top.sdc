@@ -53,8 +53,8 @@ set apb [at_mean_arrival pclk]
 if {$mode eq "shift"} {
 
   # SHIFT PORTS
-  set core_inputs [get_ports {rst_n wr_* rd0_* rd1_* rq0_* rq1_* scan_en test_mode scan_in[*]} -filter "direction == input"]
-  set core_outputs [get_ports {wr_* rd0_* rd1_* rq0_* rq1_* cr_count[*] scan_out[*]} -filter "direction == output"]
+  set core_inputs [get_ports {rst_n wr_* rd0_* rd1_* rq0_* rq1_* scan_en test_mode} -filter "direction == input"]
+  set core_outputs [get_ports {wr_* rd0_* rd1_* rq0_* rq1_* cr_count[*]} -filter "direction == output"]
   set apb_inputs [get_ports {presetn apb_*} -filter "direction == input"]
   set apb_outputs [get_ports apb_* -filter "direction == output"]
   set_input_delay {*}$core -max 2000 $core_inputs
@@ -101,11 +101,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$apb -min 0 $apb_outputs
 
   # TEST PORTS
-  set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+  set test_inputs [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -max 450 $test_inputs
   set_input_delay {*}$core -min 0 $test_inputs
-  set_output_delay {*}$core -max 450 [get_ports scan_out[*]]
-  set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
   set scan_budget 450
 
   # ASYNCHRONOUS RESETS
@@ -127,10 +125,49 @@ if {$mode eq "shift"} {
 
 }
 
+# SCAN PORTS
+# Each chain holds the flops of one clock, and the stitch puts the one pclk
+# chain on whichever top port pair lies nearest. Each scan port is therefore
+# timed against the clock of the flop at its end of the chain, so that no
+# scan path runs between the clocks.
+set apb_flops [all_registers -clock pclk -cells]
+set core_scan_inputs {}
+set apb_scan_inputs {}
+foreach port [get_ports scan_in[*]] {
+  set first [get_fanout -from $port -flat -only_cells -endpoints_only]
+  if {[lindex $first 0] in $apb_flops} {
+    lappend apb_scan_inputs $port
+  } else {
+    lappend core_scan_inputs $port
+  }
+}
+set core_scan_outputs {}
+set apb_scan_outputs {}
+foreach port [get_ports scan_out[*]] {
+  set last [get_fanin -to $port -flat -only_cells -startpoints_only]
+  if {[lindex $last 0] in $apb_flops} {
+    lappend apb_scan_outputs $port
+  } else {
+    lappend core_scan_outputs $port
+  }
+}
+set_input_delay {*}$core -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$apb -max $scan_budget $apb_scan_inputs
+set_input_delay {*}$apb -min 0 $apb_scan_inputs
+set_output_delay {*}$apb -max $scan_budget $apb_scan_outputs
+set_output_delay {*}$apb -min 0 $apb_scan_outputs
+# scan_en reaches the flops of both clocks, and is timed against each.
+set_input_delay {*}$apb -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+
 # CLOCK CROSSINGS
-# Core and APB clocks are asynchronous. Every crossing is a four-phase
-# handshake through a two-flop synchronizer, with its data held by the
-# sender until acknowledged, so one core period bounds the skew between the
+# Core and APB clocks are asynchronous. Every crossing is a level through a
+# two-flop synchronizer, the core's run flop and its request for the
+# configuration included, or data that the sender of a four-phase handshake
+# holds until acknowledged, so one core period bounds the skew between a
 # request and its data. In shift both clocks come from the tester at 5 ns and
 # are timed as related for setup. Hold between them has no meaning in any
 # mode, and their trees differ by about 600 ps of insertion delay.
@@ -141,21 +178,3 @@ if {$mode ne "shift"} {
 }
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
-# SCAN PINS ON BOTH CLOCKS
-# The scan pins serve the chains of both clocks, so they are timed against
-# pclk as well. Every chain stays within one clock's registers, so in the
-# functional modes, where the clocks are bounded as asynchronous, a scan
-# pin's delay against one clock never reaches the other clock's registers.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports scan_out[*]]
-set_input_delay {*}$apb -max $scan_budget -add_delay $scan_inputs
-set_input_delay {*}$apb -min 0 -add_delay $scan_inputs
-set_output_delay {*}$apb -max $scan_budget -add_delay $scan_outputs
-set_output_delay {*}$apb -min 0 -add_delay $scan_outputs
-if {$mode ne "shift"} {
-  set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks pclk]
-  set_false_path -from [get_clocks pclk] -through $scan_inputs -to [get_clocks clk]
-  set_false_path -from [get_clocks clk] -through $scan_outputs -to [get_clocks pclk]
-  set_false_path -from [get_clocks pclk] -through $scan_outputs -to [get_clocks clk]
-}

@@ -195,6 +195,12 @@ and 8 ps of hold uncertainty.
 Every minimum delay is 0, so hold at the ports is checked with no delay
 outside the block.
 
+Each scan chain holds the flops of one clock. A ``scan_in`` or ``scan_out``
+port is timed against the clock of its own chain, which is ``pclk`` for the
+one ``pclk`` chain and ``clk`` for every other chain. The chain list written
+by the stitch names the ports of the ``pclk`` chain. ``scan_en`` reaches the
+flops of both clocks and is timed against both.
+
 Hand-off views
 --------------
 

@@ -44,6 +44,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.command_req", "u_apb_regs.snapshot_req", "u_core_regs.command_ack", "u_core_regs.snapshot_ack", "u_core_regs.pull", "u_core_regs.settle[0]"]
+reason = "request and acknowledge levels of the command and snapshot handshakes, the core's request for the configuration, and its run flop (u_core_regs.settle[0], into which synthesis merged the top's run register), each through a two-flop ftb_sync on the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_data"]
+to = ["u_core_regs.masks", "u_core_regs.start_pulse", "u_core_regs.clear_pulse"]
+reason = "the APB side holds the command data from its request until it sees the acknowledge, and the core loads it only in the cycle that it takes the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.snapshot"]
+to = ["u_apb_regs.result"]
+reason = "the core loads the snapshot only when it takes a request and holds it until the next one, and the APB side loads it into result only on the synchronized acknowledge"
+
+# The reset synchronizers are bypassed in scan test, where both resets are
+# timed as inputs on their own clocks.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func", "bist"]
+reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func", "bist"]
+reason = "APB reset, asserted asynchronously and released through the two-flop reset synchronizer u_apb_reset"
+
 # The SoC's bumps, 50 um apart on each rail, over the M9 straps.
 # Written by scripts/bump_sources.py 544.752 265.14.
 [power]
