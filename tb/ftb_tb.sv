@@ -17,6 +17,7 @@ module ftb_tb;
   localparam int BIST_CYCLE_LIMIT = 12000;
   localparam int BIST_PASS_CYCLES = 2560;
   localparam int BIST_OVERHEAD = 256;   // drain, idle cycles around the select changes, collection
+  localparam int BIST_EMPTY_CYCLES = 5147;   // run started with nothing to drain
 
   // CLOCKS AND RESETS
   real period_ns = 0.909;
@@ -338,6 +339,11 @@ module ftb_tb;
       if (last_bist_ran) begin
         if (last_bist_cycles < 2 * BIST_PASS_CYCLES || last_bist_cycles > 2 * BIST_PASS_CYCLES + BIST_OVERHEAD) begin
           fail($sformatf("BIST took %0d cycles", last_bist_cycles));
+        end
+        // A run that finds the block empty waits for no drain, so its length
+        // is fixed (Design review, Changes after layout, C2).
+        if (model.drained_at == model.bist_started && last_bist_cycles != BIST_EMPTY_CYCLES) begin
+          fail($sformatf("BIST started on an empty block took %0d cycles, expected %0d", last_bist_cycles, BIST_EMPTY_CYCLES));
         end
         traffic.restart();
       end else if (last_bist_cycles > 200) begin
@@ -1196,6 +1202,11 @@ module ftb_tb;
   endtask
 
   task automatic test_bist_fault();
+    int bist_cycles;
+    bit ran;
+    bit [31:0] data;
+    bit error;
+    bit aborted;
     bring_up();
     set_config(16'h1842);
     if (expected_fail == 0) fail("no memory fault named by +ram_fault");
@@ -1213,6 +1224,23 @@ module ftb_tb;
     wait_idle();
     check_status("STATUS after traffic");
     check_legal("after traffic");
+
+    // In test mode the collars answer the BIST reads with their data inputs,
+    // which fails sound memories. The next start must clear those bits.
+    test_mode = 1;
+    cycles(4);
+    run_bist(bist_cycles, ran);
+    if (!ran) fail("BIST in test mode was refused");
+    apb_access(0, ADDRESS_BIST_FAIL, 0, data, error, aborted);
+    if (aborted || error) fail("BIST_FAIL read after BIST in test mode did not complete");
+    else if (data == 0) fail("BIST in test mode flagged no memory, so the clear by the next start goes unchecked");
+    $display("NOTE BIST_FAIL after BIST in test mode %h", data);
+    model.bist_fail = data;
+    model.bist_pass = 0;
+    check_status("STATUS after BIST in test mode");
+    test_mode = 0;
+    cycles(4);
+    check_bist_result(1, 0, "BIST after a run in test mode");
   endtask
 
   task automatic test_bist_refused();
