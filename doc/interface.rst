@@ -450,7 +450,9 @@ Writing ``CONTROL.bist_start`` starts a March C- test of all 32 memories.
    ``bist_pass`` when no memory failed, and raises the readies.
 
 From the edge at which the readies fall to the edge at which they rise again
-takes at most 12,000 cycles. BIST leaves every slot free, every word and slot
+takes at most 12,000 cycles. A run that finds nothing to drain takes exactly
+5,147 cycles, of which the two passes take 5,120 (ten operations on each of
+256 words a pass). BIST leaves every slot free, every word and slot
 pointer at 0, the consumer masks unchanged, and the memory contents undefined.
 A start clears ``bist_done``, ``bist_pass``, ``bist_refused`` and
 ``BIST_FAIL``, which then hold their new values until the next start or core
