@@ -9,10 +9,10 @@ ftb_bank,core_area_um2,14049.3
 ftb_bank,die_area_um2,14113.4
 ftb_bank,excepted_endpoints,0
 ftb_bank,exceptions,4
-ftb_bank,hold_slack_ns,0.001981
+ftb_bank,hold_slack_ns,0.00864
 ftb_bank,period_ns,0.909
 ftb_bank,power_mw,33.6189
-ftb_bank,setup_slack_ns,-0.025041
+ftb_bank,setup_slack_ns,-0.003467
 ftb_bank,synth_cells,14352
 ftb_bank,timed_endpoints,23255
 ftb_bank,wire_length_um,165421
