@@ -67,34 +67,48 @@ dict for {name iterms} $slow_loads {
 }
 puts "eco: [dict size $slow_loads] nets with loads over 300 ps of slew, each behind a new buffer"
 
+# REPAIR
+# Only new and resized cells move in legalization, so the rest of the
+# routing stays as it is. A setup margin covers the change from this
+# session's parasitics to the extraction of the new routes (bank-s9 missed
+# by 0.3 ps at an output after an ECO without one).
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
 # READY REGISTER CLOCKS
 # The registers that capture rdN_ready need their clock after the mean
 # arrival for setup, and no more than 45 ps after it, the port skew limit.
 # The tree stage sized their delay buffers on estimated wires, and on the
 # extracted wires 46 of them stood up to 56 ps after the mean (bank-s9).
-# Each delay buffer next to the registers takes the size that keeps them
-# inside that window with 3 ps to spare each way, setup on both sides of
-# the registers included, or else misses it by the least.
+# After setup repair, each delay buffer takes the size that leaves its
+# registers the widest margin to the nearer side of that window, setup on
+# both sides of the registers included, and setup is repaired once more.
+# Sized before repair, to the first size inside the window with 3 ps to
+# spare (bank-s10), they left one leaf 3.5 ps short of setup after the new
+# routes were extracted, with 11 ps of skew to spare.
 set skew_limit [expr {0.05 * 909.0}]
 set mean [mean_clock_arrival clk slow]
 # The latency of a register is taken midway between its early and late
-# arrival at the slow corner, as the constraints' mean is.
-proc window_miss {pins limit mean} {
-  set miss 0.0
+# arrival at the slow corner, as the constraints' mean is. The result is the
+# smallest margin over the registers, negative where the window is missed.
+proc window_margin {pins limit mean} {
+  set margin ""
   foreach clock $pins {
     set latency [dict get [::clock_arrival::at_vertex [lindex [$clock vertices] 0] rise] clk slow]
-    set miss [expr {max($miss, [sta::time_sta_ui $latency] - $mean - ($limit - 3.0))}]
+    set sides [list [expr {$limit - ([sta::time_sta_ui $latency] - $mean)}]]
     set inst [sta::sta_to_db_inst [$clock instance]]
     foreach name {D QN} {
-      set data [get_pins [$inst getName]/$name]
-      set miss [expr {max($miss, 3.0 - [get_property $data slack_max])}]
+      lappend sides [get_property [get_pins [$inst getName]/$name] slack_max]
+    }
+    foreach side $sides {
+      if {$margin eq "" || $side < $margin} {
+        set margin $side
+      }
     }
   }
-  return $miss
+  return $margin
 }
-set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
-  BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-  BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
 # Registers behind a delay buffer, through the further delay buffers of its
 # chain.
 proc delayed_registers {inst} {
@@ -110,19 +124,23 @@ proc delayed_registers {inst} {
   }
   return $registers
 }
+
+set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+  BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set resized 0
 foreach inst [$block getInsts] {
   if {![string match ready_clock_delay* [$inst getName]]} continue
   set pins [lmap reg [delayed_registers $inst] {get_pins [$reg getName]/CLK}]
   if {![llength $pins]} continue
   set original [[$inst getMaster] getName]
-  set best [list [window_miss $pins $skew_limit $mean] $original]
+  set best [list [window_margin $pins $skew_limit $mean] $original]
   $inst setDoNotTouch 0
   foreach size $sizes {
     $inst swapMaster [[ord::get_db] findMaster $size]
-    set miss [window_miss $pins $skew_limit $mean]
-    if {$miss < [lindex $best 0] - 0.5} {
-      set best [list $miss $size]
+    set margin [window_margin $pins $skew_limit $mean]
+    if {$margin > [lindex $best 0] + 0.5} {
+      set best [list $margin $size]
     }
   }
   $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
@@ -130,18 +148,13 @@ foreach inst [$block getInsts] {
   if {[lindex $best 1] ne $original} {
     incr resized
   }
-  puts [format "eco: %s %s to %s, %d registers, window missed by %.1f ps" [$inst getName] $original [lindex $best 1] \
+  puts [format "eco: %s %s to %s, %d registers, margin %.1f ps" [$inst getName] $original [lindex $best 1] \
     [llength $pins] [lindex $best 0]]
 }
 puts "eco: $resized ready clock delay buffers resized"
 
-# REPAIR
-# Only new and resized cells move in legalization, so the rest of the
-# routing stays as it is. A setup margin covers the change from this
-# session's parasitics to the extraction of the new routes (bank-s9 missed
-# by 0.3 ps at an output after an ECO without one).
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
 # The ready inputs keep their paths free of hold buffers, since the hold
 # buffers that repair put behind the select gates cost the ready path 40 ps
 # (bank-s7) while the register side of those gates had slack to spare.
