@@ -359,3 +359,84 @@ build folder keeps. Bank-s9's views were not used by any top run.
 
 .. image:: pictures/bank_final_s9.png
    :width: 400
+
+Runs bank-s10 and bank-s10b: the ready window and the scan input budget
+------------------------------------------------------------------------
+
+Bank-s9 left two faults, both around the port budgets. The scan input
+``scan_in[8]`` needed 240 ps from its pin to the first flop of its chain,
+across the bank, against the 212 ps that the budget of 670 ps left. The
+budget had rested on an estimate of 100 ps, so it was split again from the
+measured figure: 600 ps outside, 282 ps inside (commit 17b995e, see the
+port budgets). The ready registers stood up to 56 ps after the mean. A
+probe of bank-s9's final database showed that every one of them had room
+for both sides, with its setup slack plus its distance to the skew limit at
+least 5.8 ps, but the tree stage had sized the delay buffers in steps of
+about 8 ps on estimated wires::
+
+    group u_buffer1.count[*]         skew  37.3.. 38.6 slack    4.9..  13.8  slack+skewroom min   11.8
+    group u_buffer1.g_copy[*].copy[*] skew  40.1.. 54.3 slack   11.0..  37.3  slack+skewroom min    5.8
+
+The ECO therefore sizes each delay buffer again on the extracted wires,
+among fourteen sizes and flavors, for the ready registers' setup, their
+launch side (the return copies drive ``rdN_data``) and the skew limit.
+
+- Bank-s10 (commit 17b995e) sized them before the ECO's setup repair, to
+  the first size inside the window with 3 ps to spare. Port skew passed
+  (43.5 ps), the scan input and the aligner paths passed, and setup missed
+  by 3.5 ps on one leaf, whose registers then had 11 ps of skew to spare.
+- Bank-s10b (commit 4184f53) sizes them after setup repair, each to the
+  widest margin, and repairs setup once more. It ran the ECO again on
+  bank-s10's route. Setup misses by 2.3 ps on three return copies of one
+  leaf, sized to its fastest buffer with 10 ps to spare on the ECO's own
+  parasitics. The new routes of 2,395 nets took 12 ps of that.
+
+::
+
+    OPEN  slack        52 of 54 items passed
+            fail setup/func/SS: -0.002267 ns (at least 0), rd1_ready to u_buffer1.g_copy[7].copy[2]$_DFF_P_/D; 3 of 6472 endpoints miss, by 0.003394 ns in all
+    PASS  clocks       15 of 15 items passed
+    SIGNOFF OPEN ftb_bank (not signed off): 26 passed; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-s9 (s9c)
+     - bank-s10
+     - bank-s10b
+   * - Setup WNS, SS (ps)
+     - -27.9 (12 endpoints)
+     - -3.5 (8 endpoints)
+     - -2.3 (3 endpoints)
+   * - Hold WNS (ps)
+     - +7.2
+     - +8.6
+     - +8.6
+   * - Port skew (ps, limit 45.45)
+     - 56.4
+     - 43.5
+     - 42.9
+   * - Clock skew, latency (ps)
+     - 68, 294
+     - 60, 309
+     - 59, 309
+   * - Placed cells
+     - 16,868
+     - 17,204
+     - 17,211
+   * - Power (mW)
+     - 33.8
+     - 33.9
+     - 34.1
+
+The design targets check on bank-s10b's final database passes the SLVT share
+(8.9%) and fails the memory clock item: the memories lead their drivers by
+53 to 85 ps at SS and 35 to 43 ps at FF, against 30 ps. The ready path is
+now the bank's only setup miss. It can close in the ECO by splitting the
+leaf whose registers need opposite moves, or by a new ready budget if flat
+timing shows that the top delivers ``rdN_ready`` sooner than its 715 ps.
+The bank's views of these runs were not used by any top run.
+
+.. image:: pictures/bank_final_s10b.png
+   :width: 400

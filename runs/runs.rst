@@ -262,6 +262,28 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 2,415
      - bank_signoff.rst
+   * - bank-s10
+     - 17b995e
+     - bank
+     - sign-off, whole
+     - -3.5
+     - -12.6
+     - +8.6
+     - 0
+     - 0
+     - 2,443
+     - bank_signoff.rst
+   * - bank-s10b
+     - 4184f53
+     - bank
+     - sign-off, whole (ECO again on bank-s10's route)
+     - -2.3
+     - -3.4
+     - +8.6
+     - 0
+     - 0
+     - 2,450
+     - bank_signoff.rst
    * - top-r3
      - d97cdd0, f235d40, 962b63b
      - top
