@@ -430,13 +430,18 @@ launch side (the return copies drive ``rdN_data``) and the skew limit.
      - 33.9
      - 34.1
 
+On bank-s10b's final database the seven registers of that leaf stand 31.5
+to 31.9 ps after the mean, 13.7 ps inside the skew limit, with 45 ps or
+more of slack on their launch side. So a slower delay buffer would have
+closed them. The ECO judged the leaf on the routes from before its own
+changes, where the same buffer put the registers later, and the new
+routes moved them. A second sizing on the ECO's own extracted wires
+should settle it. It was not run.
+
 The design targets check on bank-s10b's final database passes the SLVT share
 (8.9%) and fails the memory clock item: the memories lead their drivers by
-53 to 85 ps at SS and 35 to 43 ps at FF, against 30 ps. The ready path is
-now the bank's only setup miss. It can close in the ECO by splitting the
-leaf whose registers need opposite moves, or by a new ready budget if flat
-timing shows that the top delivers ``rdN_ready`` sooner than its 715 ps.
-The bank's views of these runs were not used by any top run.
+53 to 85 ps at SS and 35 to 43 ps at FF, against 30 ps. The bank's views of
+these runs were not used by any top run.
 
 .. image:: pictures/bank_final_s10b.png
    :width: 400
