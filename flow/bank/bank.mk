@@ -13,7 +13,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BANK_RTL = $(patsubst $(CURDIR)/%,%,$(shell $(BANK_ORFS) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES: //'))
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-reports bank-views
-.PHONY: bank-cts bank-grt bank-route bank-eco bank-final bank-gds bank-cts-reports bank-final-reports
+.PHONY: bank-cts bank-grt bank-route bank-eco bank-ready bank-final bank-gds bank-cts-reports bank-final-reports
 .PHONY: bank-check bank-check-gpl bank-check-bad bank-check-flow bank-orfs-synth
 
 # SYNTHESIS
@@ -79,16 +79,23 @@ bank-route: bank-grt
 # routed again.
 bank-eco: bank-route
 	$(BANK_STAGE) $(BANK_BUILD)/8_eco.stamp $(BANK_BUILD)/8_eco.odb \
-	  $(BANK_BUILD)/8_route.stamp flow/bank/eco.tcl constraints/ftb_bank.sdc $(BANK_COMMON) -- \
+	  $(BANK_BUILD)/8_route.stamp flow/bank/eco.tcl flow/bank/ready_clocks.tcl constraints/ftb_bank.sdc $(BANK_COMMON) -- \
 	  $(BANK_OPENROAD) -log $(BANK_BUILD)/logs/8_eco.log flow/bank/eco.tcl
+
+# The ready clock delay buffers are sized once more on the ECO's own
+# extracted wires.
+bank-ready: bank-eco
+	$(BANK_STAGE) $(BANK_BUILD)/8_ready.stamp $(BANK_BUILD)/8_ready.odb \
+	  $(BANK_BUILD)/8_eco.stamp flow/bank/ready.tcl flow/bank/ready_clocks.tcl constraints/ftb_bank.sdc $(BANK_COMMON) -- \
+	  $(BANK_OPENROAD) -log $(BANK_BUILD)/logs/8_ready.log flow/bank/ready.tcl
 
 # FINAL DATABASE
 BANK_FINAL := $(BANK_BUILD)/final
 
-bank-final: bank-eco
+bank-final: bank-ready
 	@mkdir -p $(BANK_FINAL)
 	$(BANK_STAGE) $(BANK_FINAL)/ftb_bank.stamp $(BANK_FINAL)/ftb_bank.spef \
-	  $(BANK_BUILD)/8_eco.stamp flow/bank/final.tcl $(BANK_COMMON) -- \
+	  $(BANK_BUILD)/8_ready.stamp flow/bank/final.tcl $(BANK_COMMON) -- \
 	  $(BANK_OPENROAD) -log $(BANK_BUILD)/logs/9_final.log flow/bank/final.tcl
 	$(MAKE) --no-print-directory -f flow/bank/bank.mk bank-gds
 

@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 set_thread_count 8
 source flow/common/checks.tcl
 source flow/common/fanout_tree.tcl
+source flow/bank/ready_clocks.tcl
 
 set memory_view $platform/lib/NLDM/fakeram_256x128.lib
 read_kit_liberty [dict create slow $memory_view fast $memory_view]
@@ -80,78 +81,11 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # arrival for setup, and no more than 45 ps after it, the port skew limit.
 # The tree stage sized their delay buffers on estimated wires, and on the
 # extracted wires 46 of them stood up to 56 ps after the mean (bank-s9).
-# After setup repair, each delay buffer takes the size that leaves its
-# registers the widest margin to the nearer side of that window, setup on
-# both sides of the registers included, and setup is repaired once more.
-# Sized before repair, to the first size inside the window with 3 ps to
-# spare (bank-s10), they left one leaf 3.5 ps short of setup after the new
-# routes were extracted, with 11 ps of skew to spare.
-set skew_limit [expr {0.05 * 909.0}]
-set mean [mean_clock_arrival clk slow]
-# The latency of a register is taken midway between its early and late
-# arrival at the slow corner, as the constraints' mean is. The result is the
-# smallest margin over the registers, negative where the window is missed.
-proc window_margin {pins limit mean} {
-  set margin ""
-  foreach clock $pins {
-    set latency [dict get [::clock_arrival::at_vertex [lindex [$clock vertices] 0] rise] clk slow]
-    set sides [list [expr {$limit - ([sta::time_sta_ui $latency] - $mean)}]]
-    set inst [sta::sta_to_db_inst [$clock instance]]
-    foreach name {D QN} {
-      lappend sides [get_property [get_pins [$inst getName]/$name] slack_max]
-    }
-    foreach side $sides {
-      if {$margin eq "" || $side < $margin} {
-        set margin $side
-      }
-    }
-  }
-  return $margin
-}
-
-# Registers behind a delay buffer, through the further delay buffers of its
-# chain.
-proc delayed_registers {inst} {
-  set registers {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    if {[string match SDF* [[$load getMaster] getName]]} {
-      lappend registers $load
-    } elseif {[string match ready_clock_delay* [$load getName]]} {
-      lappend registers {*}[delayed_registers $load]
-    }
-  }
-  return $registers
-}
-
-set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
-  BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-  BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set resized 0
-foreach inst [$block getInsts] {
-  if {![string match ready_clock_delay* [$inst getName]]} continue
-  set pins [lmap reg [delayed_registers $inst] {get_pins [$reg getName]/CLK}]
-  if {![llength $pins]} continue
-  set original [[$inst getMaster] getName]
-  set best [list [window_margin $pins $skew_limit $mean] $original]
-  $inst setDoNotTouch 0
-  foreach size $sizes {
-    $inst swapMaster [[ord::get_db] findMaster $size]
-    set margin [window_margin $pins $skew_limit $mean]
-    if {$margin > [lindex $best 0] + 0.5} {
-      set best [list $margin $size]
-    }
-  }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-  $inst setDoNotTouch 1
-  if {[lindex $best 1] ne $original} {
-    incr resized
-  }
-  puts [format "eco: %s %s to %s, %d registers, margin %.1f ps" [$inst getName] $original [lindex $best 1] \
-    [llength $pins] [lindex $best 0]]
-}
-puts "eco: $resized ready clock delay buffers resized"
+# After setup repair each delay buffer is sized again, and setup is
+# repaired once more. Sized before repair, to the first size inside the
+# window with 3 ps to spare (bank-s10), they left one leaf 3.5 ps short of
+# setup after the new routes were extracted.
+puts "eco: [size_ready_clocks] ready clock delay buffers resized"
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
@@ -248,3 +182,8 @@ global_connect
 check_supply_pins
 
 write_db build/ftb_bank/8_eco.odb
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/ftb_bank/8_eco.spef

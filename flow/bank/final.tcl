@@ -2,7 +2,7 @@ source flow/common/kit.tcl
 set_thread_count 8
 source flow/common/checks.tcl
 
-read_db build/ftb_bank/8_eco.odb
+read_db build/ftb_bank/8_ready.odb
 
 # FILL
 # Plain fillers only, because decap cells placed after routing can break

@@ -1,0 +1,73 @@
+source flow/common/kit.tcl
+set_thread_count 8
+source flow/common/checks.tcl
+source flow/bank/ready_clocks.tcl
+
+set memory_view $platform/lib/NLDM/fakeram_256x128.lib
+read_kit_liberty [dict create slow $memory_view fast $memory_view]
+read_db build/ftb_bank/8_eco.odb
+apply_kit_settings
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints constraints/ftb_bank.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner build/ftb_bank/8_eco.spef
+}
+
+# READY REGISTER CLOCKS
+# The ECO sizes the ready clock delay buffers on the routes from before its
+# own changes, and the routes that it lays then move the registers. In
+# bank-s10b one leaf came out 2.3 ps short of setup with 13.7 ps of skew to
+# spare. The buffers are sized once more on the ECO's extracted wires, and
+# only their nets are routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set_routing_layers -signal M2-M6 -clock M4-M6
+global_route -start_incremental
+puts "ready: [size_ready_clocks] ready clock delay buffers resized"
+
+foreach inst [$block getInsts] {
+  if {[dict get $before [$inst getName]] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed {}
+foreach inst [$block getInsts] {
+  if {[dict get $before [$inst getName]] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $changed} {
+      lappend changed $net
+    }
+  }
+}
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ready: [llength $changed] nets to route again"
+
+# ROUTING
+global_route -end_incremental
+if {[llength $changed]} {
+  detailed_route -output_drc build/ftb_bank/reports/8_ready_drc.rpt -verbose 1
+  check_antennas
+}
+
+global_connect
+check_supply_pins
+
+write_db build/ftb_bank/8_ready.odb
