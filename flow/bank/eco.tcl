@@ -14,17 +14,21 @@ apply_kit_settings
 set_max_fanout 32 [current_design]
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_constraints constraints/ftb_bank.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-
 # PARASITICS
 # Extraction drops the router's patches from the database in memory, so
 # the routing stage extracts in its own session after writing the
-# database, and the ECO reads its file.
+# database, and the ECO reads its file. The parasitics come before the
+# constraints, which pick the register nearest the mean clock arrival as
+# the reference of every port delay. Picked on unloaded wires, it stood
+# 12.8 ps before the mean in bank-s10b, where a ready path read +10.8 ps
+# that the sign-off read at -2.2 ps.
 foreach corner {slow fast} {
   read_spef -corner $corner build/ftb_bank/8_route.spef
 }
+
+set ::clock_tree_built 1
+read_constraints constraints/ftb_bank.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -9,11 +9,12 @@ read_db build/ftb_bank/8_eco.odb
 apply_kit_settings
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_constraints constraints/ftb_bank.sdc
+# The parasitics come before the constraints, as in the ECO.
 foreach corner {slow fast} {
   read_spef -corner $corner build/ftb_bank/8_eco.spef
 }
+set ::clock_tree_built 1
+read_constraints constraints/ftb_bank.sdc
 
 # READY REGISTER CLOCKS
 # The ECO sizes the ready clock delay buffers on the routes from before its

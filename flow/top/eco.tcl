@@ -2,13 +2,15 @@ source flow/top/setup.tcl
 source flow/top/clock.tcl
 load_design $build/route/ftb_top.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_mode func
-
 # PARASITICS
+# The parasitics come before the constraints, which pick the register
+# nearest the mean clock arrival as the reference of every port delay.
+# Picked on unloaded wires, it stood 12.8 ps before the mean in the bank.
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route/ftb_top.spef
 }
+set ::clock_tree_built 1
+read_mode func
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts [format "top: route %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $corner \
