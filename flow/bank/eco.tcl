@@ -134,10 +134,13 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # CHANGED NETS
+# The ready clock delay buffers count as changed even where they end on
+# their first size, since the swaps leave their pins off their wires.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      && ![string match ready_clock_delay* $name]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $changed} {

@@ -44,9 +44,12 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # CHANGED NETS
+# Every delay buffer was swapped through the sizes, which leaves its pins
+# off its wires even where it ends on its first size (bank-s10d: 23 open
+# clock nets), so the nets of all of them are routed again.
 set changed {}
 foreach inst [$block getInsts] {
-  if {[dict get $before [$inst getName]] eq [[$inst getMaster] getName]} continue
+  if {[dict get $before [$inst getName]] eq [[$inst getMaster] getName] && ![string match ready_clock_delay* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $changed} {
