@@ -445,3 +445,38 @@ these runs were not used by any top run.
 
 .. image:: pictures/bank_final_s10b.png
    :width: 400
+
+Runs bank-s10c to bank-s10f: a second sizing on the ECO's own wires
+-------------------------------------------------------------------
+
+These runs went on from bank-s10's route, to close the last ready leaf.
+
+- Bank-s10c (commit 579da83) added a stage after the ECO that sizes the
+  ready clock delay buffers once more on the ECO's extracted wires. It kept
+  every size, and was not signed off.
+- A probe then found why the ECO and the sign-off disagreed. Both the ECO
+  and the new stage read the constraints before the parasitics, so the
+  register that the constraints take as the reference of every port delay
+  was picked on unloaded wires. It stood 12.8 ps before the mean::
+
+      sdc_first  ref u_buffer0.g_stage[0].low[0]  latency 296.6 mean 309.4 diff -12.8  slack 10.8
+      spef_first ref u_buffer1.g_store[1].entry[68] latency 309.4 mean 309.4 diff -0.0  slack -2.2
+
+  The ECO stages of both levels now read the parasitics first (commit
+  e7fa232).
+- Bank-s10d signed off with 23 open clock nets. The new stage had swapped
+  every delay buffer through the sizes and back to its first size, which
+  leaves the buffer's pins off its wires, and routed none of them again.
+  Both stages now route the nets of every delay buffer again (commit
+  023e262).
+- Bank-s10e stopped in that routing on a pin without an access point
+  (DRT-1231). The new stage now routes every signal net again in that
+  case, as the ECO does.
+- Bank-s10f (commit 58a2c29) routed every signal net
+  again after the ECO. Port skew, routing, LVS and the ready paths passed,
+  and setup missed by 8.1 ps on five aligner paths
+  (``u_xbar.capture1_shift[0]`` to ``u_buffer1.g_stage[0].low[13]``), which
+  the whole new route lengthened with no repair after it.
+
+Bank-s10b remains the best bank, at -2.3 ps. The views of these runs were
+not used by any top run.

@@ -284,6 +284,17 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 2,450
      - bank_signoff.rst
+   * - bank-s10f
+     - 58a2c29
+     - bank
+     - sign-off, whole (ECO again, ready stage, whole route again)
+     - -8.1
+     - -23.1
+     - +7.4
+     - 0
+     - 0
+     - 2,438
+     - bank_signoff.rst
    * - top-r3
      - d97cdd0, f235d40, 962b63b
      - top

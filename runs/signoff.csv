@@ -4,16 +4,16 @@ ftb_bank,bench_credit_latency_cycles,4
 ftb_bank,bench_read_gbps,281.6
 ftb_bank,bench_read_latency_cycles,6
 ftb_bank,bench_write_gbps,140.8
-ftb_bank,cell_area_um2,2450.37
+ftb_bank,cell_area_um2,2437.7
 ftb_bank,core_area_um2,14049.3
 ftb_bank,die_area_um2,14113.4
 ftb_bank,excepted_endpoints,0
 ftb_bank,exceptions,4
-ftb_bank,hold_slack_ns,0.008605
+ftb_bank,hold_slack_ns,0.007395
 ftb_bank,period_ns,0.909
-ftb_bank,power_mw,34.0798
-ftb_bank,setup_slack_ns,-0.002267
+ftb_bank,power_mw,33.9296
+ftb_bank,setup_slack_ns,-0.008125
 ftb_bank,synth_cells,14352
 ftb_bank,timed_endpoints,23255
-ftb_bank,wire_length_um,165626
+ftb_bank,wire_length_um,165249
 ftb_top,synth_cells,16516

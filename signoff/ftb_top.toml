@@ -5,11 +5,12 @@ patience = 4
 [vars]
 bank_views = "build/ftb_bank/views"
 bank_final = "build/ftb_bank/final"
+top_final = "build/ftb_top/final"
 
 [files]
 synth = "build/ftb_top/synth/ftb_top.v"
-odb = "build/ftb_top/final/ftb_top.odb"
-gds = "build/ftb_top/final/ftb_top.gds"
+odb = "$top_final/ftb_top.odb"
+gds = "$top_final/ftb_top.gds"
 
 [[macro]]
 name = "ftb_bank"
