@@ -306,3 +306,14 @@ exists. Area is standard-cell area without taps and macros.
      - 3,891
      - 3,348
      - top_backend.rst
+   * - top-r4
+     - 830174a, 3bf996b, bc1590a
+     - top
+     - detailed route; sign-off with DRC of the route without the ECO (ff79794)
+     - -275.5 (-481.0 at outputs)
+     - -56,250
+     - -44.4
+     - 221
+     - 1,342
+     - 3,374
+     - top_backend.rst

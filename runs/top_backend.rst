@@ -516,3 +516,174 @@ its misses come from the top's unrepaired wires and not from the split.
 
 .. image:: pictures/top_final_r3.png
    :width: 500
+
+Run top-r4: room at the anchor, bundled M9, the ECO in the chain
+----------------------------------------------------------------
+
+The whole top flow ran again on bank-s9's views (8 threads), with these
+changes from top-r3:
+
+- The request registers keep twice their width free beside them, and the
+  scoreboard's array halves stand 36 um apart (probes in the top's
+  floorplan notes). Commit 830174a.
+- Each VSS and VDD bump line has five 2 um M9 straps 4.5 um apart, and M8
+  is 2 um wide. On top-r3's layout with only the grid rebuilt, the VSS drop
+  went from 2.79% to 1.84%.
+- The bank's views give its mean register latency (269 ps at SS on
+  bank-s9), and the tree leads each bank pin by that, where it had used the
+  timing model's latest register (332 ps). Commit 3bf996b.
+- Write lane gate groups more than 20 ps ahead of the register mean get
+  delay buffers at the tree stage and, above 30 ps, in the ECO.
+- The ECO is back in the chain to GDS, and the route stops after the pass
+  numbered 8.
+- From global route on, the constraints time each scan port against its
+  own chain's clock (commit bc1590a). Synthesis, placement and the tree ran
+  on the constraints of commit 3bf996b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+     - Time
+   * - placement
+     - +0.2 after repair (-13.3 on reload)
+     - not read
+     - not run
+     - 22,988
+     - 282 s
+   * - clock tree, slow corner
+     - -47.1
+     - -21,737
+     - +3.3
+     - 27,619
+     - 1,215 s
+   * - clock tree, fast corner
+     - +97.2
+     - 0
+     - +10.6
+     - -
+     - -
+   * - global route, slow corner
+     - -574.2
+     - -244,459
+     - -28.3
+     - 27,619
+     - 833 s
+   * - detailed route, slow corner
+     - -513.4
+     - -172,937
+     - -43.6
+     - 27,619
+     - 5,327 s
+
+The tree balanced every tap to 672 ps at SS, against 737 ps in top-r3,
+because the bank pins now lead by the bank's mean and not its latest
+register. At the tree stage the worst paths were the read ports' heads
+(-47.8 ps), the write lane gates' enables and 950 ``rdN_data`` outputs at
+up to -42 ps, which now start from bank registers that stand with the top's
+mean rather than 48 ps ahead of it.
+
+Global route left 221 of overflow after 30 passes (318 in top-r3), 197 of
+it still in the 40 um square at the anchor. Detailed routing ran its nine
+passes in 89 minutes::
+
+    pass        0       1       2      3      4      5      6      7      8
+    top-r3  22,213  13,781  14,090  7,261  5,371  4,531  3,891      -      -
+    top-r4  22,880  11,571  11,526  4,572  2,972  2,123  1,855  1,560  1,342
+
+Of the 1,342 left, 1,062 lie in the square at x 0 to 40 um, y 120 to
+160 um. By type they are 460 shorts, 437 end-of-line keep-outs and 236
+spacing misses, mostly on M2 and M3. The room beside the request registers
+moved the global route's overflow but not the router's crowding there:
+the logic around them is still too dense for its pins.
+
+The ECO stage repaired slew and timing on the extracted route, put 1,175
+slew buffers on nets with loads over 300 ps and 15 delay buffers in front
+of the write lane gates, and then had 4,450 nets to route again. Its
+``global_route -end_incremental`` ran for more than two hours without
+finishing, and was stopped when the session ended, so top-r4 has no ECO
+database and no GDS from the flow. At the start of the ECO the extracted
+route read::
+
+    top: route slow setup WNS -513.4 ps TNS -172937.4 ps, hold WNS -43.6 ps
+    top: route fast setup WNS -307.1 ps TNS -5904.6 ps, hold WNS -33.7 ps
+
+Sign-off of the route without the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database went through the final stage's fill and checks and the
+flow's GDS recipe in a folder of its own, and the top's sign-off ran on it
+whole, DRC included, with ``-D top_final=build/top_r4_route/final`` (commit
+ff79794's configuration, 8 jobs). It reads bank-s9's views and sign-off.
+
+The command's verdict was ``SIGNOFF FAIL ftb_top (not signed off): 21
+passed; failed: ir, record; open: routing, drc, lvs, slack, clocks,
+electrical, levels``. The IR check failed only because its pending row still
+stood, and the record check because the top's figures are not recorded. The
+top's DRC ran for the first time. The deck read 297 of the die's 1,485
+windows, drawn by the command, and found 144 markers in five rules that
+stock blocks do not break::
+
+    fail rule/M4.S.2: 32 of 'Min. horizontal spacing between M4 : 40nm' at (12.09, 146.80) ...
+    fail rule/M5.S.2: 98 of 'Min. vertical spacing between M5 : 40nm' at (12.01, 141.78) ...
+    fail rule/M6.S.1: 4 of 'Min. vertical spacing between M6 : 32nm' at (121.33, 0.24) ...
+    fail rule/V4.S.1-2-3: 8 of 'Min. spacing between V4 : 33nm' at (12.01, 141.78) ...
+    fail rule/V5.S.1-2-3: 2 of 'Min. spacing between V5 : 33nm' at (11.80, 141.01) ...
+
+All but the four M6 markers lie in the square around the request registers,
+where the router's violations are. The M6 markers stand on the die's south
+edge at x 121.3 and 531.7 um, and their cause was not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-r3 (no DRC)
+     - top-r4, before the ECO
+   * - Setup WNS, SS (ps)
+     - -456.6 (1,390 endpoints)
+     - -275.5 (1,040 endpoints, ``rd0_ready`` to ``u_bank7``)
+   * - Output setup, SS (ps)
+     - -540.9
+     - -481.0 (``scan_out[87]``)
+   * - Hold WNS (ps)
+     - -29.3
+     - -44.4 at SS, -34.1 at FF
+   * - Shift
+     - removal -130.5 ps
+     - passes
+   * - Slew misses at SS
+     - 1,360 (worst 1.47 ns)
+     - 1,262 (worst 1.28 ns)
+   * - LVS shorts
+     - 101
+     - 49
+   * - Static drop, VDD and VSS
+     - within, 2.79%
+     - 1.24%, 1.74% (limit 2.2%)
+   * - Port skew (ps, limit 45.45)
+     - 47.1
+     - 50.6 (61 write retiming flops)
+   * - Crossings, constrained, exceptions
+     - fail
+     - pass
+
+The wider M9 and M8 brought both rails within the drop limit, and the
+constraints of commit bc1590a passed the crossing, bound and exception
+checks on this netlist. The worst setup path runs from ``rd0_ready``
+through the column buffer to bank 7, where the routed wire reads 1.3 ns of
+slew. Without the ECO the write lane groups stand up to 51 ps ahead of the
+mean. Flat timing, the scan shift simulation and the design targets check
+were not run on top-r4.
+
+.. image:: pictures/top_route_r4.png
+   :width: 500
+
+The next pass must give the request logic room by a density limit over the
+anchor, not by the registers' spacing alone, and must bound the ECO's
+incremental global route, for example by routing the ECO's nets with the
+detailed router's own guides.

@@ -9,16 +9,20 @@ built in ASAP7 at 1.1 GHz (909 ps) as eight instances of one hardened bank
 partition (`ftb_bank`, four 256x128 SRAMs each, 32 in all) around a top level
 (`ftb_top`), with memory BIST and scan.
 
-<img src="runs/pictures/bank_final_s9.png" width="300" alt="routed bank partition">
+<img src="runs/pictures/bank_final_s10b.png" width="300" alt="routed bank partition">
 
-The routed bank partition (run bank-s9): the four memories in two facing
+The routed bank partition (run bank-s10b): the four memories in two facing
 pairs along the north edge, the return buffers and crossbar in the south
 part, clock gates in red.
 
-**Status: not signed off.** No level has reached SIGNOFF PASS. The bank has
-reached GDS and whole sign-off runs, with its slack and port skew open. The
-top has reached GDS on the views of bank-s8 (run top-r3) and a sign-off run
-of every check but DRC, with its routing, timing and several other items
+**Status: not signed off.** No level has reached SIGNOFF PASS. The bank's
+sign-off is OPEN: every check passes except setup, which the committed flow
+misses by 8.1 ps on five aligner paths (run bank-s10f) and the run before its
+last stage by 2.3 ps on three registers behind `rdN_ready` (run bank-s10b).
+The miss stands on the pending list. The
+top has reached GDS on the views of bank-s9 (run top-r4) and a whole sign-off
+run, DRC included, of its routed database before the ECO, whose incremental
+global route did not finish. Its routing, timing and several other items are
 open. The open items are listed below and in `signoff/pending`. The RTL is
 frozen (see the end of this file).
 
@@ -26,31 +30,33 @@ frozen (see the end of this file).
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Write throughput | 140 GB/s | 140.8 GB/s | bench `+test=workload`, bank-s9 (2f1fa11) |
-| Read throughput | 280 GB/s | 281.6 GB/s | bench `+test=workload`, bank-s9 (2f1fa11) |
-| Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, bank-s9 (2f1fa11) |
-| Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, bank-s9 (2f1fa11) |
-| BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, bank-s9 (2f1fa11) |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% | bank-s9 (2f1fa11) |
-| Coverage | 90% lines and branches | 98.9% lines, 98.8% branches | bank-s9 (2f1fa11) |
-| Bank setup slack, SS, `func` and `bist` | 0 | -27.9 ps (a scan input into its first flop, 12 endpoints); the `rdN_ready` paths meet (-37.2 ps in bank-s8) | bank-s9 (2f1fa11) |
-| Bank hold slack, all corners | 0 | +7.2 ps | bank-s9 (2f1fa11) |
-| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s9 (2f1fa11) |
-| Bank clock tree | slew 60 ps, port registers within 45 ps of the mean | skew 68 ps, latency 294 ps, slew 41 ps; port skew 56.4 ps (the ready registers) | bank-s9 (2f1fa11) |
-| Bank memory clock lead | 0 to 30 ps | up to 41 to 88 ps at SS, and up to 1.4 ps late at FF | design targets check on bank-s9 (2f1fa11) |
-| Bank static IR drop | 0.8% | 0.28% | bank-s9 (2f1fa11) |
-| Bank utilization | 54% at RTL freeze | 57.5% routed | bank-s9 (2f1fa11) |
+| Write throughput | 140 GB/s | 140.8 GB/s | bench `+test=workload`, bank-s10f (58a2c29) |
+| Read throughput | 280 GB/s | 281.6 GB/s | bench `+test=workload`, bank-s10f (58a2c29) |
+| Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, bank-s10f (58a2c29) |
+| Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, bank-s10f (58a2c29) |
+| BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, bank-s10f (58a2c29) |
+| Mutants caught | 85% of 30, 70% of 20 | bank 96.7% and 90%, top 100% and 100% | bank-s10f (58a2c29), top-r4 sign-off |
+| Coverage | 90% lines and branches | 98.9% lines, 98.8% branches | bank-s10f (58a2c29) |
+| Bank setup slack, SS, `func` and `bist` | 0 | -8.1 ps (5 aligner paths); -2.3 ps (3 ready registers) in bank-s10b | bank-s10f (58a2c29), bank-s10b (4184f53) |
+| Bank hold slack, all corners | 0 | +7.4 ps | bank-s10f (58a2c29) |
+| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s10f (58a2c29) |
+| Bank clock tree | slew 60 ps, port registers within 45 ps of the mean | port skew within the limit (42.9 ps in bank-s10b); skew 59 ps, latency 309 ps in bank-s10b | bank-s10f, bank-s10b |
+| Bank memory clock lead | 0 to 30 ps | 53 to 85 ps at SS, 35 to 43 ps at FF | design targets check on bank-s10b (4184f53) |
+| Bank static IR drop | 0.8% | 0.28% | bank-s10b (4184f53) |
+| Bank utilization | 54% at RTL freeze | 57.8% routed | bank-s10b (4184f53) |
 | Bank placed setup slack, ideal clock | about -45 ps | -15.9 ps | bank-p5 (0168859) |
-| Top placed setup slack, ideal clock | about -45 ps | -75.9 ps (`scan_out[85]`) | top-r3 (d97cdd0) |
-| Top setup slack after the clock tree | 0 | -93.4 ps; hold -24.6 ps at SS, +0.4 ps at FF | top-r3 (d97cdd0) |
-| Top global route | no overflow | 318 after 30 passes, at the request registers | top-r3 (d97cdd0) |
-| Top detailed route | no violations | 3,891 after seven passes, 3,608 of them at the request registers | top-r3 (f235d40) |
-| Top setup and hold slack, sign-off | 0 | -456.6 ps setup at SS (1,390 endpoints), -540.9 ps at outputs, hold -29.3 ps; no ECO | top-r3 (962b63b), sign-off without DRC |
-| Flat timing, top and eight banks | 0 | `func` at SS: setup -544.5 ps (top to bank -515.4, bank to top -427.2), hold -29.3 ps | top-r3 with bank-s8, `make flat-timing` |
-| SLVT share | 28% of cells at most | bank 6.4%, top 4.1% | design targets check, bank-s9, top-r3 |
+| Top placed setup slack, ideal clock | about -45 ps | +0.2 ps after repair | top-r4 (830174a) |
+| Top setup slack after the clock tree | 0 | -47.1 ps; hold +3.3 ps at SS, +10.6 ps at FF | top-r4 (3bf996b) |
+| Top global route | no overflow | 221 after 30 passes, 197 of it at the request registers | top-r4 (bc1590a) |
+| Top detailed route | no violations | 1,342 after nine passes, 1,062 of them at the request registers | top-r4 (bc1590a) |
+| Top setup and hold slack, sign-off | 0 | -275.5 ps setup at SS (1,040 endpoints), -481.0 ps at outputs, hold -44.4 ps; shift passes | top-r4 routed database without the ECO, sign-off with DRC |
+| Top port skew | 45 ps | 50.6 ps (61 write retiming flops) | top-r4, as above |
+| Top DRC and LVS | clean | 1,342 router violations; DRC 144 markers in 5 rules in the windows read; 49 LVS shorts | top-r4, as above |
+| Flat timing, top and eight banks | 0 | `func` at SS: setup -544.5 ps (top to bank -515.4, bank to top -427.2), hold -29.3 ps; not run on top-r4 | top-r3 with bank-s8, `make flat-timing` |
+| SLVT share | 28% of cells at most | bank 8.9%, top 3.4% | design targets check on bank-s10b; top-r4 route stage |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
-| Top static IR drop | 2.2% | VSS 2.79%, VDD within | top-r3 (962b63b) |
-| Placed cells | about 191,000 | about 165,500 (8 x 17,266 bank + 27,338 top) | bank-s8, top-r3 |
+| Top static IR drop | 2.2% | VDD 1.24%, VSS 1.74% | top-r4, as above |
+| Placed cells | about 191,000 | about 165,300 (8 x 17,211 bank + 27,619 top) | bank-s10b, top-r4 |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
 and are estimates. `runs/runs.rst` lists every run and its record.
@@ -79,7 +85,7 @@ Other targets:
 | `make model` | Murphi models of the row protocol and the issue pipeline (outside CI) |
 | `make bank-final bank-views` | bank partition to GDS and its timing views |
 | `make top-place`, `top-cts`, `top-grt` | top level through placement, clock tree and global route |
-| `make top-final` | top level to GDS (global route stops above 1,000 of overflow; the ECO, `make top-eco`, is outside the chain in this pass) |
+| `make top-final` | top level to GDS through its ECO (global route stops above 1,000 of overflow) |
 | `make signoff` | every level to GDS, each level's sign-off run, then the own checks on the final databases |
 | `make reset-xcheck`, `flat-timing`, `design-targets` | the project's own checks |
 | `make scan-sim-bank`, `scan-sim-top` | scan shift simulation through every chain |
@@ -105,37 +111,37 @@ made again from the committed files.
 
 ## Open items
 
-- Top routing. Detailed routing left 3,891 violations (101 shorts in the
-  LVS check), 3,608 of them in one 40 um square around the 108 request
-  registers, which the floorplan packs around one point of the west strip
-  (run top-r3). That logic needs more room while its request-to-ready
-  paths stay short.
-- Top timing (run top-r3, no ECO): -456.6 ps of setup at SS, -540.9 ps at
-  outputs, hold -29.3 ps, and 1,360 pins over the slew limit, mostly on nets
-  that the router sent round the request registers. The ECO stage exists
-  but is outside the chain to GDS while the route keeps its violations.
-  Flat timing across the top and the eight banks gives -544.5 ps in `func`
-  at SS.
-- Top clock: the top's registers are balanced to the banks' registers at
-  about 725 ps of insertion at SS, so the derates cost its port paths about
-  70 ps. Port skew is 47.1 ps against 45 ps.
-- Top static drop on VSS, 2.79% against 2.2%.
-- Top constraints: 70 clock domain crossings have no entry in the sign-off
-  configuration, scan paths between `clk` and `pclk` have no bound in
-  `func`, and four false paths match nothing. The top's DRC has not been run.
-- Bank setup, -27.9 ps at SS on a scan input into its first flop, and the
-  ready registers' port skew, 56.4 ps against 45 ps (bank-s9). The
-  `rdN_ready` paths now meet setup and hold, but only with their registers
-  clocked past the port skew limit, so the ready path must become about
-  10 ps shorter.
-- Memory clocks lead their drivers by up to 41 to 88 ps at SS against the
-  plan's 30 ps, and two are up to 1.4 ps late at FF (bank-s9).
-- The bank outline for 54% utilization (below) is not yet built.
+- Top routing. Detailed routing left 1,342 violations (49 shorts in the
+  LVS check), 1,062 of them in the 40 um square around the 108 request
+  registers (run top-r4, 3,891 in top-r3). More room beside the registers
+  moved the global route's overflow but not the router's crowding: the
+  logic around them needs a density limit over the anchor.
+- Top ECO. Its incremental global route of 4,450 nets ran more than two
+  hours without finishing (top-r4), so the top has no ECO database, and the
+  sign-off ran on the route before it.
+- Top timing on that route: -275.5 ps of setup at SS, -481.0 ps at outputs,
+  hold -44.4 ps, and 1,262 pins over the slew limit, on nets detoured round
+  the request registers. Port skew is 50.6 ps against 45 ps. Flat timing,
+  the scan shift simulation and the design targets check were not run on
+  top-r4. Flat timing of top-r3 gave -544.5 ps in `func` at SS.
+- Top DRC: 144 markers in five rules in the windows that the deck read,
+  nearly all at the request registers, and four M6 spacing markers on the
+  south edge whose cause was not read.
+- Bank setup: the committed flow misses by 8.1 ps on five aligner paths
+  after its ready stage routed every net again (bank-s10f). Before that
+  stage, bank-s10b missed by 2.3 ps on three ready registers.
+- Memory clocks lead their drivers by 53 to 85 ps at SS and 35 to 43 ps at
+  FF against the plan's 30 ps (bank-s10b).
+- Three bank mutants survive at the top's ports (a check flag's reset
+  value, a pass flag kept during a run, and a memory enable while idle).
+  Two of them show at the bank's own ports, which no bench drives alone.
+- The bank outline for 54% utilization (below) is not yet built, and the
+  top was not rebuilt on the committed bank flow.
 
 ## RTL freeze
 
 The RTL is frozen at commit 0168859, its last change, on which every run
-since bank-p5 was made (bank-s7 to bank-s9, top-r1 to top-r3). From here
+since bank-p5 was made (bank-s7 to bank-s10f, top-r1 to top-r4). From here
 on an RTL change needs a reason from a report, a review finding or a
 failing test.
 
