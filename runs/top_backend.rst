@@ -605,7 +605,7 @@ The ECO stage repaired slew and timing on the extracted route, put 1,175
 slew buffers on nets with loads over 300 ps and 15 delay buffers in front
 of the write lane gates, and then had 4,450 nets to route again. Its
 ``global_route -end_incremental`` ran for more than two hours without
-finishing, and was stopped when the session ended, so top-r4 has no ECO
+finishing, and was stopped then, so top-r4 has no ECO
 database and no GDS from the flow. At the start of the ECO the extracted
 route read::
 
