@@ -28,8 +28,8 @@ bank's M5 pins then fall on the top's M5 tracks. Up the die they stand on the
      - Rule
      - Value (um)
    * - West strip
-     - 80 bank steps of 0.432 um
-     - 34.56
+     - 100 bank steps of 0.432 um
+     - 43.2
    * - Column step
      - largest multiple of 0.432 not above the bank width plus 12
      - 130.464
@@ -38,7 +38,7 @@ bank's M5 pins then fall on the top's M5 tracks. Up the die they stand on the
      - 11.664
    * - Die width
      - west strip, three column steps and one bank width
-     - 544.752
+     - 553.392
    * - Core margin, south and north
      - one row, so the outer rails keep their vias
      - 0.27
@@ -58,7 +58,7 @@ bank's M5 pins then fall on the top's M5 tracks. Up the die they stand on the
      - margins, south strip, row step, bank height and north strip
      - 265.14
 
-The die is 144,435 um2, of which the banks take 112,907 um2 (78.2%). The east
+The die is 146,726 um2, of which the banks take 112,907 um2 (77.0%). The east
 edge carries no ports, so the east column of banks ends at the die's edge.
 
 The west strip holds most of the top's logic. It was first 5.2 um wide, with
@@ -72,6 +72,17 @@ density 0.45) raised the wire length and the overflow to 705,000 and cost
 banks and so has no 12 um limit, gives that logic every layer from M2 to M7
 next to the sequencer pins, and the overflow fell to 196,000 with the die
 29 um wider.
+
+At 34.6 um the 40 um of the strip around the request registers held 1,014
+repair buffers at up to 70% density and 1,120 of the router's 1,383
+violations (top-r5). Widened to 43.2 um, with the repeater chains described
+below, global routing left no overflow (top-r6), where top-r5 had left 293.
+A probe with the wider strip but without the chains also ended with none.
+The placer still fills the cells around the request registers to about
+60%, so we read the gain as the tracks that the wider strip adds. A partial
+placement blockage of 50% over those 40 um did thin them to about 30%, but
+pushed the request logic away and left -171.6 ps of setup after
+placement's repair, against -6.2 ps without it, and was dropped.
 
 Routing layers
 --------------
@@ -193,9 +204,25 @@ it.
   same cycle.
 - Each reset synchronizer stands at its reset pin, since the pin's input
   delay and the bound on the release leave about 400 ps for the wire.
-- Each ``rdN_ready`` reaches both banks of a column through one BUFx12f
-  under the south bank's pin, which drives that pin and, straight up over
-  the bank, the north bank's pin.
+- Each ``rdN_ready`` reaches the south banks through one BUFx12f under each
+  bank's pin, and the north banks through a BUFx12f trunk where the central
+  vertical channel meets the center channel, which drives one BUFx12f under
+  each north bank's pin. Every leg then runs where repeaters can stand. Up
+  to top-r5 one buffer a column drove both banks, straight up over the
+  south bank, and flat timing read 260 ps from it to the north bank's input
+  buffer.
+- Each of the 45 bank inputs that every bank shares (the write and read
+  commands, ``rst`` and ``bist_start``) gets two chains of BUFx12f
+  repeaters, one along the center channel to the north banks and one down
+  the west strip (two repeaters) and along the south strip to the south
+  banks. Each chain's repeater stands under its bank's command pins, at the
+  bank's west end, and drives them and the next repeater. In top-r5 repair
+  strung weak buffers on these nets, with slews up to 250 ps, and the
+  farthest command pin was reached 798 ps after its register's clock.
+- Each bit of the north banks' read data gets a BUFx6f beside its bank
+  pin, which drives the 130 um of M7 over the south bank to the output
+  port buffer. In top-r5 repair left a BUFx2 on that wire, whose 337 ps of
+  slew put the read data outputs 192 ps late.
 
 After global placement the scan enable tree is built the same way. Every 16
 neighbouring scan enable pins in a 30 um bin get a buffer at their centre,

@@ -235,3 +235,59 @@ instead of through clock gates enabled by ``rdN_ready``, or the plan must
 give this port more time. We estimate the select at about 150 ps from the
 pin for 256 flops a port (a buffer tree of three levels and one select),
 within the 167 ps that the bank keeps.
+
+Flat timing against the budgets
+-------------------------------
+
+Flat timing of top-r5 with bank-s11 (``make flat-timing FLAT_RUN=r5``) and
+the top's own sign-off of top-r5 split the worst paths across the boundary
+as follows, at SS in ``func``. Times count from the mean clock arrival at
+the top's registers, as the port delays do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top's part, budget (ps)
+     - Top's part, measured (ps)
+     - Bank's part, kept (ps)
+     - Bank's part, measured (ps)
+   * - ``rd1_ready`` into bank 7's return buffer
+     - 265 after the die's 450
+     - 506 after the die's 450
+     - 167
+     - 122 (99 and the setup), with the bank's register 70 ps ahead of
+       the top's mean
+   * - ``rq0_shift`` from its head register to bank 3
+     - 410
+     - 807
+     - 312
+     - 218 (the bank's own sign-off leaves 94 ps)
+   * - ``rd1_data`` from bank 4 to the die pin
+     - 105 before the die's 450
+     - 384 before the die's 450
+     - 247
+     - 203 (the bank's own sign-off leaves 11 ps)
+
+Every miss lies in the top's part, and every bank part is within what the
+bank keeps. The top's parts were long because repair strung weak buffers on
+the long wires (a BUFx2 with 337 ps of slew on the read data, five buffers
+with up to 250 ps on the command) and because one buffer a column drove
+``rdN_ready`` over the south bank. We therefore keep the budgets and change
+the top: the commands get repeater chains along the channels, ``rdN_ready``
+reaches the north banks along the center channel, and each north read data
+bit gets a strong driver beside its bank pin (top-r6). Moving time to the
+top would not help, since the bank has no more than 94 ps to give on the
+commands and 11 ps on the read data.
+
+The bank's registers behind ``rdN_ready`` are clocked 70 ps ahead of the
+top's mean at SS in flat timing, where the top's tree stage had balanced
+the banks' mean to within 12 ps of its own (679 against 667 ps). From the
+two clock paths we read most of that as the 5% derate. The bank's clock and the top's registers'
+clock part at the root buffer, so a setup check takes 5% from about 600 ps
+of capture clock and adds 5% to as much launch clock. It is a matter of
+the top's tree and its insertion delay, not of the budgets. At FF the
+banks' mean came 37 ps after the top's (397 against 359 ps at the tree
+stage), because the top balances at SS only. We take that as the cause of
+the write data's hold miss at FF in flat timing (-9.6 ps), which was not
+traced further.

@@ -93,18 +93,104 @@ foreach buffer [lsort -integer -index 0 $buffers] {
 puts "top: [llength $buffers] port buffers placed, farthest [expr {$displacement / 1000.0}] um from its pin"
 
 # READ READY FANOUT
-# Each rdN_ready must reach both banks of every column in the cycle. One
-# strong buffer a column stands under the south bank's pin and drives it and,
-# straight up over that bank, the north bank's pin.
+# Each rdN_ready must reach all eight banks in the cycle. The south banks'
+# pins face the south strip and the north banks' pins the center channel, so
+# the port buffer drives a strong buffer under each south bank's pin and a
+# trunk buffer where the central vertical channel meets the center channel,
+# which drives a strong buffer under each north bank's pin. Every leg then
+# runs where repeaters can stand. In top-r5 one buffer a column drove both
+# banks, straight up over the south bank, and flat timing read 260 ps from
+# that buffer to the north bank's input buffer.
+set center_y [expr {([dict get $outline center_low] + [dict get $outline center_high]) / 2}]
 foreach port {rd0_ready rd1_ready} {
+  set north_buffers {}
   for {set c 0} {$c < 4} {incr c} {
-    set pin [[[$block findInst u_bank$c] findITerm $port] getBBox]
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
-      -load_pins [list u_bank$c/$port u_bank[expr {$c + 4}]/$port] \
-      -buffer_name ${port}_column$c -net_name ${port}_column$c]
-    place_near [sta::sta_to_db_inst $buffer] [$pin xMin] [$pin yMin]
+    foreach bank [list $c [expr {$c + 4}]] leg {column north} {
+      set pin [[[$block findInst u_bank$bank] findITerm $port] getBBox]
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list u_bank$bank/$port] \
+        -buffer_name ${port}_${leg}$c -net_name ${port}_${leg}$c]
+      place_near [sta::sta_to_db_inst $buffer] [$pin xMin] [$pin yMin]
+      if {$leg eq "north"} {
+        lappend north_buffers [get_pins [get_full_name $buffer]/A]
+      }
+    }
+  }
+  set trunk [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $north_buffers \
+    -buffer_name ${port}_trunk -net_name ${port}_trunk]
+  place_near [sta::sta_to_db_inst $trunk] [dict get $outline middle_x] $center_y
+}
+
+# COMMAND BROADCAST
+# Every bank takes the same commands, reset and BIST start, from the request
+# registers and the BIST controller at the west end of the center channel.
+# Each such net gets two chains of strong repeaters, one along the center
+# channel to the north banks and one down the west strip and along the south
+# strip to the south banks. A chain's repeater stands under its bank's
+# command pins, at the west end of the bank, and drives them and the next
+# repeater. In top-r5 repair strung weak buffers with slews up to 250 ps on
+# these nets, and the farthest command pin was reached 798 ps after its
+# register's clock, where the budget gives the top 410 ps.
+set south_y [expr {[lindex [dict get $outline origins] 0 1] / 2}]
+set strip_x [expr {$plan_west_strip / 2}]
+set commands {}
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getIoType] eq "INPUT" && [regexp {^(rst|bist_start|wr_valid|wr_subbank|wr_entry|rq[01]_)} [$mterm getName]]} {
+    lappend commands [$mterm getName]
   }
 }
+foreach port [lsort $commands] {
+  set net [[[$block findInst u_bank0] findITerm $port] getNet]
+  for {set bank 1} {$bank < 8} {incr bank} {
+    if {[[[$block findInst u_bank$bank] findITerm $port] getNet] ne $net} {
+      error "$port of u_bank$bank is not on the net of u_bank0's"
+    }
+  }
+  foreach chain {south center} first {0 4} {
+    set next {}
+    for {set bank [expr {$first + 3}]} {$bank >= $first} {incr bank -1} {
+      set pin [[[$block findInst u_bank$bank] findITerm $port] getBBox]
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
+        -load_pins [concat [get_pins u_bank$bank/$port] $next] \
+        -buffer_name command_$chain -net_name command_$chain]
+      place_near [sta::sta_to_db_inst $buffer] [$pin xMin] [$pin yMin] 16
+      set next [get_pins [get_full_name $buffer]/A]
+    }
+    if {$chain eq "south"} {
+      foreach y [list $south_y [expr {($south_y + $center_y) / 2}]] {
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $next \
+          -buffer_name command_west -net_name command_west]
+        place_near [sta::sta_to_db_inst $buffer] $strip_x $y 16
+        set next [get_pins [get_full_name $buffer]/A]
+      }
+    }
+  }
+}
+puts "top: [llength $commands] bank command nets given repeater chains"
+
+# NORTH READ DATA DRIVERS
+# A north bank's read data crosses the south bank of its column on M7, where
+# no repeater can stand. Each bit gets a strong driver beside the bank's pin,
+# so that the bank sees one small load and the unbuffered wire a strong
+# driver. In top-r5 repair left a BUFx2 on that wire, whose 337 ps slew put
+# the read data outputs 192 ps late.
+set drivers 0
+for {set bank 4} {$bank < 8} {incr bank} {
+  set inst [$block findInst u_bank$bank]
+  foreach port {rd0_data rd1_data} {
+    for {set bit 0} {$bit < 128} {incr bit} {
+      set iterm [$inst findITerm "$port\[$bit\]"]
+      set pin [$iterm getBBox]
+      set loads [lmap load [[$iterm getNet] getITerms] {
+        expr {[$load isInputSignal] ? [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] : [continue]}
+      }]
+      set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $loads \
+        -buffer_name ${port}_driver -net_name ${port}_driven]
+      place_near [sta::sta_to_db_inst $buffer] [$pin xMin] [$pin yMin]
+      incr drivers
+    }
+  }
+}
+puts "top: $drivers north read data drivers placed"
 
 # WRITE RETIMING FLOPS
 # Each flop stands as close as the taps and its neighbours allow to the bank

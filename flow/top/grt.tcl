@@ -29,21 +29,28 @@ set_global_routing_layer_adjustment M8 1.0
 # first pass to GDS goes on this way, where top-r2 had left 335 of overflow
 # at the request registers.
 estimate_parasitics -placement
-global_route \
+tee -variable output {global_route \
   -resistance_aware \
   -critical_nets_percentage 30 \
   -allow_congestion \
   -congestion_iterations 30 \
   -congestion_report_file $build/grt/congestion.rpt \
-  -verbose
-set overflow 0
-set handle [open $build/grt/congestion.rpt]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {overflow:(\d+)} $line -> count]} {
-    incr overflow $count
+  -verbose}
+
+# The total overflow is read from the router's final congestion table. The
+# report file is written only when some overflow is left.
+set overflow ""
+set final 0
+foreach line [split $output "\n"] {
+  if {[string match *GRT-0096* $line]} {
+    set final 1
+  } elseif {$final && [regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> count]} {
+    set overflow $count
   }
 }
-close $handle
+if {$overflow eq ""} {
+  error "no total overflow found in the global router's final congestion report"
+}
 puts "top: global route overflow $overflow"
 if {$overflow > 0} {
   write_db $build/grt/ftb_top_congested.odb

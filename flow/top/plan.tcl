@@ -11,7 +11,10 @@ set plan_m4_pitch 48
 set plan_m4_offset 12
 
 # STRIPS AND CHANNELS
-set plan_west_strip [expr {80 * $plan_bank_step}]
+# The west strip holds the scoreboard and the request logic. At 80 bank
+# steps (top-r5) the 40 um around the request registers held 1,014 repair
+# buffers at up to 70% density, and 1,120 of the 1,383 router violations.
+set plan_west_strip [expr {100 * $plan_bank_step}]
 set plan_south_strip [expr {37 * $plan_row_height}]
 set plan_north_strip [expr {19 * $plan_row_height}]
 set plan_channel_limit 12000
