@@ -12,42 +12,44 @@ port name.
 Outline
 -------
 
-We sized the outline from the synthesized netlist for 54% utilization, counted
-as sign-off counts it (cells, taps and macros over the core). The width of the
-plan's first outline is kept, so the column pitch of the top stays near 130 um
-and each channel between two memories keeps room for their 2 x 267 pins. The
-height follows from the area.
+We sized the first outline from the synthesized netlist for 54% utilization,
+counted as sign-off counts it (cells, taps and macros over the core). The
+width of the plan's first outline is kept, so the column pitch of the top
+stays near 130 um and each channel between two memories keeps room for their
+2 x 267 pins. The height follows from the area. At the RTL freeze the outline
+was set again from the area that the sign-off of bank-s9 measured.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
-     - Derivation
+     - First outline
+     - At RTL freeze
    * - Memories
+     - 5,617.9 um\ :sup:`2` (4 x 16.72 x 84 um)
      - 5,617.9 um\ :sup:`2`
-     - 4 x 16.72 x 84 um
-   * - Standard cells
-     - 2,006.9 um\ :sup:`2`
-     - 1,881.6 um\ :sup:`2` synthesized, less 82.0 um\ :sup:`2` of ABC
-       buffers that the flow removes, plus 207.2 um\ :sup:`2` for 2,842 scan
-       flops (SDFHx1 is 0.073 um\ :sup:`2` larger than DFFHQNx1)
+   * - Standard cells and taps
+     - 2,006.9 um\ :sup:`2`, synthesized, less ABC buffers, plus scan flops
+     - 2,460 um\ :sup:`2`, measured on the routed bank-s9
    * - Core for 54%
      - 14,120 um\ :sup:`2`
-     - 7,624.8 / 0.54
+     - 14,960 um\ :sup:`2`
    * - Width
+     - 118.8 um, 2,200 sites of 0.054 um
      - 118.8 um
-     - 2,200 sites of 0.054 um, the plan's 118 um rounded up
    * - Height
      - 118.8 um
-     - 14,120 / 118.8 = 118.9 um of core, plus one row at each edge, set to
-       the nearest multiple of 2.16 um
+     - 127.44 um
    * - Core
      - 118.8 x 118.26 um, 14,049 um\ :sup:`2`
-     - One 0.27 um row kept free at the south and north edges
-   * - Utilization
-     - 54.3% after floorplan, 55.8% placed
-     - Taps add 51 um\ :sup:`2`, port buffers and repair 157 um\ :sup:`2`
+     - 118.8 x 126.9 um, 15,076 um\ :sup:`2`
+   * - Utilization of the measured area
+     - 57.5%
+     - 53.6%
+
+Each height is the core height that the area needs, plus one row at each
+edge, set to the nearest multiple of 2.16 um. Runs up to bank-s11 and
+top-r6 use the first outline, later runs the one set at the freeze.
 
 The height is a multiple of 2.16 um because the memories end flush with the
 north edge. Their origin is then a multiple of 0.048 um, which keeps their M4
@@ -58,8 +60,9 @@ vias of a rail that lies on the die edge, which leaves that rail floating, and
 such a rail would also stick out of the bank by half its width. The memories
 still reach the north edge of the die.
 
-Against the plan's 118 x 126 um, the bank is 7.2 um lower. The clock pin at
-half height is then 59.4 um from the center channel in either row.
+Against the plan's 118 x 126 um, the bank set at the freeze is 1.44 um
+higher. The clock pin at half height is then 63.7 um from the center channel
+in either row.
 
 Memories
 --------

@@ -1,8 +1,10 @@
 # OUTLINE
 # The height is a multiple of 2.16 um, so that the macros, flush with the
 # north edge, keep their M4 pins on the M4 tracks and the rows fill the core.
+# At the RTL freeze the bank held 5,617.9 um2 of memories and 2,460 um2 of
+# cells and taps (bank-s9), which fill 54% of a 118.8 x 126.9 um core.
 set bank_width 118.8
-set bank_height 118.8
+set bank_height 127.44
 set macro_halo 2.0
 
 # The core keeps one row from the south and north edges, because pdngen
