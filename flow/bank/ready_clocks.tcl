@@ -6,6 +6,11 @@
 proc window_margin {pins limit mean} {
   set margin ""
   foreach clock $pins {
+    # The vertex reading below does not bring the arrivals up to date after a
+    # swap, and a property query does. Without it each size was judged with
+    # the arrival of the size tried before it, which left a ready register of
+    # bank-s12 1.1 ps over the port skew limit.
+    get_property $clock arrival_max_rise
     set latency [dict get [::clock_arrival::at_vertex [lindex [$clock vertices] 0] rise] clk slow]
     set sides [list [expr {$limit - ([sta::time_sta_ui $latency] - $mean)}]]
     set inst [sta::sta_to_db_inst [$clock instance]]
