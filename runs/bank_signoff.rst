@@ -550,3 +550,96 @@ spread shrinks. This was reasoned from the reports and not tried in a run.
 
 .. image:: pictures/bank_final_s11.png
    :width: 400
+
+Runs bank-s12 and bank-s12b: the outline set at the RTL freeze
+--------------------------------------------------------------
+
+Bank-s12 (commit ce7c45d) built the bank from its floorplan on the outline
+set at the freeze, 118.8 x 127.44 um, with no other change. The south part
+below the memories grew from 34.8 to 43.4 um. The whole sign-off run
+(7 jobs) failed on the port skew and on the figures record, which the new
+outline changes::
+
+    fail port_skew/func/SS/clk: 0.046554 ns (at most 0.04545), u_buffer0.g_copy[0].copy[2]$_DFF_P_/CLK at 0.327, mean 0.2805; 2 of 1044 port registers over
+
+The ready stage had given that register's clock delay buffer 7.8 ps of
+margin. Read again on the stage's own database and parasitics, its margin
+was -1.1 ps. The procedure that sizes the ready clock delay buffers read
+each register's latency from the timing graph's vertices, which a master
+swap does not bring up to date, and only then asked for the slacks, which
+do. Every size was therefore judged with the latency of the size tried
+before it. A probe of the four sizes in turn showed the lag, and a
+property query ahead of the vertex reading removed it::
+
+    BUFx8_ASAP7_75t_L margin -1.1   (before the fix: the previous size's latency)
+    BUFx8_ASAP7_75t_L margin 6.7    (after the fix, latency 319.2 ps)
+    BUFx8_ASAP7_75t_R margin -1.1   (latency 327.0 ps)
+
+Bank-s12b (commit be3bb1c) ran the ECO, ready, final and views stages
+again from bank-s12's route with the fix. Its whole sign-off run (4 jobs)
+passed every check but the figures record, which held bank-s11's outline.
+The run was repeated with ``--record`` (4 jobs), which wrote its figures::
+
+    SIGNOFF FAIL ftb_bank (not signed off): 27 passed; failed: record
+    SIGNOFF PASS ftb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-s11
+     - bank-s12
+     - bank-s12b
+   * - Outline (um)
+     - 118.8 x 118.8
+     - 118.8 x 127.44
+     - 118.8 x 127.44
+   * - Utilization, as sign-off counts it
+     - 57.7%
+     - 53.5%
+     - 53.5%
+   * - Setup WNS, SS (ps)
+     - +1.0
+     - +5.8
+     - +3.8
+   * - Hold WNS (ps)
+     - +7.7
+     - +6.0
+     - +7.1
+   * - Port skew (ps, limit 45.45)
+     - 44.5
+     - 46.6
+     - 42.1
+   * - Clock skew and latency at SS (ps)
+     - 60.7, 309.7
+     - 60.9, 280.5
+     - 56.4, 280.4
+   * - Static drop (limit 0.8%)
+     - 0.28%
+     - 0.27%
+     - 0.27%
+   * - Placed cells
+     - 17,094
+     - 16,698
+     - 16,696
+   * - Cell area (um2)
+     - 2,437.7
+     - 2,398.5
+     - 2,397.7
+
+The design targets check on bank-s12b's final database passes the SLVT
+share (4.3%) and fails the memory clock item. Memories 1 to 3 came nearer
+to their drivers than in bank-s11, and memory 0 went further ahead::
+
+    FAIL memory_clock     u_sram0.u_macro is clocked 140.0 ps before a driver, u_sram1.u_macro is clocked 50.5 ps before a driver,
+                          u_sram2.u_macro is clocked 53.4 ps before a driver, u_sram3.u_macro is clocked 71.8 ps before a driver
+
+At FF the leads are 80.2 to 88.3 ps for memory 0 and 9.2 to 29.0 ps for
+the others. The tree stage's second pass chose memory 0's tap 112 to 127
+ps ahead, where its first pass had chosen one 35 to 50 ps ahead. With the
+other taps in place, every nearer tap clocked memory 0 after one of its
+drivers at one corner, and the stage ranks that below any lead. The stage
+was not changed in this run.
+
+.. image:: pictures/bank_final_s12b.png
+   :width: 400
