@@ -9,9 +9,9 @@ built in ASAP7 at 1.1 GHz (909 ps) as eight instances of one hardened bank
 partition (`ftb_bank`, four 256x128 SRAMs each, 32 in all) around a top level
 (`ftb_top`), with memory BIST and scan.
 
-<img src="runs/pictures/bank_final_s11.png" width="300" alt="routed bank partition">
+<img src="runs/pictures/bank_final_s12b.png" width="300" alt="routed bank partition">
 
-The routed bank partition (run bank-s11): the four memories in two facing
+The routed bank partition (run bank-s12b): the four memories in two facing
 pairs along the north edge, the return buffers and crossbar in the south
 part, clock gates in red.
 
@@ -26,20 +26,20 @@ is frozen (see the end of this file).
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Write throughput | 140 GB/s | 140.8 GB/s | bench `+test=workload`, bank-s11 (c52886d) |
-| Read throughput | 280 GB/s | 281.6 GB/s | bench `+test=workload`, bank-s11 (c52886d) |
-| Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, bank-s11 (c52886d) |
-| Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, bank-s11 (c52886d) |
-| BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, bank-s11 (c52886d) |
-| Mutants caught | 85% of 30, 70% of 20 | bank 96.7% and 90%, top 100% and 100% | bank-s11 (c52886d), top-r5 sign-off |
-| Coverage | 90% lines and branches | 98.9% lines, 98.8% branches | bank-s11 (c52886d) |
-| Bank setup slack, SS, `func` and `bist` | 0 | +1.0 ps | bank-s11 (c52886d) |
-| Bank hold slack, all corners | 0 | +7.7 ps | bank-s11 (c52886d) |
-| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s11 (c52886d) |
-| Bank clock tree | slew 60 ps, port registers within 45 ps of the mean | port skew 44.5 ps; skew 60.7 ps, latency 309.7 ps at SS | bank-s11 (c52886d) |
-| Bank memory clock lead | 0 to 30 ps | 37.6 to 85.4 ps at SS, 13.6 to 43.1 ps at FF | design targets check on bank-s11 (c52886d) |
-| Bank static IR drop | 0.8% | 0.28% | bank-s11 (c52886d) |
-| Bank utilization | 54% at RTL freeze | 57.8% routed | bank-s10b (4184f53) |
+| Write throughput | 140 GB/s | 140.8 GB/s | bench `+test=workload`, bank-s12b (be3bb1c) |
+| Read throughput | 280 GB/s | 281.6 GB/s | bench `+test=workload`, bank-s12b (be3bb1c) |
+| Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, bank-s12b (be3bb1c) |
+| Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, bank-s12b (be3bb1c) |
+| BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, bank-s12b (be3bb1c) |
+| Mutants caught | 85% of 30, 70% of 20 | bank 96.7% and 90%, top 100% and 100% | bank-s12b (be3bb1c), top-r5 sign-off |
+| Coverage | 90% lines and branches | 98.9% lines, 98.8% branches | bank-s12b (be3bb1c) |
+| Bank setup slack, SS, `func` and `bist` | 0 | +3.8 ps | bank-s12b (be3bb1c) |
+| Bank hold slack, all corners | 0 | +7.1 ps | bank-s12b (be3bb1c) |
+| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s12b (be3bb1c) |
+| Bank clock tree | slew 60 ps, port registers within 45 ps of the mean | port skew 42.1 ps; skew 56.4 ps, latency 280.4 ps at SS | bank-s12b (be3bb1c) |
+| Bank memory clock lead | 0 to 30 ps | 36.9 to 140.0 ps at SS, 9.2 to 88.3 ps at FF (memory 0 the worst) | design targets check on bank-s12b (be3bb1c) |
+| Bank static IR drop | 0.8% | 0.27% | bank-s12b (be3bb1c) |
+| Bank utilization | 54% at RTL freeze | 53.5% routed, outline 118.8 x 127.44 um | bank-s12b (be3bb1c) |
 | Bank placed setup slack, ideal clock | about -45 ps | -15.9 ps | bank-p5 (0168859) |
 | Top placed setup slack, ideal clock | about -45 ps | 0 ps after repair | top-r5 (ab0bc9c) |
 | Top setup slack after the clock tree | 0 | -100.8 ps (TNS -1,284 ps); hold +8.4 ps at SS, +10.0 ps at FF | top-r5 (ab0bc9c) |
@@ -133,14 +133,13 @@ made again from the committed files.
 ## RTL freeze
 
 The RTL is frozen at commit 0168859, its last change, on which every run
-since bank-p5 was made (bank-s7 to bank-s11, top-r1 to top-r5). From here
+since bank-p5 was made (bank-s7 to bank-s12b, top-r1 to top-r7). From here
 on an RTL change needs a reason from a report, a review finding or a
 failing test.
 
 The bank's measured area at the freeze (sign-off of run bank-s9) is 5,617.9
-um2 of memories and 2,460 um2 of standard cells and taps, 57.5% of the
-current 118.8 x 118.26 um core. For 54% the core must hold 14,960 um2,
-which at the same width gives a bank outline of 118.8 x 127.44 um (core
-118.8 x 126.9 um, 53.6%). The outline is set at the next build of both
-levels. Every run recorded so far uses 118.8 x 118.8 um.
-
+um2 of memories and 2,460 um2 of standard cells and taps. For 54% the core
+must hold 14,960 um2, which at the bank's width gives an outline of 118.8 x
+127.44 um (core 118.8 x 126.9 um, 53.6%). Bank-s12b is built on it and
+reads 53.5% routed. Runs up to bank-s11 and top-r6 used the first outline
+of 118.8 x 118.8 um.
