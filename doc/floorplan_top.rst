@@ -9,8 +9,9 @@ layer sequencer the west edge, and APB and test the north edge.
 
 The floorplan script reads the bank outline from the bank's abstract and
 derives every size below from it, so the die follows the bank at each
-hand-off. The figures here are for the current abstract, a bank of 118.8 x
-118.8 um.
+hand-off. The figures here are for the first bank outline, 118.8 x 118.8
+um (top-r6). On the outline set at the RTL freeze, 118.8 x 127.44 um, the
+row step is 139.32 um and the die 553.392 x 282.420 um (top-r7).
 
 Die size
 --------

@@ -306,6 +306,28 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 2,438
      - bank_signoff.rst
+   * - bank-s12
+     - ce7c45d
+     - bank
+     - sign-off, whole: FAIL on port skew (46.6 ps) and the figures record
+     - +5.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,399
+     - bank_signoff.rst
+   * - bank-s12b
+     - be3bb1c
+     - bank
+     - sign-off, whole: SIGNOFF PASS
+     - +3.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 2,398
+     - bank_signoff.rst
    * - top-r3
      - d97cdd0, f235d40, 962b63b
      - top
@@ -338,4 +360,26 @@ exists. Area is standard-cell area without taps and macros.
      - 293
      - 2,406
      - 3,593
+     - top_backend.rst
+   * - top-r6
+     - 0655d07
+     - top
+     - GDS through the ECO; sign-off, whole, with DRC
+     - -173.7 (-139.8 at outputs)
+     - -1,012
+     - -26.3
+     - 0
+     - 3,510
+     - 3,646
+     - top_backend.rst
+   * - top-r7
+     - ce7c45d
+     - top
+     - global route; detailed route not finished in its session
+     - -80.8 at global route
+     - -2,693
+     - -22.6
+     - 0
+     - not run
+     - not read
      - top_backend.rst

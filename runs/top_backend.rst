@@ -890,3 +890,242 @@ which the top's own sign-off times only to the bank's pin. The worst hold
 at FF is the write data into bank 0, and in ``shift`` ``rst_n`` into the
 core reset synchronizer. The port budgets were not revised from these
 paths.
+
+Run top-r6: the west strip, repeater chains and north read data drivers
+-----------------------------------------------------------------------
+
+Top-r6 (commit 0655d07, 8 threads) was built on bank-s11's views, the
+same bank as top-r5, so that its figures compare with top-r5's. Its
+changes came from top-r5's reports and flat timing:
+
+- The west strip grew from 80 to 100 bank steps (34.56 to 43.2 um). In
+  top-r5 the 40 um of the strip around the request registers held 1,014
+  repair buffers at up to 70% density and 1,120 of the route stage's
+  1,383 violations.
+- Each of the 45 bank inputs that every bank shares got two chains of
+  BUFx12f repeaters, one along the center channel to the north banks and
+  one down the west strip and along the south strip to the south banks. In
+  top-r5 the farthest command pin was reached 798 ps after its register's
+  clock through five weak buffers with up to 250 ps of slew (the top's part
+  of that budget is 410 ps).
+- ``rdN_ready`` reaches the north banks through a trunk buffer at the
+  meeting of the central vertical channel and the center channel, and one
+  buffer under each north bank's pin, in place of one buffer a column that
+  drove both banks over the south bank. Flat timing of top-r5 read 260 ps
+  from that buffer to bank 7's input buffer.
+- Each of the 1,024 north read data bits gets a BUFx6f beside its bank
+  pin. In top-r5 a BUFx2 drove the 130 um over the south bank with 337 ps
+  of slew, and the read data outputs missed by 192 ps.
+- The global route stage reads its overflow from the router's own final
+  table, because the router writes no report file when no overflow is left.
+  The first global route of this run stopped on the missing file.
+
+Two probes went to global route beside it, on the same netlist and views.
+With the wider strip, the ready trunk and the data drivers but without
+the command chains, global route also left no overflow. With a partial
+placement blockage of 50% over the 40 um around the request registers as
+well, placement thinned them to about 30% but left -171.6 ps of setup
+after its repair, against -6.2 ps without, and the probe was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-r5
+     - top-r6
+   * - Die (um)
+     - 544.752 x 265.140
+     - 553.392 x 265.140
+   * - Placement, setup WNS after repair (ps)
+     - 0
+     - -44.2
+   * - Clock tree, slow corner, setup WNS and TNS (ps), hold WNS (ps)
+     - -100.8, -1,284, +8.4
+     - -103.2, -28,479, -48.6
+   * - Global route overflow
+     - 293
+     - 0
+   * - Global route, slow corner, setup WNS and TNS (ps)
+     - -357.1, -71,618
+     - -85.4, -4,557
+   * - Detailed route, violations after nine passes
+     - 1,383
+     - 4,387
+   * - Detailed route, slow corner on the ECO's reading (ps)
+     - -278.6, -96,891
+     - -122.1, -23,706
+   * - Route stage time
+     - 4,723 s
+     - 6,117 s
+   * - ECO
+     - -129.0 after setup repair, 5,197 s
+     - -7.4 after setup repair, hold -31.6 left, 4,958 s
+   * - Cells after the ECO
+     - 30,064
+     - 29,582
+
+Global routing left no overflow for the first time, and its setup reading
+improved from -357.1 to -85.4 ps. Detailed routing did not follow. Its
+violations fell more slowly than in top-r5 (5,034 against 1,807 after the
+seventh pass) and ended at 4,387, of which 4,085 lie in the 40 um square
+at x 0 to 40 um, y 120 to 160 um, around the request registers. That
+square holds about as many signal pins as in top-r5 (21,763 against
+22,567 in four 20 um squares) at 30 to 40% of cell area, so its trouble
+is not a want of global routing capacity. The cause was not found in
+this run.
+
+The ECO put 548 buffers in front of slow loads and 8 delay buffers in
+front of write lane gates, repaired slew (54 buffers), setup (-122.1 to
+-7.4 ps, 225 cells resized) and hold (530 buffers, stopping at -31.6 ps on
+``rd1_ready`` into ``u_tracker1.count``), and routed 2,755 nets again in
+nine passes, from 15,528 to 3,423 violations.
+
+The whole sign-off with DRC (8 jobs, ``--record``) ran on top-r6's GDS with
+bank-s11's sign-off, in 37 minutes::
+
+    SIGNOFF FAIL ftb_top (not signed off): 22 passed; failed: ir, clocks; open: routing, drc, lvs, slack, electrical
+
+The port skew and the VSS drop failed without a pending row, since both
+had passed in top-r5. Both now stand in the pending list. The slack check
+also fails in ``shift``, on the removal of ``rst_n`` at the reset
+synchronizer's clear pins (-96.7 ps at SS). Top-r5's sign-off had failed
+it too (-116.0 ps at SS, -80.1 ps at FF), and its record and pending row
+said wrongly that ``shift`` passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-r5
+     - top-r6
+   * - Setup WNS, SS (ps)
+     - -156.0 (137 endpoints)
+     - -173.7 (41 endpoints, ``u_credit.event_consumer[0]`` to ``u_credit.cr_count[6]``)
+   * - Output setup, SS (ps)
+     - -192.2 (475 endpoints)
+     - -139.8 (255 endpoints, bank 5's ``rd1_data``)
+   * - Setup at TT and FF (ps)
+     - -53.6 and -3.6
+     - -5.2 (outputs) and met
+   * - Hold WNS (ps)
+     - +0.8 at SS, -0.7 at FF
+     - -26.3 at SS, -7.6 at FF (``rd1_ready`` to ``u_tracker1.count[1]``)
+   * - Removal in ``shift`` (ps)
+     - -116.0 at SS
+     - -96.7 at SS (``rst_n`` to ``u_core_reset``)
+   * - Slew misses at SS
+     - 81 (worst 0.70 ns)
+     - 155 (worst 0.526 ns)
+   * - Port skew at SS (ps, limit 45.45)
+     - 40.5
+     - 58.2 (``u_core_regs.masks[14]``)
+   * - Static drop, VDD and VSS (limit 2.2%)
+     - 1.24%, 1.66%
+     - VDD within, VSS 2.47% at a north read data driver
+   * - Violations in the routing check
+     - 2,406
+     - 3,510
+   * - DRC markers in the windows read
+     - 166 in 9 rules (297 windows)
+     - 320 in 10 rules (303 windows)
+   * - LVS shorts
+     - 119
+     - 78
+   * - Scan shift simulation
+     - 88 chains pass
+     - 88 chains pass (496 shifts)
+
+The read data drivers did their part only where repair left them alone.
+On the worst output path repair had put a BUFx2 behind the BUFx6f
+driver, and that BUFx2 drove the 48 fF over the south bank with 321 ps of
+slew::
+
+    u_bank5/rd1_data[92] (ftb_bank)            0.5140   0.8552
+    rd1_data_driver4301/Y (BUFx6f_ASAP7_75t_R)  0.0246   0.8798
+    wire19649/Y (BUFx2_ASAP7_75t_L)             0.0723   0.9521   slew 0.3215
+    output2974/Y (BUFx2_ASAP7_75t_R)            0.2461   1.1982
+    rd1_data[732] (out)                                  -0.1398 slack
+
+The driver's net needs to be kept from repair. The worst setup path is new
+and inside the top: a full adder of the credit count drives 17 fF to the
+``cr_count`` registers at the west edge with 499 ps of slew. The VSS drop
+sits at the east end of the center channel, where the 1,024 BUFx6f
+drivers now stand, and the port skew miss is two configuration registers
+clocked 58 ps after the mean.
+
+The design targets check on top-r6's final database passes every item
+(SLVT 4.2%, widest channel 11.880 um, pin sides, 3,072 bus pins under their
+columns, 33.5% of M6 free over the banks, routing layers). Its clock note
+reads an insertion of 528.6 to 684.1 ps at SS.
+
+Flat timing of top-r6 with bank-s11 (``make flat-timing`` with
+``FLAT_RUN=r6_func``, ``r6_bist`` and ``r6_shift``, one mode a run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps), top-r5
+     - Setup (ps), top-r6
+     - Hold (ps), top-r5
+     - Hold (ps), top-r6
+   * - ``func`` and ``bist``, SS
+     - -266.4 (top to bank -266.4, bank to top -168.2)
+     - -173.7 (top to bank -88.1, bank to top -116.1)
+     - +24.9
+     - -4.0
+   * - ``func`` and ``bist``, FF
+     - -101.1
+     - +89.4
+     - -9.6
+     - -8.1 (126 endpoints, top to bank)
+   * - ``shift``, SS
+     - met
+     - met
+     - -91.9
+     - -74.4
+   * - ``shift``, FF
+     - met
+     - met
+     - -53.9
+     - -41.4
+
+The paths across the boundary improved most, as the repeater chains, the
+ready trunk and the data drivers intended: the worst path into a bank went
+from -266.4 to -88.1 ps at SS, and from -101.1 ps to met at FF.
+
+.. image:: pictures/top_final_r6.png
+   :width: 500
+
+Run top-r7: the top on the outline set at the freeze
+----------------------------------------------------
+
+Top-r7 (commit ce7c45d, 7 threads) is top-r6's flow on bank-s12's views,
+whose outline is 118.8 x 127.44 um. The die grew to 553.392 x 282.420 um.
+It ran from synthesis, since the bank's views changed its inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+   * - clock tree, slow corner
+     - -94.4
+     - -31,662
+     - -22.4
+     - 28,200
+   * - global route, slow corner
+     - -80.8
+     - -2,693
+     - -22.6
+     - 28,200
+
+Global routing again left no overflow. Its detailed routing converged
+more slowly than top-r6's (14,701 violations after the eighth pass,
+against 4,705), and the ECO, GDS and sign-off of top-r7 were not run in
+this session. Bank-s12b, which signs off, differs from bank-s12 only in
+the sizes of its ready clock delay buffers, so top-r7 must be finished on
+bank-s12b's views.

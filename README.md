@@ -15,12 +15,14 @@ The routed bank partition (run bank-s12b): the four memories in two facing
 pairs along the north edge, the return buffers and crossbar in the south
 part, clock gates in red.
 
-**Status: the bank partition is signed off, the top is not.** The bank's
-whole sign-off run gives SIGNOFF PASS (run bank-s11). The top's flow now
-runs to GDS through its ECO, and its whole sign-off run, DRC included, is
-open on setup, slew, routing, DRC and LVS (run top-r5). Those items, and
-the bank's memory clock lead, stand in `signoff/pending` and below. The RTL
-is frozen (see the end of this file).
+**Status: the bank partition is signed off, the top is not.** The bank,
+built on the outline set at the RTL freeze, gives SIGNOFF PASS in its whole
+sign-off run (run bank-s12b). The top runs to GDS through its ECO. Its
+latest whole sign-off run, DRC included, is open on setup, hold, slew,
+port skew, VSS drop, routing, DRC and LVS (run top-r6, built on the first
+bank outline). The top on the frozen outline (top-r7) has reached global
+routing. The open items, and the bank's memory clock lead, stand in
+`signoff/pending` and below. The RTL is frozen (see the end of this file).
 
 ## Targets and measured results
 
@@ -41,18 +43,18 @@ is frozen (see the end of this file).
 | Bank static IR drop | 0.8% | 0.27% | bank-s12b (be3bb1c) |
 | Bank utilization | 54% at RTL freeze | 53.5% routed, outline 118.8 x 127.44 um | bank-s12b (be3bb1c) |
 | Bank placed setup slack, ideal clock | about -45 ps | -15.9 ps | bank-p5 (0168859) |
-| Top placed setup slack, ideal clock | about -45 ps | 0 ps after repair | top-r5 (ab0bc9c) |
-| Top setup slack after the clock tree | 0 | -100.8 ps (TNS -1,284 ps); hold +8.4 ps at SS, +10.0 ps at FF | top-r5 (ab0bc9c) |
-| Top global route | no overflow | 293 after 30 passes; setup -357.1 ps on its estimate | top-r5 (ab0bc9c) |
-| Top detailed route | no violations | 1,383 after the route stage, 2,173 after the ECO (2,406 in the routing check), most at the request registers | top-r5 (1c29394) |
-| Top setup and hold slack, sign-off | 0 | setup -156.0 ps at SS (137 endpoints), -192.2 ps at outputs; hold -0.7 ps at FF | top-r5 (1c29394), whole sign-off |
-| Top port skew | 45 ps | 40.5 ps | top-r5, as above |
-| Top DRC and LVS | clean | DRC 166 markers in 9 rules in the windows read; 119 LVS shorts | top-r5, as above |
-| Flat timing, top and eight banks | 0 | `func` at SS: setup -266.4 ps (top to bank -266.4, bank to top -168.2); hold -9.6 ps at FF; `shift` hold -91.9 ps at SS | top-r5 with bank-s11, `make flat-timing FLAT_RUN=r5` |
-| SLVT share | 28% of cells at most | bank 8.6%, top 7.6% | design targets check on bank-s11; top-r5 final stage |
+| Top placed setup slack, ideal clock | about -45 ps | -44.2 ps after repair | top-r6 (0655d07) |
+| Top setup slack after the clock tree | 0 | -103.2 ps (TNS -28,479 ps); hold -48.6 ps at SS, -12.5 ps at FF | top-r6 (0655d07) |
+| Top global route | no overflow | no overflow; setup -85.4 ps on its estimate | top-r6 (0655d07); top-r7 (ce7c45d) also no overflow, -80.8 ps |
+| Top detailed route | no violations | 4,387 after the route stage, 3,423 after the ECO (3,510 in the routing check), nearly all at the request registers | top-r6 (0655d07) |
+| Top setup and hold slack, sign-off | 0 | setup -173.7 ps at SS (41 endpoints), -139.8 ps at outputs; hold -26.3 ps at SS, -7.6 ps at FF; `shift` removal -96.7 ps on `rst_n` | top-r6 (0655d07), whole sign-off |
+| Top port skew | 45 ps | 58.2 ps (2 registers over) | top-r6, as above |
+| Top DRC and LVS | clean | DRC 320 markers in 10 rules in the windows read; 78 LVS shorts | top-r6, as above |
+| Flat timing, top and eight banks | 0 | `func` at SS: setup -173.7 ps (top to bank -88.1, bank to top -116.1); hold -4.0 ps at SS, -8.1 ps at FF; `shift` hold -74.4 ps at SS | top-r6 with bank-s11, `make flat-timing`, one mode a run |
+| SLVT share | 28% of cells at most | bank 4.3%, top 4.2% | design targets check on bank-s12b and top-r6 |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
-| Top static IR drop | 2.2% | VDD 1.24%, VSS 1.66% | top-r5, as above |
-| Placed cells | about 191,000 | 166,816 (8 x 17,094 bank + 30,064 top) | bank-s11, top-r5 sign-off |
+| Top static IR drop | 2.2% | VDD within, VSS 2.47% | top-r6, as above |
+| Placed cells | about 191,000 | 163,150 (8 x 16,696 bank + 29,582 top) | bank-s12b and top-r6 sign-offs (top-r6 is built on bank-s11) |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
 and are estimates. `runs/runs.rst` lists every run and its record.
@@ -107,28 +109,31 @@ made again from the committed files.
 
 ## Open items
 
-- Top routing. The ECO's detailed route routes every net again, and after
-  nine passes it left 2,173 violations (2,406 in the routing check, 119
-  LVS shorts), nearly all in the 40 um square around the 108 request
-  registers, where the 166 DRC markers are too (run top-r5). The logic
-  around them must be thinned.
-- Top timing: setup -156.0 ps at SS on the request paths into the banks,
-  -192.2 ps at the read data outputs, hold -0.7 ps at FF on `rd0_ready`,
-  and 81 pins over the slew limit (top-r5). At global route the worst paths
-  are the write lane gates' enables, whose gates are clocked about 200 ps
-  ahead of the registers.
-- Flat timing of top-r5 with bank-s11 misses in every mode: setup -266.4 ps
-  at SS on `rd1_ready` into bank 7's return buffer, hold -9.6 ps at FF, and
-  hold -91.9 ps in `shift` on `rst_n`. The port budgets were not revised.
-- Memory clocks lead their drivers by 37.6 to 85.4 ps at SS and 13.6 to
-  43.1 ps at FF against the plan's 0 to 30 ps (bank-s11). The drivers of
-  one memory spread over 17 ps, and no delay alone brings every memory into
-  the window at both corners.
+- Top routing. Global routing leaves no overflow since top-r6 widened the
+  west strip, but detailed routing still leaves 3,423 violations after the
+  ECO (3,510 in the routing check, 78 LVS shorts), nearly all in the 40 um
+  square around the request registers (top-r6). That square holds no more
+  pins than in top-r5, and the cause is not yet found.
+- Top timing (top-r6): setup -173.7 ps at SS inside the credit count (a
+  full adder driving 17 fF), -139.8 ps at the read data outputs where
+  repair put a BUFx2 behind the new north read data drivers, hold -26.3 ps
+  on `rd1_ready` into the return tracker, removal -96.7 ps on `rst_n` in
+  `shift`, 155 pins over the slew limit,
+  port skew 58.2 ps on two configuration registers, and VSS drop 2.47%
+  among the read data drivers.
+- Flat timing of top-r6 with bank-s11 misses in every mode: setup
+  -173.7 ps at SS (top to bank -88.1 ps), hold -8.1 ps at FF into the
+  banks, and hold -74.4 ps in `shift`. Every miss across the boundary lies
+  in the top's part, so the port budgets stand (see the port budgets).
+- Top-r7, on the frozen bank outline, must be taken through its ECO and
+  signed off on bank-s12b's views.
+- Memory clocks lead their drivers by 36.9 to 140.0 ps at SS and 9.2 to
+  88.3 ps at FF against the plan's 0 to 30 ps (bank-s12b). The tree stage's
+  second pass moved memory 0 far ahead, because every nearer tap clocked
+  it after a driver at one corner.
 - Three bank mutants survive at the top's ports (a check flag's reset
   value, a pass flag kept during a run, and a memory enable while idle).
   Two of them show at the bank's own ports, which no bench drives alone.
-- The bank outline for 54% utilization (below) is not yet built. The
-  design targets check was not run on top-r5.
 
 ## RTL freeze
 
