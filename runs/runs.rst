@@ -375,11 +375,11 @@ exists. Area is standard-cell area without taps and macros.
    * - top-r7
      - ce7c45d
      - top
-     - global route; detailed route not finished in its session
-     - -80.8 at global route
-     - -2,693
-     - -22.6
+     - detailed route; the ECO not finished in its session
+     - -135.7 on the ECO's reading of the route
+     - -27,924
+     - -36.2
      - 0
-     - not run
+     - 14,479 router violations
      - not read
      - top_backend.rst

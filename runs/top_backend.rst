@@ -1124,8 +1124,10 @@ It ran from synthesis, since the bank's views changed its inputs:
      - 28,200
 
 Global routing again left no overflow. Its detailed routing converged
-more slowly than top-r6's (14,701 violations after the eighth pass,
-against 4,705), and the ECO, GDS and sign-off of top-r7 were not run in
-this session. Bank-s12b, which signs off, differs from bank-s12 only in
+more slowly than top-r6's and left 14,479 violations after nine passes
+(10,404 s), 14,215 of them at x 0 to 40 um, y 120 to 180 um around the
+request registers. The ECO's reading of the routed top was -135.7 ps of
+setup at SS (TNS -27,924 ps) and -36.2 ps of hold. The ECO, GDS and
+sign-off of top-r7 were not run to the end in this session. Bank-s12b, which signs off, differs from bank-s12 only in
 the sizes of its ready clock delay buffers, so top-r7 must be finished on
 bank-s12b's views.

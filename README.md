@@ -20,9 +20,10 @@ built on the outline set at the RTL freeze, gives SIGNOFF PASS in its whole
 sign-off run (run bank-s12b). The top runs to GDS through its ECO. Its
 latest whole sign-off run, DRC included, is open on setup, hold, slew,
 port skew, VSS drop, routing, DRC and LVS (run top-r6, built on the first
-bank outline). The top on the frozen outline (top-r7) has reached global
-routing. The open items, and the bank's memory clock lead, stand in
-`signoff/pending` and below. The RTL is frozen (see the end of this file).
+bank outline). The top on the frozen outline (top-r7) has reached detailed
+routing, with 14,479 router violations around the request registers. The
+open items, and the bank's memory clock lead, stand in `signoff/pending`
+and below. The RTL is frozen (see the end of this file).
 
 ## Targets and measured results
 
@@ -125,8 +126,9 @@ made again from the committed files.
   -173.7 ps at SS (top to bank -88.1 ps), hold -8.1 ps at FF into the
   banks, and hold -74.4 ps in `shift`. Every miss across the boundary lies
   in the top's part, so the port budgets stand (see the port budgets).
-- Top-r7, on the frozen bank outline, must be taken through its ECO and
-  signed off on bank-s12b's views.
+- Top-r7, on the frozen bank outline, left 14,479 router violations around
+  the request registers after its route stage, and must be taken through
+  its ECO and signed off on bank-s12b's views.
 - Memory clocks lead their drivers by 36.9 to 140.0 ps at SS and 9.2 to
   88.3 ps at FF against the plan's 0 to 30 ps (bank-s12b). The tree stage's
   second pass moved memory 0 far ahead, because every nearer tap clocked
