@@ -278,7 +278,9 @@ the top: the commands get repeater chains along the channels, ``rdN_ready``
 reaches the north banks along the center channel, and each north read data
 bit gets a strong driver beside its bank pin (top-r6). Moving time to the
 top would not help, since the bank has no more than 94 ps to give on the
-commands and 11 ps on the read data.
+commands and 11 ps on the read data. With those changes (top-r6 with
+bank-s11), flat timing's worst path into a bank went from -266.4 to
+-88.1 ps at SS and from bank to top from -168.2 to -116.1 ps.
 
 The bank's registers behind ``rdN_ready`` are clocked 70 ps ahead of the
 top's mean at SS in flat timing, where the top's tree stage had balanced
