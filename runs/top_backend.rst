@@ -1021,7 +1021,7 @@ said wrongly that ``shift`` passes.
      - 58.2 (``u_core_regs.masks[14]``)
    * - Static drop, VDD and VSS (limit 2.2%)
      - 1.24%, 1.66%
-     - VDD within, VSS 2.47% at a north read data driver
+     - 1.28%, 2.47% (VSS at a north read data driver)
    * - Violations in the routing check
      - 2,406
      - 3,510

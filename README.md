@@ -34,7 +34,7 @@ and below. The RTL is frozen (see the end of this file).
 | Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, bank-s12b (be3bb1c) |
 | Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, bank-s12b (be3bb1c) |
 | BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, bank-s12b (be3bb1c) |
-| Mutants caught | 85% of 30, 70% of 20 | bank 96.7% and 90%, top 100% and 100% | bank-s12b (be3bb1c), top-r5 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | bank 96.7% and 90%, top 100% and 100% | bank-s12b (be3bb1c), top-r6 sign-off |
 | Coverage | 90% lines and branches | 98.9% lines, 98.8% branches | bank-s12b (be3bb1c) |
 | Bank setup slack, SS, `func` and `bist` | 0 | +3.8 ps | bank-s12b (be3bb1c) |
 | Bank hold slack, all corners | 0 | +7.1 ps | bank-s12b (be3bb1c) |
@@ -54,7 +54,7 @@ and below. The RTL is frozen (see the end of this file).
 | Flat timing, top and eight banks | 0 | `func` at SS: setup -173.7 ps (top to bank -88.1, bank to top -116.1); hold -4.0 ps at SS, -8.1 ps at FF; `shift` hold -74.4 ps at SS | top-r6 with bank-s11, `make flat-timing`, one mode a run |
 | SLVT share | 28% of cells at most | bank 4.3%, top 4.2% | design targets check on bank-s12b and top-r6 |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
-| Top static IR drop | 2.2% | VDD within, VSS 2.47% | top-r6, as above |
+| Top static IR drop | 2.2% | VDD 1.28%, VSS 2.47% | top-r6, as above |
 | Placed cells | about 191,000 | 163,150 (8 x 16,696 bank + 29,582 top) | bank-s12b and top-r6 sign-offs (top-r6 is built on bank-s11) |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
