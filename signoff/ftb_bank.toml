@@ -106,6 +106,15 @@ load_ff = 4.0
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# BANK BENCH
+# The bank driven alone, so that its BIST ports and the switch of its memory
+# inputs are seen directly. The top's bench reads BIST results only when a run
+# ends.
+[[extra_bench]]
+top = "ftb_bank_tb"
+files = ["tb/ftb_bank_tb.sv"]
+plusargs = ["+test=bist", "+test=bist +ram_fault=u_sram2", "+test=select"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ftb_bank.sdc"]
