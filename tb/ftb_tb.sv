@@ -18,6 +18,7 @@ module ftb_tb;
   localparam int BIST_PASS_CYCLES = 2560;
   localparam int BIST_OVERHEAD = 256;   // drain, idle cycles around the select changes, collection
   localparam int BIST_EMPTY_CYCLES = 5147;   // run started with nothing to drain
+  localparam int APB_FIRST_ANSWER = 3;       // set up at the first pclk edge after presetn rises, out of reset after the second
 
   // CLOCKS AND RESETS
   real period_ns = 0.909;
@@ -167,7 +168,7 @@ module ftb_tb;
   endfunction
 
   initial begin
-    #80000;
+    #120000;
     $display("ERROR watchdog at %0.3f ns in %s", $realtime, test_name);
     $display("BENCH FAIL");
     $finish;
@@ -195,6 +196,9 @@ module ftb_tb;
   int after_last_word_reads = 0;
   int last_word_edge_reads = 0;
   int first_request_edge = 0;
+  int request_ready_edge = 0;
+  int first_write_edge = 0;
+  int write_ready_edge = 0;
   int full_buffer_cycles = 0;
   int store_turns [RETURN_DEPTH + 1];   // pops with a word pushed at the same edge, by words waiting
   int config_loads = 0;
@@ -288,6 +292,9 @@ module ftb_tb;
       awaiting_run = 1;
       bist_armed = 0;
       first_request_edge = 0;
+      request_ready_edge = 0;
+      first_write_edge = 0;
+      write_ready_edge = 0;
       model.reset();
       if (posedges_in_reset >= 2) begin
         if (wr_ready || rq_ready[0] || rq_ready[1]) fail("a ready is high during core reset");
@@ -314,6 +321,7 @@ module ftb_tb;
           fail($sformatf("readies rose %0d edges after the core reset release", posedges_since_release));
         end
         awaiting_run = 0;
+        request_ready_edge = posedges_since_release;
         model.start_run();
       end else if (posedges_since_release > latest) begin
         fail($sformatf("no ready rose within %0d edges of the core reset release", latest));
@@ -326,6 +334,7 @@ module ftb_tb;
       if ($realtime - core_release_time < 5.0) fail("wr_ready rose before the configuration could cross from APB");
       model.load_config(apb_config);
       config_loads++;
+      write_ready_edge = posedges_since_release;
     end
 
     // BIST WINDOW
@@ -383,6 +392,7 @@ module ftb_tb;
     end
 
     if (wr_fire) begin
+      if (first_write_edge == 0) first_write_edge = posedges_since_release + 1;
       if (window_first_write >= 0 && traffic.write_transfers == window_first_write) window_edge = next_edge;
       if (window_edge >= 0 && next_edge < window_edge + window_length) window_writes++;
       traffic.wrote(next_edge);
@@ -1614,8 +1624,199 @@ module ftb_tb;
       cycles(40);
       check_status("STATUS after a BIST start cut by a core reset");
     end
+    reset_sweep();
     check_status("STATUS at the end of the reset run");
     check_legal("at the end of the reset run");
+  endtask
+
+  // APB reset of exactly 40 ns that ends 1 ns after a falling pclk edge
+  // plus the given phase, with an access set up as it ends, so that the
+  // access's setup phase is the first rising edge after the reset.
+  task automatic apb_reset_and_access(input real phase, input bit [11:0] address, output bit [31:0] data, output bit error,
+                                      output int edges);
+    @(negedge pclk);
+    #(1.0 + phase);
+    presetn = 0;
+    apb_config = 0;
+    #(40.0);
+    presetn = 1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = address;
+    @(negedge pclk);
+    apb_penable = 1;
+    edges = 2;
+    #4;
+    while (!apb_pready && edges < 40) begin
+      @(negedge pclk);
+      #4;
+      edges++;
+    end
+    data = apb_prdata;
+    error = apb_pslverr;
+    if (!apb_pready) edges = -1;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  // A core reset of 40 ns with a read and a row queued while it lasts, so
+  // that both are held over the release.
+  task automatic core_reset_holding_requests();
+    fork
+      core_reset(40.0);
+      begin
+        #(2.0);
+        stop_traffic();
+        traffic.read(0, 1, $urandom_range(RESIDENT_ROWS - 1), 1, 0, 0, 2, 0);
+        traffic.push_row(2);
+      end
+    join
+  endtask
+
+  // Resets of 40 ns, the minimum, started in every pclk cycle of a command,
+  // of a snapshot and of the core's configuration pull, from random traffic.
+  // Core resets start at a phase that moves through the cycle, and both
+  // resets come together, core first or APB first. The access in the first
+  // cycle after each reset is checked: an APB access set up at the first
+  // rising pclk edge, and a read and a write held over the core reset's
+  // release, which must be taken at the edges at which their readies rise.
+  task automatic reset_sweep();
+    int sweeps = 0;
+    int answered [6] = '{default: 0};
+    for (int transfer = 0; transfer < 3; transfer++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int k = 0; k < 12; k++) begin
+          real phase;
+          real core_phase;
+          int order;
+          bit core_held;
+          bit apb_held;
+          bit [31:0] data;
+          bit error;
+          bit aborted;
+          bit [31:0] first_data;
+          bit first_error;
+          int first_edges;
+          realtime core_time;
+          realtime apb_time;
+          realtime done_time;
+
+          phase = 0.37 * (k % 9);
+          core_phase = 3.7 * k - 10.0 * $floor(0.37 * k);
+          order = (k + transfer) % 3;
+          core_held = kind != 1;
+          apb_held = kind != 0;
+          aborted = 0;
+          error = 0;
+          core_time = 0;
+          apb_time = 0;
+          done_time = 0;
+
+          // Random start state
+          start_random();
+          traffic.ready_mode = 2;
+          traffic.ready_pct = 50 + $urandom_range(50);
+          cycles(10 + $urandom_range(40));
+          @(negedge pclk);
+
+          fork
+            // A CONTROL write, a STATUS read, or a core reset whose release
+            // starts the pull of CONFIG
+            begin
+              if (transfer == 0) apb_access(1, ADDRESS_CONTROL, 0, data, error, aborted);
+              else if (transfer == 1) apb_access(0, ADDRESS_STATUS, 0, data, error, aborted);
+              else core_reset(40.0);
+              done_time = $realtime;
+            end
+
+            // The resets, k pclk cycles in
+            begin
+              if (transfer == 2) #(40.0);
+              #(10.0 * k);
+              fork
+                if (core_held) begin
+                  if (kind == 0 || order == 1) begin
+                    #(core_phase);
+                  end else begin
+                    @(negedge pclk);
+                    #(1.0 + phase + (order == 2 ? 13.0 : 0.0));
+                  end
+                  core_time = $realtime;
+                  core_reset_holding_requests();
+                end
+                if (apb_held) begin
+                  if (kind == 2 && order == 1) #(core_phase + 5.0);
+                  apb_time = $realtime;
+                  apb_reset_and_access(phase, ADDRESS_CONFIG, first_data, first_error, first_edges);
+                end
+              join
+            end
+          join
+
+          // The cut access. It completes at the rising edge 5 ns before
+          // done_time, and the APB side sees a core reset within four pclk
+          // edges.
+          if (transfer < 2) begin
+            realtime reset_time = kind == 0 ? core_time : kind == 1 ? apb_time : (core_time < apb_time ? core_time : apb_time);
+            if (!aborted && error && done_time - 5.0 < reset_time) fail("an access before the reset ended with pslverr");
+            if (apb_held && !aborted && done_time - 5.0 > apb_time + 1.0 + phase) fail("an access across an APB reset completed");
+            if (kind == 0 && !aborted && !error && done_time - 5.0 - core_time >= 40.0) begin
+              fail($sformatf("an access ended %0.1f ns into a core reset without pslverr", done_time - 5.0 - core_time));
+            end
+          end
+
+          // First access after the APB reset
+          if (apb_held) begin
+            answered[first_edges < 0 || first_edges > 5 ? 0 : first_edges]++;
+            if (first_edges < 0) fail("the APB access at once after an APB reset never completed");
+            else if (first_error || first_data != 0) begin
+              fail($sformatf("CONFIG read at once after an APB reset gave %h, pslverr %0b", first_data, first_error));
+            end else if (first_edges != APB_FIRST_ANSWER) begin
+              fail($sformatf("the APB access at once after an APB reset was answered at pclk edge %0d, expected %0d", first_edges,
+                             APB_FIRST_ANSWER));
+            end
+          end
+
+          // First transfers after the core reset
+          if (core_held) begin
+            wait_running();
+            wait_idle();
+            if (first_request_edge != request_ready_edge + 1) begin
+              fail($sformatf("a read held over a core reset was taken at edge %0d, and rqN_ready rose at %0d", first_request_edge,
+                             request_ready_edge));
+            end
+            if (first_write_edge != write_ready_edge + 1) begin
+              fail($sformatf("a write held over a core reset was taken at edge %0d, and wr_ready rose at %0d", first_write_edge,
+                             write_ready_edge));
+            end
+            check_misuse("STATUS after a read held over a core reset", 4'b0001);
+            clear_errors();
+          end
+          if (apb_held) set_config(16'h1842);
+          if (core_held) begin
+            if (model.resident_count(2) > 0) traffic.read_row(1, 2, 0, 3, 0, 0, 3, 1);
+            wait_idle();
+            if (model.any_resident()) fail("the row held over a core reset was not freed");
+          end
+          cycles(20);
+          check_legal($sformatf("after sweep %0d, transfer %0d, reset kind %0d", k, transfer, kind));
+          sweeps++;
+        end
+      end
+    end
+    // The last reset of both sides left the masks empty, and the row held
+    // over it was freed without the consumers' releases, which puts their
+    // release order behind. A core reset starts the order again.
+    core_reset(40.0);
+    wait_running();
+    start_random();
+    cycles(50);
+    drain_traffic();
+    $display("NOTE %0d resets of 40 ns across transfers between the clocks", sweeps);
+    $display("NOTE first APB access after an APB reset answered at pclk edge 2, 3, 4, 5: %0d %0d %0d %0d", answered[2],
+             answered[3], answered[4], answered[5]);
   endtask
 
   // MAIN
