@@ -9,6 +9,7 @@ include flow/top/top.mk
 include model/model.mk
 include flow/common/scan.mk
 include scripts/checks.mk
+include flow/views/views.mk
 
 .PHONY: help bench bench-bank early early-bank early-top picture ci signoff signoff-bank signoff-top
 .PHONY: signoff-targets signoff-flat signoff-xcheck signoff-scan
@@ -19,6 +20,7 @@ help:
 	@echo "make bank-place    bank partition through detailed placement"
 	@echo "make top-place     top level through detailed placement"
 	@echo "make signoff       every level through sign-off"
+	@echo "make views         hand-off views of both levels under build/views"
 
 # FUNCTION
 bench:
