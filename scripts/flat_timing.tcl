@@ -50,9 +50,15 @@ if {$parasitics eq "spef"} {
   set top_spef [input_file FLAT_TOP_SPEF]
   set bank_spef [input_file FLAT_BANK_SPEF]
 }
-set sdc constraints/ftb_top.sdc
-if {![file isfile $sdc]} {
-  fail "$sdc does not exist"
+# Shift adds the scan protocol's constraints, as sign-off's shift mode does.
+set sdc_files [list constraints/ftb_top.sdc]
+if {$mode eq "shift"} {
+  lappend sdc_files constraints/ftb_top_shift.sdc
+}
+foreach sdc $sdc_files {
+  if {![file isfile $sdc]} {
+    fail "$sdc does not exist"
+  }
 }
 file mkdir $reports
 set run ${mode}_$corner
@@ -179,7 +185,9 @@ set ::env(SIGNOFF_MODE) $mode
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc $sdc
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }

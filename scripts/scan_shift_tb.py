@@ -7,7 +7,7 @@ import sys
 
 MARGIN = 100
 CLOCKS = ("clk", "pclk")
-HELD_HIGH = ("scan_en", "test_mode")
+HELD_HIGH = ("scan_en", "test_mode", "rst_n", "presetn")
 
 
 def read_ports(netlist):

@@ -32,7 +32,7 @@ sdc = ["constraints/ftb_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ftb_top.sdc"]
+sdc = ["constraints/ftb_top.sdc", "constraints/ftb_top_shift.sdc"]
 
 [[allow]]
 what = "unread_input"
