@@ -15,6 +15,21 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -extend_to_boundary
+
+# The strap pattern left the last VSS strap 10.7 um from the east edge, and
+# the rails beyond it, fed from one side, dropped 17.3 mV (2.47%) under the
+# north read data drivers there, against 9.8 mV 14 um further west
+# (top-r6). A net whose last strap stands more than 6 um from the east edge
+# gets one more, 1.5 um inside it.
+set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / 1000.0}]
+foreach net {VSS VDD} first {2.7 8.1} {
+  set last [expr {$first + 10.8 * floor(($die_width - $first - 0.272) / 10.8)}]
+  if {$die_width - $last > 6.0} {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -nets $net -number_of_straps 1 \
+      -offset [expr {$die_width - 1.5}] -pitch 10.8 -extend_to_boundary
+    puts "top: $net strap added at [expr {$die_width - 1.5}] um, the last of the pattern at $last um"
+  }
+}
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5 -extend_to_boundary
 
 # The south strip lies 40 to 50 um from the nearest VSS bump line, and with

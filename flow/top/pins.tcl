@@ -1,21 +1,27 @@
 set die_height [expr {[dict get $outline die_height] / 1000.0}]
 
+# place_pin centres the shape on its location, so each location stands half
+# a pin inside the edge. Centred on the edge, half of every pin lay outside
+# the die (GRT-0036 in top-r7) and so outside the abstract's outline.
+set pin_inset 0.15
+set north_y [expr {$die_height - $pin_inset}]
+
 # SOUTH EDGE
 foreach pin [plan_south_pins $outline] {
   lassign $pin name x
-  place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] 0] -pin_size {0.024 0.3}
+  place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $pin_inset] -pin_size {0.024 0.3}
 }
 
 # WEST EDGE
 foreach pin [plan_west_pins $outline] {
   lassign $pin name y
-  place_pin -pin_name $name -layer M4 -location [list 0 [expr {$y / 1000.0}]] -pin_size {0.3 0.024}
+  place_pin -pin_name $name -layer M4 -location [list $pin_inset [expr {$y / 1000.0}]] -pin_size {0.3 0.024}
 }
 
 # NORTH EDGE
 foreach pin [plan_north_pins $outline] {
   lassign $pin name x
-  place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $die_height] -pin_size {0.024 0.3}
+  place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $north_y] -pin_size {0.024 0.3}
 }
 
 # SCAN PORTS
@@ -45,7 +51,7 @@ dict for {group names} $groups {
     set x [plan_m5_track [expr {$column_x + ([dict get $outline width] - $span) / 2}]]
   }
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $die_height] -pin_size {0.024 0.3}
+    place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $north_y] -pin_size {0.024 0.3}
     incr x $plan_bus_pitch
   }
 }
