@@ -32,6 +32,66 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
+# INCREMENTAL ROUTING
+# The same layer range as global routing, M8 without capacity.
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
+# The incremental router takes its congestion settings here, at the start,
+# and not at the end. The route keeps the global router's overflow around the
+# request registers, and in top-r4, started with the defaults, the end of the
+# incremental route had not finished after two hours with 4,450 changed nets.
+# With these settings 2,350 nets of top-r4 were routed in 29 s.
+global_route -start_incremental -allow_congestion -congestion_iterations 10 \
+  -resistance_aware -critical_nets_percentage 30
+
+# NORTH READ DATA DRIVERS
+# Each north read data driver drives its wire over the south bank whole. In
+# top-r6 repair had put a BUFx2 behind such a driver (wire19649, 322 ps of
+# slew into 48 fF), and the read data outputs missed by 139.8 ps. The
+# buffers that repair left between a driver and its output buffer are taken
+# out, and the driver is sized for the extracted load of the wire that it
+# then drives: BUFx12f above 30 fF.
+proc net_load_ff {net} {
+  tee -quiet -variable report [list report_net -digits 4 [$net getName]]
+  if {![regexp {Total capacitance:\s+([0-9.]+)} $report -> load]} {
+    error "no total capacitance in the report of net [$net getName]"
+  }
+  return $load
+}
+set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set detached {}
+set resized 0
+set drivers {}
+set rewired {}
+foreach inst [$block getInsts] {
+  if {![regexp {^rd[01]_data_driver\d*$} [$inst getName]]} continue
+  lappend drivers $inst
+  set net [[$inst findITerm Y] getNet]
+  set load [net_load_ff $net]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set next [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$next getMaster] getName]] || [regexp {^(output|rd[01]_data_driver)} [$next getName]]} break
+    lappend detached [$next getName]
+    if {$inst ni $rewired} {
+      lappend rewired $inst
+    }
+    set net [[$next findITerm Y] getNet]
+    set load [expr {$load + [net_load_ff $net]}]
+  }
+  if {$load > 30.0} {
+    $inst swapMaster $strong_master
+    incr resized
+  }
+}
+if {[llength $detached]} {
+  remove_buffers {*}$detached
+}
+puts "top: [llength $detached] repair buffers taken out behind [llength $drivers] north read data drivers, $resized drivers resized to BUFx12f"
+
 # SLEW ON EXTRACTED WIRES
 # Loads that read over 300 ps of slew on their extracted wires, against
 # the kit's 320 ps limit, are moved behind a buffer of their own, placed
@@ -48,17 +108,6 @@ foreach net [$block getNets] {
     }
   }
 }
-# The same layer range as global routing, M8 without capacity.
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M8 1.0
-# The incremental router takes its congestion settings here, at the start,
-# and not at the end. The route keeps the global router's overflow around the
-# request registers, and in top-r4, started with the defaults, the end of the
-# incremental route had not finished after two hours with 4,450 changed nets.
-# With these settings 2,350 nets of top-r4 were routed in 29 s.
-global_route -start_incremental -allow_congestion -congestion_iterations 10 \
-  -resistance_aware -critical_nets_percentage 30
 dict for {name iterms} $slow_loads {
   set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
@@ -78,10 +127,43 @@ delay_gate_groups 30.0 1
 
 # REPAIR
 # Only new and resized cells move in legalization, so the rest of the
-# routing stays as it is.
+# routing stays as it is. The north read data drivers and their nets stay
+# out of repair.
+foreach inst $drivers {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# READY INTO THE RETURN TRACKERS
+# The trackers' loads share the net of the ready port buffer with the path
+# to the banks, which stays out of hold repair, so repair could not delay
+# them (top-r6: -26.3 ps of hold at SS from rd1_ready into
+# u_tracker1.count[1], RSZ-0064). Each port's other loads get a branch of
+# their own among them.
+foreach port {rd0_ready rd1_ready} {
+  set port_net [[$block findBTerm $port] getNet]
+  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+  set branch_loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [string match ${port}_* [[$iterm getInst] getName]]} continue
+    lappend branch_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend xs [lindex [[$iterm getInst] getLocation] 0]
+    lappend ys [lindex [[$iterm getInst] getLocation] 1]
+  }
+  if {![llength $branch_loads]} {
+    error "$port: no loads beside the bank path on [[[$port_buffer findITerm Y] getNet] getName]"
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $branch_loads \
+    -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1e3}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1e3}]] \
+    -buffer_name ${port}_local -net_name ${port}_local
+  puts "top: $port drives [llength $branch_loads] loads beside the bank path through ${port}_local"
+}
+
 # The ready paths to the banks keep free of hold buffers. In top-r1 hold
 # repair put three buffers (95 ps at SS) on the trunk that rd0_ready shares
 # with the return tracker, whose own loads needed them.
@@ -89,6 +171,10 @@ set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 1
 repair_timing -hold -hold_margin 8
 set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach inst $drivers {
+  $inst setDoNotTouch 0
+  [[$inst findITerm Y] getNet] setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -112,6 +198,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $changed} {
       lappend changed $net
     }
+  }
+}
+foreach inst $rewired {
+  set net [[$inst findITerm Y] getNet]
+  if {$net ni $changed} {
+    lappend changed $net
   }
 }
 foreach net [$block getNets] {

@@ -14,7 +14,13 @@ read_mode func
 # joins the range with no capacity, so that no guide uses it, and the
 # detailed router stops at M7.
 set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M7 0.25
+# Half of M2 and M3 is held back for pin access. At 0.25 on every layer,
+# top-r7 routed globally without overflow, and the detailed router left
+# 14,215 violations in the scoreboard's lookup beside the request registers
+# (about 21 pins per um2). On the same database, 0.5 on M2 and M3 gave 1,046
+# of overflow, 935 of its 936 congested cells in that square.
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 
 # GLOBAL ROUTE
