@@ -50,7 +50,7 @@ if {$level eq "ftb_bank"} {
     error "check_design_targets: the bank's timing view $bank_view does not exist"
   }
   read_kit_liberty [dict create $corner [list $memory_view $bank_view]]
-  set items {vt_mix channels pin_sides lane_columns m6_reserved routing_layers clock}
+  set items {vt_mix channels pin_sides lane_columns pin_order m6_reserved routing_layers clock}
 } else {
   error "check_design_targets: $db_file holds $level, neither ftb_bank nor ftb_top"
 }
@@ -230,6 +230,44 @@ if {"lane_columns" in $items && [llength $banks] == 8} {
   }
   result lane_columns [expr {![llength $outside]}] \
     [expr {[llength $outside] ? "[llength $outside] pins, first: [lindex $outside 0]" : "$checked bus pins under their columns"}]
+}
+
+# PIN ORDER
+# Every south pin stands where the pin plan puts it, and the pin order
+# handed to the compute array is the one that the plan gives for this bank
+# outline.
+if {"pin_order" in $items && [llength $banks] == 8} {
+  source flow/top/plan.tcl
+  set nm [expr {1000.0 / [$block getDbUnitsPerMicron]}]
+  set master [[lindex $banks 0] getMaster]
+  set outline [plan_outline [expr {round([$master getWidth] * $nm)}] [expr {round([$master getHeight] * $nm)}]]
+  set moved {}
+  set planned [plan_south_pins $outline]
+  foreach pin $planned {
+    lassign $pin name x
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [pin_edge $bterm] ne "south"} {
+      lappend moved "$name is not on the south edge"
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set placed [expr {round(([$box xMin] + [$box xMax]) * $nm / 2)}]
+    if {$placed != $x} {
+      lappend moved "$name at x [um $placed] um, planned at [um $x] um"
+    }
+  }
+  set document doc/pin_order.rst
+  set file [open $document]
+  set handed [string trimright [read $file]]
+  close $file
+  set written [string trimright [exec tclsh flow/top/pin_order.tcl $bank_views/ftb_bank.lef]]
+  if {[llength $moved]} {
+    result pin_order 0 "[llength $moved] south pins off the plan, first: [lindex $moved 0]"
+  } elseif {$handed ne $written} {
+    result pin_order 0 "$document is not the order that flow/top/pin_order.tcl writes for $bank_views/ftb_bank.lef"
+  } else {
+    result pin_order 1 "[llength $planned] south pins where $document puts them"
+  }
 }
 
 # M6 RESERVATION

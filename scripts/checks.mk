@@ -160,7 +160,7 @@ design-targets-routed:
 # The broken top has a wide channel, APB and lane pins on the wrong edge or
 # column, an abstract that blocks M6 and routing allowed to M8. The broken
 # bank has a third of its cells in SLVT and memory 1 clocked late.
-TARGETS_TOP_FAILS := channels pin_sides lane_columns m6_reserved routing_layers
+TARGETS_TOP_FAILS := channels pin_sides lane_columns pin_order m6_reserved routing_layers
 TARGETS_BANK_FAILS := vt_mix memory_clock
 
 design-targets-bad:
