@@ -7,9 +7,11 @@ only faults they could show. Every finding was fixed in the plan, and the fixes
 are part of *Chippewa-FTB design plan* and *Chippewa-FTB interface*. A second
 review of the corrected plan worked five more cases, listed after the first.
 
-The testbench runs named below (``+test=NAME``) exist and pass on the RTL
-(sign-off function check, bench item, 16 of 16). Timing and layout checks that
-have not been run yet are marked planned.
+Testbench runs are named as ``+test=NAME``. They are runs of the top's bench
+unless the bank bench is named, and every one passes on the RTL. The test
+plan in *Project checks beside sign-off*, section Testbench, says what each
+run checks. Timing and layout checks are named by their sign-off run, and a
+check that is still open there is marked open.
 
 First review
 ------------
@@ -30,8 +32,9 @@ First review
      - serious
      - Every ready is gated by a run flop that the reset synchronizer clears
        and that sets at the first edge after release.
-     - ``reset_core``, ``reset_apb``, ``reset_both``, four-state reset
-       check
+     - ``reset_core``, ``reset_apb``, ``reset_both`` (no ready high from the
+       second edge of a reset, first transfers at the edges at which the
+       readies rise), four-state reset check
    * - R2
      - Toggle crossings give results that depend on history after a reset of
        one side. An APB reset after one ``CONFIG`` write makes the core load
@@ -41,8 +44,9 @@ First review
      - Four-phase handshakes on levels, with data held by the sender. The core
        pulls the whole configuration after its own reset. Every one-sided
        reset has a specified outcome.
-     - ``reset_apb``, ``reset_core``, ``reset_both``. Planned: sign-off
-       crossing check
+     - ``reset_apb``, ``reset_core``, ``reset_both`` (108 resets of 40 ns
+       across a command, a snapshot and the configuration pull), sign-off
+       crossing check (passes in run top-r6)
    * - R3
      - A fail bit set in one cycle and ``bist_busy`` falling in the next flip a
        toggle twice within 1.8 ns. ``pclk`` misses this about nine times in
@@ -50,7 +54,7 @@ First review
      - serious
      - APB requests a snapshot of the status through the handshake. Every
        status bit is sticky or a level.
-     - ``bist``, ``bist_fault``
+     - ``bist``, ``bist_fault`` (``STATUS`` and ``BIST_FAIL`` after each run)
    * - R4
      - BIST started when every port was idle. A row with words 0 and 1
        written is cleared without a credit and its word pointer stays at 2. A
@@ -69,7 +73,9 @@ First review
      - serious
      - Macro clocks run with their drivers or up to 30 ps earlier, never
        later.
-     - planned: bank hold timing at FF in sign-off, clock skew script
+     - Bank sign-off hold, +7.1 ps at FF (run bank-s12b). Open: the design
+       targets item ``memory_clock`` finds the memories 36.9 to 140.0 ps
+       ahead of their drivers at SS (bank-s12b)
    * - R6
      - One credit bit a layer cannot carry two rows freed in one cycle
        (release reads of layer-0 rows 9 and 10, in sub-banks 1 and 2). After 64
@@ -93,7 +99,8 @@ First review
      - serious
      - A read is compared with the write register only. The write's next slot
        is looked up a cycle ahead. Misuse is flagged a cycle later.
-     - ``misuse``. Planned: request port timing in sign-off
+     - ``misuse``. Bank sign-off port budgets (bank-s12b). Open: top
+       sign-off setup, -173.7 ps at SS (run top-r6)
    * - R9
      - ``rdN_ready`` was budgeted at 150 um. It runs about 400 um, 126 um of
        it over the south row, to 2,048 register bits in eight banks, and
@@ -102,14 +109,17 @@ First review
      - The ready pins sit at the middle of the south edge, and each bank's
        ready reaches only the pointer and counts of its return buffers (first
        built as clock gate enables, changed after layout, see C1).
-     - ``ready_toggle``. Planned: flat timing of the read ports
+     - ``ready_toggle``, bank sign-off timing of ``rdN_ready`` (bank-s12b).
+       Open: flat timing of top-r6 with bank-s11, -88.1 ps top to bank
    * - R10
      - ``scan_en`` was timed only in ``bist``, at 909 ps, to about 25,000 pins
        up to 550 um apart.
      - minor
      - ``bist`` holds ``scan_en`` at 0 and ``shift`` leaves it free, so it is
        timed at 5 ns.
-     - planned: ``shift`` timing in sign-off, scan shift simulation
+     - Bank sign-off in ``shift`` (bank-s12b), scan shift simulation of
+       both levels (bank-s12b, top-r6). Open: top sign-off in ``shift``, on
+       the removal of ``rst_n`` (-96.7 ps, top-r6)
    * - R11
      - The size estimate left out about 3,200 port buffers, and
        ``RESIDENT_ROWS`` moves only about 3,000 cells. The block will have
@@ -118,7 +128,8 @@ First review
      - The estimate counts the port buffers. The first synthesis reports every
        level against it, and no logic is added to reach a size.
      - First synthesis: 13,946 bank cells and 13,408 top cells, no logic
-       added
+       added. Measured at sign-off: 163,150 placed cells in all (bank-s12b,
+       top-r6)
 
 The first review also recounted the head-to-ready paths at about 460 ps at RVT
 against 402 ps. This is met by placement and by LVT and SLVT on those paths,
@@ -147,7 +158,9 @@ Second review
      - ``wr_ready`` stays low after every core reset until the first
        configuration pull has been loaded. The pull waits out an APB reset
        that is under way.
-     - ``reset_core``, ``reset_both``
+     - ``reset_core``, ``reset_both`` (``wr_ready`` rises only once the
+       configuration has arrived, and a write held over the release is taken
+       at that edge)
    * - S2
      - Rows freed out of order return a credit for a slot that cannot yet be
        written. With a layer full, port 0's final read of slot 0 is held back
@@ -166,7 +179,8 @@ Second review
      - No change. Port budgets count from the mean clock arrival at the
        registers, as sign-off does, so insertion delay is outside the 402 ps.
        The integration notes give the sequencer this reference.
-     - planned: request port timing in sign-off, flat timing
+     - Bank sign-off port budgets (bank-s12b). Open: flat timing of top-r6
+       with bank-s11, setup -173.7 ps at SS, every miss in the top's part
    * - S4
      - After BIST the block and the sequencer could disagree on the next write
        slot, because the slot pointers were not reset.
@@ -180,8 +194,11 @@ Second review
      - ``func`` leaves the select free, so its change is timed at 909 ps. The
        BIST engine keeps every memory enable low for six cycles around each
        change.
-     - ``bist`` (no transfer lost at the switch). Planned: ``func`` timing in
-       sign-off
+     - Bank bench ``select``: every memory enable low for six cycles on each
+       side of each change of the select. It fires when any of the engine's
+       three settle counts is cut to five cycles. ``bist`` (no transfer lost
+       at the switch). Bank sign-off in ``func`` (bank-s12b). Open: top
+       sign-off in ``func`` (top-r6)
 
 Changes after layout
 --------------------

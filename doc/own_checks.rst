@@ -241,6 +241,13 @@ then the clock item again at the fast one. ``TARGETS_BANK_DB`` and
      - top
      - Each bit of lane ``b`` of ``wr_data``, ``rd0_data`` and ``rd1_data``
        has its pin within the width of bank ``b mod 4``.
+   * - ``pin_order``
+     - top
+     - Every south pin stands at the position that the pin plan gives it, and
+       *Die pin order* is what ``flow/top/pin_order.tcl`` writes for the
+       bank's abstract. Top-r6 passes with bank-s11's abstract. A copy of it
+       with ``rd0_data[5]`` two bus pin pitches east fails, while
+       ``lane_columns`` passes.
    * - ``m6_reserved``
      - top
      - Over every bank, at least a third of the top's M6 tracks are free of
@@ -380,6 +387,204 @@ level. These tables describe the stock tree, not the design.
      - ``tests/cases/clock_tree.tcl`` with ``TREE_CASE=broken``
      - ``vt_mix`` (34.0%), ``memory_clock`` (``u_sram1`` 227.5 ps after a
        driver at FF)
+
+Testbench
+---------
+
+Two benches test the RTL, and sign-off runs both. ``tb/ftb_tb.sv`` drives
+``ftb_top`` and compares every port with the reference model in every cycle,
+so it tests the eight banks where they stand. Its twelve runs are listed in
+``design.json``, and ``designs/ftb_bank.json`` gives the same runs to the
+bank's sign-off. ``tb/ftb_bank_tb.sv`` drives one ``ftb_bank`` alone. The
+bank's sign-off configuration names it as an extra bench, so it counts for
+the bank's coverage and mutants but not at a release. We need it because the
+top reads the banks' BIST status only when a run ends, and because the
+switch of the memory inputs is seen only at the bank.
+
+.. list-table:: Runs of the top's bench
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - One write and two reads in every cycle of a 2,048-cycle window
+       (``FIGURE write_gbps``, ``read_gbps``), read latency of 7 cycles or
+       fewer.
+   * - ``latency``
+     - One sub-bank hammered at a time, reads in the cycle after their row's
+       last word. Worst read and credit latency (``FIGURE
+       read_latency_cycles``, ``credit_latency_cycles``) within 7 and 5.
+   * - ``conflicts``
+     - ``cr_count`` of 2 and 3, one row released on both ports at once, every
+       halo shift with and without join on both ports, every slot released
+       by every consumer.
+   * - ``misuse``
+     - Writes held on resident slots, slots freed as the pointer moves onto
+       them, each misuse flag, the APB address decode.
+   * - ``ready_toggle``
+     - Full return buffers emptied in patterns of ``rdN_ready``.
+   * - ``random +seed=1``
+     - Random masks, idle rates and ready rates.
+   * - ``bist``
+     - BIST after traffic, rows queued during the run land in slot 0, every
+       slot free after it, exactly 5,147 cycles from an empty block
+       (``FIGURE bist_cycles``).
+   * - ``bist_fault``
+     - A stuck bit in ``u_bank5.u_sram2`` gives its ``BIST_FAIL`` bit. BIST
+       in test mode fails sound memories, and the next start clears them.
+   * - ``bist_refused``
+     - Each case that refuses a start, two runs in a row, a refused start
+       that clears the results before it.
+   * - ``reset_core``, ``reset_apb``, ``reset_both``
+     - The resets, below.
+
+Every run also checks, in every cycle, that no ready, ``rdN_valid`` or
+``cr_count`` bit is high from the second edge of a core reset, and that
+``apb_pready`` is low from the second ``pclk`` edge of an APB reset.
+
+Resets
+~~~~~~
+
+The specification gives 40 ns as the minimum length of both resets. The
+sweep in ``reset_both`` starts a reset in each of twelve successive ``pclk``
+cycles from the start of a transfer between the clocks, which covers the
+whole handshake and its return to zero. It does this for a command (a
+``CONTROL`` write), a snapshot (a ``STATUS`` read) and the core's pull of
+``CONFIG`` after its own reset, with each reset alone and with both, 108
+resets in all. Both resets come together, core first or APB first, 13 ns
+apart. Since 11 ``clk`` periods are 9.999 ns, ``clk`` keeps almost the same
+phase against ``pclk``, so core resets start 3.7 ns later in the cycle at
+each step. Before each reset the traffic runs with random ready rates for 10
+to 50 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What is checked
+   * - Core reset alone in mid-traffic
+     - ``reset_core`` (300 ns and 40 ns), ``reset_both``
+     - The model's state after a core reset, APB accesses during it end
+       with ``apb_pslverr``, rows resident before it are gone.
+   * - APB reset alone in mid-traffic
+     - ``reset_apb`` (60 ns and 40 ns), ``reset_both``
+     - Traffic goes on with the core's masks, ``CONFIG`` reads 0, a later
+       core reset pulls the empty configuration.
+   * - Access in the first cycle after a core reset
+     - ``reset_core``, ``reset_both`` (sweep)
+     - A read and a row are held over the release. The read is taken at the
+       edge at which ``rqN_ready`` rises and the first word at the edge at
+       which ``wr_ready`` rises. The read's ``err_unwritten`` and the row's
+       slot 0 are compared with the model. In test mode the read is taken
+       at the second edge after the release (``reset_core``).
+   * - Access in the first cycle after an APB reset
+     - ``reset_both`` (sweep), ``reset_core`` (test mode)
+     - The access is set up at the first rising ``pclk`` edge after
+       ``presetn`` rises. ``CONFIG`` reads 0 without ``apb_pslverr``,
+       answered at the third edge, since the synchronizer holds the APB side
+       in reset for two.
+   * - Both resets at 40 ns, alone and together
+     - ``reset_both``
+     - Every reset of the sweep lasts 40 ns. The earlier cases of the run
+       also reset the APB side for 45 to 55 ns.
+   * - Random start state
+     - ``reset_both``, gate-level sign-off
+     - Random traffic before each reset. The gate-level runs also start
+       every run from random register values and from all ones.
+   * - Each cycle of a transfer between the clocks
+     - ``reset_both``
+     - An access cut by a core reset ends with ``apb_pslverr`` once the
+       reset is 40 ns old, one cut by an APB reset never completes, and no
+       access ends with ``apb_pslverr`` before a reset. A ``BIST`` start cut
+       by a core reset at 20 points never acts after it.
+
+The sweep's two checks of the first transfer edges only show that the
+requests were in fact held over the release. The design's answer to them is
+judged by the model. With the requests queued 60 ns into a core reset of
+40 ns, the read check fails ("a read held over a core reset was taken at
+edge 23, and rqN_ready rose at 3"). The write check has not yet been seen to
+fail, because the random traffic, still on as the reset begins, presents a
+write at the release in that bench too. With the APB side's immediate
+answers made to wait for its synchronizers (a copy of the RTL), every first
+access after an APB reset is answered at the fifth edge and the sweep fails
+72 times.
+
+Bank bench
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``bist``
+     - After reset, ``bist_busy``, ``bist_pass`` and ``bist_fail`` are 0 in
+       every cycle. Two runs follow, each with ``bist_busy`` high from the
+       start edge for at least 5,138 cycles (two passes and three waits of
+       six cycles), ``bist_pass`` low and ``bist_fail`` 0 at the start edge
+       and throughout, then ``bist_pass`` 1 and ``bist_fail`` 0. A start
+       clears ``bist_pass`` as it does at the top. Writes and reads with
+       random shifts and joins before, between and after the runs are
+       compared with a model of the four memories. A reset clears the
+       results.
+   * - ``bist +ram_fault=u_sram2``
+     - The same with ``bist_fail`` 0100 and ``bist_pass`` low after each run,
+       and the stuck bit in every read of memory 2.
+   * - ``select``
+     - Every memory enable is low for six cycles on each side of each change
+       of the BIST select, below.
+
+In test mode the collars return their data inputs, so a read of port 0 in
+every cycle shows the write data register while the select is low and the
+BIST background while it is high. This gives the edge of each change of the
+select and of each March element. The first operation of a run is a write
+of zeros from entry 0 up. A run is cut by a reset 15 edges after the start,
+and the entries that then read as zeros give the edge of its first write.
+The last operation, a read, is sampled at the edge at which the background
+falls at the end of the second pass. The run checks that:
+
+- the select rises at the start edge, with ``bist_busy``,
+- the first write comes seven edges later, so six cycles have every enable
+  low, and the cut run wrote memories 0 and 1 alike and left 2 and 3 alone,
+- the select falls six edges after the last operation,
+- ``bist_busy`` falls six edges after the select, so the top sends no
+  command in those cycles.
+
+The probe's own reads enable memory 0 while the select is low, and are left
+out. Before the select rises the top keeps the function side quiet by its
+drain and settle wait. No port shows that directly, so the top's bench
+checks it only through the fixed BIST length of 5,147 cycles.
+
+With a copy of the RTL in which one of the engine's three settle counts ends
+a cycle early, the run fails with, in turn, "a memory was written 5 cycles
+after the BIST select rose", "the BIST select fell 5 cycles after the last
+memory operation" and "bist_busy fell 5 cycles after the BIST select".
+
+Mutants
+~~~~~~~
+
+The bank's sign-off drew three mutants that the top's bench does not catch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 18 (all)
+     - ``check_sampled`` of the BIST engine resets to 1
+     - Bank bench ``bist`` and ``select``: ``bist_fail`` is 0011 after reset.
+   * - 106 (control)
+     - A start leaves ``bist_pass`` as it was
+     - Bank bench ``bist``: ``bist_pass`` high during the second run.
+   * - 110 (control)
+     - ``func_ce`` of ``u_collar3`` stuck at 1
+     - Survives. Memory 3 then reads, in every cycle without a command, the
+       entry on its address inputs, and no capture register takes that
+       data, so no port shows it. The select check sees only the BIST
+       side's enables and the writes. Sign-off's rule for idle memory pins
+       did not set it aside within its limit.
 
 Open points
 -----------
