@@ -61,6 +61,49 @@ APB side then holds it, so software must write ``CONFIG`` again before any
 ``CONTROL`` write. Otherwise the masks become empty in mid-traffic and every
 row is freed as soon as it completes.
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the ``clk`` or ``pclk`` pin. The table gives that mean,
+measured from the pin with a ``BUFx2_ASAP7_75t_R`` driving it, as the sign-off
+runs read it. It is the same in all three modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, run
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk`` of ``ftb_top``, top-r6
+     - 587.0
+     - 431.5
+     - 345.1
+   * - ``pclk`` of ``ftb_top``, top-r6
+     - 109.2
+     - 76.5
+     - 57.7
+   * - ``clk`` of ``ftb_bank``, bank-s12b
+     - 280.4
+     - 199.5
+     - 154.1
+   * - ``clk`` of ``ftb_bank`` in its timing view, bank-s12b
+     - 251.5
+     - 181.6
+     - 142.2
+
+The SoC's clock tree must reach the block's ``clk`` pin that much earlier
+than its own port registers, at each corner, for the budgets to hold. The
+block's Liberty views carry the insertion in their arcs. The last row is the
+bank's mean with its clock pin driven by an ideal edge, as the top drives it
+through its own tree. The top's tree stage balances each bank's clock tap
+against that figure (the ``.latency`` files beside the bank's timing views),
+so that the bank's registers and the top's own registers share one mean.
+The registers on port paths must stand within 45.5 ps (5% of the period) of
+the mean. Bank-s12b's stand within 42.1 ps, with a clock skew of 56.4 ps.
+Top-r6's stand within 58.4 ps, which is open, with a clock skew of 95.3 ps.
+
 Sequencer rules
 ---------------
 
@@ -104,59 +147,104 @@ steps.
 Reads of ``STATUS`` and ``BIST_FAIL`` take a fresh snapshot from the core, so
 they complete after a few ``pclk`` wait states.
 
-BIST use
---------
+BIST and scan
+-------------
 
-1. Stop traffic so that the block is empty. Every row that has been started is
-   finished, every row is released by all its consumers, and the compute array
-   has taken every returned word.
-2. Write ``CONTROL`` with ``bist_start`` set. Every ready falls, and the block
-   waits up to 64 cycles for its pipelines to drain.
-3. Poll ``STATUS`` until ``bist_done`` is 1. With ``bist_refused`` set the
-   block was not empty and nothing was tested. Otherwise ``bist_pass`` gives
-   the result and ``BIST_FAIL`` bit ``4b+m`` marks memory ``m`` of bank ``b``.
-4. After a run that was not refused, the memory contents are undefined, every
-   slot is free and every pointer is 0. The sequencer restarts with
-   ``RESIDENT_ROWS`` credits per layer and slot 0 of every layer, and the
-   consumer masks are kept.
-
-From the fall of the readies to their rise a run takes at most 12,000 cycles.
-The results hold until the next start or core reset. The chain of the test and
-the bits it sets are described in *Scan and BIST connection*.
-
-Scan and test ports
--------------------
-
-In functional use ``scan_en`` and ``test_mode`` are held at 0. For scan test
-``test_mode`` is 1, which also passes both resets straight from their pins, and
-``scan_en`` selects shift. Both clocks shift at 5 ns (200 MHz). The 88 chains
-on ``scan_in[87:0]`` and ``scan_out[87:0]`` and their inversion are described
-in *Scan and BIST connection*.
+Software starts BIST with ``CONTROL.bist_start`` on an empty block and polls
+``STATUS`` until ``bist_done`` is 1. The steps, the refusal rules, the fail
+bits and the cycle count (5,147 on an empty block) are given in *Scan and
+BIST connection*, section BIST, which also gives the scan chains, their
+inversion and the shift protocol. In functional use ``scan_en`` and
+``test_mode`` are held at 0.
 
 What the SoC provides
 ---------------------
 
 - ``clk`` at the middle of the north edge and ``pclk`` on the north edge,
   both running whenever either reset is asserted.
-- A bump array feeding VDD and VSS at 50 um for each rail, landing on the
-  block's M9. The block's power grid uses M8 and M9 and its signals route up to
-  M7, so the SoC routes no signal over the block.
-- Its own static drop up to the bumps, which is outside the block's budget.
-  The block uses the whole 3% limit for each rail (0.8% in the banks and 2.2%
-  in the top).
+- The bump array described below, and its own static drop up to the bumps,
+  which is outside the block's budget.
 - Sequencer registers on the west edge and compute-array registers on the
   south edge, within the port budgets below. The south-edge bus pin order,
-  column by column, is handed to the compute array team with the block.
+  column by column, is given in *Die pin order* and handed to the compute
+  array team with the block.
+
+Power and layers
+----------------
+
+The block's supply pins are its M9 straps, which run north and south in
+bundles of five 2 um straps, 4.5 um apart, one bundle under each bump line.
+The SoC's bumps are 16 um pads on a 50 um grid for each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump columns, x (um)
+     - Bump rows, y (um)
+   * - VDD
+     - 37.5 + 50 i
+     - 25 + 50 j
+   * - VSS
+     - 12.5 + 50 i
+     - 50 + 50 j
+
+Static drops add through the hierarchy, so the 3% limit for each rail is
+shared between the levels: 0.8% in the bank (from the bank's M6 pins) and
+2.2% in the top (from the bumps to the bank pins and the top's cells). Every
+SRAM is counted at 3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Limit
+     - VDD
+     - VSS
+   * - ``ftb_bank``, bank-s12b
+     - 0.8%
+     - 0.25% (1.78 mV)
+     - 0.27% (1.88 mV)
+   * - ``ftb_top``, top-r6
+     - 2.2%
+     - 1.28% (8.93 mV)
+     - 2.47% (17.3 mV), over the limit at a north read data driver on the
+       east end of the center channel
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``ftb_bank``
+     - ``ftb_top``
+   * - M1 to M5
+     - signals, M1 and M2 rails, M5 straps over the macros
+     - signals from M2, rails
+   * - M6
+     - signals, supply straps and pins, with six bands left free for the top
+     - signals, in the bands over the banks and outside them
+   * - M7
+     - not used
+     - signals and clock, vertical supply straps landing on the banks' M6
+       straps
+   * - M8, M9
+     - not used
+     - supply mesh and the block's supply pins
+
+Over each bank the top owns six horizontal M6 bands of equal height, 14 um
+apart, over the memories. They hold a third of the bank's M6 tracks. In
+bank-s12b (outline 118.8 x 127.44 um) each band is 7.104 um high and the
+first starts 43.44 um above the bank's south edge. In bank-s11, which top-r6
+carries, each is 6.656 um high from 34.8 um, and the design targets check
+read 33.5% of the M6 tracks free over the least free bank (621 of 1,856,
+top-r6). The SoC routes nothing over the block.
 
 Port budgets
 ------------
 
 The budgets are the specification's timing limits for ``ftb_top``. Each delay
 is the time the SoC may use outside the block, counted from the mean clock
-arrival at the block's registers, not from the ``clk`` pin. The block's
-Liberty view carries its clock insertion delay, so the SoC clock tree must
-reach the block's ``clk`` pin that much earlier than its own port registers
-for the budgets to hold. Inputs are timed with a
+arrival at the block's registers (see Clock insertion). Inputs are timed with a
 ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load, with 27 ps of setup
 and 8 ps of hold uncertainty.
 
@@ -204,24 +292,135 @@ flops of both clocks and is timed against both.
 Hand-off views
 --------------
 
-These views are planned as Makefile targets, built from a clean checkout.
-None has been produced yet.
+``make views`` writes the views of both levels from their final databases
+into ``build/views`` (``ftb_bank/`` and ``ftb_top/``). Nothing of it is
+committed. With the default paths it first builds both levels. Other
+databases are named with make variables, and are only read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Names
+   * - ``BANK_FINAL``
+     - ``build/ftb_bank/final``
+     - the bank's final database, DEF, netlist, SPEF and GDS
+   * - ``BANK_VIEWS``
+     - ``build/ftb_bank/views``
+     - the bank's abstract and timing views that the top was built on
+   * - ``VIEWS_TOP_FINAL``
+     - ``build/ftb_top/final``
+     - the top's final database, SPEF and GDS
+   * - ``VIEWS_BANK_RECORD``, ``VIEWS_TOP_RECORD``
+     - ``build/signoff/ftb_bank/report.json``, ``build/signoff/ftb_top/report.json``
+     - the sign-off records that the views are held to
+   * - ``VIEWS_OUT``
+     - ``build/views``
+     - the output folder
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - ``ftb_bank``
+     - ``ftb_top``
    * - GDS
-     - ``ftb_top`` with the eight banks, and ``ftb_bank`` alone
+     - the bank's final GDS
+     - the top's final GDS, which holds the eight banks
    * - LEF
-     - Abstract of ``ftb_top`` for the SoC floorplan
-   * - Liberty
-     - Timing model of ``ftb_top`` at the slow and the fast corner, one corner
-       for each file
-   * - Netlist
-     - Verilog of ``ftb_top`` and ``ftb_bank`` after routing
-   * - SPEF
-     - Extracted parasitics of each level
-   * - SDC
-     - Constraints of the ``func``, ``bist`` and ``shift`` modes
+     - the abstract that the top was built on
+     - abstract written from the final database
+   * - Liberty, ``_SS``, ``_TT``, ``_FF``
+     - the timing views that the top was built on
+     - timing model of each corner, written in a session of its own in the
+       ``func`` mode
+   * - Verilog
+     - final netlist without fillers and taps
+     - final netlist without fillers and taps
+   * - SPEF, ``_SS``, ``_TT``, ``_FF``
+     - the final extraction
+     - the final extraction
+   * - SDC, ``_func``, ``_bist``, ``_shift``, each at SS, TT and FF
+     - the modes' constraints as the sign-off configuration lists them
+     - as for the bank
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same. Each timing model is written in a session that has only its
+own corner loaded, since with several corners every model gets the slow
+clock-to-output. The top's model is written without the constraints' input
+drivers, because ``write_timing_model`` would add the clock port's driver to
+every arc.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints count port delays from the register nearest its
+clock's mean arrival (``-reference_pin``), which they find with a procedure of
+the sign-off tool. The handed-over SDC reads no file and names no register
+for that. Each is written with ``write_sdc`` after the mode's constraints
+were read on the final database, and every such delay is then moved to the
+clock port. The timer takes the reference register's late arrival for a
+maximum delay and its early arrival for a minimum delay, so that arrival is
+added to an input delay and taken from an output delay. The arrivals differ
+between corners, so each mode has one SDC for each corner, to be used with
+that corner's Liberty and SPEF. The header of each file names the register
+and its arrivals.
+
+Every handed-over SDC is loaded in a plain OpenSTA session with the level's
+netlist, SPEF and the Liberty of its corner (the kit's cells, and the
+memory's view or the bank's view of that corner), and must give no warning
+and no error, including from ``check_setup``. It also must not source a
+file, read a variable or name a reference pin. All 18 files of each level
+loaded cleanly from the bank-s12b, bank-s11 and top-r6 databases. Their
+worst slacks are the sign-off's: the bank's match bank-s12b's sign-off in
+every mode and corner (``func`` at SS +3.8 ps of setup and +18.8 ps of
+hold), and with bank-s11's views the top's match top-r6's in ``func`` and
+``bist`` (-173.7 ps of setup and -26.3 ps of hold at SS, -5.2 ps of setup at
+TT). ``make views-sdc-check-bad`` shows that the load fails on a constraint
+of a port that the netlist lacks, and on the project's own
+``constraints/ftb_bank.sdc``.
+
+Abstracts
+~~~~~~~~~
+
+The bank's abstract is written by its own views stage. Its M6 blockages,
+which keep the bank's router out of the bands, are removed, and the abstract
+then blocks M1 to M5 whole and M6 between the bands, so that the bands and
+M7 stay open for the top. It is written without
+``-bloat_occupied_layers``, which would block M6 whole. The cells' implant
+and threshold voltage shapes are left out of the obstructions, since
+a router reads only routing and cut layers.
+
+The top's abstract blocks every routing layer from M1 to M9 over the whole
+die, with its signal pins on M4 and M5 and its supply pins on M9.
+The obstructions that ``write_abstract_lef -bloat_occupied_layers`` writes
+reach 0.15 um past the die's south, west and north edges, where a neighbour
+may stand, so each is cut back to the die.
+
+Checks
+~~~~~~
+
+``make views`` then holds the views to the sign-off records.
+
+- The bank's GDS and database must be the ones that the bank's sign-off read.
+- The top's GDS and database must be the ones that the top's sign-off read,
+  and so must the bank's GDS, abstract and three timing views.
+- The top's GDS must place the bank's cell eight times, and that cell must
+  have the handed-over bank GDS's outline and shapes.
+
+The target fails when a check fails or a record is missing.
+
+Status
+~~~~~~
+
+The views were made from the final databases of bank-s12b and top-r6
+(``make views`` with ``BANK_FINAL``, ``BANK_VIEWS`` and ``VIEWS_TOP_FINAL``
+set to them). They do not form one hand-off. Top-r6 was built and signed off
+on the views and GDS of bank-s11 (outline 118.8 x 118.8 um), and its GDS
+holds bank-s11's layout, so the checks fail the bank's GDS, abstract and
+timing views, and the bank cell inside the top's GDS. With bank-s11's
+databases and sign-off record in place of bank-s12b's, every check and every
+load passes. The top's own sign-off (top-r6) is not passed, so its views
+are those of the best routed top, not of a signed-off one. A top built and
+signed off on bank-s12b's views (top-r7) is needed for the hand-off.

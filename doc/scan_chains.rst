@@ -83,33 +83,30 @@ shift order.
 Chain lengths
 -------------
 
-We stitched a copy of the bank's global-placement database and of the top's
-placed database. The wire column is the sum of Manhattan distances from pin
-to flop to flop to pin, before routing.
+The chain lengths of the final layouts, with their clocks and inversion, are
+given in *Scan and BIST connection*. Before the final runs we stitched a
+copy of the bank's global-placement database and of the top's placed
+database to try the script. The wire column is the sum of Manhattan
+distances from pin to flop to flop to pin, before routing.
 
-.. list-table::
+.. list-table:: Trial stitch
    :header-rows: 1
 
    * - Level
      - Scan flops
      - Chains
-     - Flops a chain
      - Wire
    * - ``ftb_bank``
      - 2,842
      - 10 on ``clk``
-     - 284 or 285
      - 6.5 mm, 550 to 964 um a chain
    * - ``ftb_top``
      - 2,807
      - 7 on ``clk``, 1 on ``pclk``
-     - 388 or 389 on ``clk``, 86 on ``pclk``
      - 10.6 mm, 194 to 2,356 um a chain
 
-Every chain is under the 400-flop limit. The bank keeps the planned 15% spare
-(340 flops). The top does not, because its 2,721 ``clk`` flops share seven
-chains once ``pclk`` has a chain of its own. The longest top chain runs along
-the write retiming flops of the south strip, across the width of the die.
+The longest top chain runs along the write retiming flops of the south strip,
+across the width of the die.
 
 Shift simulation
 ----------------
@@ -141,9 +138,10 @@ bank instance and bank chain, and its length.
 Results
 ~~~~~~~
 
-The netlists were written from the stitched copies above, before clock tree
-synthesis and hold repair. The final netlists of both levels have not been
-simulated yet.
+The first two rows are the trial netlists above, written from the stitched
+copies before clock tree synthesis and hold repair. The next two are the
+final netlists of runs bank-s12b and top-r6 (the top with the bank netlist
+of bank-s12b in every bank).
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +150,22 @@ simulated yet.
      - Result
      - Shifts
      - Time
-   * - Bank
+   * - Bank, trial
      - All 10 chains pass
      - 385
      - 12 s
-   * - Top with eight bank netlists, about 160,000 cells
+   * - Top with eight bank netlists, trial, about 160,000 cells
      - All 88 chains pass
      - 489
      - 4 min, 2.3 GB
+   * - Bank-s12b, final netlist
+     - All 10 chains pass
+     - 390
+     - not recorded
+   * - Top-r6, final netlist, with eight bank-s12b netlists
+     - All 88 chains pass
+     - 496
+     - not recorded
    * - Bank with the scan input of position 100 of chain 3 tied low
      - Chain 3 fails, 55 of 101 bits wrong, no other chain fails
      - 385

@@ -5,8 +5,8 @@ set output $::env(VIEW_LEF)
 # SoC routes nothing over it. Every layer that the top uses is blocked whole.
 write_abstract_lef -bloat_occupied_layers $output
 
-# The bloated obstructions reach 0.15 um past the die's south and west
-# edges, where a neighbour may stand, so each is cut back to the die. The
+# The bloated obstructions reach 0.15 um past the die's south, west and
+# north edges, where a neighbour may stand, so each is cut back to the die. The
 # threshold voltage layers are left out, since a router reads only routing
 # layers.
 set tech [ord::get_db_tech]

@@ -3,6 +3,7 @@ VIEWS_TOP_FINAL ?= $(TOP_BUILD)/final
 VIEWS_BANK_RECORD ?= build/signoff/ftb_bank/report.json
 VIEWS_TOP_RECORD ?= build/signoff/ftb_top/report.json
 VIEWS_OPENROAD := openroad -exit -no_init -no_splash -threads 1
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func bist shift
 VIEWS_BANK := $(VIEWS_OUT)/ftb_bank
@@ -126,7 +127,7 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 # The bank's layout is the one that its sign-off passed, and the top's GDS
 # and the bank's views are the ones that the top's sign-off read.
 views-check: $(VIEWS_BANK_FILES) $(VIEWS_TOP_FILES)
-	$(PYTHON_EXE) flow/views/check_views.py \
+	$(VIEWS_PYTHON) flow/views/check_views.py \
 	  --record $(VIEWS_BANK_RECORD) ftb_bank.gds=$(VIEWS_BANK)/ftb_bank.gds ftb_bank.odb=$(BANK_FINAL)/ftb_bank.odb \
 	  --record $(VIEWS_TOP_RECORD) ftb_top.gds=$(VIEWS_TOP)/ftb_top.gds ftb_top.odb=$(VIEWS_TOP_FINAL)/ftb_top.odb \
 	    ftb_bank.gds=$(VIEWS_BANK)/ftb_bank.gds ftb_bank.lef=$(VIEWS_BANK)/ftb_bank.lef \
