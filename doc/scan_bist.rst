@@ -306,4 +306,4 @@ the collar.
 The total is measured by the ``bist`` run of the testbench (``FIGURE
 bist_cycles``), which requires exactly 5,147 cycles. It read 5,147 in the
 sign-off of top-r6 and at the commit of bank-s12b (be3bb1c). A run that has
-to drain the ports takes up to 64 cycles more.
+to drain the ports takes up to 63 cycles more.
