@@ -35,13 +35,16 @@ set_global_routing_layer_adjustment M8 1.0
 # first pass to GDS goes on this way, where top-r2 had left 335 of overflow
 # at the request registers.
 estimate_parasitics -placement
-tee -variable output {global_route \
+# The command is built as a list, since tee does not substitute inside
+# braces: top-r8's first route with overflow stopped on a report file named
+# $build (ODB-0269).
+tee -variable output [list global_route \
   -resistance_aware \
   -critical_nets_percentage 30 \
   -allow_congestion \
   -congestion_iterations 30 \
   -congestion_report_file $build/grt/congestion.rpt \
-  -verbose}
+  -verbose]
 
 # The total overflow is read from the router's final congestion table. The
 # report file is written only when some overflow is left.
