@@ -10,10 +10,12 @@ set fast_flavors [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
 set_dont_use $fast_flavors
 
 # GLOBAL PLACEMENT
-# At the platform's 0.6 the west end of the center channel overflows, and the
-# credit and scoreboard logic splits between the west strip and the channel
-# between columns 0 and 1, 125 um apart, on the same paths.
-global_placement -timing_driven -density 0.7 -pad_left 1 -pad_right 1
+# The top's cells fill 7% of the free area, but at a target density of 0.7
+# the scoreboard's lookup (664 OA33x2, 222 AND4x1 and 107 AND5x1 among 2,226
+# cells in 20 x 25 um, 21 pins per um2) was packed to 57% beside the request
+# registers, and top-r7's router left 14,215 violations there with no global
+# overflow. At 0.45 that logic spreads over about half as much area again.
+global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 set scan_chain_file $build/place/ftb_top.chains
