@@ -14,20 +14,58 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -extend_to_boundary
+# M7 STRAPS
+# VSS and VDD straps alternate every 5.4 um. They keep clear of the banks'
+# clock pins, which stand on M6 at each bank's west edge, so that the clock
+# can drop onto them from M7. At an offset of 2.7 um the VSS strap at
+# 434.7 um covered column 3's pins, and top-r8's router left 12 of its 45
+# violations on them. The offset is the one in 10 nm steps whose straps
+# stand farthest from every clock pin.
+set block [ord::get_db_block]
+set strap_width 0.544
+set clock_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ftb_bank"} continue
+  set pin [[$inst findITerm clk] getBBox]
+  lappend clock_spans [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin xMax] / 1000.0}]]
+}
+set strap_offset ""
+set best_clearance -1.0
+for {set step 0} {$step < 540} {incr step} {
+  set centre [expr {$step * 0.01}]
+  set clearance 5.4
+  foreach span $clock_spans {
+    lassign $span low high
+    set start [expr {fmod($low - $centre - $strap_width / 2 + 54.0, 5.4)}]
+    set end [expr {$start + ($high - $low)}]
+    set clearance [expr {min($clearance, $start, 5.4 - $strap_width - $end)}]
+  }
+  if {$clearance > $best_clearance + 1e-6} {
+    set best_clearance $clearance
+    set strap_offset $centre
+  }
+}
+if {$best_clearance <= 0} {
+  error "no M7 strap offset clears the banks' clock pins"
+}
+puts [format "top: M7 straps at an offset of %.2f um, %.2f um clear of every bank clock pin" $strap_offset $best_clearance]
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing [expr {5.4 - $strap_width}] -pitch 10.8 \
+  -offset $strap_offset -extend_to_boundary
 
-# The strap pattern left the last VSS strap 10.7 um from the east edge, and
-# the rails beyond it, fed from one side, dropped 17.3 mV (2.47%) under the
-# north read data drivers there, against 9.8 mV 14 um further west
-# (top-r6). A net whose last strap stands more than 6 um from the east edge
-# gets one more, 1.5 um inside it.
-set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / 1000.0}]
-foreach net {VSS VDD} first {2.7 8.1} {
-  set last [expr {$first + 10.8 * floor(($die_width - $first - 0.272) / 10.8)}]
-  if {$die_width - $last > 6.0} {
-    add_pdn_stripe -grid top -layer M7 -width 0.544 -nets $net -number_of_straps 1 \
-      -offset [expr {$die_width - 1.5}] -pitch 10.8 -extend_to_boundary
-    puts "top: $net strap added at [expr {$die_width - 1.5}] um, the last of the pattern at $last um"
+# The pattern left the last VSS strap 10.7 um from the east edge in top-r6,
+# and the rails beyond it, fed from one side, dropped 17.3 mV (2.47%) under
+# the north read data drivers there, against 9.8 mV 14 um further west. A
+# net whose strap nearest an edge stands more than 6 um from it gets one
+# more, 1.5 um inside the edge.
+set die_width [expr {[[$block getDieArea] xMax] / 1000.0}]
+foreach net {VSS VDD} first [list $strap_offset [expr {$strap_offset + 5.4}]] {
+  set last [expr {$first + 10.8 * floor(($die_width - $first - $strap_width / 2) / 10.8)}]
+  foreach gap [list $first [expr {$die_width - $last}]] position [list 1.5 [expr {$die_width - 1.5}]] {
+    if {$gap > 6.0} {
+      add_pdn_stripe -grid top -layer M7 -width $strap_width -nets $net -number_of_straps 1 \
+        -offset $position -pitch 10.8 -extend_to_boundary
+      puts [format "top: %s strap added at %.3f um, %.3f um from the edge's nearest one" $net $position $gap]
+    }
   }
 }
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5 -extend_to_boundary
