@@ -97,9 +97,14 @@ puts "top: [llength $detached] repair buffers taken out behind [llength $drivers
 # the kit's 320 ps limit, are moved behind a buffer of their own, placed
 # among them, because repair here works on wire load models and misses
 # them.
+# The north read data drivers' wires are left out: their slew comes from
+# the wire over the south bank, and a buffer among the loads leaves it as
+# it is (top-r8: 801 such buffers, 256 ps at an output buffer's input behind
+# a BUFx12f whose own output slew was 33 ps).
+set driven_nets [lmap inst $drivers {[$inst findITerm Y] getNet}]
 set slow_loads [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[$net getSigType] ne "SIGNAL" || $net in $driven_nets} continue
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
     set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
