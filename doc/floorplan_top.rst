@@ -85,6 +85,19 @@ placement blockage of 50% over those 40 um did thin them to about 30%, but
 pushed the request logic away and left -171.6 ps of setup after
 placement's repair, against -6.2 ps without it, and was dropped.
 
+The square that the detailed router failed in top-r6 and top-r7 holds the
+scoreboard's lookup, about 21 pins per um2 on OA33x2, AND4x1 and AND5x1
+cells, which the global router did not see at a layer adjustment of 0.25.
+Global routing now holds half of M2 and M3 for pin access, and with that
+model top-r7's tree database overflowed in exactly that square. Placed at
+a target density of 0.45 in place of 0.7 (the top's cells fill 7% of the
+free area), the lookup spreads to 31 to 45% in most bins, global routing
+leaves 91 of overflow at the center channel's west mouth (top-r8) and the
+detailed router 45 violations at the banks' edges, against 14,479 in the
+square for top-r7. The spread costs setup at global route (-331.7 ps
+against -80.8 ps), mostly on scan links timed in ``func`` and on the core
+reset's fanout into the slot registers.
+
 Routing layers
 --------------
 
@@ -310,6 +323,15 @@ lies 40 to 50 um from the nearest VSS bump line, so the single 1.6 um M9
 strap under each line carried most of the drop. The deck allows M8 and M9 at
 most 2 um wide. On top-r3's layout with only the grid rebuilt, three straps
 a line read 2.01% and five read 1.84%.
+
+The M7 straps alternate every 5.4 um at the offset that keeps them
+farthest from the banks' clock pins, 0.24 um M6 shapes at each bank's west
+edge. At the earlier offset of 2.7 um a VSS strap covered column 3's clock
+pins, and 12 of top-r8's 45 router violations stood there. A net whose
+strap nearest a die edge stands more than 6 um from it gets one more, 1.5
+um inside the edge: in top-r6 the last VSS strap stood 10.7 um from the
+east edge, and the rails beyond it dropped 17.3 mV (2.47%) under the north
+read data drivers, against 9.8 mV 14 um further west.
 
 The M7 straps take about 11% of the M7 tracks, which leaves the 424 tracks a
 column that the north row's buses need over the south row. The rails reach M7

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-# usage: marker_map.py REPORT PNG X0 Y0 X1 Y1 [BIN_UM]
+# usage: marker_map.py REPORT PNG X0 Y0 X1 Y1 [BIN_UM [FULL_SCALE]]
 # REPORT is a detailed router violation report or a global router congestion
 # report. The picture shows the markers per bin in the window, white for none
-# and full red for the fullest bin, with a grey grid every 10 um.
+# and full red for FULL_SCALE markers (by default the fullest bin), with a
+# grey grid every 10 um. Two pictures compare only at one FULL_SCALE.
 
 import re
 import struct
@@ -39,11 +40,11 @@ def write_png(path, width, height, rows):
 
 
 def main():
-    if len(sys.argv) not in (7, 8):
-        sys.exit(__doc__ or "usage: marker_map.py REPORT PNG X0 Y0 X1 Y1 [BIN_UM]")
+    if len(sys.argv) not in (7, 8, 9):
+        sys.exit("usage: marker_map.py REPORT PNG X0 Y0 X1 Y1 [BIN_UM [FULL_SCALE]]")
     report, output = sys.argv[1], sys.argv[2]
     x0, y0, x1, y1 = map(float, sys.argv[3:7])
-    bin_um = float(sys.argv[7]) if len(sys.argv) == 8 else 2.0
+    bin_um = float(sys.argv[7]) if len(sys.argv) >= 8 else 2.0
     if x1 <= x0 or y1 <= y0 or bin_um <= 0:
         sys.exit("marker_map: empty window or bin")
 
@@ -57,6 +58,7 @@ def main():
             counts[int((y - y0) / bin_um)][int((x - x0) / bin_um)] += 1
             inside += 1
     fullest = max(max(line) for line in counts)
+    scale = float(sys.argv[8]) if len(sys.argv) == 9 else fullest
 
     # PICTURE
     size = int(bin_um * PIXELS_PER_UM)
@@ -69,8 +71,8 @@ def main():
         for pixel_x in range(width):
             count = counts[line][pixel_x // size]
             x_um = x0 + pixel_x / PIXELS_PER_UM
-            if fullest and count:
-                shade = 230 - int(230 * count / fullest)
+            if scale and count:
+                shade = 230 - int(230 * min(count, scale) / scale)
                 colour = (255, shade, shade)
             else:
                 colour = (255, 255, 255)
