@@ -51,8 +51,12 @@ global_route -start_incremental -allow_congestion -congestion_iterations 10 \
 # top-r6 repair had put a BUFx2 behind such a driver (wire19649, 322 ps of
 # slew into 48 fF), and the read data outputs missed by 139.8 ps. The
 # buffers that repair left between a driver and its output buffer are taken
-# out, and the driver is sized for the extracted load of the wire that it
-# then drives: BUFx12f above 30 fF.
+# out, and such a driver takes BUFx12f when it then drives over 30 fF. On
+# top-r8, where no buffer stood behind a driver, BUFx12f for every driver
+# over 30 fF (801) brought the far end of a 49 fF wire only from 300 to
+# 265 ps, and the ECO's route left 187 M7 shorts over the south banks,
+# nearly all on those drivers' nets. A driver whose wire needs no change is
+# therefore resized only when the far end of its wire reads over 280 ps.
 proc net_load_ff {net} {
   tee -quiet -variable report [list report_net -digits 4 [$net getName]]
   if {![regexp {Total capacitance:\s+([0-9.]+)} $report -> load]} {
@@ -82,7 +86,14 @@ foreach inst [$block getInsts] {
     set net [[$next findITerm Y] getNet]
     set load [expr {$load + [net_load_ff $net]}]
   }
-  if {$load > 30.0} {
+  set far_slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set far_slew [expr {max($far_slew, [get_property $pin slew_max])}]
+    }
+  }
+  if {($inst in $rewired && $load > 30.0) || $far_slew > 280.0} {
     $inst swapMaster $strong_master
     incr resized
   }
