@@ -255,10 +255,15 @@ dict for {leaf insts} $ready_leaves {
 puts "ready registers: [dict size $ready_leaves] leaf nets, $ready_delays delay buffers"
 
 # MEMORY CLOCK TAPS
-# Each memory gets a buffer of its own beside its clock pin, fed from the
-# ungated tree net that brings the memory clock nearest to 15 ps ahead of
-# the earliest register that drives the memory's inputs. A later memory
-# clock would add to its 55 ps hold.
+# Each memory gets a clock chain of its own from the root buffer: repeaters
+# along the way to the memory's channel and a tap beside its clock pin.
+# Bank-s12b fed each tap from a tree net 80 um or more away. That wire's
+# delay does not scale with the corner, so its memories led their drivers
+# by 37 to 140 ps at SS but 9 to 88 ps at FF. Cut into short pieces, the
+# chain scales with the corner as the register tree does. The chains leave
+# the trunk to the register tree alone, because its wire is the part of the
+# registers' delay that does not scale, and a chain without it gains the
+# same lead at both corners.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -272,129 +277,225 @@ proc tree_nets {net} {
   return $nets
 }
 
-proc net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      return [get_property $pin arrival_max_rise]
-    }
-  }
-  return 0
+# The midpoint of the early and late arrival at each corner, as the design
+# targets check reads it. The property query brings the arrivals up to date
+# after a change, which the vertex reading does not.
+proc clock_arrivals {pin} {
+  get_property $pin arrival_max_rise
+  set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+  list [sta::time_sta_ui [dict get $corners slow]] [sta::time_sta_ui [dict get $corners fast]]
 }
 
-proc driver_arrivals {memory} {
+proc driver_clock_pins {memory} {
   set inputs [get_pins -of_objects [get_cells [$memory getName]] -filter "direction == input"]
-  set late {}
-  set early {}
+  set pins {}
   foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {[llength $clock_pin]} {
-      lappend late [get_property $clock_pin arrival_max_rise]
-      lappend early [get_property $clock_pin arrival_min_rise]
+      lappend pins $clock_pin
     }
   }
-  return [list $late $early]
+  return $pins
+}
+
+# The memory's lead on its first and last driver at the slow and the fast
+# corner, after the margin of the worst of them to the window of 0 to 30 ps.
+proc memory_leads {memory drivers} {
+  lassign [clock_arrivals [get_pins [$memory getName]/clk]] slow fast
+  set slow_drivers {}
+  set fast_drivers {}
+  foreach pin $drivers {
+    lassign [clock_arrivals $pin] driver_slow driver_fast
+    lappend slow_drivers $driver_slow
+    lappend fast_drivers $driver_fast
+  }
+  set slow_first [expr {[tcl::mathfunc::min {*}$slow_drivers] - $slow}]
+  set slow_last [expr {[tcl::mathfunc::max {*}$slow_drivers] - $slow}]
+  set fast_first [expr {[tcl::mathfunc::min {*}$fast_drivers] - $fast}]
+  set fast_last [expr {[tcl::mathfunc::max {*}$fast_drivers] - $fast}]
+  set margin [tcl::mathfunc::min $slow_first [expr {30 - $slow_last}] $fast_first [expr {30 - $fast_last}]]
+  return [list $margin $slow_first $slow_last $fast_first $fast_last]
 }
 
 report_worst_slack -max
 set tree [tree_nets $clock_net]
-set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set tap_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# The root buffer is found from the port again, since insert_buffer moved
+# the port to a new net and left the old net object on the buffer's output.
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [$iterm getInst]
+  }
+}
+set root_net [[$root findITerm Y] getNet]
 
-# Only nets that drive further tree buffers are candidates. The leaf nets
-# are many, slow the search to minutes a memory, and clocked the memories
-# after their drivers at the fast corner.
-set branch_nets [lmap net $tree {
-  expr {[llength [lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}
-  }]] ? $net : [continue]}
-}]
-set taps [dict create]
+# A chain whose straight run to its channel would cross a memory runs below
+# the memories.
+set floor_y [expr {[tcl::mathfunc::min {*}[lmap memory $memories {[$memory getBBox] yMin}]] - int(($macro_halo + 1.0) * 1000)}]
+set chains [dict create]
 foreach memory $memories {
   set pin [$memory findITerm clk]
   set box [$pin getBBox]
   set name [$memory getName]
   regsub {\.u_macro$} $name {} name
-  set tap [odb::dbInst_create $block $tap_master ${name}_clock_tap]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] ${name}_clock_tap]
   set tap_net [odb::dbNet_create $block ${name}_clock]
   [$tap findITerm Y] connect $tap_net
   $pin connect $tap_net
-  set pin_x [expr {[$box xMin] < [[$memory getBBox] xMin] + 1000 ? [$box xMin] - ($macro_halo + 1.0) * 1000 : [$box xMax] + ($macro_halo + 0.5) * 1000}]
-  $tap setLocation [expr {int($pin_x)}] [expr {int([$box yMin] - ($macro_halo + 1.0) * 1000)}]
+  set tap_x [expr {int([$box xMin] < [[$memory getBBox] xMin] + 1000 ? [$box xMin] - ($macro_halo + 1.0) * 1000 : [$box xMax] + ($macro_halo + 0.5) * 1000)}]
+  set tap_y [expr {int([$box yMin] - ($macro_halo + 1.0) * 1000)}]
+  $tap setLocation $tap_x $tap_y
   $tap setPlacementStatus PLACED
-  dict set taps [$memory getName] $tap
+
+  set drivers [driver_clock_pins $memory]
+  lassign [$root getLocation] start_x start_y
+  set corners [list [list $start_x $start_y]]
+  foreach other $memories {
+    set other_box [$other getBBox]
+    if {$start_y > $floor_y && [$other_box yMin] < $start_y && [$other_box xMax] > min($start_x, $tap_x) && [$other_box xMin] < max($start_x, $tap_x)} {
+      lappend corners [list $start_x $floor_y] [list $tap_x $floor_y]
+      break
+    }
+  }
+  if {[llength $corners] == 1} {
+    lappend corners [list $tap_x $start_y]
+  }
+  lappend corners [list $tap_x $tap_y]
+
+  set repeaters {}
+  set nets {}
+  for {set k 1} {$k <= 6} {incr k} {
+    lappend repeaters [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] ${name}_clock_repeater$k]
+    lappend nets [odb::dbNet_create $block ${name}_clock_stage$k]
+    [[lindex $repeaters end] findITerm Y] connect [lindex $nets end]
+  }
+  dict set chains [$memory getName] [dict create tap $tap corners $corners repeaters $repeaters nets $nets drivers $drivers]
 }
 
-# Every branch net of the tree that reaches up to 250 ps ahead of the earliest
-# driving register is tried with two tap sizes. The tap's wire does not
-# scale with the corner, so the memory's lead on its first and last driver
-# is measured at both corners. Of the choices that clock the memory no later
-# than its first driver at either corner, the one nearest to 30 ps ahead of
-# its last driver is kept. A second pass chooses
-# again with every other tap in place, since taps on one net slow each
-# other.
-foreach pass {1 2} {
-  foreach memory $memories {
-    set tap [dict get $taps [$memory getName]]
-    if {[[$tap findITerm A] getNet] ne "NULL"} {
-      [$tap findITerm A] disconnect
+# Connects the first count repeaters of a chain, the first beside the root
+# buffer and the others spread evenly from there to the tap, and leaves the
+# rest off it. The first repeater is a BUFx12f, as the register tree's
+# first buffer is, and it keeps its place and size, so that no choice
+# changes the root net that every chain and register shares.
+proc connect_chain {chain count size} {
+  set tap [dict get $chain tap]
+  foreach inst [concat [dict get $chain repeaters] [list $tap]] {
+    if {[[$inst findITerm A] getNet] ne "NULL"} {
+      [$inst findITerm A] disconnect
     }
-    estimate_parasitics -placement
-    lassign [driver_arrivals $memory] late early
-    set first [tcl::mathfunc::min {*}$late]
-    set best ""
-    foreach net $branch_nets {
-      set lead [expr {$first - [net_arrival $net]}]
-      if {$lead < 0 || $lead > 250} continue
-      [$tap findITerm A] connect $net
-      foreach size $tap_sizes {
-        $tap swapMaster [[ord::get_db] findMaster $size]
-        estimate_parasitics -placement
-        set clock_pin [get_pins [$memory getName]/clk]
-        set slow_arrival [get_property $clock_pin arrival_max_rise]
-        set fast_arrival [get_property $clock_pin arrival_min_rise]
-        set slow_first [expr {$first - $slow_arrival}]
-        set slow_last [expr {[tcl::mathfunc::max {*}$late] - $slow_arrival}]
-        set fast_first [expr {[tcl::mathfunc::min {*}$early] - $fast_arrival}]
-        set fast_last [expr {[tcl::mathfunc::max {*}$early] - $fast_arrival}]
-        set hold_margin [tcl::mathfunc::min $slow_first $fast_first]
-        set lead_margin [tcl::mathfunc::min [expr {30 - $slow_last}] [expr {30 - $fast_last}]]
-        set margin [expr {$hold_margin < 0 ? $hold_margin - 1000 : $lead_margin}]
-        if {$best eq "" || $margin > $best_margin} {
-          set best $net
-          set best_size $size
-          set best_margin $margin
-          set best_offsets [list $slow_first $slow_last $fast_first $fast_last]
+  }
+  set corners [dict get $chain corners]
+  set legs {}
+  for {set i 1} {$i < [llength $corners]} {incr i} {
+    lassign [lindex $corners [expr {$i - 1}]] x0 y0
+    lassign [lindex $corners $i] x1 y1
+    lappend legs [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set length [tcl::mathop::+ {*}$legs]
+  set net $::root_net
+  for {set k 0} {$k < $count} {incr k} {
+    set step [expr {$length * $k / $count}]
+    set i 0
+    while {$step > [lindex $legs $i]} {
+      set step [expr {$step - [lindex $legs $i]}]
+      incr i
+    }
+    lassign [lindex $corners $i] x0 y0
+    lassign [lindex $corners [expr {$i + 1}]] x1 y1
+    set fraction [expr {[lindex $legs $i] > 0 ? double($step) / [lindex $legs $i] : 0.0}]
+    set repeater [lindex [dict get $chain repeaters] $k]
+    if {$k > 0} {
+      $repeater swapMaster [[ord::get_db] findMaster $size]
+    }
+    $repeater setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [lindex [dict get $chain nets] $k]
+  }
+  [$tap findITerm A] connect $net
+}
+
+proc try_chain {memory chain count repeater_size tap_size} {
+  connect_chain $chain $count $repeater_size
+  [dict get $chain tap] swapMaster [[ord::get_db] findMaster $tap_size]
+  estimate_parasitics -placement
+  return [list {*}[memory_leads $memory [dict get $chain drivers]] $count $repeater_size $tap_size]
+}
+
+# Every memory is judged with the other chains in place, so each chain
+# starts from a first guess. Each memory then gets the number and size of
+# repeaters and the tap size that leave the widest margin to the window at
+# both corners. Every number and size of repeaters is tried with a middle
+# tap size, and the best two with every tap size. A memory whose margin has
+# since moved by over 1 ps is searched again. The tap drives the memory's
+# 25 fF clock pin, so BUFx4 and smaller are left out there for their slew.
+set repeater_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set tap_sizes {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+foreach memory $memories {
+  connect_chain [dict get $chains [$memory getName]] 2 BUFx4_ASAP7_75t_R
+}
+set margins [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set searched 0
+  foreach memory $memories {
+    set chain [dict get $chains [$memory getName]]
+    if {$pass > 1} {
+      estimate_parasitics -placement
+      set margin [lindex [memory_leads $memory [dict get $chain drivers]] 0]
+      if {abs($margin - [dict get $margins [$memory getName]]) <= 1.0} continue
+    }
+    set results {}
+    foreach count {1 2 3 4 5 6} {
+      foreach repeater_size [expr {$count > 1 ? $repeater_sizes : [lrange $repeater_sizes 0 0]}] {
+        lappend results [try_chain $memory $chain $count $repeater_size BUFx10_ASAP7_75t_R]
+      }
+    }
+    foreach result [lrange [lsort -real -decreasing -index 0 $results] 0 1] {
+      foreach tap_size $tap_sizes {
+        if {$tap_size ne "BUFx10_ASAP7_75t_R"} {
+          lappend results [try_chain $memory $chain [lindex $result 5] [lindex $result 6] $tap_size]
         }
       }
-      [$tap findITerm A] disconnect
     }
-    $tap swapMaster [[ord::get_db] findMaster $best_size]
-    [$tap findITerm A] connect $best
-    puts [format "pass %d: %s clock tapped from %s by %s, ahead of its drivers by %.1f to %.1f ps at the slow and %.1f to %.1f ps at the fast corner" \
-      $pass [$memory getName] [$best getName] $best_size {*}$best_offsets]
+    set best [lindex [lsort -real -decreasing -index 0 $results] 0]
+    lassign $best margin slow_first slow_last fast_first fast_last count repeater_size tap_size
+    connect_chain $chain $count $repeater_size
+    [dict get $chain tap] swapMaster [[ord::get_db] findMaster $tap_size]
+    dict set margins [$memory getName] $margin
+    incr searched
+    puts [format "pass %d: %s clocked through %d %s and %s, ahead of its drivers by %.1f to %.1f ps at the slow and %.1f to %.1f ps at the fast corner" \
+      $pass [$memory getName] $count $repeater_size $tap_size $slow_first $slow_last $fast_first $fast_last]
+  }
+  if {!$searched} break
+}
+
+# Repeaters that no chain uses are removed.
+dict for {name chain} $chains {
+  foreach repeater [dict get $chain repeaters] net [dict get $chain nets] {
+    if {[[$repeater findITerm A] getNet] eq "NULL"} {
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $net
+    }
   }
 }
 
 # MEMORY CLOCK CHECK
 # Offsets are the memory's clock arrival less that of its earliest, mean
-# and latest driving register, late at the slow corner and early at the
-# fast. A memory clocked after the mean of its drivers is reported, and its
-# hold is left to repair. The memory clock item of the design targets check
-# judges the offsets.
+# and latest driving register at each corner. A memory clocked after the
+# mean of its drivers is reported, and its hold is left to repair. The
+# memory clock item of the design targets check judges the offsets.
 estimate_parasitics -placement
 report_worst_slack -max
 puts [format "%-18s %8s %8s %8s %8s %8s" memory corner arrival first mean last]
 set late_memories {}
 foreach memory $memories {
-  set pin [get_pins [$memory getName]/clk]
-  lassign [driver_arrivals $memory] late early
-  foreach corner {slow fast} values [list $late $early] property {arrival_max_rise arrival_min_rise} {
-    set arrival [get_property $pin $property]
-    set first [tcl::mathfunc::min {*}$values]
-    set last [tcl::mathfunc::max {*}$values]
+  set drivers [dict get [dict get $chains [$memory getName]] drivers]
+  set arrivals [clock_arrivals [get_pins [$memory getName]/clk]]
+  set driver_arrivals [lmap pin $drivers {clock_arrivals $pin}]
+  foreach corner {slow fast} index {0 1} {
+    set arrival [lindex $arrivals $index]
+    set values [lmap pair $driver_arrivals {lindex $pair $index}]
     puts [format "%-18s %8s %8.1f %8.1f %8.1f %8.1f" [$memory getName] $corner $arrival \
-      [expr {$arrival - $first}] [expr {$arrival - [mean $values]}] [expr {$arrival - $last}]]
+      [expr {$arrival - [tcl::mathfunc::min {*}$values]}] [expr {$arrival - [mean $values]}] [expr {$arrival - [tcl::mathfunc::max {*}$values]}]]
     if {$arrival > [mean $values]} {
       lappend late_memories "[$memory getName] at $corner"
     }
@@ -423,7 +524,7 @@ foreach net $tree {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match *_clock_tap [$inst getName]]} {
+  if {[regexp {_clock_(tap|repeater[0-9]+)$} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
