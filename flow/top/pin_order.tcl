@@ -31,7 +31,7 @@ puts "pin plan that the floorplan uses (\`\`make top-pin-order\`\`), here for a 
 puts "outline of [um [dict get $outline width]] x [um [dict get $outline height]] um and a die of"
 puts "[um [dict get $outline die_width]] x [um [dict get $outline die_height]] um."
 puts ""
-puts "Every pin is on M5, 0.024 um wide and 0.3 um long, against the south"
+puts "Every pin is on M5, 0.024 um wide and 0.15 um long, against the south"
 puts "boundary of the die. Positions are the pin centres from the die's"
 puts "south-west corner, on the M5 track grid (0.012 um plus a multiple of"
 puts "0.048 um). They depend on the bank's width and the west strip, not on"

@@ -2,26 +2,31 @@ set die_height [expr {[dict get $outline die_height] / 1000.0}]
 
 # place_pin centres the shape on its location, so each location stands half
 # a pin inside the edge. Centred on the edge, half of every pin lay outside
-# the die (GRT-0036 in top-r7) and so outside the abstract's outline.
-set pin_inset 0.15
+# the die (GRT-0036 in top-r7) and so outside the abstract's outline. Pins
+# are 0.15 um long, the part that lay inside: 0.3 um pins reached the M5
+# pads of the grid's via stacks on the edge rows, the grid builder left out
+# 200 of the 256 VSS stacks on the south rail, and top-r8's VSS dropped
+# 354 mV (50.6%) along the south edge.
+set pin_length 0.15
+set pin_inset [expr {$pin_length / 2}]
 set north_y [expr {$die_height - $pin_inset}]
 
 # SOUTH EDGE
 foreach pin [plan_south_pins $outline] {
   lassign $pin name x
-  place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $pin_inset] -pin_size {0.024 0.3}
+  place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $pin_inset] -pin_size [list 0.024 $pin_length]
 }
 
 # WEST EDGE
 foreach pin [plan_west_pins $outline] {
   lassign $pin name y
-  place_pin -pin_name $name -layer M4 -location [list $pin_inset [expr {$y / 1000.0}]] -pin_size {0.3 0.024}
+  place_pin -pin_name $name -layer M4 -location [list $pin_inset [expr {$y / 1000.0}]] -pin_size [list $pin_length 0.024]
 }
 
 # NORTH EDGE
 foreach pin [plan_north_pins $outline] {
   lassign $pin name x
-  place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $north_y] -pin_size {0.024 0.3}
+  place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $north_y] -pin_size [list 0.024 $pin_length]
 }
 
 # SCAN PORTS
@@ -51,7 +56,7 @@ dict for {group names} $groups {
     set x [plan_m5_track [expr {$column_x + ([dict get $outline width] - $span) / 2}]]
   }
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $north_y] -pin_size {0.024 0.3}
+    place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] $north_y] -pin_size [list 0.024 $pin_length]
     incr x $plan_bus_pitch
   }
 }
