@@ -56,7 +56,7 @@ global_route -start_incremental -allow_congestion -congestion_iterations 10 \
 # over 30 fF (801) brought the far end of a 49 fF wire only from 300 to
 # 265 ps, and the ECO's route left 187 M7 shorts over the south banks,
 # nearly all on those drivers' nets. A driver whose wire needs no change is
-# therefore resized only when the far end of its wire reads over 280 ps.
+# therefore resized only when the far end of its wire reads over 300 ps.
 proc net_load_ff {net} {
   tee -quiet -variable report [list report_net -digits 4 [$net getName]]
   if {![regexp {Total capacitance:\s+([0-9.]+)} $report -> load]} {
@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
       set far_slew [expr {max($far_slew, [get_property $pin slew_max])}]
     }
   }
-  if {($inst in $rewired && $load > 30.0) || $far_slew > 280.0} {
+  if {($inst in $rewired && $load > 30.0) || $far_slew > 300.0} {
     $inst swapMaster $strong_master
     incr resized
   }
@@ -105,9 +105,12 @@ puts "top: [llength $detached] repair buffers taken out behind [llength $drivers
 
 # SLEW ON EXTRACTED WIRES
 # Loads that read over 300 ps of slew on their extracted wires, against
-# the kit's 320 ps limit, are moved behind a buffer of their own, placed
-# among them, because repair here works on wire load models and misses
-# them.
+# the kit's 320 ps limit, are moved behind a buffer of their own, because
+# repair here works on wire load models and misses them. The buffer stands
+# halfway between the driver and the loads' centre, so that it splits a long
+# wire. Placed among the loads, it left the wire whole: in top-r8 one such
+# buffer on the north ready trunk took 134 ps, and 74 buffer inputs still
+# read over 320 ps.
 # The north read data drivers' wires are left out: their slew comes from
 # the wire over the south bank, and a buffer among the loads leaves it as
 # it is (top-r8: 801 such buffers, 256 ps at an output buffer's input behind
@@ -124,15 +127,21 @@ foreach net [$block getNets] {
     }
   }
 }
+set slew_buffers 0
 dict for {name iterms} $slow_loads {
   set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
   set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
-    -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1e3}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1e3}]] \
+  set driver [lindex [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$driver eq ""} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2e3}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2e3}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
     -buffer_name slew_buffer -net_name slew_net
+  incr slew_buffers
 }
-puts "top: [dict size $slow_loads] nets with loads over 300 ps of slew, each behind a new buffer"
+puts "top: [dict size $slow_loads] nets with loads over 300 ps of slew, $slew_buffers of them, driven by a cell, given a buffer"
 
 # GATE GROUPS
 # On the extracted wires the write lane groups spread further than on the
@@ -154,30 +163,49 @@ repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # READY INTO THE RETURN TRACKERS
-# The trackers' loads share the net of the ready port buffer with the path
-# to the banks, which stays out of hold repair, so repair could not delay
-# them (top-r6: -26.3 ps of hold at SS from rd1_ready into
-# u_tracker1.count[1], RSZ-0064). Each port's other loads get a branch of
-# their own among them.
+# The trackers' loads share nets of the ready port's buffer tree with the
+# path to the banks, which stays out of hold repair, so repair could not
+# delay them (top-r6: -26.3 ps of hold at SS from rd1_ready into
+# u_tracker1.count[1], RSZ-0064). On every net of that tree that leads to
+# the banks, the logic loads get a branch buffer of their own among them,
+# and the buffers stay on the net: in top-r8, where repair had put a buffer ahead of the trunk, the
+# trunk ran through the new branch, and rd0_ready missed setup into
+# u_bank4 by 152.7 ps.
+set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 1
+set bank_path [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 0
 foreach port {rd0_ready rd1_ready} {
-  set port_net [[$block findBTerm $port] getNet]
-  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
-  set branch_loads {}
-  set xs {}
-  set ys {}
-  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal] || [string match ${port}_* [[$iterm getInst] getName]]} continue
-    lappend branch_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    lappend xs [lindex [[$iterm getInst] getLocation] 0]
-    lappend ys [lindex [[$iterm getInst] getLocation] 1]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set branches 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set branch_loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load_inst [$iterm getInst]
+      set master [$load_inst getMaster]
+      if {[$master isBlock]} continue
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$load_inst findITerm Y] getNet]
+        continue
+      }
+      lappend branch_loads [get_pins [$load_inst getName]/[[$iterm getMTerm] getName]]
+      lappend xs [lindex [$load_inst getLocation] 0]
+      lappend ys [lindex [$load_inst getLocation] 1]
+    }
+    if {![llength $branch_loads] || $net ni $bank_path} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $branch_loads \
+      -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1e3}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1e3}]] \
+      -buffer_name ${port}_local -net_name ${port}_local
+    incr branches
+    puts "top: $port reaches [llength $branch_loads] logic loads on [$net getName], now through a branch of their own"
   }
-  if {![llength $branch_loads]} {
-    error "$port: no loads beside the bank path on [[[$port_buffer findITerm Y] getNet] getName]"
+  if {!$branches} {
+    error "$port: no logic loads found in its buffer tree"
   }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $branch_loads \
-    -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1e3}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1e3}]] \
-    -buffer_name ${port}_local -net_name ${port}_local
-  puts "top: $port drives [llength $branch_loads] loads beside the bank path through ${port}_local"
 }
 
 # The ready paths to the banks keep free of hold buffers. In top-r1 hold
