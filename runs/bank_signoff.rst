@@ -643,3 +643,169 @@ was not changed in this run.
 
 .. image:: pictures/bank_final_s12b.png
    :width: 400
+
+Run bank-s13: a clock chain for each memory
+-------------------------------------------
+
+The design targets check on bank-s12b read the memories 36.9 to 140.0 ps
+ahead of their drivers at SS and 9.2 to 88.3 ps at FF, against the plan's
+0 to 30 ps. Each tap hung on a tree net 80 um or more below its memory's
+clock pin, and the wire in front of the tap does not scale with the
+corner. The extracted path to ``u_sram1`` shows it, late at SS and early
+at FF::
+
+    SS  clkbuf_regs_0_/Y -> u_sram1_clock_tap/A   wire 18.0   tap BUFx4 87.4
+    FF  clkbuf_regs_0_/Y -> u_sram1_clock_tap/A   wire 17.1   tap BUFx4 43.0
+
+The register tree from the same net has four buffer stages and little
+wire, so a tap that leads by 37 ps at SS leads by 13 ps at FF, and no tap
+on that net can hold both. The second pass then ranked any lateness below
+any lead, so memory 0 went to the root buffer, 126 to 140 ps ahead.
+
+Bank-s13 (commit 95e01ee) changes only the memory clock taps in the
+tree stage. Each memory gets a chain of its own from the root buffer: a
+BUFx12f beside it, up to five further repeaters (BUFx4, BUFx8 or BUFx12f)
+spread along the way to the memory's channel, below the memories where
+the way would cross one, and a tap of BUFx6f to BUFx16f beside the clock
+pin. The search judges every memory with all chains and the finished tree
+in place, by its smallest margin to the window at both corners, and reads
+each arrival as the midpoint of the early and late arrival at a corner,
+as the design targets check does. The first repeater keeps its place and
+size, so no choice moves the root net. A first try of this run (bank-s13a)
+found the root buffer from the clock net object that ``insert_buffer`` had
+moved to the buffer's output, hung every chain behind the gated tree's
+first buffer, and clocked the memories 8 to 40 ps after their drivers. Its
+global route then stopped on GRT-0228, whose cause was not read.
+
+The tree stage's own reading (placement estimate, ps ahead of the first
+and last driver, the first BUFx12f counted among the repeaters)::
+
+    u_sram0  5 repeaters, BUFx8 tap     SS  8.0 to 21.7   FF 12.4 to 20.5
+    u_sram1  5 repeaters, BUFx10 tap    SS  9.4 to 23.1   FF 11.5 to 19.5
+    u_sram2  3 repeaters, BUFx12f tap   SS 10.7 to 24.4   FF  1.6 to  9.7
+    u_sram3  1 repeater, BUFx8 tap      SS 14.3 to 27.9   FF -1.8 to  6.3
+
+The routed and extracted bank reads the memories 23 to 27 ps further ahead
+at SS and 17 to 24 ps at FF, about alike for all four. The whole sign-off
+run (3 jobs, with ``--record`` in the run's own checkout) gave::
+
+    SIGNOFF PASS ftb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The design targets check on bank-s13's final database still fails the
+memory clock item::
+
+    FAIL memory_clock     u_sram0.u_macro is clocked 46.4 ps before a driver, u_sram1.u_macro is clocked 46.4 ps before a driver,
+                          u_sram2.u_macro is clocked 53.4 ps before a driver, u_sram3.u_macro is clocked 52.3 ps before a driver
+
+.. list-table:: Memory clock lead on the first to the last driver, ps (design targets check on the final database)
+   :header-rows: 1
+
+   * - Memory
+     - bank-s12b SS
+     - bank-s13 SS
+     - bank-s12b FF
+     - bank-s13 FF
+   * - ``u_sram0``
+     - 126.4 to 140.0
+     - 31.0 to 46.4
+     - 80.2 to 88.3
+     - 30.2 to 40.1
+   * - ``u_sram1``
+     - 36.9 to 50.5
+     - 31.1 to 46.4
+     - 12.6 to 20.7
+     - 28.7 to 38.6
+   * - ``u_sram2``
+     - 39.8 to 53.4
+     - 38.1 to 53.4
+     - 9.2 to 17.3
+     - 25.3 to 35.3
+   * - ``u_sram3``
+     - 58.2 to 71.8
+     - 36.9 to 52.3
+     - 20.9 to 29.0
+     - 17.1 to 27.0
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - bank-s12b
+     - bank-s13
+   * - Setup WNS, SS (ps)
+     - +3.8
+     - +7.6
+   * - Hold WNS (ps)
+     - +7.1
+     - +7.9
+   * - Worst setup slack into a memory, hold at its inputs (ps)
+     - 15.8 (``u_sram0``), 39.6
+     - 89.9 (``u_sram0``), 48.6
+   * - Port skew (ps, limit 45.45)
+     - 42.1
+     - 41.1
+   * - Clock skew and latency at SS (ps)
+     - 56.4, 280.4
+     - 53.3, 268.6
+   * - Clock slew at TT (ps)
+     - 39.9
+     - 41.0
+   * - Static drop (limit 0.8%)
+     - 0.27%
+     - 0.27%
+   * - Placed cells
+     - 16,696
+     - 16,701
+   * - Cell area (um2)
+     - 2,397.7
+     - 2,401.7
+
+The memory input slacks come from a session of our own on each final
+database with its SPEF, worst of both corners. A memory clocked early
+costs its inputs exactly its lead. Bank-s13's lead beyond the plan's 30 ps
+is at most 23.4 ps at SS, and its inputs keep 89.9 ps or more.
+
+Three ways to hold the window were tried. The first two were judged in a
+session of our own on bank-s12b's tree database with the placement
+estimate, where bank-s12b itself read 20.7 to 125.5 ps at SS and 1.0 to
+74.3 ps at FF.
+
+- **Delay in front of each tap, sized from the lead at SS.** Buffers of
+  BUFx2 to BUFx12f were added one at a time while they brought the lead
+  on the first driver at SS nearer to 8 ps. Memory 0 came to 17.2 to 30.8
+  ps at SS and 17.3 to 25.2 ps at FF, and memories 1 to 3 were clocked
+  4.2 to 9.3 ps after a driver at FF. The added delay scales with the
+  corner and the tap's wire does not.
+- **The memory on its earliest driver's leaf net**, with and without its
+  tap. The leaf buffer then drives 120 um of wire and the memory's 25 fF
+  pin, and every memory was clocked 100 to 200 ps after its drivers.
+- **A clock chain for each memory** (bank-s13, above). It holds the window
+  in the tree stage's estimate for memories 0 to 2, and memory 3, whose
+  chain runs 186 um from the root, is clocked 1.8 ps after a driver at FF
+  there. After routing every memory leads by 17 to 53 ps.
+
+The best signed-off figure is bank-s13's, 31.0 to 53.4 ps at SS and 17.1
+to 40.1 ps at FF. What limits it is the tree stage's estimate of the
+chains. Routed, they come out about 24 ps faster at SS and 19 ps at FF,
+relative to the drivers, than the tree stage reads them, and the search
+cannot see that. The chains' wires are read on M5 with the kit's clock
+wire figures, and the routed ones carry less capacitance (on bank-s12b
+the net ``clk_regs`` loaded its buffer with 19.5 fF extracted against 28.0
+fF in the tree stage).
+
+A trial run, bank-s13c, judged the leads in the tree stage with those
+shifts added (24 ps at SS, 19 ps at FF) and went on through detailed
+routing. Its routed database, extracted by the design targets check,
+reads 0 to 30 ps at FF for all four memories (3.2 to 21.0 ps), and at SS
+memories 0 and 3 are inside (0.5 to 13.8 and 9.7 to 23.0 ps) while
+memories 1 and 2 are clocked 2.2 and 0.9 ps after a driver::
+
+    FAIL memory_clock     u_sram1.u_macro is clocked 2.2 ps after a driver, u_sram2.u_macro is clocked 0.9 ps after a driver
+
+The shift was measured on this one run and is a fitted figure, so
+bank-s13c's flow is not committed. It did not run its ECO, final or views
+stages, and was not signed off.
+
+Not run on bank-s13: the scan shift simulation, flat timing with the top,
+and a top rebuilt on the new views. The memory figures rest on the kit's
+typical-only memory view and are estimates.

@@ -328,6 +328,17 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 2,398
      - bank_signoff.rst
+   * - bank-s13
+     - 95e01ee
+     - bank
+     - sign-off, whole: SIGNOFF PASS; memory clock lead 31.0 to 53.4 ps at SS, 17.1 to 40.1 ps at FF
+     - +7.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 2,402
+     - bank_signoff.rst
    * - top-r3
      - d97cdd0, f235d40, 962b63b
      - top
