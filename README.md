@@ -17,13 +17,17 @@ part, clock gates in red.
 
 **Status: the bank partition is signed off, the top is not.** The bank,
 built on the outline set at the RTL freeze, gives SIGNOFF PASS in its whole
-sign-off run (run bank-s12b). The top runs to GDS through its ECO. Its
-latest whole sign-off run, DRC included, is open on setup, hold, slew,
-port skew, VSS drop, routing, DRC and LVS (run top-r6, built on the first
-bank outline). The top on the frozen outline (top-r7) has reached detailed
-routing, with 14,479 router violations around the request registers. The
-open items, and the bank's memory clock lead, stand in `signoff/pending`
-and below. The RTL is frozen (see the end of this file).
+sign-off run (run bank-s12b, on whose views every top run of this record
+is built). Bank-s13, which gives each memory its own clock chain, passes
+too (setup +7.6 ps, hold +7.9 ps) and is the bank that the flow now builds.
+The top runs to GDS through its ECO. Its latest whole sign-off run, DRC included (top-r8),
+passes port skew and is open on setup, hold, slew, VSS drop, routing, DRC
+and LVS. Detailed routing no longer fails around the request registers:
+top-r8's route stage left 45 violations at the banks' edges, where top-r7
+left 14,479 in that square. The misses that top-r8's sign-off found were
+read and fixed in the flow after the run, and those fixes are not yet
+signed off. The open items, and the bank's memory clock lead, stand in
+`signoff/pending` and below. The RTL is frozen (see the end of this file).
 
 ## Targets and measured results
 
@@ -34,28 +38,29 @@ and below. The RTL is frozen (see the end of this file).
 | Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, bank-s12b (be3bb1c) |
 | Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, bank-s12b (be3bb1c) |
 | BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, bank-s12b (be3bb1c) |
-| Mutants caught | 85% of 30, 70% of 20 | bank 96.7% and 90%, top 100% and 100% | bank-s12b (be3bb1c), top-r6 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | bank 100% and 95% (one survivor, an idle memory enable), top 100% and 100% | bank bench alone (9febe28), top-r8 sign-off |
 | Coverage | 90% lines and branches | 98.9% lines, 98.8% branches | bank-s12b (be3bb1c) |
 | Bank setup slack, SS, `func` and `bist` | 0 | +3.8 ps | bank-s12b (be3bb1c) |
 | Bank hold slack, all corners | 0 | +7.1 ps | bank-s12b (be3bb1c) |
 | Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s12b (be3bb1c) |
 | Bank clock tree | slew 60 ps, port registers within 45 ps of the mean | port skew 42.1 ps; skew 56.4 ps, latency 280.4 ps at SS | bank-s12b (be3bb1c) |
-| Bank memory clock lead | 0 to 30 ps | 36.9 to 140.0 ps at SS, 9.2 to 88.3 ps at FF (memory 0 the worst) | design targets check on bank-s12b (be3bb1c) |
+| Bank memory clock lead | 0 to 30 ps | 31.0 to 53.4 ps at SS, 17.1 to 40.1 ps at FF | design targets check on bank-s13 (95e01ee); bank-s12b read up to 140.0 ps |
 | Bank static IR drop | 0.8% | 0.27% | bank-s12b (be3bb1c) |
 | Bank utilization | 54% at RTL freeze | 53.5% routed, outline 118.8 x 127.44 um | bank-s12b (be3bb1c) |
 | Bank placed setup slack, ideal clock | about -45 ps | -15.9 ps | bank-p5 (0168859) |
-| Top placed setup slack, ideal clock | about -45 ps | -44.2 ps after repair | top-r6 (0655d07) |
-| Top setup slack after the clock tree | 0 | -103.2 ps (TNS -28,479 ps); hold -48.6 ps at SS, -12.5 ps at FF | top-r6 (0655d07) |
-| Top global route | no overflow | no overflow; setup -85.4 ps on its estimate | top-r6 (0655d07); top-r7 (ce7c45d) also no overflow, -80.8 ps |
-| Top detailed route | no violations | 4,387 after the route stage, 3,423 after the ECO (3,510 in the routing check), nearly all at the request registers | top-r6 (0655d07) |
-| Top setup and hold slack, sign-off | 0 | setup -173.7 ps at SS (41 endpoints), -139.8 ps at outputs; hold -26.3 ps at SS, -7.6 ps at FF; `shift` removal -96.7 ps on `rst_n` | top-r6 (0655d07), whole sign-off |
-| Top port skew | 45 ps | 58.2 ps (2 registers over) | top-r6, as above |
-| Top DRC and LVS | clean | DRC 320 markers in 10 rules in the windows read; 78 LVS shorts | top-r6, as above |
+| Top placed setup slack, ideal clock | about -45 ps | -44.2 ps after repair | top-r6 (0655d07); top-r8 places at density 0.45 |
+| Top setup slack after the clock tree | 0 | -151.0 ps (TNS -12,264 ps); hold -32.0 ps at SS, -6.8 ps at FF | top-r8 (76af32c) |
+| Top global route | no overflow | 91 of overflow with half of M2 and M3 held for pin access (top-r7 read 1,046 on that model); setup -331.7 ps on its estimate | top-r8 (76af32c); top-r10 (491e4bd) 35, -248.6 ps |
+| Top detailed route | no violations | 45 after the route stage, all at banks' edges (top-r7: 14,479 at the request registers); 238 after the ECO, 412 in the routing check | top-r8 (76af32c); top-r10 (491e4bd) 32 after the route stage |
+| Top setup and hold slack, sign-off | 0 | setup -152.7 ps at SS (120 endpoints, ready into a north bank), -51.9 ps at outputs; hold -2.2 ps at TT, -0.7 ps at FF | top-r8 (76af32c), whole sign-off |
+| Top port skew | 45 ps | 36.2 ps | top-r8, as above |
+| Top DRC and LVS | clean | DRC 10 markers in 2 rules in the windows read; 27 LVS shorts | top-r8, as above |
 | Flat timing, top and eight banks | 0 | `func` at SS: setup -173.7 ps (top to bank -88.1, bank to top -116.1); hold -4.0 ps at SS, -8.1 ps at FF; `shift` hold -74.4 ps at SS | top-r6 with bank-s11, `make flat-timing`, one mode a run |
-| SLVT share | 28% of cells at most | bank 4.3%, top 4.2% | design targets check on bank-s12b and top-r6 |
+| SLVT share | 28% of cells at most | bank 4.3%, top 5.7% | design targets check on bank-s12b and top-r8 |
+| M6 tracks left free over each bank | a third | 32.6% over `u_bank0`, the others more | design targets check on top-r8 |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
-| Top static IR drop | 2.2% | VDD 1.28%, VSS 2.47% | top-r6, as above |
-| Placed cells | about 191,000 | 163,150 (8 x 16,696 bank + 29,582 top) | bank-s12b and top-r6 sign-offs (top-r6 is built on bank-s11) |
+| Top static IR drop | 2.2% | VDD 1.26%, VSS 50.6% (south edge rail left without most of its via stacks, since fixed) | top-r8, as above; top-r6 VSS 2.47% |
+| Placed cells | about 191,000 | 162,194 (8 x 16,696 bank + 28,626 top) | bank-s12b and top-r8 sign-offs |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
 and are estimates. `runs/runs.rst` lists every run and its record.
@@ -110,37 +115,38 @@ made again from the committed files.
 
 ## Open items
 
-- Top routing. Global routing leaves no overflow since top-r6 widened the
-  west strip, but detailed routing still leaves 3,423 violations after the
-  ECO (3,510 in the routing check, 78 LVS shorts), nearly all in the 40 um
-  square around the request registers (top-r6). That square holds no more
-  pins than in top-r5, and the cause is not yet found.
-- Top timing (top-r6): setup -173.7 ps at SS inside the credit count (a
-  full adder driving 17 fF), -139.8 ps at the read data outputs where
-  repair put a BUFx2 behind the new north read data drivers, hold -26.3 ps
-  on `rd1_ready` into the return tracker, removal -96.7 ps on `rst_n` in
-  `shift`, 155 pins over the slew limit,
-  port skew 58.2 ps on two configuration registers, and VSS drop 2.47%
-  among the read data drivers.
-- Flat timing of top-r6 with bank-s11 misses in every mode: setup
-  -173.7 ps at SS (top to bank -88.1 ps), hold -8.1 ps at FF into the
-  banks, and hold -74.4 ps in `shift`. Every miss across the boundary lies
-  in the top's part, so the port budgets stand (see the port budgets).
-- Top-r7, on the frozen bank outline, left 14,479 router violations around
-  the request registers after its route stage, and must be taken through
-  its ECO and signed off on bank-s12b's views.
-- Memory clocks lead their drivers by 36.9 to 140.0 ps at SS and 9.2 to
-  88.3 ps at FF against the plan's 0 to 30 ps (bank-s12b). The tree stage's
-  second pass moved memory 0 far ahead, because every nearer tap clocked
-  it after a driver at one corner.
-- Three bank mutants survive at the top's ports (a check flag's reset
-  value, a pass flag kept during a run, and a memory enable while idle).
-  Two of them show at the bank's own ports, which no bench drives alone.
+- Top sign-off. The fixes made after top-r8's sign-off are not yet signed
+  off: pins that leave the edge rows' via stacks in place (VSS drop 50.6%
+  in top-r8), ready branches that leave the trunk to the north banks alone
+  (-152.7 ps), slew buffers halfway along long wires (74 slew pins),
+  drivers resized only where the wire needs it (346 M7 shorts after the
+  ECO's route), and M7 straps clear of the banks' clock pins. Top-r10 has
+  the last two and routes with 32 violations. See `runs/top_backend.rst`.
+- Top routing at the banks' edges: the route stage still leaves shorts on
+  M6 beside the banks' M6 supply straps at `u_bank2`'s east edge and with
+  the obstruction at `u_bank4`'s west edge (top-r8, top-r10), and the
+  routing check, DRC and LVS follow from them.
+- Read data outputs of the north banks miss by 51.9 ps at SS (top-r8). The
+  wire of about 50 fF over the south bank sets their timing, not the driver
+  (300 ps at its far end behind a BUFx6f, 265 ps behind a BUFx12f).
+- M6 over `u_bank0`: 32.6% of its tracks are left free against a third
+  (top-r8).
+- Flat timing of top-r8 with bank-s12b: setup -189.0 ps at SS into the
+  banks, on `rd0_ready` through the same branch buffer as above; bank to
+  top -38.9 ps; hold met at SS (+10.4 ps).
+- Memory clocks lead their drivers by 31.0 to 53.4 ps at SS and 17.1 to
+  40.1 ps at FF against the plan's 0 to 30 ps (bank-s13, which signs off).
+  Each memory has its own clock chain, chosen on the finished tree, but the
+  routed chains come out about 20 ps faster than the tree stage estimates.
+  The top runs of this record are built on bank-s12b's views, and the top
+  is yet to be rebuilt on bank-s13's.
+- One bank mutant survives (a memory enable held high while idle), since
+  the idle reads that it causes reach no register and no port.
 
 ## RTL freeze
 
 The RTL is frozen at commit 0168859, its last change, on which every run
-since bank-p5 was made (bank-s7 to bank-s12b, top-r1 to top-r7). From here
+since bank-p5 was made (bank-s7 to bank-s12b, top-r1 to top-r10). From here
 on an RTL change needs a reason from a report, a review finding or a
 failing test.
 
