@@ -394,3 +394,25 @@ exists. Area is standard-cell area without taps and macros.
      - 14,479 router violations
      - not read
      - top_backend.rst
+   * - top-r8
+     - 76af32c (ECO a461544, grid 10b004c)
+     - top
+     - GDS through the ECO; sign-off, whole, with DRC
+     - -152.7 (-51.9 at outputs)
+     - -4,220 (-588 at outputs)
+     - -2.2
+     - 91
+     - 412
+     - 3,718
+     - top_backend.rst
+   * - top-r9
+     - 76af32c with routability-driven placement
+     - top
+     - global route; dropped
+     - -1,071.2 at global route
+     - -133,570
+     - -35.9
+     - 378
+     - not run
+     - not read
+     - top_backend.rst

@@ -55,7 +55,7 @@ signed off. The open items, and the bank's memory clock lead, stand in
 | Top setup and hold slack, sign-off | 0 | setup -152.7 ps at SS (120 endpoints, ready into a north bank), -51.9 ps at outputs; hold -2.2 ps at TT, -0.7 ps at FF | top-r8 (76af32c), whole sign-off |
 | Top port skew | 45 ps | 36.2 ps | top-r8, as above |
 | Top DRC and LVS | clean | DRC 10 markers in 2 rules in the windows read; 27 LVS shorts | top-r8, as above |
-| Flat timing, top and eight banks | 0 | `func` at SS: setup -173.7 ps (top to bank -88.1, bank to top -116.1); hold -4.0 ps at SS, -8.1 ps at FF; `shift` hold -74.4 ps at SS | top-r6 with bank-s11, `make flat-timing`, one mode a run |
+| Flat timing, top and eight banks | 0 | `func` and `bist` at SS: setup -189.0 ps top to bank (ready into a north bank), -38.9 ps bank to top; FF and `shift` pass; hold met everywhere (+3.4 ps at FF) | top-r8 with bank-s12b, `make flat-timing`, one mode a run |
 | SLVT share | 28% of cells at most | bank 4.3%, top 5.7% | design targets check on bank-s12b and top-r8 |
 | M6 tracks left free over each bank | a third | 32.6% over `u_bank0`, the others more | design targets check on top-r8 |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
@@ -132,8 +132,9 @@ made again from the committed files.
 - M6 over `u_bank0`: 32.6% of its tracks are left free against a third
   (top-r8).
 - Flat timing of top-r8 with bank-s12b: setup -189.0 ps at SS into the
-  banks, on `rd0_ready` through the same branch buffer as above; bank to
-  top -38.9 ps; hold met at SS (+10.4 ps).
+  banks in `func` and `bist`, on `rd0_ready` through the same branch buffer
+  as above, and -38.9 ps bank to top. FF and `shift` pass, and hold is met
+  in every mode and corner.
 - Memory clocks lead their drivers by 31.0 to 53.4 ps at SS and 17.1 to
   40.1 ps at FF against the plan's 0 to 30 ps (bank-s13, which signs off).
   Each memory has its own clock chain, chosen on the finished tree, but the
