@@ -416,3 +416,25 @@ exists. Area is standard-cell area without taps and macros.
      - not run
      - not read
      - top_backend.rst
+   * - top-r10
+     - 491e4bd (ECO fad5533)
+     - top
+     - ECO
+     - -248.6 at global route; -105.3 after the ECO's setup repair
+     - -25,539 at global route
+     - -20.4 at global route; +8.0 after hold repair
+     - 35
+     - 32 router violations after the route stage
+     - not read
+     - top_backend.rst
+   * - top-r11
+     - fad5533
+     - top
+     - global route
+     - -285.9
+     - -34,604
+     - -35.8
+     - 30
+     - not run
+     - not read
+     - top_backend.rst
