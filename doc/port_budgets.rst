@@ -293,3 +293,10 @@ banks' mean came 37 ps after the top's (397 against 359 ps at the tree
 stage), because the top balances at SS only. We take that as the cause of
 the write data's hold miss at FF in flat timing (-9.6 ps), which was not
 traced further.
+
+On top-r8 with bank-s12b, flat timing reads -189.0 ps at SS into the banks
+and -38.9 ps from the banks to the top. The miss into the banks is again in
+the top's part: the ECO's branch buffer for the return trackers had taken
+the ready trunk behind it (a BUFx2 with 102 ps of slew), and the flow now
+leaves the trunk on the port's net. Hold into the banks at FF is met
+(+3.4 ps), as are all paths in ``shift``. The budgets stand.
