@@ -419,12 +419,12 @@ exists. Area is standard-cell area without taps and macros.
    * - top-r10
      - 491e4bd (ECO fad5533)
      - top
-     - ECO
-     - -248.6 at global route; -105.3 after the ECO's setup repair
-     - -25,539 at global route
-     - -20.4 at global route; +8.0 after hold repair
+     - GDS through the ECO; sign-off of slack, electrical, clocks, routing and LVS
+     - -124.1 (-39.2 at outputs)
+     - -2,130 (-478 at outputs)
+     - +2.4
      - 35
-     - 32 router violations after the route stage
+     - 662
      - not read
      - top_backend.rst
    * - top-r11
