@@ -121,7 +121,14 @@ made again from the committed files.
   (-152.7 ps), slew buffers halfway along long wires (74 slew pins),
   drivers resized only where the wire needs it (346 M7 shorts after the
   ECO's route), and M7 straps clear of the banks' clock pins. Top-r10 has
-  the last two and routes with 32 violations. See `runs/top_backend.rst`.
+  all but the pins. Its route stage leaves 32 violations, and a partial
+  sign-off of its GDS meets hold in every mode and corner and port skew,
+  with setup -124.1 ps on a write data input and -39.2 ps at the read data
+  outputs. Its ECO still resized 550 north read data drivers, and the
+  routing check reads 662 violations, 612 of them M7 shorts on their nets,
+  so the drivers' size must be set in the floorplan. Top-r11 has every fix
+  and is routed to the end of its route stage or stopped, as its record
+  says. See `runs/top_backend.rst`.
 - Top routing at the banks' edges: the route stage still leaves shorts on
   M6 beside the banks' M6 supply straps at `u_bank2`'s east edge and with
   the obstruction at `u_bank4`'s west edge (top-r8, top-r10), and the
