@@ -430,11 +430,11 @@ exists. Area is standard-cell area without taps and macros.
    * - top-r11
      - fad5533
      - top
-     - global route
-     - -285.9
+     - detailed route
+     - -285.9 at global route
      - -34,604
      - -35.8
      - 30
-     - not run
+     - 256 router violations
      - not read
      - top_backend.rst

@@ -127,8 +127,9 @@ made again from the committed files.
   outputs. Its ECO still resized 550 north read data drivers, and the
   routing check reads 662 violations, 612 of them M7 shorts on their nets,
   so the drivers' size must be set in the floorplan. Top-r11 has every fix
-  and is routed to the end of its route stage or stopped, as its record
-  says. See `runs/top_backend.rst`.
+  and its route stage leaves 256 violations, 173 of them M5 spacing between
+  the pins' wires and the via stacks of the edge rails, which the shorter
+  pins now leave in place. See `runs/top_backend.rst`.
 - Top routing at the banks' edges: the route stage still leaves shorts on
   M6 beside the banks' M6 supply straps at `u_bank2`'s east edge and with
   the obstruction at `u_bank4`'s west edge (top-r8, top-r10), and the
