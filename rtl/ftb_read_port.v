@@ -21,7 +21,7 @@ module ftb_read_port #(
   input  [5:0]     write_head_slot,
   input            write_last_incoming,
   input  [1:0]     write_incoming_layer,
-  input  [5:0]     write_incoming_slot,
+  input  [23:0]    write_layer_slots,    // next write slot of each layer
   output           accept,
   output reg       head_valid,
   output reg       head_armed,           // valid and not behind its row's last word
@@ -68,9 +68,26 @@ module ftb_read_port #(
   // are made for both candidates and selected late by the acceptance.
   wire next_valid = accept | (head_valid & ~grant);
   wire new_held = (write_head_layer == rq_layer) & (write_head_slot == rq_row);
-  wire new_incoming = (write_incoming_layer == rq_layer) & (write_incoming_slot == rq_row);
   wire old_held = (write_head_layer == head_layer) & (write_head_slot == head_row);
-  wire old_incoming = (write_incoming_layer == head_layer) & (write_incoming_slot == head_row);
+
+  // The incoming write's layer comes from its port late in the cycle, so
+  // both rows are compared with every layer's write slot and that layer
+  // picks the result last.
+  wire [3:0] new_slot_match;
+  wire [3:0] old_slot_match;
+
+  genvar layer;
+  generate
+    for (layer = 0; layer < 4; layer = layer + 1) begin : g_layer
+      localparam [1:0] INDEX = layer;
+
+      assign new_slot_match[layer] = (rq_layer == INDEX) & (write_layer_slots[6*layer +: 6] == rq_row);
+      assign old_slot_match[layer] = (head_layer == INDEX) & (write_layer_slots[6*layer +: 6] == head_row);
+    end
+  endgenerate
+
+  wire new_incoming = new_slot_match[write_incoming_layer];
+  wire old_incoming = old_slot_match[write_incoming_layer];
   wire behind_held = write_last_held & (accept ? new_held : old_held);
   wire behind_incoming = write_last_incoming & (accept ? new_incoming : old_incoming);
 

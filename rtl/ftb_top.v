@@ -157,7 +157,7 @@ module ftb_top #(
   wire [1023:0] write_data;
   wire          write_last_held;
   wire          write_last_incoming;
-  wire [5:0]    write_incoming_slot;
+  wire [23:0]   write_layer_slots;
   wire          words_zero;
 
   ftb_write_stage #(
@@ -189,7 +189,7 @@ module ftb_top #(
     .head_data      (write_data),
     .last_held      (write_last_held),
     .last_incoming  (write_last_incoming),
-    .incoming_slot  (write_incoming_slot),
+    .layer_slots    (write_layer_slots),
     .words_zero     (words_zero)
   );
 
@@ -233,7 +233,7 @@ module ftb_top #(
     .write_head_slot      (write_slot),
     .write_last_incoming  (write_last_incoming),
     .write_incoming_layer (wr_layer),
-    .write_incoming_slot  (write_incoming_slot),
+    .write_layer_slots    (write_layer_slots),
     .accept               (read0_accept),
     .head_valid           (read0_valid),
     .head_armed           (read0_armed),
@@ -291,7 +291,7 @@ module ftb_top #(
     .write_head_slot      (write_slot),
     .write_last_incoming  (write_last_incoming),
     .write_incoming_layer (wr_layer),
-    .write_incoming_slot  (write_incoming_slot),
+    .write_layer_slots    (write_layer_slots),
     .accept               (read1_accept),
     .head_valid           (read1_valid),
     .head_armed           (read1_armed),

@@ -28,7 +28,7 @@ module ftb_write_stage #(
   output reg [1023:0]          head_data,
   output                       last_held,
   output                       last_incoming,
-  output [5:0]                 incoming_slot,
+  output [23:0]                layer_slots,      // next write slot of each layer
   output                       words_zero
 );
 
@@ -174,6 +174,6 @@ module ftb_write_stage #(
   // LAST WORD AFTER THIS EDGE
   assign last_held = head_valid & (head_word == 2'd3) & ~grant;
   assign last_incoming = accept & (pick_word == 2'd3);
-  assign incoming_slot = slot_pointer[6*wr_layer +: 6];
+  assign layer_slots = slot_pointer;
 
 endmodule
