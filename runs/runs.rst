@@ -515,3 +515,14 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - not read
      - top_backend.rst
+   * - top-r16c
+     - c463275 with the slew and straight-wire steps of the next commit, hold margin 15 ps
+     - top
+     - second round again from top-r16's ECO; sign-off of slack, electrical, clocks and routing; flat timing of func at SS
+     - -68.9 (-5.1 at outputs)
+     - -243 (-9 at outputs)
+     - -9.6
+     - 0
+     - 0
+     - not read
+     - top_backend.rst

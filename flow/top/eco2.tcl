@@ -151,16 +151,114 @@ foreach inst $drivers {
 }
 puts "top: $repeaters detoured crossing wires given a repeater"
 
+# SLEW AT THE BANK INPUTS
+# The bank's timing view holds its input constraints only over the slews of
+# its own characterization. In top-r16 the scan-in link of u_bank2 arrived
+# with 308 ps of slew through a BUFx2, and flat timing put the bank's input
+# buffer at 215 ps, where the view had passed the pin with +15.8 ps. Each
+# driver of a bank input over 150 ps at SS is sized up until the pin is
+# under that.
+set sizes {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set resized 0
+foreach pin [get_pins u_bank*/* -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= 150} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+  set master [[$inst getMaster] getName]
+  set step [lsearch $sizes [regsub {_ASAP7_75t_[A-Z]+$} $master {_ASAP7_75t_R}]]
+  if {$step < 0} continue
+  set before [get_property $pin slew_max]
+  while {[get_property $pin slew_max] > 150 && $step < [llength $sizes] - 1} {
+    incr step
+    replace_cell [get_cells -of_objects $driver] [lindex $sizes $step]
+  }
+  puts [format "top: %s driven by %s as %s, slew %.1f ps, was %.1f ps with %s" \
+    [get_full_name $pin] [$inst getName] [lindex $sizes $step] [get_property $pin slew_max] $before $master]
+  incr resized
+}
+puts "top: $resized drivers of bank inputs sized for slew"
+
+# HOLD ON STRAIGHT WRITE WIRES
+# A write crossing wire that the ECO's route drew on a detour can come out
+# straight in this round's route, and its hold slack then falls by most of
+# its wire delay. In top-r16 the wire of wr_data[641] was read at 23.8 fF
+# and drawn at 14.6 fF, and hold at SS went from over 15 ps to -15.3 ps.
+# Each write wire is therefore counted as if drawn straight, at the
+# capacitance per um of span of the tenth percentile of all write wires,
+# with its wire delay scaled down by that ratio. BUFx2 delay cells of about
+# 25 ps at SS go in front of its driver for what that leaves under the
+# margin. In top-r16b a reference at the median missed wr_data[641].
+set hold_margin 30
+proc wire_capacitance {net} {
+  tee -quiet -variable report [list report_net -digits 4 [$net getName]]
+  if {![regexp {Wire capacitance:\s+([0-9.]+)} $report -> load]} {
+    error "no wire capacitance in the report of net [$net getName]"
+  }
+  return $load
+}
+set write_wires {}
+foreach inst $drivers {
+  if {![string match wr_data_driver* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  if {[string match detour_repeater* [[$load getInst] getName]]} continue
+  lassign [$inst getLocation] driver_x driver_y
+  lassign [[$load getInst] getLocation] load_x load_y
+  set span [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1e3}]
+  if {$span < 20} continue
+  lappend write_wires [list $inst $load [expr {[wire_capacitance $net] / $span}]]
+}
+if {[llength $write_wires] < 100} {
+  error "only [llength $write_wires] write crossing wires found"
+}
+set ratios [lsort -real [lmap wire $write_wires {lindex $wire 2}]]
+set straight [lindex $ratios [expr {[llength $ratios] / 10}]]
+set delay_cells 0
+set delayed 0
+foreach wire $write_wires {
+  lassign $wire inst load ratio
+  if {$ratio <= $straight} continue
+  set driver_pin [get_pins [$inst getName]/Y]
+  set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+  # The slack comes first, since reading it brings the arrivals up to date.
+  set slack [get_property $load_pin slack_min]
+  set load_arrival [get_property $load_pin arrival_min_rise]
+  set driver_arrival [get_property $driver_pin arrival_min_rise]
+  if {![string is double -strict $load_arrival] || ![string is double -strict $driver_arrival] || ![string is double -strict $slack] || $load_arrival > 1e6} {
+    error "no hold timing at [get_full_name $load_pin]"
+  }
+  set wire_delay [expr {$load_arrival - $driver_arrival}]
+  set missing [expr {$hold_margin + $wire_delay * (1.0 - $straight / $ratio) - $slack}]
+  if {$missing <= 0} continue
+  set count [expr {int(ceil($missing / 25.0))}]
+  $inst setDoNotTouch 0
+  lassign [$inst getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$inst getName]/A] \
+      -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name straight_hold -net_name straight_hold_net
+  }
+  $inst setDoNotTouch 1
+  incr delayed
+  incr delay_cells $count
+}
+puts [format "top: %d write wires read against %.3f fF/um, %d given %d delay cells in front of their drivers" \
+  [llength $write_wires] $straight $delayed $delay_cells]
+
 # HOLD
 # The crossing drivers are released for hold repair, which only inserts
 # buffers, and their wires stay marked. The ready paths to the banks keep
 # free of hold buffers, as in the ECO. The margin covers the next detailed
-# route, which draws every wire again.
+# route, which draws every wire again: in top-r16c, repaired to +15 ps,
+# the route took 24.6 ps from the write lane of wr_data[892].
 foreach inst $drivers {
   $inst setDoNotTouch 0
 }
 set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 1
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
 set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
