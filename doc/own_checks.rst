@@ -114,28 +114,14 @@ make variable (``FLAT_TOP_OUT``, ``FLAT_BANK_OUT``, ``FLAT_TOP_NETLIST``,
 own final databases can be given instead. No routed level exists yet, so this
 target has not been run.
 
-Trial on the placed levels
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the routed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To try the script before routing, ``make flat-timing-place`` writes netlists
-of the placed bank and top with ``scripts/placed_netlist.tcl`` (databases
-named by ``FLAT_PLACED_BANK_DB`` and ``FLAT_PLACED_TOP_DB``), together with a
-SPEF of the wires that ``estimate_parasitics -placement`` gives. The same SPEF
-stands for both corners, and the clocks are ideal because neither level has a
-tree. These figures test the script. They are not a timing result of the
-design.
+The table gives ``make flat-timing FLAT_RUN=r16`` on top-r16's final
+database with bank-s13's, slack in ps with the failing endpoints in
+parentheses. ``bist`` reads the same as ``func`` at both corners.
 
-On the current top placement the run stops while reading the top's SPEF,
-with 72 warnings such as ``pin rd0_ready_column13357:0 not found``. The top's
-floorplan gives each column buffer of ``rd0_ready`` and ``rd1_ready`` the same
-name as the net that it drives. The SPEF reader then takes the net's nodes for
-pins of the buffer and drops them, so the wire to both banks of the column
-would be lost, and the written netlist declares each name twice, which Icarus
-rejects. The table below comes from a copy of an earlier top placement,
-without the column buffers, with the current bank
-(``make flat-timing-place FLAT_PLACED_TOP_DB=...``).
-
-.. list-table:: Trial on the earlier top placement, 137,665 leaf cells, slack in ps
+.. list-table:: Flat timing of top-r16 with bank-s13, 163,355 leaf cells
    :header-rows: 1
 
    * - Mode and corner
@@ -143,47 +129,52 @@ without the column buffers, with the current bank
      - Setup, top to bank
      - Setup, bank to top
      - Hold, all
-   * - func, slow
-     - -228.2 (1,017 endpoints)
-     - -103.4 (240)
-     - -228.2 (75)
-     - 22.7
-   * - func, fast
-     - 10.1
-     - 10.1
-     - 90.3
-     - 8.8
-   * - bist, slow and fast
-     - as func
-     - as func
-     - as func
-     - as func
+   * - func and bist, slow
+     - -95.9 (166)
+     - -93.0 (127)
+     - 12.8
+     - 0.6
+   * - func and bist, fast
+     - 124.3
+     - 124.3
+     - 141.7
+     - 7.9
    * - shift, slow
-     - -32,363.5 (25,711)
-     - -32,363.5 (22,896)
-     - 2,450.5
-     - -3.4 (2)
+     - 478.8
+     - 1,665.6
+     - 2,553.8
+     - 0.6
    * - shift, fast
-     - -28,274.8 (14,160)
-     - -25,602.5 (11,448)
-     - 2,631.3
-     - -0.9 (2)
+     - 735.5
+     - 2,112.2
+     - 2,682.7
+     - 7.9
 
-What the trial shows, to be confirmed with extracted parasitics and a tree:
+The worst path of all is the top's own input path from ``wr_layer[0]`` into
+``u_read_port1.head_early``, which reads -68.0 ps in the top's sign-off.
+The gap of about 28 ps comes from the port reference. Flat timing counts the
+port delays from the mean clock arrival of all 25,971 registers, and the
+banks' registers stand 14 to 41 ps after the top's own at SS (midway
+between early and late arrival: top 556.8 ps, banks 570.9 to 597.5 ps), so
+that mean lies 22 ps after the top's. The design targets check reads the
+same offset from the bank's view (bank registers 576.4 ps against 556.8 ps).
 
-- The worst top-to-bank paths run from ``rd1_ready`` to the return buffer
-  slots of the north banks, with 263 ps at SS in the wire from the top's last
-  buffer to the input buffer of ``u_bank4``.
-- The worst bank-to-top path runs from a bank's ``u_bist.busy`` through the
-  top's fail bit collection into ``u_bist_ctrl.fail_reg``, arriving at
-  1,069 ps at SS.
-- In ``shift`` the top's ``scan_en`` port drives 2,823 pins (3.6 pF) without
-  a buffer. The other modes hold ``scan_en`` at 0, so only ``shift`` sees it.
-- In ``shift`` the removal check of ``presetn`` at the APB reset synchronizer
-  misses by 3.4 ps, because that mode's constraints keep the hold check on the
-  asynchronous resets.
+Into the banks, top-r16 missed by -93.0 ps at the scan-in links of the
+south banks, which ``func`` times with ``scan_en`` at 0, behind BUFx2
+drivers with up to 372 ps of slew at the bank pins. The bank's timing view
+passed them. The second ECO round now sizes every driver of a bank input
+for 150 ps, and on top-r16c (``FLAT_RUN=r16c``, ``func`` at SS only) the
+worst path into the banks is ``rd0_ready`` into ``u_bank7``'s return buffer
+at -32.7 ps, the port reference gap above on a path that the top's
+sign-off reads at about -5 ps.
 
-.. list-table:: Bad inputs, ``make flat-timing-bad`` on the current placed levels
+The script was first tried on the placed levels, with estimated wires and
+ideal clocks, where it found the column buffers of ``rd0_ready`` and
+``rd1_ready`` named like the nets that they drive, which the SPEF reader
+cannot tell apart. The route stage now renames such nets before it writes
+its database.
+
+.. list-table:: Bad inputs, ``make flat-timing-bad`` on the placed levels
    :header-rows: 1
 
    * - Case
@@ -320,39 +311,47 @@ the wires of a routed level against its top routing layer.
      - ``flat_timing.tcl``
      - ``flat_timing.tcl``
 
-Results on the placed levels
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the final databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: ``make design-targets``
+.. list-table:: ``make design-targets``, bank-s13 (in top-r15's ``make signoff``) and top-r16
    :header-rows: 1
 
    * - Item
-     - ``ftb_bank`` (``5_place.odb``)
-     - ``ftb_top`` (``place/ftb_top.odb``)
+     - ``ftb_bank``
+     - ``ftb_top``
    * - ``vt_mix``
-     - 0.7% of 14,347 cells
-     - 6.9% of 22,669 cells
+     - SLVT 3.7% of 16,701 cells
+     - SLVT 3.8% of 29,715 cells
    * - ``channels``
      -
-     - widest 11.88 um, the center channel
+     - widest 11.88 um (``u_bank0`` to ``u_bank4``)
    * - ``pin_sides``
      -
      - 3,080 south, 49 west, 262 north
    * - ``lane_columns``
      -
      - 3,072 bus pins under their columns
+   * - ``pin_order``
+     -
+     - 3,080 south pins where the pin order document puts them
    * - ``m6_reserved``
      -
-     - 33.5% free (621 of 1,856 tracks), against 33.3%
+     - fails: 32.6% free over ``u_bank0`` (650 of 1,991 tracks)
    * - ``routing_layers``
      -
-     - M2 to M7, VDD and VSS on M8 and M9
-   * - ``clock``
-     - no tree yet (818 sinks on the clock net)
-     - no tree yet (1,715 sinks on the clock net)
+     - signals M2 to M7, VDD and VSS on M8 and M9
+   * - ``memory_clock``
+     - fails: memories 31.0 to 53.4 ps ahead of their drivers at SS
+     -
+   * - ``clock``, SS
+     - registers 256.4 to 309.6 ps, mean 268.6 ps
+     - registers 501.9 to 592.5 ps, mean 556.8 ps; bank registers by the
+       view 518.7 to 640.0 ps, mean 576.4 ps
 
-The M6 reservation passes by 0.2 points, two tracks over a bank. A band that
-loses a track at its edges to an obstruction or pin would fail it.
+The M6 reservation misses by 14 tracks in the bank's own grid. Its six
+free M6 bands hold 33.4% of its height, but only about 650 whole tracks fit
+between its M6 shapes at any of six origins from 10.26 to 150.39 um.
 
 To read the clock tables before the flows build a tree,
 ``tests/cases/clock_tree.tcl`` builds a stock tree (``clock_tree_synthesis``
@@ -676,10 +675,11 @@ mutant stays a survivor.
 Open points
 -----------
 
-- No level is routed, so flat timing has not run on extracted parasitics or
-  with a clock tree, and the clock item has not run on a finished tree.
-- The extraction branch of the clock item has been tried only on the
-  roughly routed copy of the bank, and never at the top.
+- Flat timing misses setup at SS in ``func`` and ``bist`` (top-r16 and
+  top-r16c). The port reference gap between the top's registers and the
+  banks' is not closed, because moving the bank clock pins earlier would
+  take slack from the command paths into the banks (``u_bank3/wr_entry[7]``
+  reads -0.4 ps in top-r16's sign-off).
 - The four-state check holds every input at 0. It shows that reset clears
   the control outputs, not that they stay known under traffic.
 - ``check_design_targets`` at the top reads the bank abstract that the top's
