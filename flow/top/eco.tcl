@@ -142,6 +142,7 @@ set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 0
 foreach port {rd0_ready rd1_ready} {
   set nets [list [[$block findBTerm $port] getNet]]
   set branches 0
+  set found 0
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -161,6 +162,7 @@ foreach port {rd0_ready rd1_ready} {
       lappend xs [lindex [$load_inst getLocation] 0]
       lappend ys [lindex [$load_inst getLocation] 1]
     }
+    incr found [llength $branch_loads]
     if {![llength $branch_loads] || $net ni $bank_path} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $branch_loads \
       -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1e3}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1e3}]] \
@@ -168,8 +170,12 @@ foreach port {rd0_ready rd1_ready} {
     incr branches
     puts "top: $port reaches [llength $branch_loads] logic loads on [$net getName], now through a branch of their own"
   }
-  if {!$branches} {
+  # In top-r17 the tracker loads of rd0_ready already sat on a net apart
+  # from the path to the banks.
+  if {!$found} {
     error "$port: no logic loads found in its buffer tree"
+  } elseif {!$branches} {
+    puts "top: $port reaches $found logic loads, none of them on the path to the banks"
   }
 }
 
