@@ -249,3 +249,17 @@ ready and reset behaviour at the ports), before the RTL changed.
      - The tracker forms both sums from registers, and the transfer only
        chooses between them.
      - ``workload``, ``ready_toggle``, ``random``
+   * - C4
+     - In the routed top, ``wr_layer[0]`` reached ``head_early`` and
+       ``head_armed`` of both read ports through the write stage's slot
+       multiplexer, the row compare and the acceptance select, about 420 ps
+       of logic and wire after its 410 ps input delay. The path missed by
+       68.0 ps at SS (run top-r16).
+     - minor
+     - Each read port compares its request's row and its held row with the
+       write slot of every layer, which are registers, and the incoming
+       write's layer selects the result last. The function and the ports
+       stay as they were.
+     - ``misuse`` (reads transferred at the edge of their row's last word,
+       layers 0, 2 and 3, on either port and on both), ``latency``,
+       ``random``; top sign-off timing (top-r17)

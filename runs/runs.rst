@@ -526,3 +526,14 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - not read
      - top_backend.rst
+   * - top-r16d
+     - 73494a2 (second round only, from top-r16's ECO)
+     - top
+     - second round again from top-r16's ECO; sign-off of slack, electrical, clocks and routing
+     - -69.1 (-5.6 at outputs)
+     - -387 (-12 at outputs)
+     - +9.5
+     - 0
+     - 0
+     - not read
+     - top_backend.rst
