@@ -537,3 +537,25 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - not read
      - top_backend.rst
+   * - top-r17
+     - 652ca99, second round of 73494a2
+     - top
+     - synthesis to the route stage; ECO stopped on the ready tree step
+     - -117.9 at global route
+     - -2,086 at global route
+     - -24.0 at global route
+     - 0
+     - 0 after the route stage
+     - not read
+     - top_backend.rst
+   * - top-r17b
+     - 652ca99 with the ECO of 9b45b81, second round of 73494a2
+     - top
+     - ECO and second round from top-r17's route; sign-off of slack, electrical, clocks and routing
+     - -80.4 (-1.4 at outputs)
+     - -1,117 (-1 at outputs)
+     - +19.0
+     - 0
+     - 0
+     - not read
+     - top_backend.rst
