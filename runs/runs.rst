@@ -559,3 +559,14 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - not read
      - top_backend.rst
+   * - top-r17c
+     - 652ca99 with the ECO and second round of the commit that follows e982edd
+     - top
+     - second round again from top-r17b's ECO; sign-off of slack, electrical, clocks and routing; flat timing
+     - -64.5 (-1.3 at outputs)
+     - -518 (-1 at outputs)
+     - +13.2
+     - 0
+     - 0
+     - not read
+     - top_backend.rst

@@ -157,28 +157,41 @@ puts "top: $repeaters detoured crossing wires given a repeater"
 # with 308 ps of slew through a BUFx2, and flat timing put the bank's input
 # buffer at 215 ps, where the view had passed the pin with +15.8 ps. Each
 # driver of a bank input over 150 ps at SS is sized up until the pin is
-# under that.
-set sizes {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set resized 0
-foreach pin [get_pins u_bank*/* -filter "direction == input"] {
-  if {[get_property $pin slew_max] <= 150} continue
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  if {$driver eq ""} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
-  set master [[$inst getMaster] getName]
-  set step [lsearch $sizes [regsub {_ASAP7_75t_[A-Z]+$} $master {_ASAP7_75t_R}]]
-  if {$step < 0} continue
-  set before [get_property $pin slew_max]
-  while {[get_property $pin slew_max] > 150 && $step < [llength $sizes] - 1} {
-    incr step
-    replace_cell [get_cells -of_objects $driver] [lindex $sizes $step]
+# under that. The step runs again after hold repair, which in top-r16d put
+# a BUFx2 on the wire into u_bank0/scan_in[0] (196 ps of slew), and then
+# stops short of a size that takes the pin's hold slack under the margin.
+proc size_bank_input_drivers {label {hold_floor -1e9}} {
+  set sizes {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  set resized 0
+  foreach pin [get_pins u_bank*/* -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= 150} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    set step [lsearch $sizes [regsub {_ASAP7_75t_[A-Z]+$} $master {_ASAP7_75t_R}]]
+    if {$step < 0} continue
+    set before [get_property $pin slew_max]
+    set first $step
+    while {[get_property $pin slew_max] > 150 && $step < [llength $sizes] - 1} {
+      set floor [expr {min($hold_floor, [get_property $pin slack_min])}]
+      incr step
+      replace_cell [get_cells -of_objects $driver] [lindex $sizes $step]
+      if {[get_property $pin slack_min] < $floor} {
+        incr step -1
+        replace_cell [get_cells -of_objects $driver] [lindex $sizes $step]
+        break
+      }
+    }
+    if {$step == $first} continue
+    puts [format "top: %s driven by %s as %s, slew %.1f ps, was %.1f ps with %s" \
+      [get_full_name $pin] [$inst getName] [lindex $sizes $step] [get_property $pin slew_max] $before $master]
+    incr resized
   }
-  puts [format "top: %s driven by %s as %s, slew %.1f ps, was %.1f ps with %s" \
-    [get_full_name $pin] [$inst getName] [lindex $sizes $step] [get_property $pin slew_max] $before $master]
-  incr resized
+  puts "top: $resized drivers of bank inputs sized for slew $label"
 }
-puts "top: $resized drivers of bank inputs sized for slew"
+size_bank_input_drivers "before hold repair"
 
 # HOLD ON STRAIGHT WRITE WIRES
 # A write crossing wire that the ECO's route drew on a detour can come out
@@ -258,8 +271,13 @@ foreach inst $drivers {
   $inst setDoNotTouch 0
 }
 set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 1
-repair_timing -hold -hold_margin $hold_margin
+# Repair weighs a net's setup slack only against its hold shortfall, not
+# against the buffer's own delay. In top-r16d a BUFx2 on six loads of
+# rq1_valid took 66 ps and left u_tracker1.outstanding[1] at -33.8 ps, so a
+# setup margin keeps such nets out.
+repair_timing -hold -hold_margin $hold_margin -setup_margin 40
 set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 0
+size_bank_input_drivers "after hold repair" $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SPACING MARKERS AT THE GRID
