@@ -560,7 +560,7 @@ exists. Area is standard-cell area without taps and macros.
      - not read
      - top_backend.rst
    * - top-r17c
-     - 652ca99 with the ECO and second round of the commit that follows e982edd
+     - 652ca99 with the ECO and second round of 1fe9602
      - top
      - second round again from top-r17b's ECO; sign-off of slack, electrical, clocks and routing; flat timing
      - -64.5 (-1.3 at outputs)
