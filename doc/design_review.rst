@@ -100,9 +100,11 @@ First review
      - serious
      - A read is compared with the write register only. The write's next slot
        is looked up a cycle ahead. Misuse is flagged a cycle later.
-     - ``misuse``. Bank sign-off port budgets (bank-s13). Open: top
-       sign-off setup, -68.0 ps at SS on inputs from ``wr_layer[0]`` into
-       the read ports (run top-r16)
+     - ``misuse``. Bank sign-off port budgets (bank-s13). Top sign-off of
+       the paths from ``wr_layer`` into the read ports after C4, +14.4 ps at
+       SS (top-r17b; -68.0 ps in top-r16 and -59.9 ps in release 1.0,
+       top-r18, before it). Open: top sign-off setup, -64.5 ps at SS on
+       ``rq0_valid`` into the return tracker (top-r17c)
    * - R9
      - ``rdN_ready`` was budgeted at 150 um. It runs about 400 um, 126 um of
        it over the south row, to 2,048 register bits in eight banks, and
@@ -112,18 +114,20 @@ First review
        ready reaches only the pointer and counts of its return buffers (first
        built as clock gate enables, changed after layout, see C1).
      - ``ready_toggle``, bank sign-off timing of ``rdN_ready`` (bank-s13).
-       Open: flat timing of top-r16 with bank-s13, -33.1 ps from
-       ``rd0_ready`` into ``u_bank7``
+       Open: flat timing of top-r17c with bank-s13, -37.8 ps from
+       ``rd1_ready`` into ``u_bank4``, about 22 ps of it the port reference
+       (see the port budgets)
    * - R10
      - ``scan_en`` was timed only in ``bist``, at 909 ps, to about 25,000 pins
        up to 550 um apart.
      - minor
      - ``bist`` holds ``scan_en`` at 0 and ``shift`` leaves it free, so it is
        timed at 5 ns.
-     - Bank sign-off in ``shift`` (bank-s13), top sign-off setup in
-       ``shift`` (+478.8 ps at SS, top-r16), scan shift simulation of both
-       levels (top-r15, top-r16). Open: hold in ``shift`` at SS, -15.3 ps on
-       the north write lanes, the same miss as in ``func`` (top-r16)
+     - Bank sign-off in ``shift`` (bank-s13), top sign-off in ``shift``
+       (setup +500.7 ps and hold +19.0 ps at SS, top-r17c), scan shift
+       simulation of both levels (top-r15, top-r16, top-r18). Open in
+       release 1.0 (top-r18): hold in ``shift`` at SS, -5.1 ps on a north
+       write lane, the same miss as in ``func``
    * - R11
      - The size estimate left out about 3,200 port buffers, and
        ``RESIDENT_ROWS`` moves only about 3,000 cells. The block will have
@@ -132,8 +136,8 @@ First review
      - The estimate counts the port buffers. The first synthesis reports every
        level against it, and no logic is added to reach a size.
      - First synthesis: 13,946 bank cells and 13,408 top cells, no logic
-       added. Measured in flat timing: 163,355 leaf cells in all (top-r16
-       with bank-s13)
+       added. Measured in flat timing: 163,411 leaf cells in all (release
+       1.0, top-r18 with bank-s13)
 
 The first review also recounted the head-to-ready paths at about 460 ps at RVT
 against 402 ps. This is met by placement and by LVT and SLVT on those paths,
@@ -183,9 +187,10 @@ Second review
      - No change. Port budgets count from the mean clock arrival at the
        registers, as sign-off does, so insertion delay is outside the 402 ps.
        The integration notes give the sequencer this reference.
-     - Bank sign-off port budgets (bank-s13). Open: flat timing of top-r16
-       with bank-s13, setup -95.9 ps at SS, and a difference of about 33 ps
-       between the bank's view and flat timing on ``rd0_ready``
+     - Bank sign-off port budgets (bank-s13). Open: flat timing of
+       top-r17c with bank-s13, setup -87.0 ps at SS, about 22 ps of it
+       because flat timing's mean also takes in the banks' registers, which
+       stand 14 to 41 ps after the top's own
    * - S4
      - After BIST the block and the sequencer could disagree on the next write
        slot, because the slot pointers were not reset.
@@ -202,8 +207,9 @@ Second review
      - Bank bench ``select``: every memory enable low for six cycles on each
        side of each change of the select. It fires when any of the engine's
        three settle counts is cut to five cycles. ``bist`` (no transfer lost
-       at the switch). Bank sign-off in ``func`` (bank-s13). Open: top
-       sign-off in ``func``, setup and hold at SS (top-r16)
+       at the switch). Bank sign-off in ``func`` (bank-s13), top hold in
+       ``func`` at every corner (top-r17c). Open: top setup in ``func`` at
+       SS (top-r17c)
 
 Changes after layout
 --------------------
@@ -262,4 +268,5 @@ ready and reset behaviour at the ports), before the RTL changed.
        stay as they were.
      - ``misuse`` (reads transferred at the edge of their row's last word,
        layers 0, 2 and 3, on either port and on both), ``latency``,
-       ``random``; top sign-off timing (top-r17)
+       ``random``; top sign-off timing, +14.4 ps at SS on the paths from
+       ``wr_layer`` (top-r17b)

@@ -76,14 +76,18 @@ runs read it. It is the same in all three modes.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk`` of ``ftb_top``, top-r16
-     - 556.8
-     - 411.3
-     - 330.8
-   * - ``pclk`` of ``ftb_top``, top-r16
-     - 114.8
-     - 80.4
-     - 60.8
+   * - ``clk`` of ``ftb_top``, top-r18 (release 1.0)
+     - 563.1
+     - 416.4
+     - 335.2
+   * - ``pclk`` of ``ftb_top``, top-r18 (release 1.0)
+     - 114.3
+     - 80.1
+     - 60.4
+   * - ``clk`` of ``ftb_top``, top-r17c
+     - 565.1
+     - 417.6
+     - 336.0
    * - ``clk`` of ``ftb_bank``, bank-s13
      - 268.6
      - 192.7
@@ -101,8 +105,9 @@ through its own tree. The top's tree stage balances each bank's clock tap
 against that figure (the ``.latency`` files beside the bank's timing views),
 so that the bank's registers and the top's own registers share one mean.
 The registers on port paths must stand within 45.5 ps (5% of the period) of
-the mean. Bank-s13's stand within 41.1 ps, with a clock skew of 53.3 ps, and
-top-r16's within 35.7 ps at SS, with a clock skew of 90.7 ps.
+the mean. Bank-s13's stand within 41.1 ps, with a clock skew of 53.3 ps,
+release 1.0's top within 41.4 ps at SS (clock skew 98.9 ps) and top-r17c's
+within 31.5 ps (99.4 ps).
 
 Sequencer rules
 ---------------
@@ -222,6 +227,10 @@ SRAM is counted at 3 mW.
      - 2.2%
      - 1.26% (8.79 mV)
      - 1.49% (10.4 mV), at a north write data driver on the south edge
+   * - ``ftb_top``, top-r18 (release 1.0)
+     - 2.2%
+     - 1.26% (8.79 mV)
+     - 1.52% (10.6 mV), at a north write data driver on the south edge
 
 .. list-table::
    :header-rows: 1
@@ -385,13 +394,14 @@ Every handed-over SDC is loaded in a plain OpenSTA session with the level's
 netlist, SPEF and the Liberty of its corner (the kit's cells, and the
 memory's view or the bank's view of that corner), and must give no warning
 and no error, including from ``check_setup``. It also must not source a
-file, read a variable or name a reference pin. All 18 files of each level
-loaded cleanly from the bank-s12b, bank-s11 and top-r6 databases. Their
-worst slacks are the sign-off's: the bank's match bank-s12b's sign-off in
-every mode and corner (``func`` at SS +3.8 ps of setup and +18.8 ps of
-hold), and with bank-s11's views the top's match top-r6's in ``func`` and
-``bist`` (-173.7 ps of setup and -26.3 ps of hold at SS, -5.2 ps of setup at
-TT). ``make views-sdc-check-bad`` shows that the load fails on a constraint
+file, read a variable or name a reference pin. ``make views`` on release
+1.0's databases (top-r18 and its bank, bank-s13's views) wrote all 18 files
+of each level and loaded each cleanly, with the worst slacks of the sign-off:
+the bank at SS +7.6 ps of setup and +13.1 ps of hold in ``func``, the top at
+SS -59.9 ps of setup and -5.1 ps of hold in ``func`` and ``bist``, and
++123.0 ps and +15.0 ps at FF. The same target found the top's GDS to hold
+eight copies of the bank's GDS, and every bank view to be the file that the
+bank's sign-off read. ``make views-sdc-check-bad`` shows that the load fails on a constraint
 of a port that the netlist lacks, and on the project's own
 ``constraints/ftb_bank.sdc``.
 

@@ -324,3 +324,25 @@ the bank. The top's sign-off, with the bank's timing view, reads the same
 pin as met, so the view and flat timing differ by about 33 ps on
 ``rd0_ready``. This was not traced further, and the ready budgets stand
 open until it is. Bank to top passes (+12.8 ps).
+
+The gap on ``rd0_ready`` is the port reference. Flat timing counts the port
+delays from the mean clock arrival of all registers, the banks' included,
+and on top-r16 the banks' registers stand 14 to 41 ps after the top's own
+at SS (top 556.8 ps, banks 570.9 to 597.5 ps), so that mean lies 22 ps
+after the one that the top's sign-off uses. A path into a bank from a top
+input therefore reads about 22 ps worse in flat timing, by the reference
+alone.
+
+On release 1.0 (top-r18 with bank-s13, ``make signoff``), flat timing reads
+-86.2 ps at SS in ``func`` and ``bist``, the top's own ``wr_layer[0]`` path,
+and -52.4 ps into the banks at a scan-in link (``scan_in[28]`` into
+``u_bank2``); bank to top +11.6 ps, hold +11.1 ps at SS, FF and ``shift``
+pass. On top-r17c, whose second round sizes every driver of a bank input
+for 150 ps of slew, the scan-in links leave the list: -87.0 ps at SS in
+``func`` and ``bist`` on the top's own request valids, -37.8 ps into the
+banks on ``rd1_ready`` to ``u_bank4``'s return buffer (about 22 ps of it
+the reference above), +13.2 ps from the banks to the top, hold +20.5 ps.
+On that path the bank's part takes 145 ps with its setup, within the 167 ps
+that it keeps, and the top's part 275 ps against 265 ps, so the budgets
+stand. The slack of each bank port group on its own was not tabulated for
+these runs.

@@ -570,3 +570,14 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - not read
      - top_backend.rst
+   * - top-r18
+     - 07688c8 (release 1.0), clean checkout
+     - both
+     - ``make signoff`` and ``make views``: GDS, whole sign-off of both levels, own checks, hand-off views
+     - -59.9 (-7.4 at outputs)
+     - -199 (-16 at outputs)
+     - -5.1
+     - 0
+     - 1
+     - 3,928
+     - top_backend.rst
