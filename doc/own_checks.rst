@@ -104,15 +104,18 @@ The slack is printed for three groups. *all* is every path. *top_to_bank* is
 every path through a bank input pin, and *bank_to_top* every path through a
 bank output pin. Each group has its worst setup and hold slack and its number
 of failing endpoints, and the five worst paths of each go to
-``build/checks/flat/RUN/MODE_CORNER_CHECK_GROUP.rpt``.
+``build/checks/flat/RUN/MODE_CORNER_CHECK_GROUP.rpt``. The worst setup and
+hold slack through each bank port group, over all eight banks, go to
+``MODE_CORNER_port_groups.rpt`` for the port budgets. They are figures
+only and do not decide the result.
 
 ``make flat-timing`` takes its inputs from the sign-off runs' folders, the
 netlists from ``build/signoff/LEVEL/layout/final.v`` and the SPEF from
 ``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``. Every path is a
 make variable (``FLAT_TOP_OUT``, ``FLAT_BANK_OUT``, ``FLAT_TOP_NETLIST``,
 ``FLAT_BANK_NETLIST``, ``FLAT_SPEF_SLOW``, ``FLAT_SPEF_FAST``), so the flows'
-own final databases can be given instead. No routed level exists yet, so this
-target has not been run.
+own final databases can be given instead. ``make signoff`` runs it on the
+final databases of both levels.
 
 Results on the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

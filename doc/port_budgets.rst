@@ -346,3 +346,258 @@ On that path the bank's part takes 145 ps with its setup, within the 167 ps
 that it keeps, and the top's part 275 ps against 265 ps, so the budgets
 stand. The slack of each bank port group on its own was not tabulated for
 these runs.
+
+Flat timing by port group
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing also reports the worst slack through each bank port group, over
+all eight banks (``FLAT_RUN=r18``, the databases of release 1.0). ``bist``
+reads the same as ``func`` at both corners. A group with no timed path in a
+mode reads none (the clock pin, and the test controls held by case
+analysis). Slack in ps.
+
+.. list-table:: Flat timing of release 1.0 (top-r18 with bank-s13) by bank port group
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - ``func`` SS setup
+     - ``func`` SS hold
+     - ``func`` FF setup
+     - ``func`` FF hold
+     - ``shift`` SS setup
+     - ``shift`` FF hold
+   * - ``bist_busy``
+     - 8
+     - +167.3
+     - +129.0
+     - +444.6
+     - +72.6
+     - +4,258.3
+     - +72.6
+   * - ``bist_fail``
+     - 32
+     - +81.7
+     - +135.2
+     - +404.6
+     - +77.5
+     - +4,172.7
+     - +77.5
+   * - ``bist_pass``
+     - 8
+     - +226.6
+     - +112.0
+     - +489.0
+     - +65.9
+     - +4,317.6
+     - +65.9
+   * - ``bist_start``
+     - 8
+     - +44.7
+     - +145.5
+     - +358.0
+     - +33.0
+     - +4,135.7
+     - +33.0
+   * - ``clk``
+     - 8
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - ``rd0_data``
+     - 1024
+     - +11.6
+     - +152.2
+     - +139.1
+     - +66.9
+     - +2,552.6
+     - +66.9
+   * - ``rd0_ready``
+     - 8
+     - -17.4
+     - +61.6
+     - +140.2
+     - +47.2
+     - +2,523.6
+     - +47.2
+   * - ``rd1_data``
+     - 1024
+     - +11.9
+     - +154.9
+     - +153.7
+     - +68.5
+     - +2,552.9
+     - +68.5
+   * - ``rd1_ready``
+     - 8
+     - -10.8
+     - +32.1
+     - +158.5
+     - +28.0
+     - +2,530.2
+     - +28.0
+   * - ``rq0_entry``
+     - 64
+     - -12.9
+     - +155.2
+     - +337.8
+     - +47.4
+     - +4,078.1
+     - +47.4
+   * - ``rq0_join``
+     - 8
+     - -10.4
+     - +283.6
+     - +382.9
+     - +86.3
+     - +4,080.6
+     - +86.3
+   * - ``rq0_shift``
+     - 32
+     - -6.7
+     - +244.7
+     - +365.9
+     - +73.5
+     - +4,084.3
+     - +73.5
+   * - ``rq0_subbank``
+     - 16
+     - +0.9
+     - +210.6
+     - +382.0
+     - +74.7
+     - +4,091.9
+     - +74.7
+   * - ``rq0_valid``
+     - 8
+     - -7.6
+     - +229.6
+     - +344.8
+     - +81.1
+     - +4,083.4
+     - +81.1
+   * - ``rq1_entry``
+     - 64
+     - -4.1
+     - +180.2
+     - +351.2
+     - +54.1
+     - +4,086.9
+     - +54.1
+   * - ``rq1_join``
+     - 8
+     - +30.7
+     - +250.9
+     - +393.7
+     - +74.2
+     - +4,121.7
+     - +74.2
+   * - ``rq1_shift``
+     - 32
+     - -11.6
+     - +251.7
+     - +362.3
+     - +72.4
+     - +4,079.4
+     - +72.4
+   * - ``rq1_subbank``
+     - 16
+     - +18.3
+     - +173.7
+     - +376.8
+     - +51.9
+     - +4,109.3
+     - +51.9
+   * - ``rq1_valid``
+     - 8
+     - +5.0
+     - +240.8
+     - +359.3
+     - +83.6
+     - +4,096.0
+     - +83.6
+   * - ``rst``
+     - 8
+     - +127.6
+     - +251.5
+     - +411.1
+     - +105.3
+     - none
+     - none
+   * - ``scan_en``
+     - 8
+     - none
+     - none
+     - none
+     - none
+     - +1,713.4
+     - +252.0
+   * - ``scan_in``
+     - 80
+     - -52.4
+     - +21.4
+     - +166.0
+     - +22.3
+     - +2,488.6
+     - +22.3
+   * - ``scan_out``
+     - 80
+     - +16.3
+     - +175.6
+     - +179.8
+     - +82.0
+     - +2,557.3
+     - +82.0
+   * - ``test_mode``
+     - 8
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - ``wr_data``
+     - 1024
+     - +437.5
+     - +65.6
+     - +686.7
+     - +7.1
+     - +4,528.5
+     - +7.1
+   * - ``wr_entry``
+     - 64
+     - -13.9
+     - +176.9
+     - +361.3
+     - +43.9
+     - +4,077.1
+     - +43.9
+   * - ``wr_subbank``
+     - 16
+     - -2.2
+     - +212.4
+     - +342.8
+     - +79.0
+     - +4,088.8
+     - +79.0
+   * - ``wr_valid``
+     - 8
+     - +125.1
+     - +178.2
+     - +411.3
+     - +64.2
+     - +4,216.1
+     - +64.2
+
+At SS in ``func`` the command groups (``rq0_*``, ``rq1_*``, ``wr_entry``,
+``wr_subbank``) miss by up to 13.9 ps, the ready groups by up to 17.4 ps
+and the scan-in links by 52.4 ps. The ready groups start at top inputs, so
+about 22 ps of their miss is the port reference above. The scan-in links
+are the ones that the second round now sizes (top-r17c). The paths of the
+command groups were not read for this release. Every group passes at FF
+and in ``shift``, and hold passes everywhere, the write data at FF by
+7.1 ps the least.
+

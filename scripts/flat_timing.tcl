@@ -263,6 +263,28 @@ foreach {group selection} $groups {
   }
   puts [format "flat_timing: %-12s %10s %8s %10s %8s" {*}$row]
 }
+
+# PORT GROUPS
+# The worst slack through each of the banks' port groups, over all eight
+# banks, for the port budgets. A group with no timed path reads none.
+set port_groups [dict create]
+foreach pin [concat $bank_inputs $bank_outputs] {
+  regexp {^u_bank\d+/([^\[]+)} [get_full_name $pin] -> name
+  dict lappend port_groups $name $pin
+}
+set file [open $reports/${run}_port_groups.rpt w]
+puts $file [format "%-18s %6s %10s %10s" group pins setup_ps hold_ps]
+foreach name [lsort [dict keys $port_groups]] {
+  set row {}
+  foreach delay {max min} {
+    set slack [worst_slack $delay [list -through [dict get $port_groups $name]]]
+    lappend row [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
+  }
+  puts $file [format "%-18s %6d %10s %10s" $name [llength [dict get $port_groups $name]] {*}$row]
+}
+close $file
+puts "flat_timing: slack of [dict size $port_groups] bank port groups in $reports/${run}_port_groups.rpt"
+
 if {[llength $negative]} {
   fail "negative slack in $mode at $corner: [join $negative {, }]"
 }
