@@ -78,12 +78,12 @@ the one in the table below.
 | Top detailed route | no violations | 0 after the route stage, the ECO and the second round, 0 in the routing check (release 1.0: 1, an M3 spacing marker beside a grid via stack) | top-r17c (1fe9602); top-r18 (07688c8) |
 | Top setup and hold slack, sign-off | 0 | setup -64.5 ps at SS (26 endpoints, `rq0_valid` into the return tracker), -1.3 ps at one output, +80.2 ps at TT; hold +19.0 ps at SS, +22.9 ps at TT, +13.2 ps at FF (release 1.0: setup -59.9 ps, hold -5.1 ps at SS) | top-r17c (1fe9602), whole sign-off; top-r18 (07688c8) |
 | Top port skew | 45 ps | 31.5 ps at SS, 18.3 ps at TT, 22.8 ps at FF | top-r17c, as above |
-| Top DRC and LVS | clean | DRC passes in the windows read; LVS passes | top-r17c and top-r18 |
+| Top DRC and LVS | clean | DRC passes in the windows read; LVS passes | top-r17c and top-r18, whole sign-off |
 | Flat timing, top and eight banks | 0 | setup -87.0 ps at SS in `func` and `bist` (top to bank -37.8 ps, bank to top +13.2 ps); hold +20.5 ps at SS; FF and `shift` pass | top-r17c with bank-s13, `make flat-timing` |
 | SLVT share | 28% of cells at most | bank 3.7%, top 3.7% | design targets check in release 1.0's `make signoff` |
 | M6 tracks left free over each bank | a third | 32.6% (650 of 1,991), set by the bank's M6 bands | design targets check on top-r16 and in release 1.0 |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
-| Top static IR drop | 2.2% | VDD 1.26%, VSS 1.52% | top-r18 (release 1.0) |
+| Top static IR drop | 2.2% | VDD 1.26%, VSS 1.55% (release 1.0: 1.26% and 1.52%) | top-r17c with the bank's own run in place; top-r18 |
 | Placed cells | about 191,000 | 163,411 leaf cells in flat timing of release 1.0 (8 banks and the top); top 29,771 there, 32,991 in top-r17c after its hold delay cells | release 1.0's `make signoff`; top-r17c |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
