@@ -27,10 +27,34 @@ module ftb_return_tracker (
   wire [3:0] outstanding_less = rd_valid ? outstanding - 4'd1 : outstanding;
 
   // The request transfer is late as well, so it only chooses between sums
-  // formed from registers.
-  wire [3:0] outstanding_hold = accept ? outstanding_more : outstanding;
+  // formed from registers, through the same kept select as rd_ready. As a
+  // plain mux it was merged into the increment, and top-r17c put a half
+  // adder of 111 ps behind the acceptance.
+  wire not_accept = ~accept;
   wire [3:0] outstanding_taken_more = rd_valid ? outstanding : outstanding_more;
-  wire [3:0] outstanding_taken = accept ? outstanding_taken_more : outstanding_less;
+  wire [3:0] outstanding_hold;
+  wire [3:0] outstanding_taken;
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_accept
+      ftb_ready_select u_hold (
+        .ready        (accept),
+        .waiting      (not_accept),
+        .when_ready   (outstanding_more[b]),
+        .when_waiting (outstanding[b]),
+        .selected     (outstanding_hold[b])
+      );
+
+      ftb_ready_select u_taken (
+        .ready        (accept),
+        .waiting      (not_accept),
+        .when_ready   (outstanding_taken_more[b]),
+        .when_waiting (outstanding_less[b]),
+        .selected     (outstanding_taken[b])
+      );
+    end
+  endgenerate
 
   wire [8:0] state_ready;
   wire [8:0] state_waiting;
@@ -39,7 +63,6 @@ module ftb_return_tracker (
   assign state_ready = rst ? 9'd0 : {count_taken != 4'd0, count_taken, outstanding_taken};
   assign state_waiting = rst ? 9'd0 : {count_hold != 4'd0, count_hold, outstanding_hold};
 
-  genvar b;
   generate
     for (b = 0; b < 9; b = b + 1) begin : g_select
       ftb_ready_select u_select (

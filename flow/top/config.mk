@@ -21,6 +21,7 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT
 export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_HIERARCHICAL = 0
-# The return trackers choose their next state by rdN_ready through these
-# selects, which must stay the last gate before each register.
+# The return trackers choose their next state by rdN_ready and by the
+# request's acceptance through these selects, which synthesis must not merge
+# into the sums behind them.
 export SYNTH_KEEP_MODULES = ftb_ready_select
