@@ -74,8 +74,9 @@ foreach inst $memories {
 result keep_outs [expr {$intruders == 0}] "$intruders rows inside a [format %.1f $macro_halo] um halo"
 
 # PINS
-# Functional pins south on M5, test pins north, clk on the west edge at
-# half height, supply pins on M6.
+# Functional pins south on M5, test pins north, clk on the west edge
+# within 5 um of half height (in the gap above the band that holds the
+# middle), supply pins on M6.
 set misplaced {}
 set test_ports {scan_en test_mode}
 foreach port [$block getBTerms] {
@@ -99,8 +100,8 @@ foreach port [$block getBTerms] {
   set layer [[$shape getTechLayer] getName]
   if {$name eq "clk"} {
     set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-    if {[$shape xMin] != [$die xMin] || abs(([$shape yMin] + [$shape yMax]) / 2 - $middle) > [ord::microns_to_dbu 1]} {
-      lappend misplaced "clk is not at the middle of the west edge"
+    if {[$shape xMin] != [$die xMin] || abs(([$shape yMin] + [$shape yMax]) / 2 - $middle) > [ord::microns_to_dbu 5]} {
+      lappend misplaced "clk is not near the middle of the west edge"
     }
     continue
   }

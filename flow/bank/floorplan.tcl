@@ -175,9 +175,18 @@ spread_pins $west_test north [expr {$channel_west - 5.0}] [expr {$channel_west +
 spread_pins $east_test north [expr {$channel_east - 5.0}] [expr {$channel_east + 5.0}] 0.48
 
 # CLOCK PIN
-# The clock enters on M6 at the middle of the west edge, over memory 0,
-# between an M6 strap pair and the band above it.
-place_pin -pin_name clk -layer M6 -location [list 0 [expr {$bank_height / 2}]] -pin_size {0.24 0.032} -force_to_die_boundary
+# The clock enters on M6 near the middle of the west edge, over memory 0,
+# between an M6 strap pair and the band above it. The middle itself lies in
+# a band, and in bank-s13 the pin and its wire there took 13 of the band's
+# tracks from the top.
+set clock_y [expr {$bank_height / 2}]
+for {set k 0} {$k < $band_count} {incr k} {
+  set bottom [expr {$band_first + $k * $band_period}]
+  if {$clock_y > $bottom - 0.1 && $clock_y < $bottom + $band_height + 0.1} {
+    set clock_y [expr {$bottom + ($band_period + $band_height) / 2}]
+  }
+}
+place_pin -pin_name clk -layer M6 -location [list 0 $clock_y] -pin_size {0.24 0.032} -force_to_die_boundary
 
 foreach port [$block getBTerms] {
   set pins [$port getBPins]

@@ -27,12 +27,14 @@ set m5_offset 1.0
 # M6 BANDS
 # Six equal bands over the macros, with a third of the M6 tracks, stay
 # free for the top. The bank's own horizontal traffic is in its south
-# part, which keeps all of its M6 tracks.
+# part, which keeps all of its M6 tracks. A band of n track pitches leaves
+# only n - 1 tracks clear of the blockages at its edges by half a wire, so
+# each band gets two pitches beyond its share (bank-s13 left 650 of 1,991).
 set band_count 6
 set band_period 14.0
 set band_first [expr {$bank_height - 84.0}]
 set m6_tracks [expr {int(($bank_height - 0.016) / 0.064) + 1}]
-set band_height [expr {0.064 * ceil($m6_tracks / 3.0 / $band_count)}]
+set band_height [expr {0.064 * (ceil($m6_tracks / 3.0 / $band_count) + 2)}]
 
 # M6 STRAPS
 # One pair just above each band, and the same pitch below the bands. The
