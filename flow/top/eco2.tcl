@@ -261,6 +261,91 @@ foreach wire $write_wires {
 puts [format "top: %d write wires read against %.3f fF/um, %d given %d delay cells in front of their drivers" \
   [llength $write_wires] $straight $delayed $delay_cells]
 
+# HOLD BUFFERS ON SHARED INPUT PATHS
+# Hold repair puts a buffer where one buffer serves the most loads, which
+# for a request valid is the wire from its port, shared with the long paths
+# into the return trackers. In top-r17c three such buffers took 121 ps on
+# the path from rq0_valid into u_tracker0.outstanding[0] (-64.5 ps at SS),
+# while the short paths that needed them end at the head registers. Every
+# input whose paths under the setup margin carry hold buffers therefore
+# loses the hold buffers in its fan-out, and that fan-out stays out of hold
+# repair. Its registers get their hold delay at their own data pins after
+# the repair.
+proc remove_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$output_net getBTerms]] || [$input_net isDoNotTouch] || [$output_net isDoNotTouch]} {
+    return ""
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return [$input_net getName]
+}
+
+set setup_margin 40
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set shared_ports {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $setup_margin] {
+  set start [get_full_name [get_property $path startpoint]]
+  if {![llength [get_ports -quiet $start]] || $start in $shared_ports} continue
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [regexp {^hold[0-9]+$} [get_full_name [get_cells -quiet -of_objects $pin]]]} {
+      lappend shared_ports $start
+      break
+    }
+  }
+}
+
+set shared_buffers {}
+set shared_nets {}
+set shared_ends {}
+set shared_cone [expr {[llength $shared_ports] ? [get_fanout -from [get_ports $shared_ports] -flat] : {}}]
+foreach pin $shared_cone {
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+  set db_pin [sta::sta_to_db_pin $pin]
+  set net [$db_pin getNet]
+  if {$net ne "NULL" && [$net getName] ni $shared_nets} {
+    lappend shared_nets [$net getName]
+  }
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {[get_property $pin direction] eq "output" && [regexp {^hold[0-9]+$} $cell] && $cell ni $shared_buffers} {
+    lappend shared_buffers $cell
+  }
+}
+foreach pin [expr {[llength $shared_ports] ? [get_fanout -from [get_ports $shared_ports] -endpoints_only -flat] : {}}] {
+  if {[get_property $pin direction] eq "input" && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend shared_ends [get_full_name $pin]
+  }
+}
+foreach port $shared_ports {
+  set net [[$block findBTerm $port] getNet]
+  if {[$net getName] ni $shared_nets} {
+    lappend shared_nets [$net getName]
+  }
+}
+set shared_rerouted {}
+foreach name $shared_buffers {
+  lappend shared_rerouted [remove_buffer [$block findInst $name]]
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "top: [llength $shared_buffers] hold buffers taken out of the fan-out of [join $shared_ports {, }], which reaches [llength $shared_ends] registers"
+set shared_marked {}
+foreach name $shared_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend shared_marked $name
+  }
+}
+
 # HOLD
 # The crossing drivers are released for hold repair, which only inserts
 # buffers, and their wires stay marked. The ready paths to the banks keep
@@ -275,8 +360,47 @@ set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 1
 # against the buffer's own delay. In top-r16d a BUFx2 on six loads of
 # rq1_valid took 66 ps and left u_tracker1.outstanding[1] at -33.8 ps, so a
 # setup margin keeps such nets out.
-repair_timing -hold -hold_margin $hold_margin -setup_margin 40
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_driver_path_dont_touch {u_bank*/rd0_ready u_bank*/rd1_ready} 0
+foreach name $shared_marked {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
+}
+
+# A register behind a shared input that repair left under the hold margin
+# gets delay cells at its data pin as long as each raises the smaller of
+# its hold and setup slacks. A BUFx2 there adds about 25 ps at SS and 8 ps
+# at FF.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set endpoint_cells 0
+set endpoints 0
+foreach name $shared_ends {
+  set pin [get_pins $name]
+  set count 0
+  while {[get_property $pin slack_min] < $hold_margin && $count < 4} {
+    set least [expr {min([get_property $pin slack_min], [get_property $pin slack_max])}]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name shared_hold -net_name shared_hold_net
+    if {min([get_property $pin slack_min], [get_property $pin slack_max]) <= $least} {
+      remove_buffer [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      break
+    }
+    incr count
+  }
+  if {$count} {
+    incr endpoints
+    incr endpoint_cells $count
+  }
+  if {[get_property $pin slack_min] < $hold_margin} {
+    puts [format "top: %s left at hold slack %.1f ps, setup %.1f ps" $name [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "top: $endpoints registers behind shared inputs given $endpoint_cells delay cells at their data pins"
 size_bank_input_drivers "after hold repair" $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -320,7 +444,14 @@ foreach {match sources x y} $markers {
 legalize_changed_cells $cells
 
 # CHANGED NETS AND ROUTING
-set changed [release_changed_nets $cells $pin_counts $build/eco/drc.rpt]
+set rerouted {}
+foreach name [lsort -unique $shared_rerouted] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend rerouted $net
+  }
+}
+set changed [release_changed_nets $cells $pin_counts $build/eco/drc.rpt $rerouted]
 route_changed_nets $changed $build/eco2/drc.rpt
 
 global_connect
