@@ -73,7 +73,7 @@ in one session at the core clock.
 Clock tree
 ----------
 
-The bank's tree is short. ``clk`` enters at the middle of the west edge,
+The bank's tree is short. ``clk`` enters near the middle of the west edge,
 over memory 0, and the nearest free place is the west channel 19 um
 east of the pin. The tree has four parts.
 

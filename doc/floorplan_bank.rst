@@ -61,8 +61,8 @@ such a rail would also stick out of the bank by half its width. The memories
 still reach the north edge of the die.
 
 Against the plan's 118 x 126 um, the bank set at the freeze is 1.44 um
-higher. The clock pin at half height is then 63.7 um from the center channel
-in either row.
+higher. The clock pin, 4.3 um above half height, is then 68.1 um from the
+center channel in the north row and 59.4 um in the south row.
 
 Memories
 --------
@@ -122,16 +122,22 @@ track that the power straps leave free.
 
 The test pins (``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``) are
 on the north edge on M5, eleven above each channel, clear of the memories.
-``clk`` is on M6 at the middle of the west edge (59.4 um), over S0, in the gap
-above a strap pair.
+``clk`` is on M6 on the west edge at 68.06 um, over S0, between the strap
+pair above the second M6 band and the third band. Half height (63.72 um)
+lies in the second band, and there, up to bank-s13, the pin and its wire
+took 13 of the band's tracks from the top.
 
 Routing layers and M6 bands
 ---------------------------
 
 The bank routes on M1 to M6 (signals from M2). A third of the M6 tracks stay
-free for the top in six bands of 104 tracks (6.656 um) each, 624 of 1,856
-tracks. The bands lie over the memories, one every 14 um from 34.8 um up, and
-are routing blockages in the bank's database. The bank's own horizontal
+free for the top in six bands of 113 track pitches (7.232 um) each. The
+bands lie over the memories, one every 14 um from 43.44 um up, and are
+routing blockages in the bank's database. A third of the bank's 1,991
+tracks is 111 a band, but a band of n pitches leaves only n - 1 tracks clear
+of the blockages on either side by half a wire, so each band has two
+pitches more. With bands of 111 pitches bank-s13 left 650 tracks free, and
+bank-s14 leaves 675 (33.9%, design targets check on top-r19). The bank's own horizontal
 traffic is in the part below the memories, where the aligners shift bytes
 across the lane, and that part keeps all of its M6 tracks.
 

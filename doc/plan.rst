@@ -291,8 +291,10 @@ and S2 stand back to back, and the halos. The read crossbar, aligners and
 return buffers fill the 42 um below the macros, next to the bank's pins.
 
 Every functional bank pin is on the south edge on M5, 437 pins on about 2,460
-tracks. The scan pins are on the north edge. ``clk`` is at the middle of the
-west edge, 63 um from the center channel in either row.
+tracks. The scan pins are on the north edge. ``clk`` is on the
+west edge 4.3 um above the middle, in the gap above the M6 band that holds
+the middle, 59.4 um from the center channel in the south row and 68.1 um in
+the north row.
 
 Sign-off counts utilization as cells, taps and macros over the core. The
 macros take 5,618 um\ :sup:`2` (37.8%) of the outline, so 54% leaves about

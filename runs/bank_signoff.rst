@@ -809,3 +809,54 @@ stages, and was not signed off.
 Not run on bank-s13: the scan shift simulation, flat timing with the top,
 and a top rebuilt on the new views. The memory figures rest on the kit's
 typical-only memory view and are estimates.
+
+Run bank-s14: M6 bands two tracks higher, clock pin out of the band
+-------------------------------------------------------------------
+
+The design targets check read 650 of 1,991 M6 tracks free over each bank
+(32.6%) against a third, on every top database since top-r13. Two causes
+lie in the bank. A band of 111 track pitches (7.104 um) leaves only 110
+tracks clear of the blockages on either side by half a wire, so six bands
+clear at most 660 to 663. And half height, where the clock pin stood,
+lies in the second band: the abstract carried the pin and its wire there
+as an M6 obstruction from 63.68 to 71.44 um, which took 13 more tracks::
+
+    RECT  0 64.544 0.037 71.44 ;
+    RECT  0.037 63.68 0.083 71.44 ;
+    RECT  0.083 64.544 118.8 71.44 ;
+
+The bands are now 113 pitches (7.232 um), and the clock pin stands on the
+west edge at 68.06 um, in the gap between the strap pair above the second
+band and the third band, 4.3 um above half height. The M6 straps move
+with the band edge by 0.128 um. Everything else, including the synthesized
+netlist, is bank-s13's. The abstract's M6 obstructions now lie only
+between the bands, and the top's floorplan of top-r19 reads 675 of 1,991
+tracks free over ``u_bank0`` (33.9%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-s13
+     - bank-s14
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup, hold at the worst corner
+     - +7.6 ps, +7.9 ps
+     - +5.1 ps, +8.1 ps
+   * - IR drop
+     - 0.27%
+     - 0.24%
+   * - cells, utilization
+     - 16,701, 53.6%
+     - 16,651, 53.6%
+   * - memory clock lead at SS, FF (design targets check)
+     - 31.0 to 53.4 ps, 17.1 to 40.1 ps
+     - 13.5 to 48.5 ps, 7.4 to 35.4 ps
+   * - M6 tracks free over each bank on the top
+     - 650 of 1,991
+     - 675 of 1,991
+
+The memory clock lead still misses the plan's 30 ps at u_sram0, u_sram1
+and u_sram3; the row stays open.

@@ -339,6 +339,17 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 2,402
      - bank_signoff.rst
+   * - bank-s14
+     - 849372d
+     - bank
+     - sign-off, whole: SIGNOFF PASS; M6 bands of 113 pitches, clock pin above the band at half height
+     - +5.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,402
+     - bank_signoff.rst
    * - top-r3
      - d97cdd0, f235d40, 962b63b
      - top
@@ -568,6 +579,17 @@ exists. Area is standard-cell area without taps and macros.
      - +13.2
      - 0
      - 0
+     - not read
+     - top_backend.rst
+   * - top-r17d
+     - 652ca99 with the first form of a77294a's second-round step
+     - top
+     - second round again from top-r17c's ECO; sign-off of slack, electrical, clocks and routing
+     - -21.7 (-1.2 at outputs)
+     - -31 (-1 at outputs)
+     - +2.6
+     - 0
+     - not run
      - not read
      - top_backend.rst
    * - top-r18

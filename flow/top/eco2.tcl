@@ -267,10 +267,11 @@ puts [format "top: %d write wires read against %.3f fF/um, %d given %d delay cel
 # into the return trackers. In top-r17c three such buffers took 121 ps on
 # the path from rq0_valid into u_tracker0.outstanding[0] (-64.5 ps at SS),
 # while the short paths that needed them end at the head registers. Every
-# input whose paths under the setup margin carry hold buffers therefore
-# loses the hold buffers in its fan-out, and that fan-out stays out of hold
-# repair. Its registers get their hold delay at their own data pins after
-# the repair.
+# input that fans out to several registers and whose paths under the setup
+# margin plus one such buffer (61 ps in top-r17c, which repair does not
+# weigh) carry hold buffers therefore loses the hold buffers in its
+# fan-out, and that fan-out stays out of hold repair. Its registers get
+# their hold delay at their own data pins after the repair.
 proc remove_buffer {inst} {
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm Y] getNet]
@@ -291,8 +292,8 @@ proc remove_buffer {inst} {
 set setup_margin 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set shared_ports {}
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-                -endpoint_path_count 1 -slack_max $setup_margin] {
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+                -endpoint_path_count 1 -slack_max [expr {$setup_margin + 60}]] {
   set start [get_full_name [get_property $path startpoint]]
   if {![llength [get_ports -quiet $start]] || $start in $shared_ports} continue
   foreach point [get_property $path points] {
@@ -303,6 +304,9 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
     }
   }
 }
+set shared_ports [lmap port $shared_ports {
+  expr {[llength [get_fanout -from [get_ports $port] -endpoints_only -flat]] > 1 ? $port : [continue]}
+}]
 
 set shared_buffers {}
 set shared_nets {}
