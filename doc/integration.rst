@@ -96,6 +96,14 @@ runs read it. It is the same in all three modes.
      - 238.8
      - 174.4
      - 137.8
+   * - ``clk`` of ``ftb_bank``, bank-s14
+     - 261.5
+     - 188.3
+     - 146.8
+   * - ``clk`` of ``ftb_bank`` in its timing view, bank-s14
+     - 236.3
+     - 172.4
+     - 136.1
 
 The SoC's clock tree must reach the block's ``clk`` pin that much earlier
 than its own port registers, at each corner, for the budgets to hold. The
@@ -106,6 +114,7 @@ against that figure (the ``.latency`` files beside the bank's timing views),
 so that the bank's registers and the top's own registers share one mean.
 The registers on port paths must stand within 45.5 ps (5% of the period) of
 the mean. Bank-s13's stand within 41.1 ps, with a clock skew of 53.3 ps,
+bank-s14's within 42.9 ps, with a clock skew of 80.4 ps,
 release 1.0's top within 41.4 ps at SS (clock skew 98.9 ps) and top-r17c's
 within 31.5 ps (99.4 ps).
 
@@ -214,6 +223,10 @@ SRAM is counted at 3 mW.
      - 0.8%
      - 0.25% (1.77 mV)
      - 0.27% (1.86 mV)
+   * - ``ftb_bank``, bank-s14
+     - 0.8%
+     - 0.23% (1.63 mV)
+     - 0.24% (1.66 mV)
    * - ``ftb_top``, top-r6
      - 2.2%
      - 1.28% (8.93 mV)
@@ -254,13 +267,11 @@ SRAM is counted at 3 mW.
 
 Over each bank the top owns six horizontal M6 bands of equal height, 14 um
 apart, over the memories. They hold a third of the bank's M6 tracks. In
-bank-s12b (outline 118.8 x 127.44 um) each band is 7.104 um high and the
-first starts 43.44 um above the bank's south edge. In bank-s11, which top-r6
-carries, each is 6.656 um high from 34.8 um, and the design targets check
-read 33.5% of the M6 tracks free over the least free bank (621 of 1,856,
-top-r6). With bank-s13's bands it reads 32.6% (650 of 1,991, top-r13),
-14 tracks short of a third, since a band of 7.104 um holds only about 108
-whole tracks. The SoC routes nothing over the block.
+bank-s14 (outline 118.8 x 127.44 um) each band is 7.232 um high and the
+first starts 43.44 um above the bank's south edge, and the design targets
+check reads 33.9% of the M6 tracks free over the least free bank (675 of
+1,991, top-r19). Bank-s13's bands of 7.104 um, with the clock pin inside
+the second one, left 650. The SoC routes nothing over the block.
 
 Port budgets
 ------------
