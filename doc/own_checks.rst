@@ -317,15 +317,15 @@ the wires of a routed level against its top routing layer.
 Results on the final databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: ``make design-targets``, bank-s13 (in top-r15's ``make signoff``) and top-r16
+.. list-table:: ``make design-targets``, bank-s14 and top-r19
    :header-rows: 1
 
    * - Item
      - ``ftb_bank``
      - ``ftb_top``
    * - ``vt_mix``
-     - SLVT 3.7% of 16,701 cells
-     - SLVT 3.8% of 29,715 cells
+     - SLVT 3.5% of 16,651 cells
+     - SLVT 3.4% of 33,068 cells
    * - ``channels``
      -
      - widest 11.88 um (``u_bank0`` to ``u_bank4``)
@@ -340,21 +340,24 @@ Results on the final databases
      - 3,080 south pins where the pin order document puts them
    * - ``m6_reserved``
      -
-     - fails: 32.6% free over ``u_bank0`` (650 of 1,991 tracks)
+     - 33.9% free over ``u_bank0`` (675 of 1,991 tracks)
    * - ``routing_layers``
      -
      - signals M2 to M7, VDD and VSS on M8 and M9
    * - ``memory_clock``
-     - fails: memories 31.0 to 53.4 ps ahead of their drivers at SS
+     - fails: memories 13.5 to 48.5 ps ahead of their drivers at SS (7.4 to
+       35.4 ps at FF)
      -
    * - ``clock``, SS
-     - registers 256.4 to 309.6 ps, mean 268.6 ps
-     - registers 501.9 to 592.5 ps, mean 556.8 ps; bank registers by the
-       view 518.7 to 640.0 ps, mean 576.4 ps
+     - registers 224.0 to 304.4 ps, mean 261.5 ps
+     - registers 502.7 to 597.0 ps, mean 560.7 ps; bank registers by the
+       view 519.8 to 643.4 ps, mean 576.6 ps
 
-The M6 reservation misses by 14 tracks in the bank's own grid. Its six
-free M6 bands hold 33.4% of its height, but only about 650 whole tracks fit
-between its M6 shapes at any of six origins from 10.26 to 150.39 um.
+Up to bank-s13 the M6 reservation missed by 14 tracks in the bank's own
+grid (650 of 1,991 on top-r16). A band of 111 track pitches left 110 tracks
+clear of its edges, and the clock pin's wire at half height took 13 more
+inside the second band. Bank-s14's bands of 113 pitches and its clock pin in
+the gap above that band leave 675.
 
 To read the clock tables before the flows build a tree,
 ``tests/cases/clock_tree.tcl`` builds a stock tree (``clock_tree_synthesis``

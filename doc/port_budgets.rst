@@ -347,6 +347,19 @@ that it keeps, and the top's part 275 ps against 265 ps, so the budgets
 stand. The slack of each bank port group on its own was not tabulated for
 these runs.
 
+On top-r19 with bank-s14 (``FLAT_RUN=r19``) flat timing reads -62.6 ps at
+SS in ``func`` and ``bist``, all into the banks. By port group at SS in
+``func``, ``scan_in`` reads -62.6 ps, ``rd0_ready`` -40.6 ps,
+``rd1_ready`` -23.4 ps, ``rq0_entry`` -11.5 ps, ``rq1_shift`` -8.9 ps,
+``rq0_valid`` -8.6 ps, ``rq0_shift`` -5.4 ps, ``rq1_entry`` -4.7 ps and
+``wr_entry`` -3.1 ps, and every other group passes, as do hold (+17.2 ps),
+the fast corner and ``shift``. The scan-in links are timed in ``func`` at
+the 450 ps port budget, although ``scan_en`` is held low there. The ready
+and command groups lose about 16 ps to the reference above, since the
+banks' registers stand at 576.6 ps on the mean by the view and the top's at
+560.7 ps (design targets check on top-r19). The budgets
+were not changed for this run.
+
 Flat timing by port group
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -603,3 +603,14 @@ exists. Area is standard-cell area without taps and macros.
      - 1
      - 3,928
      - top_backend.rst
+   * - top-r19
+     - 08b7921 (RTL 2ba144a), bank-s14's views
+     - top
+     - GDS from synthesis; whole sign-off: SIGNOFF FAIL on routing (1 marker) and record, slack open; flat timing; design targets pass
+     - -15.8 (-14.1 at outputs)
+     - -57 (-14 at outputs)
+     - +12.0
+     - 0
+     - 1
+     - 4,192
+     - top_backend.rst
