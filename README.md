@@ -140,10 +140,12 @@ made again from the committed files.
 ## Open items
 
 - Top setup at SS (top-r19): 5 endpoints miss by up to 15.8 ps, all from
-  `rd1_ready` into `u_tracker1`'s count. The inverted ready reaches four of
-  the tracker's selects over a 40 fF wire, and the port delay counts from a
-  reference register whose late arrival stands 88.6 ps after these
-  registers' early one. Two read data outputs of the north lanes miss by
+  `rd1_ready` into `u_tracker1`'s count. The inverted ready is made in the
+  south strip and reaches four of the tracker's selects, 130 um north,
+  over a 40 fF wire, and the port delay counts from a reference register
+  whose late arrival stands 88.6 ps after these registers' early one. A
+  repeater at the far end made it worse under placement estimates, so the
+  inversion has to stand next to the tracker. Two read data outputs of the north lanes miss by
   up to 14.1 ps. The request valids, which limited top-r17c by 64.5 ps,
   pass since the trackers choose by the acceptance through kept selects
   and the second round keeps hold buffers off the valids' shared wires.
