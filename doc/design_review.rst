@@ -103,8 +103,9 @@ First review
      - ``misuse``. Bank sign-off port budgets (bank-s13). Top sign-off of
        the paths from ``wr_layer`` into the read ports after C4, +14.4 ps at
        SS (top-r17b; -68.0 ps in top-r16 and -59.9 ps in release 1.0,
-       top-r18, before it). Open: top sign-off setup, -64.5 ps at SS on
-       ``rq0_valid`` into the return tracker (top-r17c)
+       top-r18, before it). Open: top sign-off setup, -15.8 ps at SS on
+       ``rd1_ready`` into the return tracker (top-r19; -64.5 ps on
+       ``rq0_valid`` in top-r17c)
    * - R9
      - ``rdN_ready`` was budgeted at 150 um. It runs about 400 um, 126 um of
        it over the south row, to 2,048 register bits in eight banks, and
@@ -253,8 +254,14 @@ ready and reset behaviour at the ports), before the RTL changed.
        the ready select, -24.5 ps at SS in the placed top (run top-p3).
      - minor
      - The tracker forms both sums from registers, and the transfer only
-       chooses between them.
-     - ``workload``, ``ready_toggle``, ``random``
+       chooses between them. In the routed top synthesis had merged that
+       choice into the increment again, and a half adder of 111 ps stood
+       behind ``rq0_valid`` on the worst path (-64.5 ps at SS, run
+       top-r17c), so the choice now goes through the same kept AND-OR select
+       as the ready's. The choice itself is unchanged, and the bench,
+       mutants and the sign-off's equivalence check pass on it.
+     - ``workload``, ``ready_toggle``, ``random``; top sign-off timing, the
+       request valids pass (top-r19)
    * - C4
      - In the routed top, ``wr_layer[0]`` reached ``head_early`` and
        ``head_armed`` of both read ports through the write stage's slot
@@ -270,3 +277,15 @@ ready and reset behaviour at the ports), before the RTL changed.
        layers 0, 2 and 3, on either port and on both), ``latency``,
        ``random``; top sign-off timing, +14.4 ps at SS on the paths from
        ``wr_layer`` (top-r17b)
+   * - C5
+     - The bank's clock pin at half height lay in the second M6 band, and
+       its pin and wire took 13 of that band's tracks. With bands of 111
+       track pitches, which clear only 110 tracks each, the top found 650
+       of 1,991 M6 tracks free over each bank, short of a third (design
+       targets check, top-r16).
+     - minor
+     - Each band is 113 pitches high, and the clock pin stands 4.3 um above
+       half height, in the gap above the band. The bank's ports and outline
+       stay as they were.
+     - Design targets check, 675 of 1,991 (top-r19); bank sign-off
+       (bank-s14)
