@@ -20,10 +20,10 @@ south and north edges.
 outline set at the RTL freeze, gives SIGNOFF PASS (bank-s14: setup +5.1 ps,
 hold +8.1 ps). The top runs to GDS through its ECO and a second repair round
 on the ECO's own extracted routes, and passes LVS, DRC in the windows read,
-IR drop, slew, port skew, the clock checks and the function checks. Its best database (top-r19, on
-the flow of 08b7921 and bank-s14) is open on setup at SS (-15.8 ps on
-`rd1_ready` into a return tracker, -14.1 ps at two read data outputs) and on
-one M3 spacing marker beside a grid via stack. Hold passes at every corner
+IR drop, slew, port skew, the clock checks and the function checks. Its
+best database (top-r19, on the flow of 08b7921 and bank-s14) is open on
+setup at SS (-15.8 ps on `rd1_ready` into a return tracker, -14.1 ps at two
+read data outputs) and on one M3 spacing marker beside a grid via stack. Hold passes at every corner
 and in every mode. The open items stand in `signoff/pending` and below.
 
 ## Release 1.0
@@ -145,8 +145,9 @@ made again from the committed files.
   over a 40 fF wire, and the port delay counts from a reference register
   whose late arrival stands 88.6 ps after these registers' early one. A
   repeater at the far end made it worse under placement estimates, so the
-  inversion has to stand next to the tracker. Two read data outputs of the north lanes miss by
-  up to 14.1 ps. The request valids, which limited top-r17c by 64.5 ps,
+  inversion has to stand next to the tracker. Two read data outputs of the
+  north lanes miss by up to 14.1 ps. The request valids, which limited
+  top-r17c by 64.5 ps,
   pass since the trackers choose by the acceptance through kept selects
   and the second round keeps hold buffers off the valids' shared wires.
 - The routing check finds one M3 spacing marker between VSS and a scan
