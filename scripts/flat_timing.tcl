@@ -50,10 +50,12 @@ if {$parasitics eq "spef"} {
   set top_spef [input_file FLAT_TOP_SPEF]
   set bank_spef [input_file FLAT_BANK_SPEF]
 }
-# Shift adds the scan protocol's constraints, as sign-off's shift mode does.
+# Each mode adds its own constraints, as sign-off's modes do.
 set sdc_files [list constraints/ftb_top.sdc]
 if {$mode eq "shift"} {
   lappend sdc_files constraints/ftb_top_shift.sdc
+} else {
+  lappend sdc_files constraints/ftb_top_func.sdc
 }
 foreach sdc $sdc_files {
   if {![file isfile $sdc]} {

@@ -24,11 +24,11 @@ model = ["sim/fakeram_256x128.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ftb_top.sdc"]
+sdc = ["constraints/ftb_top.sdc", "constraints/ftb_top_func.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/ftb_top.sdc"]
+sdc = ["constraints/ftb_top.sdc", "constraints/ftb_top_func.sdc"]
 
 [[mode]]
 name = "shift"

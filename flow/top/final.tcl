@@ -1,6 +1,6 @@
 source flow/top/setup.tcl
 source flow/top/names.tcl
-load_design $build/eco2/ftb_top.odb
+load_design $build/eco3/ftb_top.odb
 
 # FILL
 # Plain fillers only, because decap cells placed after routing can break

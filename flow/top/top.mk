@@ -13,11 +13,12 @@ TOP_GRT_ODB = $(TOP_BUILD)/grt/ftb_top.odb
 TOP_ROUTE_ODB = $(TOP_BUILD)/route/ftb_top.odb
 TOP_ECO_ODB = $(TOP_BUILD)/eco/ftb_top.odb
 TOP_ECO2_ODB = $(TOP_BUILD)/eco2/ftb_top.odb
+TOP_ECO3_ODB = $(TOP_BUILD)/eco3/ftb_top.odb
 TOP_FINAL_ODB = $(TOP_BUILD)/final/ftb_top.odb
 TOP_GDS = $(TOP_BUILD)/final/ftb_top.gds
 BANK_FINAL ?= build/ftb_bank/final
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-eco2 top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-final
 .PHONY: top-pin-order top-report FORCE
 
 top-synth: $(TOP_SYNTH_V)
@@ -29,6 +30,7 @@ top-grt: $(TOP_GRT_ODB)
 top-route: $(TOP_ROUTE_ODB)
 top-eco: $(TOP_ECO_ODB)
 top-eco2: $(TOP_ECO2_ODB)
+top-eco3: $(TOP_ECO3_ODB)
 top-final: $(TOP_GDS)
 
 # CONTENT STAMPS
@@ -49,7 +51,8 @@ TOP_GRT_INPUTS = $(TOP_CTS_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/s
 TOP_ROUTE_INPUTS = $(TOP_GRT_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/route.tcl
 TOP_ECO_INPUTS = $(TOP_ROUTE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco.tcl
 TOP_ECO2_INPUTS = $(TOP_ECO_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco2.tcl
-TOP_FINAL_INPUTS = $(TOP_ECO2_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/final.tcl
+TOP_ECO3_INPUTS = $(TOP_ECO2_ODB) constraints/ftb_top.sdc constraints/ftb_top_func.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco3_extract.tcl flow/top/eco3.tcl
+TOP_FINAL_INPUTS = $(TOP_ECO3_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/final.tcl
 TOP_GDS_INPUTS = $(TOP_FINAL_ODB) $(BANK_FINAL)/ftb_bank.gds $(BANK_VIEWS)/ftb_bank.lef
 
 define top_stamp
@@ -84,6 +87,9 @@ $(TOP_BUILD)/stamps/eco.sha256: $(TOP_ECO_INPUTS) FORCE
 
 $(TOP_BUILD)/stamps/eco2.sha256: $(TOP_ECO2_INPUTS) FORCE
 	$(call top_stamp,$(TOP_ECO2_INPUTS))
+
+$(TOP_BUILD)/stamps/eco3.sha256: $(TOP_ECO3_INPUTS) FORCE
+	$(call top_stamp,$(TOP_ECO3_INPUTS))
 
 $(TOP_BUILD)/stamps/final.sha256: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_stamp,$(TOP_FINAL_INPUTS))
@@ -155,6 +161,12 @@ $(TOP_ECO_ODB): $(TOP_BUILD)/stamps/eco.sha256
 # detailed route had drawn anew.
 $(TOP_ECO2_ODB): $(TOP_BUILD)/stamps/eco2.sha256
 	$(call top_stage,eco2)
+
+# A third round gives the last failing paths SLVT cells of their own
+# footprints, on the second round's extracted routes, and draws no wire.
+$(TOP_ECO3_ODB): $(TOP_BUILD)/stamps/eco3.sha256
+	$(call top_stage,eco3_extract)
+	$(call top_stage,eco3)
 
 $(TOP_FINAL_ODB): $(TOP_BUILD)/stamps/final.sha256
 	$(call top_stage,final)
