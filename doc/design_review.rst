@@ -106,8 +106,9 @@ First review
        top-r18, before it). The return trackers pass, +23.3 ps at SS and
        more, since the second round makes the ready's complement beside
        their selects (top-r20d; -15.8 ps on ``rd1_ready`` in top-r19 and
-       -64.5 ps on ``rq0_valid`` in top-r17c). Open: top sign-off setup,
-       -10.9 ps at SS on a scan-in link into ``u_bank0`` (top-r20d)
+       -64.5 ps on ``rq0_valid`` in top-r17c). The scoreboard's ``held``
+       bits pass since the third round swaps their shared buffer to SLVT
+       (top-r22; -2.7 ps in top-r20d)
    * - R9
      - ``rdN_ready`` was budgeted at 150 um. It runs about 400 um, 126 um of
        it over the south row, to 2,048 register bits in eight banks, and
@@ -117,9 +118,11 @@ First review
        ready reaches only the pointer and counts of its return buffers (first
        built as clock gate enables, changed after layout, see C1).
      - ``ready_toggle``, bank sign-off timing of ``rdN_ready`` (bank-s13).
-       Open: flat timing of top-r17c with bank-s13, -37.8 ps from
-       ``rd1_ready`` into ``u_bank4``, about 22 ps of it the port reference
-       (see the port budgets)
+       Open: top sign-off setup, -0.6 ps at SS from ``rd0_ready`` into
+       ``u_bank4``, behind a 157 um leg from the trunk's repeater to the
+       bank's buffer (top-r22), and flat timing of top-r22 with bank-s14,
+       -38.1 ps from ``rd0_ready`` into the banks, about 16 ps of it the port
+       reference (see the port budgets)
    * - R10
      - ``scan_en`` was timed only in ``bist``, at 909 ps, to about 25,000 pins
        up to 550 um apart.

@@ -340,6 +340,13 @@ one ``pclk`` chain and ``clk`` for every other chain. The chain list written
 by the stitch names the ports of the ``pclk`` chain. ``scan_en`` reaches the
 flops of both clocks and is timed against both.
 
+In ``func`` and ``bist`` the scan inputs carry no data, because ``scan_en``
+is held at 0 and every scan flop takes its data input. Setup from
+``scan_in`` is therefore not timed in those modes, while hold stays timed
+(``constraints/ftb_top_func.sdc``, which the sign-off and the hand-off SDC
+of both modes add to the base constraints). The integrator must hold
+``scan_en`` low outside scan test for this to stand.
+
 Hand-off views
 --------------
 

@@ -374,6 +374,23 @@ behind a hold buffer with 172 ps of slew, and the bank's own scan-in buffer
 then takes 120 ps on that slew. The budgets were not
 changed for this run.
 
+On top-r22 with bank-s14 (``FLAT_RUN=r22``) the scan-in links leave the
+list, because ``func`` and ``bist`` no longer time setup from ``scan_in``
+(``scan_en`` is held low there, and the scan capture simulation shows that
+a toggling ``scan_in`` changes no flop). Flat timing reads -38.1 ps at SS
+in ``func`` and ``bist`` (145 endpoints, 132 of them into the banks),
++16.3 ps from the banks to the top, hold +19.1 ps at SS and +8.4 ps at FF,
+and ``shift`` passes. By port group at SS in ``func``, ``rd0_ready`` reads
+-38.1 ps, ``rd1_ready`` -21.4 ps, ``rq1_shift`` -9.9 ps, ``rq0_entry`` and
+``rq0_valid`` -9.1 ps, ``rq0_shift`` -8.1 ps, ``rq1_entry`` -5.1 ps,
+``wr_entry`` -3.8 ps, ``wr_subbank`` -1.1 ps and ``rq1_join`` -0.2 ps. On
+``rd0_ready`` into ``u_bank4`` the top's part ends in a 157 um leg from the
+repeater that repair placed at x 267 um to the bank's buffer at x 109 um,
+which takes 119 ps with that buffer, since the floorplan's trunk drives the
+four north banks' buffers from the channel's middle. A repeater halfway on
+each long leg needs a new route and was not run. The budgets were not
+changed for this run.
+
 Flat timing by port group
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -51,6 +51,12 @@ reach the reset synchronizers' clear pins with no relation to the shift
 clock, where top-r6 reads -96.7 ps of removal at SS in the ``shift`` mode. A full load takes as many shifts as the longest chain, 396 at the top.
 All chains shift together.
 
+``scan_en`` is 0 in functional use and in BIST, where the scan inputs carry
+no data. Their setup into the first flop of each chain is not timed in
+those modes, and the scan capture simulation holds the reason: a
+``scan_in`` that toggles through 64 cycles with ``scan_en`` low leaves
+every chain as a quiet ``scan_in`` does.
+
 ``test_mode`` is 0 in functional use. Scan leaves every register in an
 arbitrary state, so after scan test both domains need a functional reset
 (``rst_n`` and ``presetn`` low for at least 40 ns with both clocks running and

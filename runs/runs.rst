@@ -680,3 +680,14 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 4,191
      - top_backend.rst
+   * - top-r22
+     - c00b66d, bank-s14's views
+     - top
+     - third round (threshold swaps) and final from top-r20d's second round; whole sign-off with --record: slack open, levels failed for want of the bank's run beside it and passed with it
+     - -0.6 (outputs pass)
+     - -0.6
+     - +10.3
+     - 0
+     - 0
+     - 4,191
+     - top_backend.rst

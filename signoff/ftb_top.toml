@@ -63,6 +63,12 @@ from = ["u_core_regs.snapshot"]
 to = ["u_apb_regs.result"]
 reason = "the core loads the snapshot only when it takes a request and holds it until the next one, and the APB side loads it into result only on the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "bist"]
+reason = "scan_in carries no data in func and bist, where scan_en is held low and every scan flop of the top and the banks takes its data input; setup from scan_in is cut there, and the scan capture simulation shows that a toggling scan_in changes no flop"
+
 # The reset synchronizers are bypassed in scan test, where both resets are
 # timed as inputs on their own clocks.
 [[crossing]]
