@@ -95,6 +95,9 @@ signoff-scan:
 	$(MAKE) --no-print-directory scan-sim-top \
 	  SCAN_TOP_NETLIST=build/ftb_top/final/ftb_top.v SCAN_TOP_CHAINS=build/ftb_top/place/ftb_top.chains \
 	  SCAN_BANK_NETLIST=build/ftb_bank/final/ftb_bank.v SCAN_BANK_CHAINS=build/ftb_bank/4_gpl.chains
+	$(MAKE) --no-print-directory scan-capture-top \
+	  SCAN_TOP_NETLIST=build/ftb_top/final/ftb_top.v SCAN_TOP_CHAINS=build/ftb_top/place/ftb_top.chains \
+	  SCAN_BANK_NETLIST=build/ftb_bank/final/ftb_bank.v SCAN_BANK_CHAINS=build/ftb_bank/4_gpl.chains
 
 # LAYOUT PICTURES
 # PICTURE_DB names the database, PICTURE_PNG the picture.

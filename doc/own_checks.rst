@@ -5,18 +5,21 @@ Chippewa-FTB is signed off level by level: the bank partition ``ftb_bank``
 once, and the top ``ftb_top`` with the bank as a hardened block. Sign-off
 times each level by itself, counts clock skew only at a level's own
 registers, and measures none of the floorplan targets of the plan. We cover
-the rest with three checks of our own, each a make target in
-``scripts/checks.mk``:
+the rest with four checks of our own. The first three are make targets in
+``scripts/checks.mk`` and the last is in ``flow/common/scan.mk``:
 
 - a four-state simulation in which no control output of ``ftb_top`` is
   unknown after reset,
 - flat timing of the top with all eight bank instances,
-- the design targets that no other check measures.
+- the design targets that no other check measures,
+- a scan capture simulation that backs the setup false path from
+  ``scan_in[*]``.
 
 On a failure every check exits non-zero with a line that names the failing
-item. Each has a bad input, made by a generator in ``tests/cases``, and a make
-target that shows the check failing on it. A missing input, a tool error or a
-report line that cannot be read is a failure, never a pass.
+item. Each has a bad input, made by a generator in ``tests/cases`` or by an
+option of the check's own testbench generator, and a make target that shows
+the check failing on it. A missing input, a tool error or a report line that
+cannot be read is a failure, never a pass.
 
 Four-state reset check
 ----------------------
@@ -392,6 +395,99 @@ level. These tables describe the stock tree, not the design.
      - ``tests/cases/clock_tree.tcl`` with ``TREE_CASE=broken``
      - ``vt_mix`` (34.0%), ``memory_clock`` (``u_sram1`` 227.5 ps after a
        driver at FF)
+
+Scan capture
+------------
+
+In ``func`` and ``bist`` the top's constraints cut setup from ``scan_in[*]``,
+because ``scan_en`` is held low there and every scan mux of the top and of the
+banks then selects its functional input. The scan capture simulation shows
+that a value on ``scan_in`` reaches no flop in that setting. It runs with the
+shift simulation's script, cell models, memory model and chain lists (*Scan
+chains*, section Shift simulation), as ``scripts/scan_shift_sim.sh
+--capture``. ``scripts/scan_capture_tb.py`` writes a testbench with two
+instances of the top netlist, ``toggled`` and ``quiet``, which get the same
+inputs except ``scan_in``. ``clk`` and ``pclk`` run together at 5 ns,
+``rst_n`` and ``presetn`` stay at 1, and every other input stays at 0.
+``make scan-capture-top`` takes the same make variables as ``make
+scan-sim-top`` (``SCAN_TOP_NETLIST``, ``SCAN_TOP_CHAINS``,
+``SCAN_BANK_NETLIST`` and ``SCAN_BANK_CHAINS``), and ``make signoff`` runs it
+on the final netlists after the shift simulations.
+
+1. Load. With ``scan_en`` and ``test_mode`` at 1, both instances shift each
+   chain's LFSR sequence for the longest chain's length, so every chain is
+   full.
+2. Capture. ``scan_en`` and ``test_mode`` are 0 for 64 cycles. ``toggled``
+   gets a new pseudo-random bit on every ``scan_in`` pin in every cycle, and
+   ``quiet`` gets 0.
+3. Unload. With ``scan_en`` and ``test_mode`` at 1 again, both instances shift
+   for the longest chain's length plus 100 cycles, with a second LFSR sequence
+   on ``scan_in`` of both.
+
+The run fails on any of these:
+
+- In the first ``n`` unload shifts of a chain of ``n`` flops, ``scan_out`` of
+  the two instances differs in one bit (compared with ``!==``, so an X in
+  both counts as equal). The line names the chain, by port or by bank
+  instance and bank chain, and the first differing shift.
+- After those ``n`` shifts, either instance does not return the unload
+  sequence, inverted when ``n`` is odd, as the shift check expects. This shows
+  that every chain shifted at its listed length, so the compared bits are
+  exactly its flops' captured values. It also keeps two chains that agree
+  only because neither shifts, for example both unknown, from passing.
+- No compared bit of ``quiet`` holds a known value other than the one that
+  was loaded into its flop. The capture cycles would then not have clocked
+  the functional logic, and the comparison would show nothing.
+
+The bad input is the same run with ``scan_en`` held at 1 through the capture
+cycles in both instances (``--scan-en-in-capture``), so that ``toggled``
+shifts in its random bits and ``quiet`` zeros. ``make scan-capture-broken``
+passes only if every chain differs between the instances while the unload
+sequence and the capture guard pass.
+
+.. list-table:: Top-r20d's final netlist with bank-s14's, 88 chains, 26,023 scan flops
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``make scan-capture-top``
+     - Pass. All 88 chains agree. 1,894 bits are unknown in both instances,
+       and 5,481 bits on 87 chains hold a known value other than the loaded
+       one.
+     - 20 min
+   * - ``make scan-capture-broken``
+     - Fail on all 88 chains, 24 to 41 bits each, first within the chain's
+       last 64 shifts (shift 226 of 290 on ``u_bank0`` chain 0, 22 of 86 on
+       port 80). The unload sequence and the capture guard pass.
+     - 20 min
+   * - Bank-s14 alone, ``--capture-cycles 0``
+     - Fail on the capture guard alone, no bit changed.
+     - 1 min
+   * - Bank-s14 alone with the scan input of position 100 of chain 3 tied
+       low (``tests/cases/scan_break_chain.py``)
+     - Fail on chain 3 alone, 52 of 101 bits after its length are not the
+       unload sequence. No chain differs between the instances.
+     - 1 min
+
+Two instances of the top take about 13 GB and 1.5 minutes to compile in
+Icarus, and about 4 GB to simulate. Bank-s14 alone passes in 1 to 1.5
+minutes, with 256 bits unknown in both instances.
+
+The check leaves these open:
+
+- Only the functional setting is run. No BIST run is started over APB, so
+  ``bist`` is covered only as far as it shares that setting.
+- The capture starts from one loaded pattern with every functional input at
+  0 and lasts 64 cycles. A path from ``scan_in`` that only some state or some
+  input opens would not be seen. A trace of the netlist's fanout from
+  ``scan_in`` would cover every state, and has not been written.
+- A path from ``scan_in`` into a flop that is unknown in both instances shows
+  only where it makes that flop known in ``toggled``. In the top run 7.3% of
+  the compared bits were unknown in both.
+- The reset synchronizers are not on a chain and the memory contents are not
+  unloaded. A path from ``scan_in`` into them is seen only if it reaches a
+  scan flop within the 64 cycles.
 
 Testbench
 ---------

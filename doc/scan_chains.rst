@@ -187,6 +187,13 @@ Make targets
    * - ``scan-sim-broken``
      - Ties one scan input of bank chain 3 low in a copy of the bank netlist
        and requires the simulation to fail on chain 3 and no other
+   * - ``scan-capture-top``
+     - Scan capture simulation of two copies of ``SCAN_TOP_NETLIST``, one
+       with a toggling ``scan_in`` through 64 cycles with ``scan_en`` low,
+       which must unload alike (see *Own checks*, section Scan capture)
+   * - ``scan-capture-broken``
+     - The same with ``scan_en`` high through those cycles, which must fail
+       on every chain
    * - ``scan-stitch-bank``, ``scan-stitch-top``
      - Stitch a copy of a placed database without chains
        (``SCAN_BANK_PLACED``, ``SCAN_TOP_PLACED``) and write its netlist and

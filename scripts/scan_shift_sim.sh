@@ -1,9 +1,26 @@
 #!/usr/bin/env bash
-# usage: scan_shift_sim.sh WORK NETLIST CHAINS [BLOCK_NETLIST BLOCK_CHAINS]
+# usage: scan_shift_sim.sh [--capture [--capture-cycles N] [--scan-en-in-capture]] WORK NETLIST CHAINS [BLOCK_NETLIST BLOCK_CHAINS]
 set -euo pipefail
 
+usage="usage: $0 [--capture [--capture-cycles N] [--scan-en-in-capture]] WORK NETLIST CHAINS [BLOCK_NETLIST BLOCK_CHAINS]"
+bench=scan_shift
+bench_options=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --capture) bench=scan_capture ;;
+        --capture-cycles) bench_options+=("$1" "${2:?$usage}"); shift ;;
+        --scan-en-in-capture) bench_options+=("$1") ;;
+        -*) echo "$usage" >&2; exit 2 ;;
+        *) break ;;
+    esac
+    shift
+done
+if [ ${#bench_options[@]} -gt 0 ] && [ $bench != scan_capture ]; then
+    echo "$usage" >&2
+    exit 2
+fi
 if [ $# -ne 3 ] && [ $# -ne 5 ]; then
-    echo "usage: $0 WORK NETLIST CHAINS [BLOCK_NETLIST BLOCK_CHAINS]" >&2
+    echo "$usage" >&2
     exit 2
 fi
 work=$1
@@ -53,23 +70,28 @@ block_option=()
 if [ -n "$block_netlist" ]; then
     block_option=(--block "$block_netlist" "$block_chains")
 fi
-python3 "$root/scripts/scan_shift_tb.py" "$netlist" "$chains" "${block_option[@]}" --output "$work/scan_shift_tb.v"
+python3 "$root/scripts/${bench}_tb.py" "$netlist" "$chains" "${block_option[@]}" "${bench_options[@]}" \
+    --output "$work/${bench}_tb.v"
 
 # SIMULATION
-iverilog -g2005 -o "$work/scan_shift.vvp" -s scan_shift_tb \
-    "$work/scan_shift_tb.v" "${sources[@]}" "${cells[@]}" 2> "$work/compile.log" || {
+iverilog -g2005 -o "$work/$bench.vvp" -s ${bench}_tb \
+    "$work/${bench}_tb.v" "${sources[@]}" "${cells[@]}" 2> "$work/compile.log" || {
     tail -n 20 "$work/compile.log" >&2
     echo "scan_shift_sim: compilation failed" >&2
     exit 1
 }
-vvp -n "$work/scan_shift.vvp" > "$work/simulation.log" 2>&1 || {
+vvp -n "$work/$bench.vvp" > "$work/simulation.log" 2>&1 || {
     tail -n 20 "$work/simulation.log" >&2
     echo "scan_shift_sim: simulation failed" >&2
     exit 1
 }
 
-grep -E '^(PASS|FAIL)' "$work/simulation.log" || true
+grep -E '^(PASS|FAIL|capture cycles)' "$work/simulation.log" || true
 if grep -q '^FAIL' "$work/simulation.log" || ! grep -q '^PASS' "$work/simulation.log"; then
-    echo "scan_shift_sim: $netlist does not shift through every chain" >&2
+    if [ $bench = scan_shift ]; then
+        echo "scan_shift_sim: $netlist does not shift through every chain" >&2
+    else
+        echo "scan_shift_sim: $netlist fails the scan capture check" >&2
+    fi
     exit 1
 fi

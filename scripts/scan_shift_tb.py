@@ -8,6 +8,12 @@ import sys
 MARGIN = 100
 CLOCKS = ("clk", "pclk")
 HELD_HIGH = ("scan_en", "test_mode", "rst_n", "presetn")
+LFSR_STEP = [
+    "  function [31:0] step(input [31:0] state);",
+    "    step = state[0] ? (state >> 1) ^ 32'h80200003 : state >> 1;",
+    "  endfunction",
+    "",
+]
 
 
 def read_ports(netlist):
@@ -50,16 +56,8 @@ def read_chains(path, netlist_text):
     return lengths
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("chains")
-    parser.add_argument("--block", nargs=2, metavar=("NETLIST", "CHAINS"),
-                        help="a hardened block whose instances carry chains of their own")
-    parser.add_argument("--output", required=True)
-    args = parser.parse_args()
-
-    module, ports, text = read_ports(args.netlist)
+def list_chains(netlist, chain_list, block=None):
+    module, ports, text = read_ports(netlist)
     width = dict((name, size) for _, name, size in ports)
     if "scan_in" not in width or width.get("scan_out") != width["scan_in"]:
         sys.exit(f"scan_shift_tb: {module} has no matching scan_in and scan_out")
@@ -69,16 +67,16 @@ def main():
     # Chain k of the block instance that sorts b-th is top chain b*K+k, K
     # being the block's chain count.
     chains = {}
-    for chain, length in read_chains(args.chains, text).items():
+    for chain, length in read_chains(chain_list, text).items():
         chains[chain] = (length, f"scan_in[{chain}] to scan_out[{chain}]")
-    if args.block:
-        block, _, block_text = read_ports(args.block[0])
-        block_chains = read_chains(args.block[1], block_text)
+    if block:
+        block_module, _, block_text = read_ports(block[0])
+        block_chains = read_chains(block[1], block_text)
         per_block = len(block_chains)
-        instances = re.findall(rf"^\s*{re.escape(block)}\s+(\S+)\s*\(", text, re.M)
+        instances = re.findall(rf"^\s*{re.escape(block_module)}\s+(\S+)\s*\(", text, re.M)
         instances.sort(key=lambda name: int(re.search(r"(\d+)$", name).group(1)))
         if not instances:
-            sys.exit(f"scan_shift_tb: {module} has no instance of {block}")
+            sys.exit(f"scan_shift_tb: {module} has no instance of {block_module}")
         for index, instance in enumerate(instances):
             for chain, length in block_chains.items():
                 top = index * per_block + chain
@@ -88,22 +86,52 @@ def main():
     for chain in range(count):
         if chain not in chains:
             sys.exit(f"scan_shift_tb: no chain is listed for scan_in[{chain}]")
-    cycles = max(length for length, _ in chains.values()) + MARGIN
+    return module, ports, [chains[chain] for chain in range(count)]
 
-    # DUT PORTS
+
+def connect_ports(ports, signals):
     connections = []
     for direction, name, size in ports:
-        if name in CLOCKS:
-            signal = "clock"
-        elif name in HELD_HIGH:
-            signal = "1'b1"
-        elif name in ("scan_in", "scan_out"):
-            signal = name
+        if name in signals:
+            signal = signals[name]
         elif direction == "input":
             signal = f"{size}'d0"
         else:
             signal = ""
         connections.append(f"    .{name}({signal})")
+    return ",\n".join(connections)
+
+
+def chain_lengths(chains):
+    return [f"    length[{chain}] = {length};" for chain, (length, _) in enumerate(chains)]
+
+
+def bench_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("chains")
+    parser.add_argument("--block", nargs=2, metavar=("NETLIST", "CHAINS"),
+                        help="a hardened block whose instances carry chains of their own")
+    parser.add_argument("--output", required=True)
+    return parser
+
+
+def write_bench(path, lines):
+    with open(path, "w") as output:
+        output.write("\n".join(lines) + "\n")
+
+
+def main():
+    args = bench_arguments().parse_args()
+
+    module, ports, chains = list_chains(args.netlist, args.chains, args.block)
+    count = len(chains)
+    cycles = max(length for length, _ in chains) + MARGIN
+
+    # DUT PORTS
+    signals = {"scan_in": "scan_in", "scan_out": "scan_out"}
+    signals.update((name, "clock") for name in CLOCKS)
+    signals.update((name, "1'b1") for name in HELD_HIGH)
 
     lines = [
         "`timescale 1ns/10ps",
@@ -126,17 +154,13 @@ def main():
         "  reg              expected;",
         "",
         f"  {module} dut (",
-        ",\n".join(connections),
+        connect_ports(ports, signals),
         "  );",
         "",
-        "  function [31:0] step(input [31:0] state);",
-        "    step = state[0] ? (state >> 1) ^ 32'h80200003 : state >> 1;",
-        "  endfunction",
-        "",
+        *LFSR_STEP,
         "  initial begin",
     ]
-    for chain in range(count):
-        lines.append(f"    length[{chain}] = {chains[chain][0]};")
+    lines += chain_lengths(chains)
     lines += [
         "    for (k = 0; k < CHAINS; k = k + 1) begin",
         "      source[k] = 32'h1234567 + 32'h9e3779b9 * k;",
@@ -188,8 +212,7 @@ def main():
         "",
         "endmodule",
     ]
-    with open(args.output, "w") as output:
-        output.write("\n".join(lines) + "\n")
+    write_bench(args.output, lines)
 
 
 if __name__ == "__main__":

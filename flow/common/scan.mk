@@ -14,6 +14,7 @@ SCAN_BANK_PLACED ?= build/ftb_bank/4_gpl.odb
 SCAN_TOP_PLACED ?= build/ftb_top/place/ftb_top.odb
 
 .PHONY: scan-stitch-bank scan-stitch-top scan-sim-bank scan-sim-top scan-sim-broken
+.PHONY: scan-capture-top scan-capture-broken
 
 # STITCHING ON A COPY
 scan-stitch-bank: $(SCAN_BUILD)/ftb_bank.v
@@ -61,3 +62,29 @@ scan-sim-broken: $(SCAN_BANK_NETLIST) $(SCAN_BANK_CHAINS) $(SCAN_SIM_INPUTS) tes
 	grep -q '^FAIL chain $(SCAN_BROKEN_CHAIN) ' $(SCAN_BUILD)/broken/simulation.log
 	test "$$(grep -c '^FAIL chain' $(SCAN_BUILD)/broken/simulation.log)" -eq 1
 	@echo "the scan shift simulation failed on chain $(SCAN_BROKEN_CHAIN) alone, as it should"
+
+# CAPTURE SIMULATION
+# Two copies of the top load the same pattern and run functional cycles in
+# which only one sees a changing scan_in. Their chains must unload alike,
+# which is what the setup false path from scan_in in func and bist rests on.
+SCAN_CAPTURE_INPUTS := $(SCAN_SIM_INPUTS) scripts/scan_capture_tb.py
+
+scan-capture-top: $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_BANK_NETLIST) $(SCAN_BANK_CHAINS) $(SCAN_CAPTURE_INPUTS)
+	bash scripts/scan_shift_sim.sh --capture $(SCAN_BUILD)/capture_top $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) \
+	  $(SCAN_BANK_NETLIST) $(SCAN_BANK_CHAINS)
+
+# SCAN ENABLE LEFT HIGH
+# Both copies keep scan_en high through the capture cycles, so one shifts its
+# changing scan_in into every chain and the other shifts zeros. Every chain
+# must then differ, while the unload pattern and the capture guard still pass.
+scan-capture-broken: $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_BANK_NETLIST) $(SCAN_BANK_CHAINS) $(SCAN_CAPTURE_INPUTS)
+	@mkdir -p $(SCAN_BUILD)
+	if bash scripts/scan_shift_sim.sh --capture --scan-en-in-capture $(SCAN_BUILD)/capture_broken \
+	    $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_BANK_NETLIST) $(SCAN_BANK_CHAINS) \
+	    > $(SCAN_BUILD)/capture_broken.log 2>&1; then \
+	  echo "the scan capture simulation passed with scan_en high in capture"; exit 1; \
+	fi
+	grep -E '^(FAIL [0-9]+ of|capture cycles)' $(SCAN_BUILD)/capture_broken.log
+	grep -q '^FAIL \([0-9]*\) of \1 chains differ between the instances' $(SCAN_BUILD)/capture_broken.log
+	! grep -q -e 'unload pattern' -e 'did not clock' $(SCAN_BUILD)/capture_broken.log
+	@echo "the scan capture simulation failed on every chain with scan_en high in capture, as it should"
