@@ -190,7 +190,7 @@ Make targets
    * - ``scan-capture-top``
      - Scan capture simulation of two copies of ``SCAN_TOP_NETLIST``, one
        with a toggling ``scan_in`` through 64 cycles with ``scan_en`` low,
-       which must unload alike (see *Own checks*, section Scan capture)
+       which must unload alike (see *Project checks beside sign-off*, section Scan capture)
    * - ``scan-capture-broken``
      - The same with ``scan_en`` high through those cycles, which must fail
        on every chain
