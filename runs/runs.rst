@@ -691,3 +691,14 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 4,191
      - top_backend.rst
+   * - top-r24
+     - see top_backend.rst, bank-s14's views
+     - top
+     - second round with ready leg repeaters, third round and final from top-r22's ECO; whole sign-off with --record: SIGNOFF PASS
+     - +0.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,193
+     - top_backend.rst

@@ -412,7 +412,7 @@ size_bank_input_drivers "after hold repair" $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # LATE NETLIST CHANGES
-# The two steps below change the netlist after all repair. In top-r20c they
+# The three steps below change the netlist after all repair. In top-r20c they
 # stood ahead of setup repair, the resizer then reported that it had no
 # estimated parasitics and took wire load models (EST-0027), hold repair put
 # in 3,137 buffers where top-r19's put in 26, and the round's route drew 13
@@ -583,6 +583,44 @@ foreach port {rd0_ready rd1_ready} {
   }
 }
 
+# READY LEG REPEATERS
+# The floorplan's ready trunk drives the north banks' ready buffers from the
+# middle of the center channel, and repair left the buffers of the end banks
+# 160 to 170 um from their drivers. In top-r22 the leg to u_bank4's buffer
+# took 119 ps at SS, every cell on the path was already SLVT, and rd0_ready
+# missed setup into u_bank4 by 0.6 ps (flat timing -38.1 ps). Every ready
+# buffer of a bank whose driver stands over 100 um away gets an SLVT
+# repeater halfway along its leg.
+source flow/top/rows.tcl
+rows_init
+set reach [ord::microns_to_dbu 100]
+foreach port {rd0_ready rd1_ready} {
+  foreach inst [$block getInsts] {
+    if {![regexp "^${port}_(north|column)\\d+\$" [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] [$inst getName]_repeater]
+    set leg [odb::dbNet_create $block [$inst getName]_repeater_net]
+    $input disconnect
+    $input connect $leg
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $leg
+    place_near $repeater [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    puts [format "top: %s gets a repeater at (%.1f, %.1f) um on its %.1f um leg from %s" [$inst getName] \
+      {*}[lmap value [$repeater getLocation] {expr {$value / 1000.0}}] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}] [$driver getName]]
+  }
+}
+
 # SPACING MARKERS AT THE GRID
 # A spacing marker between a supply net and a signal wire that the route
 # and the ECO both leave is a pin whose access lies beside a grid via stack.
@@ -628,7 +666,6 @@ foreach {match sources x y} $markers {
 # top-r19 legalization put a flop moved along its own row straight back.
 # Each such cell therefore goes to the nearest free span, within four rows,
 # where its pin clears the marker.
-source flow/top/rows.tcl
 rows_init
 foreach marked $marked_pins {
   lassign $marked iterm x y
