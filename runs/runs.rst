@@ -692,7 +692,7 @@ exists. Area is standard-cell area without taps and macros.
      - 4,191
      - top_backend.rst
    * - top-r24
-     - see top_backend.rst, bank-s14's views
+     - c864c7f, bank-s14's views
      - top
      - second round with ready leg repeaters, third round and final from top-r22's ECO; whole sign-off with --record: SIGNOFF PASS
      - +0.7
