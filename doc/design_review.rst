@@ -118,11 +118,12 @@ First review
        ready reaches only the pointer and counts of its return buffers (first
        built as clock gate enables, changed after layout, see C1).
      - ``ready_toggle``, bank sign-off timing of ``rdN_ready`` (bank-s13).
-       Open: top sign-off setup, -0.6 ps at SS from ``rd0_ready`` into
-       ``u_bank4``, behind a 157 um leg from the trunk's repeater to the
-       bank's buffer (top-r22), and flat timing of top-r22 with bank-s14,
-       -38.1 ps from ``rd0_ready`` into the banks, about 16 ps of it the port
-       reference (see the port budgets)
+       Top sign-off passes, +0.7 ps at SS, since the second round puts a
+       repeater on every ready leg over 100 um (top-r24; -0.6 ps from
+       ``rd0_ready`` into ``u_bank4`` behind a 159 um leg in top-r22). Open:
+       flat timing of top-r24 with bank-s14, -31.2 ps from ``rd1_ready``
+       into ``u_bank4``, about 16 ps of it the port reference (see the port
+       budgets)
    * - R10
      - ``scan_en`` was timed only in ``bist``, at 909 ps, to about 25,000 pins
        up to 550 um apart.

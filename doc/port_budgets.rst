@@ -391,6 +391,19 @@ four north banks' buffers from the channel's middle. A repeater halfway on
 each long leg needs a new route and was not run. The budgets were not
 changed for this run.
 
+On top-r24 with bank-s14 (``FLAT_RUN=r24``), whose second round puts an
+SLVT repeater halfway on every ready leg over 100 um, ``rd0_ready`` passes
+(+0.7 ps) and flat timing reads -31.2 ps at SS in ``func`` and ``bist``
+(93 endpoints, 78 of them into the banks), +16.9 ps from the banks to the
+top, hold +18.4 ps at SS and +8.4 ps at FF, and ``shift`` passes.
+``rd1_ready`` into ``u_bank4`` now reads -31.2 ps, 9.8 ps worse than in
+top-r22. Its leg takes 83 ps with the repeater, and the path passes an RVT
+trunk repeater (``wire6517``, BUFx16f, 31.1 ps) that the top's own sign-off
+reads as met, so the third round leaves it. The request commands follow
+(``rq1_shift`` -10.6 ps, ``rq0_valid`` -9.1 ps, ``rq0_entry`` -9.0 ps,
+``rq1_entry`` -5.8 ps, ``wr_entry`` -3.7 ps and less). The budgets were not
+changed for this run.
+
 Flat timing by port group
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -691,6 +691,17 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 4,191
      - top_backend.rst
+   * - top-r23
+     - 1b779bb, clean clone of top-r21 moved forward
+     - both
+     - ``make signoff``: both sign-offs (bank PASS, top OPEN on slack), own checks with the scan capture simulation
+     - -0.6
+     - -0.6
+     - +10.3
+     - 0
+     - 0
+     - 4,191
+     - top_backend.rst
    * - top-r24
      - c864c7f, bank-s14's views
      - top

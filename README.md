@@ -9,43 +9,50 @@ built in ASAP7 at 1.1 GHz (909 ps) as eight instances of one hardened bank
 partition (`ftb_bank`, four 256x128 SRAMs each, 32 in all) around a top level
 (`ftb_top`), with memory BIST and scan.
 
-<img src="runs/pictures/top_final_r20d.png" width="400" alt="routed top level">
+<img src="runs/pictures/top_final_r24.png" width="400" alt="routed top level">
 
-The routed top level (run top-r20d): the eight banks in two rows of four, the
+The routed top level (run top-r24): the eight banks in two rows of four, the
 top's logic in the west strip, the center channel and the strips along the
 south and north edges.
 
-**Status: the bank partition is signed off, the top is not. Release 1.0
-(commit 07688c8) is made, and it is not signed off.** The bank, built on the
-outline set at the RTL freeze, gives SIGNOFF PASS (bank-s14: setup +5.1 ps,
-hold +8.1 ps). The top runs to GDS through its ECO and a second repair round
-on the ECO's own extracted routes, and passes routing, LVS, DRC in the
-windows read, IR drop, slew, port skew, the clock checks and the function
-checks. Its best database (top-r20d, on the flow of ebb6fa2 and bank-s14,
-made again figure for figure by `make signoff` from a clean clone) is open
-on setup at SS alone: five endpoints miss by up to 10.9 ps, the worst a
-scan-in link that `func` times into a bank. Hold passes at every corner and
-in every mode. With the pending list and record as committed, the routing
-and record items of top-r20d pass (partial sign-off of slack, routing and
-record). The open items stand in `signoff/pending` and below.
+**Status: both levels pass their own sign-off, and the design is not
+signed off as a whole.** The bank, built on the outline set at the RTL
+freeze, gives SIGNOFF PASS (bank-s14: setup +5.1 ps, hold +8.1 ps). The
+top gives SIGNOFF PASS in run top-r24 (commit c864c7f, on bank-s14's views
+and beside bank-s14's own run: setup +0.7 ps, hold +10.9 ps). That run was
+made from top-r22's ECO database in a work tree, not by `make signoff` from
+a clean checkout. The last `make signoff` (run top-r23, of 1b779bb, before
+the ready leg repeaters) left the top open on one endpoint by 0.6 ps. Two
+of the project's own checks still fail: flat timing of the top with the
+eight banks (-31.2 ps at SS into the banks on top-r24) and the bank's
+memory clock lead. The open items stand in `signoff/pending` and below.
 
-## make signoff of ebb6fa2
+## make signoff of 1b779bb
 
-`make signoff TOP_THREADS=7 JOBS=7` ran from a clean clone of ebb6fa2 with
-an empty `build/` (run top-r21, 17:28 to 22:08 UTC on seven cores; the run
-record in `runs/top_backend.rst` says how the clone moved forward from
-dcfebe2 while the bank ran) and ended with
+`make signoff TOP_THREADS=7 JOBS=7` ran in the clean clone of the last
+`make signoff` (run top-r21), moved forward to 1b779bb (run top-r23, 00:53
+to 02:36 UTC on seven cores). The bank's stages and the top's stages up to
+the second round were reused by their content stamps, and the top's third
+round and final stage were built in that clone from 1b779bb's files. It
+ended with
 
-    make signoff: failed: signoff-top signoff-targets signoff-flat
+    make signoff: failed: signoff-targets signoff-flat
 
 | Step | Result |
 |---|---|
 | Bank sign-off | SIGNOFF PASS, the views of bank-s14 byte for byte (setup +5.1 ps, hold +8.1 ps) |
-| Top sign-off | SIGNOFF FAIL: setup -10.9 ps at SS (5 endpoints, `scan_in[6]` into `u_bank0`), open in the pending list; routing failed only on the pending row of top-r19's marker, since removed; the record item compared with top-r16's figures, since replaced by top-r20d's; LVS, DRC, IR drop (VDD 1.26%, VSS 1.62%), clocks (port skew 35.9 ps at SS), electrical and the function checks pass |
+| Top sign-off | SIGNOFF OPEN: 29 items pass, slack open on its pending row, -0.6 ps at SS from `rd0_ready` into `u_bank4` (top-r22's database, figure for figure) |
 | Design targets | fail on the bank's memory clock lead (13.5 to 48.5 ps at SS); every other item passes at both levels, the top's M6 tracks at 675 of 1,991 |
-| Flat timing | setup -84.7 ps at SS in `func` and `bist` (142 endpoints into the banks, the worst a scan-in link); bank to top +16.3 ps; hold +19.1 ps at SS, +8.4 ps at FF; `shift` passes |
+| Flat timing | setup -38.1 ps at SS in `func` and `bist` (132 endpoints into the banks, `rd0_ready` the worst); bank to top +16.3 ps; hold +19.1 ps at SS, +8.4 ps at FF; `shift` passes |
 | Four-state reset check | pass, 8 control outputs known in every one of 100 cycles |
 | Scan shift | pass, bank 10 chains over 390 shifts, top 88 chains over 496 shifts |
+| Scan capture | pass, 88 chains agree over 26,023 bits after 64 cycles with `scan_en` low |
+
+Top-r24 then changed the second round (ready leg repeaters, c864c7f) and
+passes the top's sign-off as above. Its flat timing reads -31.2 ps at SS
+(`rd1_ready` into `u_bank4`; `rd0_ready` +0.7 ps), bank to top +16.9 ps,
+and hold, the fast corner and `shift` pass. `make signoff` has not been run
+on c864c7f.
 
 ## Release 1.0
 
@@ -71,8 +78,8 @@ of each level load in a plain OpenSTA session with the worst slacks of the
 sign-off. Since not every level passes, `signoff run --release` was not
 run. The flow after the release (from 652ca99) changes the read ports'
 row compare, the return trackers' acceptance select, the second repair
-round and the bank's M6 bands, and its best run, top-r20d on bank-s14, made
-again by the `make signoff` of ebb6fa2 above, is the one in the table below.
+round, the third round and the bank's M6 bands, and its best run, top-r24
+on bank-s14, is the one in the table below.
 
 ## Targets and measured results
 
@@ -83,7 +90,7 @@ again by the `make signoff` of ebb6fa2 above, is the one in the table below.
 | Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, as above |
 | Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, as above |
 | BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, as above |
-| Mutants caught | 85% of 30, 70% of 20 | bank 100% and 95% (one survivor, an idle memory enable), top 100% and 100% | sign-off runs of release 1.0 (top-r18, 07688c8), bank-s14 and top-r20d (ebb6fa2) |
+| Mutants caught | 85% of 30, 70% of 20 | bank 100% and 95% (one survivor, an idle memory enable), top 100% and 100% | sign-off runs of release 1.0 (top-r18, 07688c8), bank-s14 and top-r24 (c864c7f) |
 | Coverage | 90% lines and branches | bank 98.9% lines, 98.8% branches; top 99.0% and 98.7% | bank-s14, top-r20d |
 | Bank setup slack, SS, `func` and `bist` | 0 | +5.1 ps (bank-s13 in release 1.0: +7.6 ps) | bank-s14 (849372d), whole sign-off |
 | Bank hold slack, all corners | 0 | +8.1 ps | bank-s14, as above |
@@ -96,16 +103,16 @@ again by the `make signoff` of ebb6fa2 above, is the one in the table below.
 | Top placed setup slack, ideal clock | about -45 ps | +0.1 ps after repair | top-r13 (6d87637) |
 | Top setup slack after the clock tree | 0 | -87.9 ps (TNS -20,891 ps); hold -24.8 ps at SS before repair on routes | top-r19 (08b7921), whose tree, route and ECO top-r20d and top-r21 keep |
 | Top global route | no overflow | 0, setup -51.9 ps on its estimate | top-r19 (08b7921) |
-| Top detailed route | no violations | 1 after the route stage and the ECO, 0 after the second round and in the routing check (top-r19: 1, an M3 spacing marker beside a grid via stack at (338.88, 10.28) um) | top-r20d (ebb6fa2) and top-r21; top-r19 (08b7921) |
-| Top setup and hold slack, sign-off | 0 | setup -10.9 ps at SS (5 endpoints, 16.2 ps in all; `scan_in[6]` into `u_bank0`, the scoreboard's `held` bits, `rd0_ready` into `u_bank4`); the return trackers and read data outputs pass; hold +21.9 ps at SS, +20.0 ps at TT, +10.3 ps at FF (top-r19: setup -15.8 ps; release 1.0: -59.9 ps, hold -5.1 ps at SS) | top-r20d (ebb6fa2), whole sign-off, and top-r21; top-r19 (08b7921); top-r18 (07688c8) |
-| Top port skew | 45 ps | 35.9 ps at SS, 22.1 ps at TT, 21.6 ps at FF | top-r20d, as above |
-| Top DRC and LVS | clean | LVS passes; DRC passes in the 325 windows read (338,007 markers in 19 rules that stock blocks break too are not judged) | top-r20d, whole sign-off |
-| Flat timing, top and eight banks | 0 | setup -84.7 ps at SS in `func` and `bist` (scan-in links -84.7 ps, `rd0_ready` -38.1 ps, `rd1_ready` -21.4 ps, request commands -12.6 ps and less); bank to top +16.3 ps; hold +19.1 ps at SS, +8.4 ps at FF; `shift` passes | top-r21 with bank-s14, `make signoff` of ebb6fa2 |
-| SLVT share | 28% of cells at most | bank 3.5%, top 6.3% (2,078 of 33,062, the read lanes' output buffers among them) | design targets check on bank-s14 and top-r21 |
-| M6 tracks left free over each bank | a third | 33.9% (675 of 1,991) | design targets check on top-r21 with bank-s14 (top-r16 and release 1.0: 650) |
+| Top detailed route | no violations | 0 after the second round and in the routing check (top-r19: 1, an M3 spacing marker beside a grid via stack at (338.88, 10.28) um) | top-r24 (c864c7f), top-r20d (ebb6fa2); top-r19 (08b7921) |
+| Top setup and hold slack, sign-off | 0 | setup +0.7 ps at SS (`rq0_row[2]` into `u_read_port0.head_early`); hold +22.1 ps at SS, +20.1 ps at TT, +10.9 ps at FF (top-r22 and `make signoff` of 1b779bb: -0.6 ps; top-r20d: -10.9 ps; release 1.0: -59.9 ps, hold -5.1 ps at SS) | top-r24 (c864c7f), whole sign-off, SIGNOFF PASS; top-r22, top-r23; top-r20d (ebb6fa2); top-r18 (07688c8) |
+| Top port skew | 45 ps | 36.6 ps at SS, 22.6 ps at TT, 21.8 ps at FF | top-r24, as above |
+| Top DRC and LVS | clean | LVS passes; DRC passes in the 325 windows read (markers in 19 rules that stock blocks break too are not judged) | top-r24, whole sign-off |
+| Flat timing, top and eight banks | 0 | setup -31.2 ps at SS in `func` and `bist` (93 endpoints: `rd1_ready` -31.2 ps, request commands -10.6 ps and less; `rd0_ready` +0.7 ps); bank to top +16.9 ps; hold +18.4 ps at SS, +8.4 ps at FF; `shift` passes (`make signoff` of 1b779bb: -38.1 ps; top-r21: -84.7 ps with the scan-in links) | top-r24 with bank-s14 (`FLAT_RUN=r24`); top-r23; top-r21 |
+| SLVT share | 28% of cells at most | bank 3.5%, top 6.3% (2,083 of 33,062, the read lanes' output buffers among them; top-r24's third round counts 2,088 of 33,068) | design targets check on bank-s14 and top-r23 |
+| M6 tracks left free over each bank | a third | 33.9% (675 of 1,991) | design targets check on top-r23 with bank-s14 (top-r16 and release 1.0: 650); not run on top-r24 |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
-| Top static IR drop | 2.2% | VDD 1.26%, VSS 1.62% (release 1.0: 1.26% and 1.52%) | top-r20d with bank-s14's own run in place; top-r18 |
-| Placed cells | about 191,000 | 166,302 leaf cells in flat timing of top-r21 (8 banks and the top, top 33,062 with its hold delay cells); release 1.0: 163,411 | top-r21, `make signoff` |
+| Top static IR drop | 2.2% | VSS 1.62% (release 1.0: VDD 1.26%, VSS 1.52%) | top-r24 with bank-s14's own run in place; top-r18 |
+| Placed cells | about 191,000 | 166,302 leaf cells in flat timing of top-r23 (8 banks and the top, top 33,062 with its hold delay cells); release 1.0: 163,411 | top-r23, `make signoff` |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
 and are estimates. `runs/runs.rst` lists every run and its record.
@@ -134,10 +141,11 @@ Other targets:
 | `make model` | Murphi models of the row protocol and the issue pipeline (outside CI) |
 | `make bank-final bank-views` | bank partition to GDS and its timing views |
 | `make top-place`, `top-cts`, `top-grt` | top level through placement, clock tree and global route |
-| `make top-final` | top level to GDS through its ECO and the second repair round (global route stops above 1,000 of overflow) |
+| `make top-final` | top level to GDS through its ECO, the second repair round and the third round's threshold swaps (global route stops above 1,000 of overflow) |
 | `make signoff` | every level to GDS, each level's sign-off run, then the own checks on the final databases |
 | `make reset-xcheck`, `flat-timing`, `design-targets` | the project's own checks |
 | `make scan-sim-bank`, `scan-sim-top` | scan shift simulation through every chain |
+| `make scan-capture-top` | scan capture simulation, which backs the setup false path from `scan_in` in `func` and `bist` |
 
 `build/` holds every result. It is never committed, and every result can be
 made again from the committed files.
@@ -160,30 +168,24 @@ made again from the committed files.
 
 ## Open items
 
-- Top setup at SS (top-r20d and top-r21): 5 endpoints miss by up to
-  10.9 ps, 16.2 ps in all. The worst is the scan-in link `scan_in[6]` into
-  `u_bank0`, which `func` and `bist` time at the 450 ps port budget
-  although `scan_en` holds the flops on their data inputs there. Its hold
-  buffer drives a 20.9 fF wire with 172 ps of slew (16.1 fF in top-r19,
-  where it passed). The others are the scoreboard's `held` bits behind a
-  BUFx2 with 16 loads (-2.7 ps and less) and `rd0_ready` into `u_bank4`
-  (-0.6 ps). The return trackers and the read data outputs, which limited
-  top-r19, pass. The scan-in links want a constraint of their own in `func`
-  and `bist`, with its written reason and a bench check that `scan_in`
-  changes nothing there, and that means a new top run from synthesis. The
-  few-picosecond misses want a last ECO on the routed database that only
-  swaps threshold voltages, which moves no cell and no wire.
-- The top's figures move with the route from run to run, by some 30 ps.
-  The second round's own changes move them too: the changes that added
-  nets ahead of repair in top-r20b and top-r20c set off an over-repair of
-  hold and route detours in the request register square.
-- Flat timing of top-r21 with bank-s14: setup -84.7 ps at SS in `func` and
-  `bist`, 142 of the 159 failing endpoints from the top into the banks.
-  The worst are the scan-in links, timed in `func` and `bist` at the
-  450 ps port budget although `scan_en` is held low, then `rd0_ready` and
-  `rd1_ready` into the return buffers (-38.1 and -21.4 ps) and the request
-  commands (-12.6 ps and less). Bank to top (+16.3 ps), hold, the fast
-  corner and `shift` pass.
+- `make signoff` from a clean checkout has not been run on c864c7f, the
+  commit of top-r24, whose top passes its sign-off. The last one (top-r23,
+  1b779bb) left the top open on one endpoint by 0.6 ps, the leg that
+  top-r24's repeaters shorten.
+- Flat timing of top-r24 with bank-s14: setup -31.2 ps at SS in `func` and
+  `bist`, 78 of the 93 failing endpoints from the top into the banks.
+  `rd1_ready` into `u_bank4` reads -31.2 ps, 9.8 ps worse than in top-r22,
+  behind an RVT trunk repeater that the top's own sign-off reads as met,
+  then the request commands (-10.6 ps and less). About 16 ps of each top to
+  bank path is the port reference, since the banks' registers stand later
+  than the top's (see the port budgets). Bank to top, hold, the fast corner
+  and `shift` pass.
+- The top's figures move with the route from run to run, and the second
+  round's own changes move them too: the changes that added nets ahead of
+  repair in top-r20b and top-r20c set off an over-repair of hold and route
+  detours in the request register square. The third round closes the last
+  few picoseconds only where a cell on the path can still take its SLVT
+  twin.
 - Memory clocks lead their drivers by 13.5 to 48.5 ps at SS and 7.4 to
   35.4 ps at FF against the plan's 0 to 30 ps (bank-s14, which signs off).
   Each memory has its own clock chain, chosen on the finished tree, but the
