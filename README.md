@@ -21,7 +21,9 @@ freeze, gives SIGNOFF PASS (bank-s14: setup +5.1 ps, hold +8.1 ps). The
 top gives SIGNOFF PASS in run top-r24 (commit c864c7f, on bank-s14's views
 and beside bank-s14's own run: setup +0.7 ps, hold +10.9 ps). That run was
 made from top-r22's ECO database in a work tree, not by `make signoff` from
-a clean checkout. The last `make signoff` (run top-r23, of 1b779bb, before
+a clean checkout. `make top-final` of 2d48c72 in a new clone, on a copy of
+top-r23's build, made top-r24's final DEF and netlist again byte for byte,
+and its SPEF but for the date line; the sign-off was not run there. The last `make signoff` (run top-r23, of 1b779bb, before
 the ready leg repeaters) left the top open on one endpoint by 0.6 ps. Two
 of the project's own checks still fail: flat timing of the top with the
 eight banks (-31.2 ps at SS into the banks on top-r24) and the bank's
@@ -52,7 +54,7 @@ Top-r24 then changed the second round (ready leg repeaters, c864c7f) and
 passes the top's sign-off as above. Its flat timing reads -31.2 ps at SS
 (`rd1_ready` into `u_bank4`; `rd0_ready` +0.7 ps), bank to top +16.9 ps,
 and hold, the fast corner and `shift` pass. `make signoff` has not been run
-on c864c7f.
+on c864c7f or later.
 
 ## Release 1.0
 
@@ -169,7 +171,8 @@ made again from the committed files.
 ## Open items
 
 - `make signoff` from a clean checkout has not been run on c864c7f, the
-  commit of top-r24, whose top passes its sign-off. The last one (top-r23,
+  commit of top-r24, whose top passes its sign-off. Its `make top-final`
+  in a clone made top-r24's final layout again byte for byte. The last one (top-r23,
   1b779bb) left the top open on one endpoint by 0.6 ps, the leg that
   top-r24's repeaters shorten.
 - Flat timing of top-r24 with bank-s14: setup -31.2 ps at SS in `func` and
