@@ -15,7 +15,7 @@ gds = "$top_final/ftb_top.gds"
 [[macro]]
 name = "ftb_bank"
 lef = "$bank_views/ftb_bank.lef"
-lib = { slow = "$bank_views/ftb_bank_slow.lib", typical = "$bank_views/ftb_bank_typical.lib", fast = "$bank_views/ftb_bank_fast.lib" }
+lib = { slow = "$bank_views/derated/ftb_bank_slow.lib", typical = "$bank_views/derated/ftb_bank_typical.lib", fast = "$bank_views/derated/ftb_bank_fast.lib" }
 gds = "$bank_final/ftb_bank.gds"
 
 [[macro]]

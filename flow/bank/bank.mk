@@ -148,12 +148,12 @@ bank-final-reports: bank-final
 # slow clock-to-output.
 bank-views: bank-final
 	@mkdir -p $(BANK_BUILD)/views
-	$(BANK_STAGE) $(BANK_BUILD)/views/ftb_bank.stamp $(BANK_BUILD)/views/ftb_bank.lef \
-	  $(BANK_FINAL)/ftb_bank.stamp flow/bank/views.tcl flow/bank/grid.tcl constraints/ftb_bank.sdc $(BANK_COMMON) -- \
+	$(BANK_STAGE) $(BANK_BUILD)/views/ftb_bank.stamp $(BANK_BUILD)/views/derated/ftb_bank.lef \
+	  $(BANK_FINAL)/ftb_bank.stamp flow/bank/views.tcl flow/bank/grid.tcl flow/views/derate.tcl constraints/ftb_bank.sdc $(BANK_COMMON) -- \
 	  env BANK_VIEW=lef $(BANK_OPENROAD) -log $(BANK_BUILD)/logs/views_lef.log flow/bank/views.tcl
 	for corner in slow fast typical; do \
-	  $(BANK_STAGE) $(BANK_BUILD)/views/ftb_bank_$$corner.stamp $(BANK_BUILD)/views/ftb_bank_$$corner.lib \
-	    $(BANK_FINAL)/ftb_bank.stamp flow/bank/views.tcl constraints/ftb_bank.sdc $(BANK_COMMON) -- \
+	  $(BANK_STAGE) $(BANK_BUILD)/views/ftb_bank_$$corner.stamp $(BANK_BUILD)/views/derated/ftb_bank_$$corner.lib \
+	    $(BANK_FINAL)/ftb_bank.stamp flow/bank/views.tcl flow/views/derate.tcl constraints/ftb_bank.sdc $(BANK_COMMON) -- \
 	    env BANK_VIEW=$$corner $(BANK_OPENROAD) -log $(BANK_BUILD)/logs/views_$$corner.log flow/bank/views.tcl || exit 1; \
 	done
 

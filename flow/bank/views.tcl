@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 set_thread_count 8
 source flow/common/checks.tcl
 source flow/bank/grid.tcl
+source flow/views/derate.tcl
 
 set view $::env(BANK_VIEW)
 set memory_view $platform/lib/NLDM/fakeram_256x128.lib
@@ -62,6 +63,8 @@ if {$view eq "lef"} {
   set file [open build/ftb_bank/views/ftb_bank.lef w]
   puts -nonewline $file [join $kept "\n"]
   close $file
+  file mkdir build/ftb_bank/views/derated
+  file copy -force build/ftb_bank/views/ftb_bank.lef build/ftb_bank/views/derated/ftb_bank.lef
 }
 
 # TIMING MODEL
@@ -97,4 +100,10 @@ if {$view in {slow fast typical}} {
   set file [open build/ftb_bank/views/ftb_bank_$view.latency w]
   puts $file [format "%.3f" [mean_clock_arrival clk $view]]
   close $file
+
+  # The derated views stand in their own folder, beside a copy of the
+  # abstract, so that a stage can read the folder as the bank's views.
+  file mkdir build/ftb_bank/views/derated
+  derate_check_arcs build/ftb_bank/views/ftb_bank_$view.lib build/ftb_bank/views/derated/ftb_bank_$view.lib \
+    build/ftb_bank/views/derated/ftb_bank_$view.arcs
 }

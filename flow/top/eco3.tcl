@@ -1,3 +1,6 @@
+# The third round times the banks by their derated views, whose check arcs
+# hold the bank's own derates (flow/views/derate.tcl).
+set ::env(BANK_VIEWS) [file join $::env(BANK_VIEWS) derated]
 source flow/top/setup.tcl
 source flow/top/names.tcl
 source flow/top/eco_steps.tcl

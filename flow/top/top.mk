@@ -3,6 +3,12 @@ TOP_THREADS = 8
 BANK_VIEWS ?= build/ftb_bank/views
 TOP_BANK_VIEWS = $(BANK_VIEWS)/ftb_bank.lef $(BANK_VIEWS)/ftb_bank_slow.lib $(BANK_VIEWS)/ftb_bank_fast.lib
 TOP_BANK_LATENCY = $(BANK_VIEWS)/ftb_bank_slow.latency $(BANK_VIEWS)/ftb_bank_fast.latency
+# The bank's views with its derates in the check arcs (flow/views/derate.tcl),
+# which the third round, the final stage and the sign-off read. The stages
+# before them read the views as write_timing_model wrote them, since their
+# databases were built on those; a top built on the derated views from
+# synthesis on has not been run.
+TOP_BANK_DERATED = $(BANK_VIEWS)/derated/ftb_bank.lef $(BANK_VIEWS)/derated/ftb_bank_slow.lib $(BANK_VIEWS)/derated/ftb_bank_fast.lib
 
 TOP_SYNTH_V = $(TOP_BUILD)/synth/ftb_top.v
 TOP_FLOORPLAN_ODB = $(TOP_BUILD)/floorplan/ftb_top.odb
@@ -51,8 +57,8 @@ TOP_GRT_INPUTS = $(TOP_CTS_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/s
 TOP_ROUTE_INPUTS = $(TOP_GRT_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/route.tcl
 TOP_ECO_INPUTS = $(TOP_ROUTE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco.tcl
 TOP_ECO2_INPUTS = $(TOP_ECO_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/names.tcl flow/top/rows.tcl flow/top/eco_steps.tcl flow/top/eco2.tcl
-TOP_ECO3_INPUTS = $(TOP_ECO2_ODB) constraints/ftb_top.sdc constraints/ftb_top_func.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco3_extract.tcl flow/top/eco3.tcl
-TOP_FINAL_INPUTS = $(TOP_ECO3_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/final.tcl
+TOP_ECO3_INPUTS = $(TOP_ECO2_ODB) $(TOP_BANK_DERATED) constraints/ftb_top.sdc constraints/ftb_top_func.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco3_extract.tcl flow/top/eco3.tcl
+TOP_FINAL_INPUTS = $(TOP_ECO3_ODB) $(TOP_BANK_DERATED) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/final.tcl
 TOP_GDS_INPUTS = $(TOP_FINAL_ODB) $(BANK_FINAL)/ftb_bank.gds $(BANK_VIEWS)/ftb_bank.lef
 
 define top_stamp
@@ -100,7 +106,7 @@ $(TOP_BUILD)/stamps/gds.sha256: $(TOP_GDS_INPUTS) FORCE
 # BANK VIEWS
 # The bank's abstract and timing views come from its own flow.
 ifeq ($(BANK_VIEWS),build/ftb_bank/views)
-$(TOP_BANK_VIEWS) $(TOP_BANK_LATENCY): | bank-views
+$(TOP_BANK_VIEWS) $(TOP_BANK_LATENCY) $(TOP_BANK_DERATED): | bank-views
 endif
 ifeq ($(BANK_FINAL),build/ftb_bank/final)
 $(BANK_FINAL)/ftb_bank.gds: | bank-final

@@ -18,14 +18,14 @@ proc read_corner_liberty {corner macros} {
 }
 
 # The level's macros at a corner: the memory's one typical view in the
-# bank, and the bank's own view of the corner at the top.
+# bank, and the bank's own derated view of the corner at the top.
 proc macro_views {level corner} {
   global platform
   if {$level eq "ftb_bank"} {
     return [list $platform/lib/NLDM/fakeram_256x128.lib]
   }
   set name [dict get {SS slow TT typical FF fast} $corner]
-  return [list $::env(BANK_VIEWS)/ftb_bank_$name.lib]
+  return [list $::env(BANK_VIEWS)/derated/ftb_bank_$name.lib]
 }
 
 # Reads the constraints of a mode as the level's sign-off configuration

@@ -29,15 +29,15 @@ ifeq ($(BANK_FINAL),build/ftb_bank/final)
 $(addprefix $(BANK_FINAL)/ftb_bank,.odb .spef .gds): | bank-final
 endif
 ifeq ($(BANK_VIEWS),build/ftb_bank/views)
-$(BANK_VIEWS)/ftb_bank.lef $(BANK_VIEWS)/ftb_bank_slow.lib $(BANK_VIEWS)/ftb_bank_typical.lib $(BANK_VIEWS)/ftb_bank_fast.lib: | bank-views
+$(BANK_VIEWS)/ftb_bank.lef $(addprefix $(BANK_VIEWS)/derated/ftb_bank_,slow.lib typical.lib fast.lib): | bank-views
 endif
 ifeq ($(VIEWS_TOP_FINAL),$(TOP_BUILD)/final)
 $(VIEWS_TOP_FINAL)/ftb_top.spef: $(TOP_FINAL_ODB)
 endif
 
 # BANK
-# The abstract and timing views are the ones that the top was built on, in
-# the process corners' names.
+# The abstract and the derated timing views are the ones that the top's
+# last rounds and its sign-off read, in the process corners' names.
 VIEWS_BANK_FILES := $(addprefix $(VIEWS_BANK)/ftb_bank,.gds .lef .v) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BANK)/ftb_bank_$(corner).lib $(VIEWS_BANK)/ftb_bank_$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BANK)/ftb_bank_$(mode)_$(corner).sdc))
@@ -52,15 +52,15 @@ $(VIEWS_BANK)/ftb_bank.lef: $(BANK_VIEWS)/ftb_bank.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_BANK)/ftb_bank_SS.lib: $(BANK_VIEWS)/ftb_bank_slow.lib
+$(VIEWS_BANK)/ftb_bank_SS.lib: $(BANK_VIEWS)/derated/ftb_bank_slow.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_BANK)/ftb_bank_TT.lib: $(BANK_VIEWS)/ftb_bank_typical.lib
+$(VIEWS_BANK)/ftb_bank_TT.lib: $(BANK_VIEWS)/derated/ftb_bank_typical.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_BANK)/ftb_bank_FF.lib: $(BANK_VIEWS)/ftb_bank_fast.lib
+$(VIEWS_BANK)/ftb_bank_FF.lib: $(BANK_VIEWS)/derated/ftb_bank_fast.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -83,7 +83,7 @@ endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_bank_sdc,$(mode),$(corner)))))
 
 # TOP
-VIEWS_TOP_BANK_LIBS := $(BANK_VIEWS)/ftb_bank_slow.lib $(BANK_VIEWS)/ftb_bank_typical.lib $(BANK_VIEWS)/ftb_bank_fast.lib
+VIEWS_TOP_BANK_LIBS := $(addprefix $(BANK_VIEWS)/derated/ftb_bank_,slow.lib typical.lib fast.lib)
 VIEWS_TOP_FILES := $(addprefix $(VIEWS_TOP)/ftb_top,.gds .lef .v) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/ftb_top_$(corner).lib $(VIEWS_TOP)/ftb_top_$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/ftb_top_$(mode)_$(corner).sdc))
