@@ -412,7 +412,7 @@ size_bank_input_drivers "after hold repair" $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # LATE NETLIST CHANGES
-# The three steps below change the netlist after all repair. In top-r20c they
+# The four steps below change the netlist after all repair. In top-r20c they
 # stood ahead of setup repair, the resizer then reported that it had no
 # estimated parasitics and took wire load models (EST-0027), hold repair put
 # in 3,137 buffers where top-r19's put in 26, and the round's route drew 13
@@ -618,6 +618,82 @@ foreach port {rd0_ready rd1_ready} {
     puts [format "top: %s gets a repeater at (%.1f, %.1f) um on its %.1f um leg from %s" [$inst getName] \
       {*}[lmap value [$repeater getLocation] {expr {$value / 1000.0}}] \
       [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}] [$driver getName]]
+  }
+}
+
+# BUFFER CHAINS ON THE READY TRUNKS
+# Repair left buffers on the ready trunks closer together than the trunk
+# needs. In top-r24 rd1_ready's north trunk passed rebuffer13936 (BUFx4f,
+# 19.5 ps at SS) 3.2 um before wire6517 (BUFx16f, 31.1 ps), which drives
+# wire9815 26.5 um on, while rd0_ready's trunk has no such rebuffer; with
+# the bank's derated view, rd1_ready missed setup into u_bank4 by 3.3 ps
+# with every cell on its path SLVT (top-r25). The legs run 50 to 90 um
+# between repeaters. A buffer on a ready trunk whose one load is another
+# buffer within 40 um is taken out, and that buffer takes its input net,
+# unless either is a hold buffer or the buffer's output has less than 30 ps
+# of hold slack, which no repair restores after this point.
+proc chain_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc chain_link {inst} {
+  if {![regexp {^BUFx} [[$inst getMaster] getName]] || [regexp {^(shared_)?hold} [$inst getName]] || [$inst isDoNotTouch]} {
+    return ""
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  if {![regexp {^BUFx} [[$load getMaster] getName]] || [regexp {^(shared_)?hold} [$load getName]]} {
+    return ""
+  }
+  lassign [chain_center $inst] x y
+  lassign [chain_center $load] load_x load_y
+  return [list $load [expr {abs($x - $load_x) + abs($y - $load_y)}]]
+}
+set chain_reach [ord::microns_to_dbu 40]
+set chain_hold 30.0
+foreach port {rd0_ready rd1_ready} {
+  set trunk {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]] || [$inst getName] in $trunk} continue
+      lappend trunk [$inst getName]
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+  foreach name $trunk {
+    set inst [$block findInst $name]
+    set link [chain_link $inst]
+    if {$link eq ""} continue
+    lassign $link load distance
+    if {$distance > $chain_reach} continue
+    set hold [get_property [get_pins $name/Y] slack_min]
+    if {$hold < $chain_hold} {
+      puts [format "top: %s kept on %s's trunk, %.1f um before %s, since its hold slack is %.1f ps" \
+        $name $port [expr {$distance / 1000.0}] [$load getName] $hold]
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set net [remove_buffer $inst]
+    if {$net eq ""} continue
+    lappend shared_rerouted $net
+    puts [format "top: %s (%s) taken out of %s's trunk, %.1f um before %s, hold slack %.1f ps" \
+      $name $master $port [expr {$distance / 1000.0}] [$load getName] $hold]
   }
 }
 
