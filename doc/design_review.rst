@@ -118,12 +118,12 @@ First review
        ready reaches only the pointer and counts of its return buffers (first
        built as clock gate enables, changed after layout, see C1).
      - ``ready_toggle``, bank sign-off timing of ``rdN_ready`` (bank-s13).
-       Top sign-off passes, +0.7 ps at SS, since the second round puts a
-       repeater on every ready leg over 100 um (top-r24; -0.6 ps from
-       ``rd0_ready`` into ``u_bank4`` behind a 159 um leg in top-r22). Open:
-       flat timing of top-r24 with bank-s14, -31.2 ps from ``rd1_ready``
-       into ``u_bank4``, about 16 ps of it the port reference (see the port
-       budgets)
+       Top sign-off passes on the bank's derated views, +1.1 ps at SS,
+       since the second round puts a repeater on every ready leg over
+       100 um and takes the short buffer chains out of the ready trunks
+       (top-r26; -3.3 ps from ``rd1_ready`` into ``u_bank4`` in top-r25).
+       Flat timing of top-r26 with bank-s14 passes on both ready groups
+       (``rd0_ready`` +1.9 ps, ``rd1_ready`` +9.1 ps)
    * - R10
      - ``scan_en`` was timed only in ``bist``, at 909 ps, to about 25,000 pins
        up to 550 um apart.
@@ -195,9 +195,10 @@ Second review
        registers, as sign-off does, so insertion delay is outside the 402 ps.
        The integration notes give the sequencer this reference.
      - Bank sign-off port budgets (bank-s13). Open: flat timing of
-       top-r17c with bank-s13, setup -87.0 ps at SS, about 22 ps of it
+       top-r26 with bank-s14 misses by -18.1 ps on 15 paths from the top's
+       inputs into its own registers, which the top's sign-off passes,
        because flat timing's mean also takes in the banks' registers, which
-       stand 14 to 41 ps after the top's own
+       stand about 20 ps after the top's own
    * - S4
      - After BIST the block and the sequencer could disagree on the next write
        slot, because the slot pointers were not reset.

@@ -366,7 +366,8 @@ databases are named with make variables, and are only read.
      - the bank's final database, DEF, netlist, SPEF and GDS
    * - ``BANK_VIEWS``
      - ``build/ftb_bank/views``
-     - the bank's abstract and timing views that the top was built on
+     - the bank's abstract and timing views that the top was built on, with
+       the derated copy of the timing views in ``derated/``
    * - ``VIEWS_TOP_FINAL``
      - ``build/ftb_top/final``
      - the top's final database, SPEF and GDS
@@ -390,7 +391,8 @@ databases are named with make variables, and are only read.
      - the abstract that the top was built on
      - abstract written from the final database
    * - Liberty, ``_SS``, ``_TT``, ``_FF``
-     - the timing views that the top was built on
+     - the derated timing views that the top's third round and sign-off
+       read
      - timing model of each corner, written in a session of its own in the
        ``func`` mode
    * - Verilog
@@ -409,6 +411,16 @@ own corner loaded, since with several corners every model gets the slow
 clock-to-output. The top's model is written without the constraints' input
 drivers, because ``write_timing_model`` would add the clock port's driver to
 every arc.
+
+``write_timing_model`` also sets the constraints' derates aside while it
+measures, so its setup and hold arcs leave out the level's own 5% on the
+paths from its inputs. The bank's views therefore come in a derated copy,
+whose check arcs are measured again with the derates on (about 17 ps more
+at SS and 10 ps at FF on bank-s14, see the port budgets), and that copy is
+the one handed over. The top's model is not treated so: its check arcs
+count the top's own paths from its inputs at nominal delay, and the banks'
+part by their derated views. The integrator should add the top's 5% on
+those paths, or time the top from its netlist, SPEF and SDC.
 
 Constraints
 ~~~~~~~~~~~

@@ -174,6 +174,16 @@ worst path into the banks is ``rd0_ready`` into ``u_bank7``'s return buffer
 at -32.7 ps, the port reference gap above on a path that the top's
 sign-off reads at about -5 ps.
 
+Flat timing and the top's sign-off differ in two ways, read on top-r24
+with bank-s14 (see the port budgets). The bank's timing views, as
+``write_timing_model`` writes them, leave the bank's own derates out of
+their check arcs, which made every path into a bank about 15 ps better in
+the top's sign-off than here; the top's last rounds and its sign-off now
+read a derated copy of the views. And this script finds the port reference
+among all registers, the banks' included, while the top's sign-off sees
+only the top's: on top-r24 that starts every path from a top input 19.5 ps
+later here.
+
 The script was first tried on the placed levels, with estimated wires and
 ideal clocks, where it found the column buffers of ``rd0_ready`` and
 ``rd1_ready`` named like the nets that they drive, which the SPEF reader
@@ -777,11 +787,12 @@ mutant stays a survivor.
 Open points
 -----------
 
-- Flat timing misses setup at SS in ``func`` and ``bist`` (top-r16 and
-  top-r16c). The port reference gap between the top's registers and the
-  banks' is not closed, because moving the bank clock pins earlier would
-  take slack from the command paths into the banks (``u_bank3/wr_entry[7]``
-  reads -0.4 ps in top-r16's sign-off).
+- Flat timing misses setup at SS in ``func`` and ``bist`` (see the pending
+  list for the last figure). The port reference gap between the top's
+  registers and the banks' is not closed, because moving the bank clock
+  pins earlier would take slack from the command paths into the banks, and
+  a path from a top input into a bank gains nothing from it, since the
+  reference moves with the banks' registers.
 - The four-state check holds every input at 0. It shows that reset clears
   the control outputs, not that they stay known under traffic.
 - ``check_design_targets`` at the top reads the bank abstract that the top's

@@ -404,6 +404,91 @@ reads as met, so the third round leaves it. The request commands follow
 ``rq1_entry`` -5.8 ps, ``wr_entry`` -3.7 ps and less). The budgets were not
 changed for this run.
 
+The bank's view against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On top-r24 the top's sign-off read every bank input group 14 to 16 ps
+better than flat timing did, and not only on the paths from the top's
+inputs: worst over the eight banks at SS in ``func``, ``rq1_shift`` read
++4.8 ps against -10.6 ps, ``rq0_valid`` +5.1 against -9.1 ps,
+``rq0_entry`` +6.0 against -9.0 ps and ``wr_entry`` +10.2 against
+-3.7 ps. These paths start at the top's registers, so the port reference
+above is no part of their gap. The cause is in the bank's timing views.
+OpenSTA's ``write_timing_model`` moves the constraints' derating factors,
+port delays and port loads aside while it measures and puts them back
+afterwards (read in its source), so each setup and hold arc counts the
+bank's input path and its clock tree at their nominal delays. The top
+derates cell delays, which leaves a check arc as it is, so the bank's own
+5% is lost at the top. On ``rd1_ready`` into ``u_bank4``'s return buffer,
+flat timing reads 120.2 ps from the bank's pin to the register's D pin
+(late), 20.9 ps of setup and 255.5 ps of clock from the bank's clock pin
+(early): a setup arc of -114.4 ps, where the view gave -128.3 ps.
+
+The bank's views now carry the derates in their check arcs. In the session
+that writes each view, every input's setup and hold margin is measured
+again with the derates on, from an input delay of 0 at the clock's edge
+and with the uncertainty taken out, as the model measures it, and a copy
+of the view (``build/ftb_bank/views/derated``) takes the larger value of
+each arc. On bank-s14 all 740 check values grew, by 17.2 ps on average at
+SS and 9.5 ps at FF; ``rd1_ready``'s setup arc went from -128.3 to
+-109.7 ps, 4.7 ps beyond the flat figure above, since the bank alone sees
+its clock and its inputs without slew. The top's third round, its final
+stage, its sign-off and the hand-off views read the derated copy. The
+stages before them read the views as written, on which their databases
+were built; a top built on the derated views from synthesis on has not
+been run.
+
+With the derated view, the top's sign-off constraints read top-r24's final
+database with 17 bank input endpoints below zero at SS (``sta`` on the
+sign-off's netlist and SPEF): ``u_bank4/rd1_ready`` -14.1 ps, then
+``u_bank3``'s commands from -13.0 ps (``rq1_shift[3]``), TNS -117.7 ps;
+with the view as written, none. On those command paths the floorplan's
+repeater chains were still RVT (BUFx12f), with an RVT INVx2 at their head
+that took 66 ps on 112 ps of slew, because the third round had seen them
+as met.
+
+The port reference is a separate part, and only on paths from the top's
+inputs. The top's constraints find the register nearest the mean clock
+arrival among the registers that they see. In the top's sign-off the banks
+are cells, and that register is ``u_scoreboard.g_slot[155].consumers[3]``
+(601.1 ps late at SS on top-r24). In flat timing the same constraints see
+the banks' registers too, and take ``u_bank4``'s
+``u_xbar.capture1_data[60]`` (620.6 ps). Every path from a top input
+therefore starts 19.5 ps later in flat timing than in the top's sign-off.
+Port delays count from the mean clock arrival at the registers, and flat
+timing keeps the mean over all of them, the banks' included. The gap
+therefore reaches paths that never enter a bank: on top-r25,
+``rq0_row[2]`` into ``u_read_port0.head_early`` reads +0.7 ps in the top's
+sign-off and -18.8 ps in flat timing, on the same cells and parasitics.
+The reference would agree if the banks' registers stood at the top's mean,
+as the plan has the top's tree place them; in flat timing they stand about
+20 ps later. The tree stage balances each bank's clock tap against the
+bank's mean with an ideal edge at its clock pin (see the clock figures in
+the integration notes), while the taps drive the pins with about 20 ps of
+slew at SS; how much of the offset that explains was not traced. Moving the banks' clock
+pins earlier takes the same time from every path from the top's registers
+into the banks, which the third round would then have to find. The budgets
+were not changed.
+
+On top-r25 (fa37d0d, the derated views and the third round's 24 swaps,
+``FLAT_RUN=r25``) flat timing reads -19.5 ps at SS in ``func`` and
+``bist`` (44 endpoints, 29 of them into the banks), every bank port group
+but ``rd1_ready`` passes (``rq*`` and ``wr_*`` at +5 ps or more), bank to
+top +16.9 ps, hold +18.4 ps at SS and +8.4 ps at FF, and ``shift`` passes.
+Every endpoint left starts at a top input: ``rd1_ready`` into ``u_bank4``
+(-19.5 ps, -3.3 ps in the top's sign-off) and the top's own input paths
+such as the one above.
+
+On top-r26 (2294dd3, whose second round takes the short buffer chains out
+of the ready trunks, ``FLAT_RUN=r26``) every bank port group passes at SS:
+top to bank +1.9 ps (``rd0_ready`` the least, ``wr_entry`` +5.7 ps,
+``rq1_entry`` +6.5 ps, ``rd1_ready`` +9.1 ps), bank to top +14.5 ps, hold
++18.8 ps at SS and +8.4 ps at FF, and ``shift`` passes. Flat timing still
+reads -18.1 ps over all, on 15 paths from the top's inputs (``rq0_row``,
+``rq1_row``, ``rq0_valid``, ``rq1_valid``, ``wr_layer[0]``) into its own
+read port and write stage registers, which the top's sign-off passes by
++1.1 ps and more: the port reference above. The budgets were not changed.
+
 Flat timing by port group
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -713,3 +713,25 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 4,193
      - top_backend.rst
+   * - top-r25
+     - fa37d0d, bank-s14's derated views
+     - top
+     - third round and final from top-r24's second round; sign-off of corners, parasitics, slack, clocks and electrical: slack fails on rd1_ready into u_bank4; flat timing -19.5 ps
+     - -3.3
+     - -3.3
+     - +5.9
+     - 0
+     - not run
+     - not read
+     - top_backend.rst
+   * - top-r26
+     - 2294dd3, bank-s14's derated views
+     - top
+     - second round without the ready trunks' short buffer chains, third round and final from top-r24's ECO; whole sign-off with --record: SIGNOFF PASS; flat timing -18.1 ps, every bank port group passing
+     - +1.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 4,191
+     - top_backend.rst

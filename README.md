@@ -9,25 +9,27 @@ built in ASAP7 at 1.1 GHz (909 ps) as eight instances of one hardened bank
 partition (`ftb_bank`, four 256x128 SRAMs each, 32 in all) around a top level
 (`ftb_top`), with memory BIST and scan.
 
-<img src="runs/pictures/top_final_r24.png" width="400" alt="routed top level">
+<img src="runs/pictures/top_final_r26.png" width="400" alt="routed top level">
 
-The routed top level (run top-r24): the eight banks in two rows of four, the
+The routed top level (run top-r26): the eight banks in two rows of four, the
 top's logic in the west strip, the center channel and the strips along the
 south and north edges.
 
 **Status: both levels pass their own sign-off, and the design is not
 signed off as a whole.** The bank, built on the outline set at the RTL
 freeze, gives SIGNOFF PASS (bank-s14: setup +5.1 ps, hold +8.1 ps). The
-top gives SIGNOFF PASS in run top-r24 (commit c864c7f, on bank-s14's views
-and beside bank-s14's own run: setup +0.7 ps, hold +10.9 ps). That run was
-made from top-r22's ECO database in a work tree, not by `make signoff` from
-a clean checkout. `make top-final` of 2d48c72 in a new clone, on a copy of
-top-r23's build, made top-r24's final DEF and netlist again byte for byte,
-and its SPEF but for the date line; the sign-off was not run there. The last `make signoff` (run top-r23, of 1b779bb, before
-the ready leg repeaters) left the top open on one endpoint by 0.6 ps. Two
-of the project's own checks still fail: flat timing of the top with the
-eight banks (-31.2 ps at SS into the banks on top-r24) and the bank's
-memory clock lead. The open items stand in `signoff/pending` and below.
+top is now timed by bank views whose setup and hold arcs carry the bank's
+own derates, which OpenSTA's `write_timing_model` leaves out (fa37d0d; the
+arcs grew by 17 ps at SS). On them it gives SIGNOFF PASS in run top-r26
+(commit 2294dd3, made in a work tree from top-r24's ECO database: setup
++1.1 ps, hold +5.9 ps), not by `make signoff` from a clean checkout. Flat
+timing of top-r26 with the eight banks passes on every path into and out
+of the banks (top to bank +1.9 ps, bank to top +14.5 ps) and misses by
+-18.1 ps on 15 paths from the top's inputs into its own registers, which
+the top's sign-off passes: flat timing finds its port reference among all
+registers, the banks' included, and the banks' registers stand about 20 ps
+after the top's own. The bank's memory clock lead fails the design
+targets. The open items stand in `signoff/pending` and below.
 
 ## make signoff of 1b779bb
 
@@ -51,10 +53,12 @@ ended with
 | Scan capture | pass, 88 chains agree over 26,023 bits after 64 cycles with `scan_en` low |
 
 Top-r24 then changed the second round (ready leg repeaters, c864c7f) and
-passes the top's sign-off as above. Its flat timing reads -31.2 ps at SS
-(`rd1_ready` into `u_bank4`; `rd0_ready` +0.7 ps), bank to top +16.9 ps,
-and hold, the fast corner and `shift` pass. `make signoff` has not been run
-on c864c7f or later.
+passed the top's sign-off on the views as written, with flat timing at
+-31.2 ps. Top-r25 (fa37d0d) times the top by the bank's derated views, and
+top-r26 (2294dd3) takes the short buffer chains out of the ready trunks;
+top-r26 passes the top's sign-off as above, and its flat timing misses only
+on the top's own input paths (-18.1 ps). Both ran in work trees from
+top-r24's databases.
 
 ## Release 1.0
 
@@ -105,15 +109,15 @@ on bank-s14, is the one in the table below.
 | Top placed setup slack, ideal clock | about -45 ps | +0.1 ps after repair | top-r13 (6d87637) |
 | Top setup slack after the clock tree | 0 | -87.9 ps (TNS -20,891 ps); hold -24.8 ps at SS before repair on routes | top-r19 (08b7921), whose tree, route and ECO top-r20d and top-r21 keep |
 | Top global route | no overflow | 0, setup -51.9 ps on its estimate | top-r19 (08b7921) |
-| Top detailed route | no violations | 0 after the second round and in the routing check (top-r19: 1, an M3 spacing marker beside a grid via stack at (338.88, 10.28) um) | top-r24 (c864c7f), top-r20d (ebb6fa2); top-r19 (08b7921) |
-| Top setup and hold slack, sign-off | 0 | setup +0.7 ps at SS (`rq0_row[2]` into `u_read_port0.head_early`); hold +22.1 ps at SS, +20.1 ps at TT, +10.9 ps at FF (top-r22 and `make signoff` of 1b779bb: -0.6 ps; top-r20d: -10.9 ps; release 1.0: -59.9 ps, hold -5.1 ps at SS) | top-r24 (c864c7f), whole sign-off, SIGNOFF PASS; top-r22, top-r23; top-r20d (ebb6fa2); top-r18 (07688c8) |
-| Top port skew | 45 ps | 36.6 ps at SS, 22.6 ps at TT, 21.8 ps at FF | top-r24, as above |
-| Top DRC and LVS | clean | LVS passes; DRC passes in the 325 windows read (markers in 19 rules that stock blocks break too are not judged) | top-r24, whole sign-off |
-| Flat timing, top and eight banks | 0 | setup -31.2 ps at SS in `func` and `bist` (93 endpoints: `rd1_ready` -31.2 ps, request commands -10.6 ps and less; `rd0_ready` +0.7 ps); bank to top +16.9 ps; hold +18.4 ps at SS, +8.4 ps at FF; `shift` passes (`make signoff` of 1b779bb: -38.1 ps; top-r21: -84.7 ps with the scan-in links) | top-r24 with bank-s14 (`FLAT_RUN=r24`); top-r23; top-r21 |
-| SLVT share | 28% of cells at most | bank 3.5%, top 6.3% (2,083 of 33,062, the read lanes' output buffers among them; top-r24's third round counts 2,088 of 33,068) | design targets check on bank-s14 and top-r23 |
+| Top detailed route | no violations | 0 after the second round and in the routing check (top-r19: 1, an M3 spacing marker beside a grid via stack at (338.88, 10.28) um) | top-r26 (2294dd3), top-r24 (c864c7f); top-r19 (08b7921) |
+| Top setup and hold slack, sign-off | 0 | setup +1.1 ps at SS (`rq0_row[2]` into `u_read_port0.head_early`); hold +10.7 ps at SS, +9.8 ps at TT, +5.9 ps at FF (`rd1_ready` into `u_bank1`), on the bank's derated views (top-r25 on them: -3.3 ps, `rd1_ready` into `u_bank4`; top-r24 on the views as written: +0.7 ps; release 1.0: -59.9 ps) | top-r26 (2294dd3), whole sign-off; top-r25 (fa37d0d), timing groups only; top-r24 (c864c7f); top-r18 (07688c8) |
+| Top port skew | 45 ps | 36.6 ps at SS, 22.7 ps at TT, 21.8 ps at FF | top-r26, whole sign-off (top-r24 the same to 0.1 ps) |
+| Top DRC and LVS | clean | LVS passes; DRC passes in the 325 windows read (markers in 19 rules that stock blocks break too are not judged) | top-r26, whole sign-off |
+| Flat timing, top and eight banks | 0 | setup -18.1 ps at SS in `func` and `bist` (15 endpoints, every one from a top input into a top register, `rq0_row[2]` into `u_read_port0.head_early` the worst, the port reference); top to bank +1.9 ps; bank to top +14.5 ps; hold +18.8 ps at SS, +8.4 ps at FF; `shift` passes (top-r25: -19.5 ps; top-r24: -31.2 ps, 78 endpoints into the banks) | top-r26 with bank-s14 (`FLAT_RUN=r26`); top-r25; top-r24 |
+| SLVT share | 28% of cells at most | bank 3.5%, top 6.3% (2,083 of 33,062, the read lanes' output buffers among them; top-r26's third round counts 2,103 of 33,062) | design targets check on bank-s14 and top-r23; not run on top-r26 |
 | M6 tracks left free over each bank | a third | 33.9% (675 of 1,991) | design targets check on top-r23 with bank-s14 (top-r16 and release 1.0: 650); not run on top-r24 |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
-| Top static IR drop | 2.2% | VSS 1.62% (release 1.0: VDD 1.26%, VSS 1.52%) | top-r24 with bank-s14's own run in place; top-r18 |
+| Top static IR drop | 2.2% | VDD 1.26%, VSS 1.62% (release 1.0: VDD 1.26%, VSS 1.52%) | top-r26 with bank-s14's own run in place; top-r18 |
 | Placed cells | about 191,000 | 166,302 leaf cells in flat timing of top-r23 (8 banks and the top, top 33,062 with its hold delay cells); release 1.0: 163,411 | top-r23, `make signoff` |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
@@ -170,19 +174,30 @@ made again from the committed files.
 
 ## Open items
 
-- `make signoff` from a clean checkout has not been run on c864c7f, the
-  commit of top-r24, whose top passes its sign-off. Its `make top-final`
-  in a clone made top-r24's final layout again byte for byte. The last one (top-r23,
-  1b779bb) left the top open on one endpoint by 0.6 ps, the leg that
-  top-r24's repeaters shorten.
-- Flat timing of top-r24 with bank-s14: setup -31.2 ps at SS in `func` and
-  `bist`, 78 of the 93 failing endpoints from the top into the banks.
-  `rd1_ready` into `u_bank4` reads -31.2 ps, 9.8 ps worse than in top-r22,
-  behind an RVT trunk repeater that the top's own sign-off reads as met,
-  then the request commands (-10.6 ps and less). About 16 ps of each top to
-  bank path is the port reference, since the banks' registers stand later
-  than the top's (see the port budgets). Bank to top, hold, the fast corner
-  and `shift` pass.
+- `make signoff` from a clean checkout has not been run on 2294dd3, the
+  commit of top-r26, whose top passes its sign-off; top-r26 was made in a
+  work tree from top-r24's ECO database. A clean clone at another path
+  does not rebuild bank-s14: the synthesized netlists carry the checkout's
+  absolute path in their source attributes, which changes every stage's
+  content stamp and the databases' bytes, and the bank's clock tree stage
+  then mirrored 6,663 cells where bank-s14's mirrored 6,664, after which
+  the layouts differ (see the clean run below). The same stage run twice on
+  the same inputs gave the same count.
+- Flat timing of top-r26 with bank-s14: every bank port group passes, and
+  15 paths from the top's inputs into its own registers miss by up to
+  -18.1 ps, which the top's sign-off passes by +1.1 ps and more on the same
+  cells and parasitics. Flat timing finds the port reference among all
+  registers, the banks' included, and the banks' registers stand about
+  20 ps after the top's own mean, where the plan has the top's tree put
+  them at the same mean. Clocking the banks earlier would take that time
+  from every path from the top's registers into the banks.
+- The top's own timing model for the hand-off is written as
+  `write_timing_model` writes it: its check arcs leave out the top's 5% on
+  its own paths from its inputs (the banks' part comes from their derated
+  views). See the integration notes.
+- The stages of the top before its third round read the bank's views as
+  written, without the bank's derates in the check arcs; a top built on the
+  derated views from synthesis on has not been run.
 - The top's figures move with the route from run to run, and the second
   round's own changes move them too: the changes that added nets ahead of
   repair in top-r20b and top-r20c set off an over-repair of hold and route
