@@ -735,3 +735,14 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 4,191
      - top_backend.rst
+   * - top-r27
+     - ab7737d, bank-s15 (rebuilt in the clean clone)
+     - top
+     - make signoff from a clean clone: bank SIGNOFF PASS, top SIGNOFF FAIL on slack, design targets fail on the memory clock lead; stopped before flat timing
+     - -6.9
+     - -6.9
+     - -0.8
+     - 0
+     - 0
+     - 4,226
+     - top_backend.rst

@@ -29,7 +29,34 @@ of the banks (top to bank +1.9 ps, bank to top +14.5 ps) and misses by
 the top's sign-off passes: flat timing finds its port reference among all
 registers, the banks' included, and the banks' registers stand about 20 ps
 after the top's own. The bank's memory clock lead fails the design
-targets. The open items stand in `signoff/pending` and below.
+targets. `make signoff` from a clean clone of ab7737d (before the derated
+views, run top-r27) rebuilt a bank that passes its sign-off but differs
+from bank-s14, and the top built on it failed its sign-off by 6.9 ps. The
+open items stand in `signoff/pending` and below.
+
+## make signoff of ab7737d from a clean clone
+
+`make signoff TOP_THREADS=7 JOBS=7` ran in a new clone of ab7737d, the
+last commit before the derated views, with an empty `build/` (run top-r27,
+from 04:09 UTC on eight cores). It was stopped after the design targets,
+at the end of the session, so flat timing, the reset check and the scan
+simulations did not run in it.
+
+| Step | Result |
+|---|---|
+| Bank to GDS and its sign-off | SIGNOFF PASS (setup +2.3 ps, hold +8.1 ps), but on a bank that is not bank-s14 (bank-s15, see below) |
+| Top to GDS and its sign-off | SIGNOFF FAIL: 29 items pass; slack fails, setup -6.9 ps at SS from `u_bank4/rd0_data[94]` to the output `rd0_data[606]`, hold -0.8 ps at FF from `rq0_valid` into `u_read_port0.head_early` |
+| Design targets | fail on the bank's memory clock lead (bank-s15: 14.8 to 45.3 ps at SS, up to 35.8 ps at FF); every item of the top passes, the banks' registers standing at 579.8 ps on the mean against the top's 560.5 ps at SS |
+| Flat timing, reset check, scan shift and capture | not run: the run was stopped at 09:25 UTC, when flat timing had started |
+
+A clean clone at another path does not rebuild bank-s14. Yosys writes the
+checkout's absolute path into the synthesized netlists' source attributes,
+the netlists differ only there, and every stage's content stamp and
+database then differ. From the bank's clock tree stage on, the layouts
+differ too (6,663 cells mirrored against bank-s14's 6,664), although the
+same stage run twice on the same database gives the same result. The top,
+built on that bank, misses where top-r24 passed. The runs record gives the
+figures.
 
 ## make signoff of 1b779bb
 
@@ -181,8 +208,11 @@ made again from the committed files.
   absolute path in their source attributes, which changes every stage's
   content stamp and the databases' bytes, and the bank's clock tree stage
   then mirrored 6,663 cells where bank-s14's mirrored 6,664, after which
-  the layouts differ (see the clean run below). The same stage run twice on
-  the same inputs gave the same count.
+  the layouts differ (run top-r27, above). The same stage run twice on the
+  same database gave the same count and wire length. Writing the netlists
+  without the path would make a clone anywhere rebuild the same bank, but
+  it changes the bank's inputs, so bank and top would have to be built and
+  closed again; that was not done.
 - Flat timing of top-r26 with bank-s14: every bank port group passes, and
   15 paths from the top's inputs into its own registers miss by up to
   -18.1 ps, which the top's sign-off passes by +1.1 ps and more on the same
