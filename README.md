@@ -210,9 +210,9 @@ made again from the committed files.
   then mirrored 6,663 cells where bank-s14's mirrored 6,664, after which
   the layouts differ (run top-r27, above). The same stage run twice on the
   same database gave the same count and wire length. Writing the netlists
-  without the path would make a clone anywhere rebuild the same bank, but
+  without the path is the fix that this points to; it was not tried, and
   it changes the bank's inputs, so bank and top would have to be built and
-  closed again; that was not done.
+  closed again.
 - Flat timing of top-r26 with bank-s14: every bank port group passes, and
   15 paths from the top's inputs into its own registers miss by up to
   -18.1 ps, which the top's sign-off passes by +1.1 ps and more on the same
