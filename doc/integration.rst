@@ -168,7 +168,9 @@ steps.
    errors (bits 8 to 11). Clear the errors with ``CONTROL.err_clear``.
 
 Reads of ``STATUS`` and ``BIST_FAIL`` take a fresh snapshot from the core, so
-they complete after a few ``pclk`` wait states.
+they complete after some ``pclk`` wait states. Their number is free, and an
+access to ``CONTROL``, ``STATUS`` or ``BIST_FAIL`` always completes while
+both clocks run and neither reset is asserted.
 
 BIST and scan
 -------------
@@ -184,7 +186,10 @@ What the SoC provides
 ---------------------
 
 - ``clk`` at the middle of the north edge and ``pclk`` on the north edge,
-  both running whenever either reset is asserted.
+  both running whenever either reset is asserted. Either clock may stop while
+  neither reset is asserted. Once the configuration has been loaded, core
+  traffic needs no ``pclk``, and an access to ``CONTROL``, ``STATUS`` or
+  ``BIST_FAIL`` waits while ``clk`` is stopped.
 - The bump array described below, and its own static drop up to the bumps,
   which is outside the block's budget.
 - Sequencer registers on the west edge and compute-array registers on the

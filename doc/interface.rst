@@ -20,7 +20,8 @@ Terms
 - A *consumer* ``c`` (0 to 3) is a layer that reads rows. Each layer has a
   consumer mask (bit ``c`` set when consumer ``c`` reads that layer's rows).
 - A *transfer* happens at a rising edge of its clock where both valid and
-  ready are high.
+  ready are high. A requester may lower valid or change its other inputs at
+  any edge before its transfer.
 
 Clocks and resets
 -----------------
@@ -46,6 +47,10 @@ Clocks and resets
 The 40 ns minimum covers four ``pclk`` edges, so the APB side always sees a
 core reset, and every pipeline and handshake of the reset domain is cleared.
 The two resets may be applied alone or together, in any order.
+
+Either clock may stop while neither reset is asserted. Once the configuration
+has been loaded, core traffic needs no ``pclk``, and an access to
+``CONTROL``, ``STATUS`` or ``BIST_FAIL`` waits while ``clk`` is stopped.
 
 Compute array ports
 -------------------
@@ -148,6 +153,8 @@ The APB ports follow AMBA APB (``apb_psel``, ``apb_penable``, ``apb_pwrite``,
 ``apb_pready``, ``apb_pslverr``) on ``pclk``. ``scan_en``, ``test_mode``,
 ``scan_in[87:0]`` and ``scan_out[87:0]`` are described in the scan and BIST
 connection notes. In functional use ``scan_en`` and ``test_mode`` are 0.
+With ``scan_en`` at 0, ``test_mode`` may change while both resets are high
+and released, and the block keeps its state.
 With ``test_mode`` at 1 the two reset synchronizers are bypassed: ``rst_n``
 and ``presetn`` then act on their domains directly. The run flop sets at the
 first ``clk`` edge after ``rst_n`` rises, and a request can be transferred at
@@ -244,7 +251,8 @@ it is valid. Returned words of a port leave in order, so a word waits behind
 older words that the array has not taken. Credit latency is counted from the transfer edge of
 the last release of a row to the edge at which ``cr_count`` counts it. It is 2
 cycles with no conflict, and at most 5 in every case. A row that completes
-under an empty mask is counted 2 cycles after the grant of its last word.
+under an empty mask is counted at E2 of its last word, one edge after that
+word leaves the write register, as a release is.
 
 With no bank conflict and every ready high, the block accepts one write and
 two reads in every cycle: 140 GB/s written and 280 GB/s read at 1.1 GHz.
@@ -395,6 +403,10 @@ by the sender until acknowledged.
   read completes when it has arrived. Every status bit is sticky or a level,
   so no change is lost.
 
+The number of wait states of an access to ``CONTROL``, ``STATUS`` or
+``BIST_FAIL`` is free, and the access always completes while both clocks run
+and neither reset is asserted.
+
 .. list-table:: Resets and accesses across the clocks
    :header-rows: 1
 
@@ -404,7 +416,7 @@ by the sender until acknowledged.
      - The core clears its state, rows, errors, BIST results and masks. The
        APB registers keep their values. After release the core asks for the
        configuration, and ``wr_ready`` stays low until it has been loaded.
-       ``rqN_ready`` rises at the first edge after the run flop sets.
+       ``rqN_ready`` rises at the edge at which the run flop sets.
    * - APB reset alone
      - ``CONFIG`` returns to 0 on the APB side. The core keeps its masks and
        all its state, and traffic goes on. The next ``CONFIG`` or
@@ -427,7 +439,8 @@ by the sender until acknowledged.
        reset never acts after it.
    * - Access to ``CONTROL``, ``STATUS`` or ``BIST_FAIL`` in the first two
        ``pclk`` cycles after an APB reset
-     - Takes up to two more wait states while the synchronizers settle.
+     - Takes up to two more wait states than the same access outside this
+       window, while the synchronizers settle.
    * - APB access while APB is in reset
      - None: ``apb_pready`` is low during reset.
 
@@ -446,14 +459,16 @@ Writing ``CONTROL.bist_start`` starts a March C- test of all 32 memories.
    3. Each bank switches its memory inputs to BIST, waits at least six cycles
    with every memory enable low on both inputs of the switch, runs the passes,
    and does the same before switching back.
-4. The core then sets every slot pointer to 0, sets ``bist_done``, sets
-   ``bist_pass`` when no memory failed, and raises the readies.
+4. The core then latches ``bist_pass`` (set when no memory failed) and
+   ``BIST_FAIL``, and one cycle later sets every slot pointer to 0, sets
+   ``bist_done``, clears ``bist_busy`` and raises the readies.
 
 From the edge at which the readies fall to the edge at which they rise again
 takes at most 12,000 cycles. A run that finds nothing to drain takes exactly
 5,147 cycles, of which the two passes take 5,120 (ten operations on each of
 256 words a pass). BIST leaves every slot free, every word and slot
-pointer at 0, the consumer masks unchanged, and the memory contents undefined.
+pointer at 0, the consumer masks unchanged, the sub-bank arbiter pointers as
+they were, and the memory contents undefined.
 A start clears ``bist_done``, ``bist_pass``, ``bist_refused`` and
 ``BIST_FAIL``, which then hold their new values until the next start or core
 reset. A start while a run is in progress is ignored. A ``CONTROL`` write with

@@ -121,13 +121,14 @@ buffer at E4.
      - 7
    * - Last release to credit
      - 2 cycles (E0 to E2)
-     - 4
+     - 4, or 5 for a release in the cycle after its row's last word
      - 5
 
 - Each sub-bank grants in a rotating order whose pointer moves past the winner
   of every conflict, so a request that keeps competing waits at most two
-  cycles. This gives the worst cases above. A read that arrives just after its
-  row's last word also waits for that write to be granted.
+  cycles. This gives the worst cases above. A read or a release that arrives
+  just after its row's last word also waits a cycle for that write to be
+  granted, so a release can take 2 + 1 + 2 cycles.
 - The read path has no spare cycle, so no stage may be added to it.
 - A slot is freed one cycle after the grant of its freeing read. That read
   reaches its memory at E2, before any later write to the slot can.

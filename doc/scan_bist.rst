@@ -261,13 +261,13 @@ registers.
    the readies. Rows, pointers and memory contents are unchanged.
 5. Otherwise every bank switches its memory inputs to BIST, runs pass A
    (memories 0 and 1) and pass B (memories 2 and 3), and switches back.
-6. The core sets every slot pointer to 0, latches the 32 fail bits into
-   ``BIST_FAIL``, sets ``bist_pass`` when all eight banks passed and no
-   memory failed, sets ``bist_done``, clears ``bist_busy`` and raises the
-   readies.
+6. The core latches ``bist_pass`` (set when all eight banks passed and no
+   memory failed) and the 32 fail bits into ``BIST_FAIL``, and one cycle
+   later sets every slot pointer to 0, sets ``bist_done``, clears
+   ``bist_busy`` and raises the readies.
 7. Software polls ``STATUS`` until ``bist_done`` is 1 and reads
    ``BIST_FAIL``. Each read takes a fresh snapshot from the core, so it
-   completes after a few ``pclk`` wait states.
+   completes after some ``pclk`` wait states, whose number is free.
 
 A start while a run is in progress is ignored. A ``CONTROL`` write with both
 bits set clears the errors and starts BIST. After a run that was not refused

@@ -120,8 +120,8 @@ on bank-s14, is the one in the table below.
 |---|---|---|---|
 | Write throughput | 140 GB/s | 140.8 GB/s | bench `+test=workload` in the sign-off runs of release 1.0 and top-r20d |
 | Read throughput | 280 GB/s | 281.6 GB/s | bench `+test=workload`, as above |
-| Read latency | 7 cycles or fewer | 6 (worst seen) | bench `+test=latency`, as above |
-| Credit latency | 5 cycles or fewer | 4 (worst seen) | bench `+test=latency`, as above |
+| Read latency | 7 cycles or fewer | 6 (worst seen), 7 reachable (a read in the cycle after its row's last word) | bench `+test=latency`, as above |
+| Credit latency | 5 cycles or fewer | 4 (worst seen), 5 reachable (a release in the cycle after its row's last word) | bench `+test=latency`, as above |
 | BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, as above |
 | Mutants caught | 85% of 30, 70% of 20 | bank 100% and 95% (one survivor, an idle memory enable), top 100% and 100% | sign-off runs of release 1.0 (top-r18, 07688c8), bank-s14 and top-r24 (c864c7f) |
 | Coverage | 90% lines and branches | bank 98.9% lines, 98.8% branches; top 99.0% and 98.7% | bank-s14, top-r20d |
