@@ -51,14 +51,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=conflicts",
+      "+test=conflicts,release_order,mask_change",
       "+test=misuse",
       "+test=ready_toggle",
       "+test=random +seed=1",
       "+test=bist",
       "+test=bist_fault +ram_fault=u_bank5.u_sram2",
       "+test=bist_refused +ram_fault=u_sram",
-      "+test=reset_core",
+      "+test=reset_edge,reset_core",
       "+test=reset_apb",
       "+test=reset_both"
     ]

@@ -22,6 +22,7 @@ package ftb_model_pkg;
     bit       release_row;
     int       accepted;   // edge of the request transfer
     bit       unwritten;  // transferred at the edge of its row's last word
+    bit       defers;     // release waiting for the other port's older read of its row
   } request_t;
 
   typedef struct {
@@ -106,6 +107,7 @@ package ftb_model_pkg;
     int next_pointer [4];
     bit grant_write;
     bit grant_read [2];
+    int last_grant [2];   // edge of each port's latest read grant
 
     // SCOREBOARD
     bit resident [ROWS];
@@ -113,6 +115,12 @@ package ftb_model_pkg;
     free_t frees [$];
     bit [7:0] credit_count;
     int last_release [LAYERS][LAYERS];
+
+    // CREDITS
+    int count_slot [LAYERS];         // oldest completed slot not yet counted
+    int owed [LAYERS];               // completed rows not yet counted
+    int freed_accepted [ROWS];       // request edge of the read that freed the row, -1 for an empty mask
+    int counted_accepted [LAYERS];   // latest such edge among the counted rows
 
     // MEMORY
     bit [31:0] stuck_memories;   // bit 4b+m: memory m of bank b reads bit 5 of its lane as 1
@@ -184,6 +192,7 @@ package ftb_model_pkg;
       end
       for (int n = 0; n < 2; n++) begin
         read_head[n] = '{default: 0};
+        last_grant[n] = -1;
         outstanding[n] = 0;
         previous[n] = '0;
         previous_known[n] = 1;
@@ -199,11 +208,20 @@ package ftb_model_pkg;
       end
       frees.delete();
       credit_count = 0;
+      clear_counts();
       err_unwritten = 0;
       err_release = 0;
       err_range = 0;
       err_order = 0;
       arbitrate();
+    endfunction
+
+    function void clear_counts();
+      for (int l = 0; l < LAYERS; l++) begin
+        count_slot[l] = 0;
+        owed[l] = 0;
+        counted_accepted[l] = -1;
+      end
     endfunction
 
     function void forget_memory();
@@ -249,7 +267,7 @@ package ftb_model_pkg;
       requested[0] = write_eligible();
       subbank[0] = physical(write_head.layer, write_head.slot) % 4;
       for (int n = 0; n < 2; n++) begin
-        requested[n + 1] = read_eligible(n);
+        requested[n + 1] = read_eligible(n) && !read_head[n].defers;
         subbank[n + 1] = physical(read_head[n].layer, read_head[n].row) % 4;
       end
       grant_write = 0;
@@ -258,6 +276,8 @@ package ftb_model_pkg;
       for (int s = 0; s < 4; s++) begin
         int count = 0;
         int winner = -1;
+        bit waiting;
+        bit keep;
         next_pointer[s] = pointer[s];
         for (int k = 0; k < 3; k++) begin
           int candidate = (pointer[s] + k) % 3;
@@ -269,7 +289,14 @@ package ftb_model_pkg;
         if (winner == 0) grant_write = 1;
         if (winner == 1) grant_read[0] = 1;
         if (winner == 2) grant_read[1] = 1;
-        if (count >= 2) next_pointer[s] = (winner + 1) % 3;
+
+        // A deferring release counts as a requester of its sub-bank, so any
+        // grant there moves the pointer. Port 0 deferring with the pointer on
+        // it keeps its turn.
+        waiting = 0;
+        for (int n = 0; n < 2; n++) if (read_head[n].valid && read_head[n].defers && subbank[n + 1] == s) waiting = 1;
+        keep = read_head[0].valid && read_head[0].defers && subbank[1] == s && pointer[s] == 1;
+        if ((count >= 2 || (waiting && count >= 1)) && !keep) next_pointer[s] = (winner + 1) % 3;
       end
     endfunction
 
@@ -323,6 +350,16 @@ package ftb_model_pkg;
              flights1.size() == 0 && returns0.size() == 0 && returns1.size() == 0 && frees.size() == 0;
     endfunction
 
+    function bit counts_owed();
+      for (int l = 0; l < LAYERS; l++) if (owed[l] != 0) return 1;
+      return 0;
+    endfunction
+
+    // The BIST drain also waits for every completed row to be counted.
+    function bit drained();
+      return idle() && !counts_owed();
+    endfunction
+
     function bit any_resident();
       foreach (resident[r]) if (resident[r]) return 1;
       return 0;
@@ -365,6 +402,8 @@ package ftb_model_pkg;
         end
       end
       read_head[n].valid = 0;
+      read_head[1 - n].defers = 0;
+      last_grant[n] = edge_count;
     endfunction
 
     function void push_returns(int n);
@@ -395,7 +434,6 @@ package ftb_model_pkg;
     function void step(bit wr_fire, bit [1:0] wr_layer, word_t wr_data,
                        bit rq0_fire, request_t rq0, bit rq1_fire, request_t rq1,
                        bit rd0_fire, bit rd1_fire);
-      int freed [LAYERS];
       free_t next_frees [$];
       bit port1_first;
       int completed_row;
@@ -410,6 +448,7 @@ package ftb_model_pkg;
         while (landings.size() > 0 && landings[0].edge_index < edge_count - 2) void'(landings.pop_front());
         if (write_head.word == 3) begin
           resident[r] = 1;
+          owed[write_head.layer]++;
           consumers[r] = masks[write_head.layer];
           if (masks[write_head.layer] == 0) next_frees.push_back('{row: r, accepted: -1});
         end
@@ -431,16 +470,28 @@ package ftb_model_pkg;
 
       // Rows whose last consumer bit cleared at the previous edge. A read
       // granted at this edge was arbitrated while its row was still resident.
-      for (int l = 0; l < LAYERS; l++) freed[l] = 0;
       foreach (frees[i]) begin
         resident[frees[i].row] = 0;
-        freed[frees[i].row / RESIDENT_ROWS]++;
+        freed_accepted[frees[i].row] = frees[i].accepted;
         rows_freed++;
-        if (frees[i].accepted >= 0 && edge_count - frees[i].accepted > worst_credit_latency) begin
-          worst_credit_latency = edge_count - frees[i].accepted;
-        end
       end
-      for (int l = 0; l < LAYERS; l++) credit_count[2*l +: 2] = freed[l][1:0];
+
+      // Credits in slot order, two rows of a layer at most. A row held back
+      // by an older row is timed from the later release that let it go.
+      for (int l = 0; l < LAYERS; l++) begin
+        int counted = 0;
+        while (counted < 2 && owed[l] > 0 && !resident[physical(l, count_slot[l])]) begin
+          int r = physical(l, count_slot[l]);
+          if (freed_accepted[r] >= 0) begin
+            if (freed_accepted[r] > counted_accepted[l]) counted_accepted[l] = freed_accepted[r];
+            if (edge_count - counted_accepted[l] > worst_credit_latency) worst_credit_latency = edge_count - counted_accepted[l];
+          end
+          count_slot[l] = (count_slot[l] + 1) % RESIDENT_ROWS;
+          owed[l]--;
+          counted++;
+        end
+        credit_count[2*l +: 2] = 2'(counted);
+      end
 
       // Return buffers
       if (rd0_fire && returns0.size() > 0) begin
@@ -484,8 +535,17 @@ package ftb_model_pkg;
         outstanding[1]++;
       end
 
+      // A release defers to a read of its row already in the other register
+      for (int n = 0; n < 2; n++) begin
+        request_t other = read_head[1 - n];
+        if (n == 0 ? rq0_fire : rq1_fire) begin
+          read_head[n].defers = read_head[n].release_row && other.valid && !other.release_row && other.layer == read_head[n].layer &&
+                                other.row == read_head[n].row;
+        end
+      end
+
       frees = next_frees;
-      if (bist_blocked && drained_at < 0 && idle()) drained_at = edge_count;
+      if (bist_blocked && drained_at < 0 && drained()) drained_at = edge_count;
       arbitrate();
     endfunction
 
@@ -493,7 +553,7 @@ package ftb_model_pkg;
     function void bist_begin();
       bist_blocked = 1;
       bist_started = edge_count;
-      drained_at = idle() ? edge_count : -1;
+      drained_at = drained() ? edge_count : -1;
       bist_done = 0;
       bist_pass = 0;
       bist_refused = 0;
@@ -522,6 +582,7 @@ package ftb_model_pkg;
           resident[r] = 0;
           consumers[r] = 0;
         end
+        clear_counts();
         forget_memory();
       end else begin
         bist_refused = 1;

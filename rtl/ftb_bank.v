@@ -15,11 +15,13 @@ module ftb_bank (
   input  [7:0]   rq0_entry,
   input  [3:0]   rq0_shift,
   input          rq0_join,
+  input          rq0_defer,
   input          rq1_valid,
   input  [1:0]   rq1_subbank,
   input  [7:0]   rq1_entry,
   input  [3:0]   rq1_shift,
   input          rq1_join,
+  input          rq1_defer,
   output [127:0] rd0_data,
   input          rd0_ready,
   output [127:0] rd1_data,
@@ -54,21 +56,27 @@ module ftb_bank (
   reg [7:0]   read0_entry;
   reg [3:0]   read0_shift;
   reg         read0_join;
+  reg         read0_defer;
   reg         read1_valid;
   reg [1:0]   read1_subbank;
   reg [7:0]   read1_entry;
   reg [3:0]   read1_shift;
   reg         read1_join;
+  reg         read1_defer;
 
   always @(posedge clk) begin
     if (reset_bank) begin
       write_valid <= 1'b0;
       read0_valid <= 1'b0;
+      read0_defer <= 1'b0;
       read1_valid <= 1'b0;
+      read1_defer <= 1'b0;
     end else begin
       write_valid <= wr_valid;
       read0_valid <= rq0_valid;
+      read0_defer <= rq0_defer;
       read1_valid <= rq1_valid;
+      read1_defer <= rq1_defer;
     end
   end
 
@@ -98,8 +106,10 @@ module ftb_bank (
     .wr_subbank  (write_subbank),
     .rq0_request (read0_valid),
     .rq0_subbank (read0_subbank),
+    .rq0_defer   (read0_defer),
     .rq1_request (read1_valid),
     .rq1_subbank (read1_subbank),
+    .rq1_defer   (read1_defer),
     .wr_grant    (write_grant),
     .rq0_grant   (read0_grant),
     .rq1_grant   (read1_grant)

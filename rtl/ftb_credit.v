@@ -23,12 +23,13 @@ module ftb_credit #(
   input  [1:0]      read_resident,        // scoreboard in the grant cycle
   input  [7:0]      read_mask,
   input  [1:0]      read_fresh,           // first cycle in the read register
+  input  [4*RESIDENT_ROWS-1:0] resident,
   output [1:0]      fresh_order_error,
   output [2:0]      free_valid,
   output [5:0]      free_layer,
   output [17:0]     free_slot,
   output [23:0]     free_row_index,
-  output reg [7:0]  cr_count,
+  output [7:0]      cr_count,
   output reg        err_unwritten,
   output reg        err_release,
   output reg        err_range,
@@ -84,8 +85,6 @@ module ftb_credit #(
     event_mask <= read_mask;
   end
 
-  assign events_pending = event_complete | (|event_read);
-
   // FREED ROWS, E1 TO E2
   // The masks were taken in the grant cycle, before this edge's release.
   // Grants of one edge never share a row, because a row has one sub-bank.
@@ -112,24 +111,61 @@ module ftb_credit #(
   assign free_slot = {event_row, event_complete_slot};
   assign free_row_index = {event_row_index, event_complete_row_index};
 
-  // CREDITS AT E2
+  // CREDITS IN SLOT ORDER
+  // A credit lets the sequencer write the layer's next slot, so the rows of
+  // a layer are counted in slot order. A row freed while an older one is
+  // still resident (after a mask change) waits for it. Each layer counts up
+  // to two rows an edge, from its oldest completed row that is not yet
+  // counted, and a row counts at the edge that frees it.
+  reg  [7:0] credits;
+  wire [3:0] owing;
+
   genvar layer;
   generate
     for (layer = 0; layer < 4; layer = layer + 1) begin : g_layer
       localparam [1:0] LAYER = layer;
+      localparam integer BASE = layer * RESIDENT_ROWS;
 
-      wire [1:0] from_complete = {1'b0, freed_complete & (event_complete_layer == LAYER)};
-      wire [1:0] from_read0 = {1'b0, freed[0] & (event_layer[1:0] == LAYER)};
-      wire [1:0] from_read1 = {1'b0, freed[1] & (event_layer[3:2] == LAYER)};
+      reg  [5:0] count_slot;       // oldest completed slot not yet counted
+      reg  [6:0] owed;             // completed rows not yet counted
+
+      wire [5:0] next_slot = (count_slot == LAST_SLOT) ? 6'd0 : count_slot + 6'd1;
+      wire [5:0] third_slot = (next_slot == LAST_SLOT) ? 6'd0 : next_slot + 6'd1;
+
+      wire first_freeing = (free_valid[0] & (free_layer[1:0] == LAYER) & (free_slot[5:0] == count_slot)) |
+                           (free_valid[1] & (free_layer[3:2] == LAYER) & (free_slot[11:6] == count_slot)) |
+                           (free_valid[2] & (free_layer[5:4] == LAYER) & (free_slot[17:12] == count_slot));
+      wire second_freeing = (free_valid[0] & (free_layer[1:0] == LAYER) & (free_slot[5:0] == next_slot)) |
+                            (free_valid[1] & (free_layer[3:2] == LAYER) & (free_slot[11:6] == next_slot)) |
+                            (free_valid[2] & (free_layer[5:4] == LAYER) & (free_slot[17:12] == next_slot));
+
+      wire [RESIDENT_ROWS-1:0] held = resident[BASE +: RESIDENT_ROWS];
+      wire first_free = ~held[count_slot] | first_freeing;
+      wire second_free = ~held[next_slot] | second_freeing;
+      wire count_first = (owed != 7'd0) & first_free;
+      wire count_second = count_first & (owed > 7'd1) & second_free;
+      wire completed = complete & (complete_layer == LAYER);
 
       always @(posedge clk) begin
-        if (rst)
-          cr_count[2*layer +: 2] <= 2'd0;
-        else
-          cr_count[2*layer +: 2] <= from_complete + from_read0 + from_read1;
+        if (rst | clear_slots) begin
+          count_slot <= 6'd0;
+          owed <= 7'd0;
+          credits[2*layer +: 2] <= 2'd0;
+        end else begin
+          count_slot <= count_second ? third_slot : count_first ? next_slot : count_slot;
+          owed <= owed + {6'd0, completed} - {5'd0, count_second, count_first & ~count_second};
+          credits[2*layer +: 2] <= {count_second, count_first & ~count_second};
+        end
       end
+
+      assign owing[layer] = owed != 7'd0;
     end
   endgenerate
+
+  // The reset is asserted without a clock edge, so the count falls with it.
+  assign cr_count = credits & {8{~rst}};
+
+  assign events_pending = event_complete | (|event_read) | (|owing);
 
   // MISUSE AT E2
   wire unwritten_seen = |(in_slot & (~event_resident | event_early));

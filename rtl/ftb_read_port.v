@@ -22,9 +22,18 @@ module ftb_read_port #(
   input            write_last_incoming,
   input  [1:0]     write_incoming_layer,
   input  [23:0]    write_layer_slots,    // next write slot of each layer
+  input            other_accept,         // the other read port
+  input  [1:0]     other_rq_layer,
+  input  [5:0]     other_rq_row,
+  input            other_rq_release,
+  input            other_grant,
+  input            other_head_valid,
+  input  [1:0]     other_head_layer,
+  input  [5:0]     other_head_row,
+  input            other_head_release,
   output           accept,
   output reg       head_valid,
-  output reg       head_armed,           // valid and not behind its row's last word
+  output reg       head_armed,           // valid, not behind its row's last word, not deferring
   output reg [1:0] head_layer,
   output reg [5:0] head_row,
   output reg [7:0] head_row_index,
@@ -37,6 +46,7 @@ module ftb_read_port #(
   output reg       head_in_range,
   output reg       head_early,           // row's last word transferred at or after this request
   output reg       head_fresh,           // first cycle after acceptance
+  output reg       head_defer,           // release waiting for the other port's read of its row
   output           head_order_error
 );
 
@@ -91,17 +101,30 @@ module ftb_read_port #(
   wire behind_held = write_last_held & (accept ? new_held : old_held);
   wire behind_incoming = write_last_incoming & (accept ? new_incoming : old_incoming);
 
+  // RELEASE AFTER THE OTHER PORT'S READ
+  // A release waits while the other port holds a read of the same row
+  // without release that was taken at an earlier edge or at the same edge,
+  // because a release granted first would free the row under that read. It
+  // waits until that read is granted, and a read taken later never holds it.
+  wire other_new_match = (other_rq_layer == rq_layer) & (other_rq_row == rq_row);
+  wire other_old_match = (other_head_layer == rq_layer) & (other_head_row == rq_row);
+  wire other_new_read = other_accept & ~other_rq_release & other_new_match;
+  wire other_old_read = ~other_accept & other_head_valid & ~other_grant & ~other_head_release & other_old_match;
+  wire next_defer = accept ? rq_release & (other_new_read | other_old_read) : head_defer & ~other_grant;
+
   always @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       head_armed <= 1'b0;
       head_early <= 1'b0;
       head_fresh <= 1'b0;
+      head_defer <= 1'b0;
     end else begin
       head_fresh <= accept;
       head_valid <= next_valid;
-      head_armed <= next_valid & ~behind_held & ~behind_incoming;
+      head_armed <= next_valid & ~behind_held & ~behind_incoming & ~next_defer;
       head_early <= next_valid & (behind_incoming | (head_early & ~accept));
+      head_defer <= next_valid & next_defer;
     end
   end
 

@@ -5,11 +5,12 @@ module ftb_return_tracker (
   input      accept,
   input      grant,
   input      rd_ready,
-  output reg rd_valid,
+  output     rd_valid,
   output     room,
   output     idle
 );
 
+  reg       word_valid;    // head word offered on rd_data
   reg [2:0] granted;       // grants at E1, E2 and E3
   reg [3:0] count;         // words in the return buffer
   reg [3:0] outstanding;   // accepted and not yet returned
@@ -22,16 +23,16 @@ module ftb_return_tracker (
   // only chooses between them, so the late ready meets one select before
   // each flop.
   wire [3:0] count_hold = count + {3'd0, push};
-  wire [3:0] count_taken = rd_valid ? count_hold - 4'd1 : count_hold;
+  wire [3:0] count_taken = word_valid ? count_hold - 4'd1 : count_hold;
   wire [3:0] outstanding_more = outstanding + 4'd1;
-  wire [3:0] outstanding_less = rd_valid ? outstanding - 4'd1 : outstanding;
+  wire [3:0] outstanding_less = word_valid ? outstanding - 4'd1 : outstanding;
 
   // The request transfer is late as well, so it only chooses between sums
   // formed from registers, through the same kept select as rd_ready. As a
   // plain mux it was merged into the increment, and top-r17c put a half
   // adder of 111 ps behind the acceptance.
   wire not_accept = ~accept;
-  wire [3:0] outstanding_taken_more = rd_valid ? outstanding : outstanding_more;
+  wire [3:0] outstanding_taken_more = word_valid ? outstanding : outstanding_more;
   wire [3:0] outstanding_hold;
   wire [3:0] outstanding_taken;
 
@@ -84,11 +85,13 @@ module ftb_return_tracker (
   end
 
   always @(posedge clk) begin
-    rd_valid <= state_next[8];
+    word_valid <= state_next[8];
     count <= state_next[7:4];
     outstanding <= state_next[3:0];
   end
 
+  // The reset is asserted without a clock edge, so the valid falls with it.
+  assign rd_valid = word_valid & ~rst;
   assign room = ~outstanding[3];
   assign idle = outstanding == 4'd0;
 

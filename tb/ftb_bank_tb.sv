@@ -28,6 +28,7 @@ module ftb_bank_tb;
   logic [7:0]    rq_entry [2] = '{0, 0};
   logic [3:0]    rq_shift [2] = '{0, 0};
   logic          rq_join [2] = '{0, 0};
+  logic          rq_defer [2] = '{0, 0};   // the arbitration is not driven here, so no release waits
   logic [127:0]  rd_data [2];
   logic          rd_ready [2] = '{1, 1};
   logic          bist_start = 0;
@@ -51,11 +52,13 @@ module ftb_bank_tb;
     .rq0_entry   (rq_entry[0]),
     .rq0_shift   (rq_shift[0]),
     .rq0_join    (rq_join[0]),
+    .rq0_defer   (rq_defer[0]),
     .rq1_valid   (rq_valid[1]),
     .rq1_subbank (rq_subbank[1]),
     .rq1_entry   (rq_entry[1]),
     .rq1_shift   (rq_shift[1]),
     .rq1_join    (rq_join[1]),
+    .rq1_defer   (rq_defer[1]),
     .rd0_data    (rd_data[0]),
     .rd0_ready   (rd_ready[0]),
     .rd1_data    (rd_data[1]),

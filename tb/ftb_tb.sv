@@ -177,7 +177,6 @@ module ftb_tb;
   // OBSERVATION STATE
   bit core_in_reset = 1;
   bit awaiting_run = 1;
-  int posedges_in_reset = 0;
   int posedges_since_release = 0;
   int apb_posedges_in_reset = 0;
   realtime core_release_time = 0;
@@ -202,6 +201,33 @@ module ftb_tb;
   int full_buffer_cycles = 0;
   int store_turns [RETURN_DEPTH + 1];   // pops with a word pushed at the same edge, by words waiting
   int config_loads = 0;
+
+  // CORE RESET EDGES
+  bit reset_held = 0;         // rst_n low at the last edge checked
+  bit reset_drive = 0;        // every request and rdN_ready held high during a core reset
+  int reset_edges = 0;
+  int reset_transfers = 0;
+
+  // EDGE TRACE
+  int trace_first = 0;
+  int trace_last = -1;
+  int trace_subbank = 0;
+  string trace_transfers [int];
+  bit trace_write [int];
+  bit trace_request [2][int];
+  bit trace_grant [3][int];      // model grants of write, read 0 and read 1
+  int trace_pointer [int];       // model pointer of trace_subbank after the edge
+  bit trace_return [2][int];   // rdN_valid after the edge
+  bit [1:0] trace_count [int];   // cr_count[1:0] after the edge
+
+  // CREDIT WATCH
+  bit watch_credits = 0;
+  int credit_low [4];
+  int credit_high [4];
+  int hold_cycles = 0;
+  int longest_hold = 0;
+  int layer0_count_edges [$];
+  int layer0_count_values [$];
 
   // WORKLOAD WINDOW
   int window_first_write = -1;
@@ -230,16 +256,54 @@ module ftb_tb;
     end
   endfunction
 
+  // A sender that has not seen the reset keeps its requests up.
+  function automatic void drive_through_reset(int cycle);
+    wr_valid = 1;
+    wr_layer = 2'(cycle % 4);
+    wr_data = traffic.random_word();
+    for (int n = 0; n < 2; n++) begin
+      rq_valid[n] = 1;
+      rq_layer[n] = 2'(cycle + n);
+      rq_row[n] = 6'(cycle);
+      rq_word[n] = 2'(n);
+      rq_shift[n] = 0;
+      rq_join[n] = 0;
+      rq_consumer[n] = 0;
+      rq_release[n] = 0;
+      rd_ready[n] = 1;
+    end
+  endfunction
+
   // CYCLE CHECK
   // Inputs change and outputs are sampled at the falling edge, so every
   // decision below is taken for the rising edge that follows.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      posedges_in_reset++;
-      posedges_since_release = 0;
-    end else begin
-      posedges_in_reset = 0;
-      posedges_since_release++;
+    if (!rst_n) posedges_since_release = 0;
+    else posedges_since_release++;
+  end
+
+  // Every edge inside a core reset is judged by the values that it samples,
+  // taken 1 ps before it. A reset that falls within 2 ps of an edge, as when
+  // a task starts it at the edge, is a race and is judged from the next
+  // edge on. The first edge after power-up is left out, since the registers
+  // hold their initial values until it.
+  always @(negedge clk) begin
+    bit low;
+    #(clk_low_ns - 0.002);
+    low = !rst_n;
+    #(0.001);
+    reset_held = low && !rst_n;
+    if (reset_held) begin
+      reset_edges++;
+      if (wr_valid && wr_ready) reset_transfers++;
+      for (int n = 0; n < 2; n++) begin
+        if (rq_valid[n] && rq_ready[n]) reset_transfers++;
+        if (rd_valid[n] && rd_ready[n]) reset_transfers++;
+      end
+      if (wr_ready || rq_ready[0] || rq_ready[1] || rd_valid[0] || rd_valid[1] || cr_count != 0) begin
+        fail($sformatf("at an edge inside core reset: wr_ready %0b, rq_ready %0b%0b, rd_valid %0b%0b, cr_count %h", wr_ready,
+                       rq_ready[0], rq_ready[1], rd_valid[0], rd_valid[1], cr_count));
+      end
     end
   end
 
@@ -273,6 +337,26 @@ module ftb_tb;
     if (cr_count !== model.cr_count()) fail($sformatf("cr_count is %h, expected %h", cr_count, model.cr_count()));
   endfunction
 
+  function automatic void trace_edge(int edge_index, bit wr_fire, bit rq_fire [2]);
+    string text = "";
+    trace_write[edge_index] = wr_fire;
+    if (wr_fire) text = $sformatf(" write L%0d s%0d w%0d", wr_layer, model.slot_pointer[wr_layer], model.word_pointer[wr_layer]);
+    for (int n = 0; n < 2; n++) begin
+      request_t q = traffic.read_item[n].request;
+      trace_request[n][edge_index] = rq_fire[n];
+      if (rq_fire[n]) text = {text, $sformatf(" rq%0d L%0d s%0d w%0d", n, q.layer, q.row, q.word)};
+      if (rq_fire[n] && q.release_row) text = {text, " release"};
+    end
+    if (text == "") text = " none";
+    trace_grant[0][edge_index] = model.grant_write;
+    trace_grant[1][edge_index] = model.grant_read[0];
+    trace_grant[2][edge_index] = model.grant_read[1];
+    trace_pointer[edge_index] = model.next_pointer[trace_subbank];
+    trace_transfers[edge_index] = {text, $sformatf(" | model grants write %0b read0 %0b read1 %0b, sub-bank %0d pointer then %0d",
+                                                   model.grant_write, model.grant_read[0], model.grant_read[1], trace_subbank,
+                                                   model.next_pointer[trace_subbank])};
+  endfunction
+
   function automatic void cycle_step();
     bit wr_fire;
     bit rq_fire [2];
@@ -296,12 +380,13 @@ module ftb_tb;
       first_write_edge = 0;
       write_ready_edge = 0;
       model.reset();
-      if (posedges_in_reset >= 2) begin
+      if (reset_held) begin
         if (wr_ready || rq_ready[0] || rq_ready[1]) fail("a ready is high during core reset");
         if (rd_valid[0] || rd_valid[1]) fail("rd_valid is high during core reset");
         if (cr_count != 0) fail("cr_count is not zero during core reset");
       end
-      drive_inputs(model.edge_count);
+      if (reset_drive) drive_through_reset(model.edge_count);
+      else drive_inputs(model.edge_count);
       model.step(0, 0, '0, 0, '{default: 0}, 0, '{default: 0}, 0, 0);
       return;
     end
@@ -366,6 +451,26 @@ module ftb_tb;
     compare_outputs();
     traffic.credit(cr_count);
     for (int l = 0; l < 4; l++) credit_seen[l][cr_count[2*l +: 2]]++;
+    if (model.edge_count >= trace_first && model.edge_count <= trace_last) begin
+      trace_return[0][model.edge_count] = rd_valid[0];
+      trace_return[1][model.edge_count] = rd_valid[1];
+      trace_count[model.edge_count] = cr_count[1:0];
+    end
+
+    // CREDIT WATCH
+    if (watch_credits) begin
+      for (int l = 0; l < 4; l++) begin
+        if (traffic.credits[l] < credit_low[l]) credit_low[l] = traffic.credits[l];
+        if (traffic.credits[l] > credit_high[l]) credit_high[l] = traffic.credits[l];
+        if (traffic.credits[l] < 0 || traffic.credits[l] > RESIDENT_ROWS) begin
+          fail($sformatf("the sequencer holds %0d credits for layer %0d", traffic.credits[l], l));
+        end
+      end
+      if (cr_count[1:0] != 0) begin
+        layer0_count_edges.push_back(model.edge_count);
+        layer0_count_values.push_back(cr_count[1:0]);
+      end
+    end
     if (model.outstanding[0] == RETURN_DEPTH || model.outstanding[1] == RETURN_DEPTH) full_buffer_cycles++;
 
     // READ LATENCY AT THE PORT
@@ -390,6 +495,11 @@ module ftb_tb;
       rq_fire[n] = rq_valid[n] && rq_ready[n];
       rd_fire[n] = rd_valid[n] && rd_ready[n];
     end
+    if (watch_credits) begin
+      hold_cycles = wr_valid && !wr_ready ? hold_cycles + 1 : 0;
+      if (hold_cycles > longest_hold) longest_hold = hold_cycles;
+    end
+    if (next_edge >= trace_first && next_edge <= trace_last) trace_edge(next_edge, wr_fire, rq_fire);
 
     if (wr_fire) begin
       if (first_write_edge == 0) first_write_edge = posedges_since_release + 1;
@@ -798,7 +908,8 @@ module ftb_tb;
     bring_up();
     set_config(16'h5802);
 
-    // Three rows of layer 0 freed at one edge, one of them completed under an empty mask
+    // Three rows of layer 0 freed at one edge, one of them completed under an
+    // empty mask, are counted two and then one
     traffic.push_row(0);
     traffic.push_row(0);
     wait_idle();
@@ -811,7 +922,7 @@ module ftb_tb;
     traffic.push_read(0, traffic.make_request(0, 0, 3, 0, 0, 1, 1), -1, 0, first + 3);
     traffic.push_read(1, traffic.make_request(0, 1, 3, 0, 0, 1, 1), -1, 0, first + 4);
     wait_idle();
-    if (credit_seen[0][3] != 1) fail("layer 0 never counted three rows freed at one edge");
+    if (credit_seen[0][2] != 1 || credit_seen[0][3] != 0) fail("layer 0 did not count three rows freed at one edge as two, then one");
 
     // Two rows of layer 2 freed at one edge by releases that arrive a cycle apart
     for (int k = 0; k < 5; k++) traffic.push_row(2);
@@ -1819,30 +1930,392 @@ module ftb_tb;
              answered[3], answered[4], answered[5]);
   endtask
 
+  // CORE RESET AT ONCE
+  // The power-up reset and two resets in mid-traffic, each with every request
+  // and rdN_ready held high until it ends. A mid-traffic reset falls 300 ps
+  // after a rising edge in a cycle in which a write, a port 1 request and a
+  // port 0 return are all being transferred. The second also waits for a
+  // cycle with cr_count not zero.
+  task automatic test_reset_edge();
+    reset_drive = 1;
+    bring_up();
+    $display("NOTE power-up reset: %0d edges checked with every request held, %0d transfers seen", reset_edges, reset_transfers);
+    if (reset_edges < 40) fail($sformatf("only %0d edges were checked in the power-up reset", reset_edges));
+    if (reset_transfers != 0) fail($sformatf("%0d transfers at edges inside the power-up reset", reset_transfers));
+    set_config(16'h1842);
+
+    for (int k = 0; k < 2; k++) begin
+      int waited = 0;
+      int fall_edge;
+      int edges_before;
+      int transfers_before;
+      bit found = 0;
+      start_random();
+      cycles(100);
+
+      // Cycle to cut
+      while (!found && waited < 3000) begin
+        @(posedge clk);
+        #(0.25);
+        found = wr_valid && wr_ready && rq_valid[1] && rq_ready[1] && rd_valid[0] && rd_ready[0] && (k == 0 || cr_count != 0);
+        waited++;
+      end
+      if (!found) begin
+        fail($sformatf("reset %0d: no cycle with wr_ready, rq1_ready and rd0_valid high against their partners in %0d cycles", k,
+                       waited));
+        break;
+      end
+      fall_edge = model.edge_count;
+      $display("NOTE reset %0d: before the fall wr_ready %0b, rq1_ready %0b, rd0_valid %0b, cr_count %h", k, wr_ready, rq_ready[1],
+               rd_valid[0], cr_count);
+
+      // Fall, and the outputs 50 ps later
+      edges_before = reset_edges;
+      transfers_before = reset_transfers;
+      #(0.05);
+      rst_n = 0;
+      #(0.05);
+      $display("NOTE reset %0d: 50 ps after the fall wr_ready %0b, rq_ready %0b%0b, rd_valid %0b%0b, cr_count %h", k, wr_ready,
+               rq_ready[0], rq_ready[1], rd_valid[0], rd_valid[1], cr_count);
+      if (wr_ready || rq_ready[0] || rq_ready[1] || rd_valid[0] || rd_valid[1] || cr_count != 0) begin
+        fail($sformatf("reset %0d: 50 ps after rst_n fell, 300 ps after edge %0d, a ready, rd_valid or cr_count is not low", k, fall_edge));
+      end
+      #(39.95);
+      rst_n = 1;
+      $display("NOTE reset %0d: %0d edges inside the reset checked, %0d transfers seen", k, reset_edges - edges_before,
+               reset_transfers - transfers_before);
+      if (reset_edges - edges_before < 43) fail($sformatf("reset %0d: only %0d edges were checked", k, reset_edges - edges_before));
+      if (reset_transfers != transfers_before) fail($sformatf("reset %0d: %0d transfers at edges inside the reset", k,
+                                                              reset_transfers - transfers_before));
+
+      // Traffic goes on
+      wait_running();
+      start_random();
+      cycles(200);
+      drain_traffic();
+    end
+    reset_drive = 0;
+    check_status("STATUS at the end of the reset edge run");
+    check_legal("at the end of the reset edge run");
+  endtask
+
+  task automatic wait_edge(int edge_index);
+    while (model.edge_count < edge_index) @(posedge clk);
+  endtask
+
+  task automatic start_trace(output int base, input int edges, input int subbank);
+    @(posedge clk);
+    base = model.edge_count;
+    trace_first = base + 1;
+    trace_last = base + edges;
+    trace_subbank = subbank;
+  endtask
+
+  // Bit k-1 of each pattern is edge k.
+  function automatic bit show_trace(string label, int base, int edges, bit [15:0] writes, bit [15:0] port0, bit [15:0] port1);
+    bit kept = 1;
+    for (int k = 1; k <= edges; k++) begin
+      int e = base + k;
+      $display("NOTE %s edge %2d:%s | after it rd_valid %0b%0b, cr_count[1:0] %0d", label, k, trace_transfers[e], trace_return[0][e],
+               trace_return[1][e], trace_count[e]);
+      if (trace_write[e] != writes[k - 1] || trace_request[0][e] != port0[k - 1] || trace_request[1][e] != port1[k - 1]) kept = 0;
+    end
+    trace_last = -1;
+    return kept;
+  endfunction
+
+  function automatic int first_after(bit seen [int], int base, int from, int edges);
+    for (int k = from; k <= edges; k++) if (seen[base + k]) return k;
+    return -1;
+  endfunction
+
+  // RELEASE AFTER AN OLDER READ
+  // Edges are counted from 1 at the first transfer of each case. Rows 0 to 7
+  // of layer 1 are resident, and each case starts with the pointer of its
+  // sub-bank at the write.
+  task automatic test_release_order();
+    int base;
+    int words_before;
+    int read_return;
+    int release_return;
+    int counted;
+    bring_up();
+    set_config(16'h0011);
+    for (int k = 0; k < 8; k++) traffic.push_row(1);
+    wait_idle();
+    if (model.pointer[0] != 0 || model.slot_pointer[0] != 0 || model.slot_pointer[2] != 0) fail("the first case did not start from slot 0");
+
+    // The fault's table in sub-bank 0. Port 1's release of layer 0 slot 0
+    // waits for port 0's read of it, taken at the same edge. Both wait
+    // behind word 3 until edge 7, the read goes at edge 8 and the release
+    // at edge 9.
+    words_before = words_checked;
+    start_trace(base, 14, 0);
+    for (int w = 0; w < 4; w++) traffic.push_write(0, 0);
+    traffic.read(1, 1, 0, 0, 0, 0, 0, 0);
+    wait_edge(base + 3);
+    traffic.read(0, 1, 4, 1, 0, 0, 0, 0);
+    wait_edge(base + 5);
+    traffic.read(0, 0, 0, 2, 0, 0, 0, 0);
+    traffic.read(1, 0, 0, 1, 0, 0, 0, 1);
+    wait_edge(base + 6);
+    traffic.push_write(2, 0);
+    wait_edge(base + 15);
+    if (!show_trace("table", base, 14, 16'b0000_0000_0101_1011, 16'b0000_0000_0010_1000, 16'b0000_0000_0010_0001)) begin
+      fail("the transfers did not follow the edge table");
+    end
+    read_return = first_after(trace_return[0], base, 10, 14);
+    release_return = first_after(trace_return[1], base, 10, 14);
+    counted = first_after(trace_count, base, 1, 14);
+    $display("NOTE table: model grants the read at edge %0d and the release at %0d; returned after edges %0d and %0d, counted after %0d",
+             model.last_grant[0] - base, model.last_grant[1] - base, read_return, release_return, counted);
+    if (model.last_grant[0] - base != 8 || model.last_grant[1] - base != 9) fail("the model did not grant the read at edge 8 and the release at 9");
+    if (read_return < 0 || release_return <= read_return) fail("the release was not granted after the read of its row on the other port");
+    if (counted != 10) fail($sformatf("layer 0 slot 0 was counted after edge %0d, expected 10", counted));
+    if (words_checked - words_before < 4) fail($sformatf("only %0d returned words were compared", words_checked - words_before));
+    apb_check(ADDRESS_STATUS, 0, 32'h100, 0, "err_unwritten after a release behind a read of its row");
+
+    // Ports exchanged, in sub-bank 1. Port 1's read of layer 1 slot 5 loses
+    // to word 0 at edge 2, which leaves the pointer at read 0. At edge 4
+    // port 0 releases layer 1 slot 1 as port 1 reads it, and the release
+    // waits. Port 1's read wins over word 1 at edge 5 with the pointer kept
+    // at read 0, so the release goes at edge 6, ahead of word 1.
+    traffic.read(0, 1, 0, 3, 0, 0, 0, 1);
+    wait_idle();
+    if (model.pointer[1] != 0 || model.slot_pointer[0] != 1) fail("the exchanged case did not start from slot 1");
+    start_trace(base, 10, 1);
+    traffic.push_write(0, 0);
+    traffic.read(1, 1, 5, 0, 0, 0, 0, 0);
+    wait_edge(base + 3);
+    traffic.push_write(0, 0);
+    traffic.read(1, 1, 1, 0, 0, 0, 0, 0);
+    traffic.read(0, 1, 1, 2, 0, 0, 0, 1);
+    wait_edge(base + 4);
+    traffic.push_write(0, 0);
+    traffic.push_write(0, 0);
+    wait_edge(base + 11);
+    if (!show_trace("exchanged", base, 10, 16'b0000_0000_1100_1001, 16'b0000_0000_0000_1000, 16'b0000_0000_0000_1001)) begin
+      fail("with the ports exchanged, the write was not held to edges 1, 4, 7 and 8");
+    end
+    if (!trace_grant[2][base + 5] || trace_pointer[base + 5] != 1 || !trace_grant[1][base + 6] || !trace_grant[0][base + 7]) begin
+      fail("with the ports exchanged, the model did not keep the pointer at read 0 for the waiting release");
+    end
+    if (!trace_return[1][base + 8] || !trace_return[0][base + 9]) fail("with the ports exchanged, the read and the release did not return after edges 8 and 9");
+
+    // The rest of the layer 0 and layer 2 rows, and the layer 1 rows
+    for (int w = 1; w < 4; w++) traffic.push_write(2, 0);
+    wait_idle();
+    traffic.read(0, 0, 1, 0, 0, 0, 0, 1);
+    for (int k = 2; k < 8; k++) traffic.read(0, 1, k, 3, 0, 0, 0, 1);
+    wait_idle();
+    if (model.any_resident()) fail("rows are still resident after the exchanged case");
+
+    // A waiting release passed by nothing. Port 1's release of layer 0 slot
+    // 0 at edge 6 waits for port 0's read of it. Word 3 goes alone at edge
+    // 7 and the read alone at edge 8, and each grant moves the pointer
+    // towards the release, so the release goes at edge 9, ahead of the
+    // layer 2 write and port 0's next read that arrive at edge 8. The
+    // credit is 4 cycles after the release.
+    core_reset(40.0);
+    wait_running();
+    for (int k = 0; k < 8; k++) traffic.push_row(1);
+    wait_idle();
+    if (model.pointer[0] != 0 || model.slot_pointer[0] != 0) fail("the third case did not start from slot 0");
+    start_trace(base, 14, 0);
+    for (int w = 0; w < 4; w++) traffic.push_write(0, 0);
+    traffic.read(1, 1, 4, 0, 0, 0, 0, 0);
+    wait_edge(base + 3);
+    traffic.read(1, 1, 0, 0, 0, 0, 0, 0);
+    wait_edge(base + 5);
+    traffic.read(0, 0, 0, 2, 0, 0, 0, 0);
+    traffic.read(1, 0, 0, 1, 0, 0, 0, 1);
+    wait_edge(base + 6);
+    traffic.push_write(0, 0);
+    wait_edge(base + 7);
+    traffic.push_write(2, 0);
+    traffic.read(0, 1, 4, 2, 0, 0, 0, 0);
+    wait_edge(base + 15);
+    if (!show_trace("passed", base, 14, 16'b0000_0000_1101_1011, 16'b0000_0000_1010_0000, 16'b0000_0000_0010_1001)) begin
+      fail("in the third case the transfers were not taken at their edges");
+    end
+    counted = first_after(trace_count, base, 1, 14);
+    $display("NOTE passed: model grants the release at edge %0d; counted after edge %0d, %0d cycles after the release", model.last_grant[1] - base,
+             counted, counted - 6);
+    if (counted < 0 || counted - 6 > CREDIT_LATENCY_LIMIT) fail($sformatf("the waiting release was counted %0d cycles after its transfer", counted - 6));
+    if (counted != 10) fail($sformatf("layer 0 slot 0 was counted after edge %0d, expected 10", counted));
+
+    // The rest of the layer 0 and layer 2 rows, and the layer 1 rows
+    for (int w = 1; w < 4; w++) traffic.push_write(0, 0);
+    for (int w = 1; w < 4; w++) traffic.push_write(2, 0);
+    wait_idle();
+    traffic.read(0, 0, 1, 0, 0, 0, 0, 1);
+    for (int k = 0; k < 8; k++) traffic.read(0, 1, k, 3, 0, 0, 0, 1);
+    wait_idle();
+    if (model.any_resident()) fail("rows are still resident after the release order cases");
+    check_status("STATUS after the release order cases");
+    check_legal("after the release order cases");
+  endtask
+
+  // MASK CHANGE WITH ROWS RESIDENT
+  // Layer 0 rows 0 to 3 stay with consumer 1 while the rest of the layer is
+  // written under an empty mask. None of those may be counted before row 0
+  // is released, so the sequencer cannot write into slot 0 early.
+  task automatic test_mask_change();
+    int waited = 0;
+    int free_edge = -1;
+    int total = 0;
+    int early = 0;
+    int most = 0;
+    string summary = "";
+    bit credit_first;
+    bring_up();
+    set_config(16'h0012);
+    for (int k = 0; k < 4; k++) traffic.push_row(0);
+    wait_idle();
+    traffic.read(0, 0, 0, 1, 0, 0, 1, 0);
+    traffic.read(1, 0, 1, 2, 0, 0, 1, 0);
+    wait_idle();
+    set_config(16'h0010);
+
+    // Rows 4 to 63 under the empty mask
+    for (int l = 0; l < 4; l++) begin
+      credit_low[l] = traffic.credits[l];
+      credit_high[l] = traffic.credits[l];
+    end
+    layer0_count_edges.delete();
+    layer0_count_values.delete();
+    longest_hold = 0;
+    hold_cycles = 0;
+    watch_credits = 1;
+    for (int k = 4; k < RESIDENT_ROWS; k++) traffic.push_row(0);
+    wait_idle();
+    $display("NOTE rows 4 to %0d written: layer 0 resident %0d, sequencer credits for layer 0 %0d", RESIDENT_ROWS - 1,
+             model.resident_count(0), traffic.credits[0]);
+
+    // The next layer 0 row goes first only if a credit allows it, then
+    // consumer 1's output row into layer 1
+    credit_first = traffic.credits[0] > 0;
+    if (credit_first) traffic.push_row(0);
+    traffic.push_row(1);
+    if (!credit_first) traffic.push_row(0);
+    while (traffic.rows_done[1] == 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (traffic.rows_done[1] == 0) fail($sformatf("the layer 1 row did not enter in %0d cycles", waited));
+    else $display("NOTE the layer 1 row was written %0d cycles after it was queued", waited);
+
+    // Consumer 1 releases rows 0 to 3
+    traffic.read(0, 0, 0, 3, 0, 0, 1, 1);
+    waited = 0;
+    while (model.resident[model.physical(0, 0)] && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    free_edge = model.edge_count;
+    for (int k = 1; k < 4; k++) traffic.read(0, 0, k, 0, 0, 0, 1, 1);
+    wait_idle();
+    traffic.read(1, 1, 0, 0, 0, 0, 0, 1);
+    wait_idle();
+    waited = 0;
+    while (model.counts_owed() && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(2);
+    watch_credits = 0;
+
+    // Layer 0 counts
+    foreach (layer0_count_edges[i]) begin
+      total += layer0_count_values[i];
+      if (layer0_count_edges[i] < free_edge) early += layer0_count_values[i];
+      if (layer0_count_values[i] > most) most = layer0_count_values[i];
+      if (i < 6) summary = {summary, $sformatf(" %0d at edge %0d,", layer0_count_values[i], layer0_count_edges[i] - free_edge)};
+    end
+    $display("NOTE layer 0 counted %0d rows at %0d edges, at most %0d at one edge, %0d before row 0 was freed", total,
+             layer0_count_edges.size(), most, early);
+    $display("NOTE first layer 0 counts from the free of row 0:%s", summary);
+    $display("NOTE sequencer credits stayed within %0d to %0d for layer 0 and %0d to %0d for layer 1, longest held write %0d cycles",
+             credit_low[0], credit_high[0], credit_low[1], credit_high[1], longest_hold);
+    if (early != 0) fail($sformatf("%0d layer 0 rows were counted before row 0 was freed", early));
+    if (layer0_count_edges.size() == 0 || layer0_count_edges[0] != free_edge || layer0_count_values[0] != 1) begin
+      fail("row 0 was not counted alone at the edge that freed it");
+    end
+    if (total != RESIDENT_ROWS + 1) fail($sformatf("layer 0 counted %0d rows, expected %0d", total, RESIDENT_ROWS + 1));
+    if (most > 2) fail($sformatf("layer 0 counted %0d rows at one edge", most));
+    if (longest_hold >= 4000) fail($sformatf("the block held a write for %0d cycles", longest_hold));
+    if (model.any_resident()) fail("rows are still resident after the mask change case");
+    check_status("STATUS after the mask change case");
+    check_legal("after the mask change case");
+  endtask
+
+  // Both resets, as at power-up, between the tests of one run
+  task automatic restart_block();
+    stop_traffic();
+    traffic.drain_writes = 0;
+    traffic.pause_writes = 0;
+    traffic.write_layers = 4'hF;
+    traffic.write_idle_pct = 0;
+    traffic.read_idle_pct = 0;
+    traffic.ready_mode = 0;
+    traffic.ready_pct = 100;
+    traffic.ready_in_phase = 0;
+    test_mode = 0;
+    measure_latency = 0;
+    window_first_write = -1;
+    window_edge = -1;
+    config_loads = 0;
+    for (int l = 0; l < 4; l++) begin
+      for (int v = 0; v < 4; v++) credit_seen[l][v] = 0;
+    end
+    rst_n = 0;
+    presetn = 0;
+    apb_config = 0;
+  endtask
+
   // MAIN
+  // A run may name several tests, separated by commas.
   initial begin
+    string tests [$];
+    string run_name;
+    int start = 0;
     for (int l = 0; l < 4; l++) begin
       for (int v = 0; v < 4; v++) credit_seen[l][v] = 0;
     end
     #0;
     void'($urandom(seed));
-    $display("NOTE run %s, clk period %0.3f ns", test_name, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "conflicts": test_conflicts();
-      "misuse": test_misuse();
-      "ready_toggle": test_ready_toggle();
-      "random": test_random();
-      "bist": test_bist();
-      "bist_fault": test_bist_fault();
-      "bist_refused": test_bist_refused();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "reset_both": test_reset_both();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    cycles(10);
+    run_name = test_name;
+    $display("NOTE run %s, clk period %0.3f ns", run_name, period_ns);
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == ",") begin
+        tests.push_back(run_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (tests[t]) begin
+      if (t > 0) restart_block();
+      test_name = tests[t];
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "conflicts": test_conflicts();
+        "misuse": test_misuse();
+        "ready_toggle": test_ready_toggle();
+        "random": test_random();
+        "bist": test_bist();
+        "bist_fault": test_bist_fault();
+        "bist_refused": test_bist_refused();
+        "reset_core": test_reset_core();
+        "reset_apb": test_reset_apb();
+        "reset_both": test_reset_both();
+        "reset_edge": test_reset_edge();
+        "release_order": test_release_order();
+        "mask_change": test_mask_change();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      cycles(10);
+    end
+    test_name = run_name;
 
     // Limits that hold in every run
     if (model.worst_read_latency > READ_LATENCY_LIMIT) fail($sformatf("a read took %0d cycles", model.worst_read_latency));
