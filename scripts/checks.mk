@@ -19,8 +19,9 @@ XCHECK_NETLIST ?=
 reset-xcheck:
 	XCHECK_TAG=$(if $(XCHECK_NETLIST),netlist,rtl) bash scripts/reset_xcheck.sh $(XCHECK_NETLIST)
 
-# The return tracker without the reset of its count must leave rd0_valid
-# and rd1_valid unknown.
+# The return tracker without the reset of its next state must leave
+# rd0_valid and rd1_valid unknown, and the readies, which wait for room in
+# the return buffers.
 XCHECK_BAD_RTL = $(patsubst rtl/ftb_return_tracker.v,$(CHECKS_BUILD)/cases/ftb_return_tracker.v,$(shell jq -r '.files[]' design.json))
 
 reset-xcheck-bad:
@@ -30,7 +31,7 @@ reset-xcheck-bad:
 	  cat $(CHECKS_BUILD)/xcheck/unreset_tracker.out; echo "reset_xcheck passed a return tracker without reset"; exit 1; \
 	fi
 	grep "FAIL" $(CHECKS_BUILD)/xcheck/unreset_tracker.out
-	@grep -q "FAIL, .* on rd0_valid rd1_valid$$" $(CHECKS_BUILD)/xcheck/unreset_tracker.out
+	@grep -q "FAIL, .* on rd0_valid rd1_valid rq0_ready rq1_ready$$" $(CHECKS_BUILD)/xcheck/unreset_tracker.out
 	@echo "reset_xcheck rejected the return tracker without reset, as it should"
 
 # FLAT TIMING

@@ -6,7 +6,10 @@ export DESIGN_NAME = ftb_bank
 export DESIGN_NICKNAME = ftb_bank
 export WORK_HOME = $(PROJECT_ROOT)/build/ftb_bank/orfs
 
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+# Yosys writes each source's path into the netlist, so the sources are
+# named from the checkout's root, where the flow runs, and every clone
+# synthesizes the same netlist.
+export VERILOG_FILES = $(addprefix rtl/, \
   ftb_bank.v \
   ftb_sram.v \
   ftb_collar.v \

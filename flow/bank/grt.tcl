@@ -30,13 +30,14 @@ global_route \
 
 # TIMING REPAIR
 # The routed wires replace the placement estimate, so the last setup and
-# hold misses are repaired on them and the changed nets routed again.
+# hold misses are repaired on them and every net is routed again after.
 # Extraction reads long nets up to a fifth slower than the estimate, so
-# slew and capacitance are repaired with that margin.
+# slew and capacitance are repaired with that margin. The incremental
+# router is not used here: on bank-s16 it stopped inside repair_timing on
+# GRT-0228 with an edge usage of 65535, an underflow of its usage count.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 # The ready inputs keep their paths free of hold buffers, since the hold
@@ -47,7 +48,8 @@ repair_timing -hold -hold_margin 12
 foreach port {rd0_ready rd1_ready} { set_port_path_dont_touch $port 0 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental \
+global_route \
+  -congestion_iterations 100 \
   -congestion_report_file build/ftb_bank/reports/7_grt_congestion_repair.rpt
 
 # CHECKS

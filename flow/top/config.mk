@@ -7,7 +7,8 @@ export DESIGN_NAME = ftb_top
 export DESIGN_NICKNAME = ftb_top
 
 BANK_UNITS = ftb_bank ftb_sram ftb_collar ftb_read_xbar ftb_halo_aligner ftb_return_buffer ftb_bist_engine
-export VERILOG_FILES = $(filter-out $(BANK_UNITS:%=$(PROJECT_ROOT)/rtl/%.v),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
+# Sources are named from the checkout's root, as for the bank.
+export VERILOG_FILES = $(filter-out $(BANK_UNITS:%=rtl/%.v),$(sort $(wildcard rtl/*.v)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ftb_top.sdc
 
 # BANK PARTITION

@@ -329,11 +329,11 @@ foreach inst [$block getInsts] {
 }
 
 # RETURN COUNTS
-# Each return tracker's buffer count and rdN_valid register stand at the
-# port's handshake pins, because rdN_ready enters the count in the cycle.
+# Each return tracker's buffer count and valid register stand at the port's
+# handshake pins, because rdN_ready enters the count in the cycle.
 set counts 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_tracker([01])\.(count|rd_valid)} [$inst getName] -> port]} {
+  if {[regexp {^u_tracker([01])\.(count|word_valid)} [$inst getName] -> port]} {
     set pin [[$block findBTerm rd${port}_ready] getBBox]
     place_near $inst [$pin xMin] [$pin yMin]
     incr counts
