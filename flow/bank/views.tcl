@@ -90,6 +90,10 @@ if {$view in {slow fast typical}} {
   set ::timing_model 1
   set ::clock_tree_built 1
   read_constraints constraints/ftb_bank.sdc
+  # Both test controls are released, since the model writes no arc for a pin
+  # held by case analysis and the top's shift mode times scan_en into here.
+  # The top's func and bist constraints hold them at 0 themselves.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   read_spef -corner $view build/ftb_bank/final/ftb_bank.spef
   write_timing_model -library_name ftb_bank_$view -cell_name ftb_bank build/ftb_bank/views/ftb_bank_$view.lib
 

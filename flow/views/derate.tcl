@@ -14,8 +14,12 @@
 # arc takes the larger of the two values. The clock-to-output and clock
 # tree arcs stay as written, since the level above derates those. The
 # session's uncertainty and input delays are changed, so it is called
-# last. A setup or hold arc without a derated margin stops the step.
+# last. A setup or hold arc without a derated margin stops the step, and
+# so does an input that is held or has a margin but no arc.
 proc derate_check_arcs {lib derated record} {
+  # An earlier copy is removed first, so that a stopped step leaves none
+  # for the top to read.
+  file delete -force $derated
   set clock [get_clocks clk]
   set period [get_property $clock period]
   set_clock_uncertainty -setup 0 $clock
@@ -28,8 +32,15 @@ proc derate_check_arcs {lib derated record} {
   }
   set_input_delay 0 -clock $clock $inputs
   set margins [dict create]
+  set held {}
   foreach port $inputs {
     set name [get_full_name $port]
+    # A held input can read a stale slack (0 ps once timing was updated)
+    # rather than none, so it is set aside with no margin.
+    if {[sta::pin_sim_logic_value [sta::find_pin $name]] ne "X"} {
+      lappend held $name
+      continue
+    }
     foreach rf {rise fall} {
       foreach {check delay} {setup_rising max hold_rising min} {
         set slack [get_property $port slack_${delay}_$rf]
@@ -71,8 +82,9 @@ proc derate_check_arcs {lib derated record} {
     }
     lappend kept $line
   }
-  # An input held by case analysis, such as scan_en in func, has paths in
-  # the session but no arc in the view; it is named in the record.
+  # A held input, or a margin without an arc, is an input that the level
+  # above would leave untimed, as scan_en was while the views held it by
+  # case analysis.
   set unused {}
   dict for {name checks} $margins {
     dict for {check edges} $checks {
@@ -81,10 +93,6 @@ proc derate_check_arcs {lib derated record} {
       }
     }
   }
-  set file [open $derated w]
-  puts -nonewline $file [join $kept "\n"]
-  close $file
-
   # The record lists every arc that grew, the largest first.
   set file [open $record w]
   puts $file [format "%-20s %-13s %-5s %10s %10s %8s" pin check edge model derated grown]
@@ -95,7 +103,16 @@ proc derate_check_arcs {lib derated record} {
   foreach entry $unused {
     puts $file "no arc in the view: $entry"
   }
+  foreach name $held {
+    puts $file "held at a constant: $name"
+  }
   close $file
-  puts "views: [llength $shifts] check arcs grew with the derates in $derated, listed in $record;\
-    [llength $unused] margins without an arc: [join $unused {, }]"
+  if {[llength $held] || [llength $unused]} {
+    error "derate_check_arcs: [join [concat $held $unused] {, }] untimed in $lib, see $record"
+  }
+
+  set file [open $derated w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  puts "views: [llength $shifts] check arcs grew with the derates in $derated, listed in $record"
 }
