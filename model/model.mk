@@ -10,16 +10,25 @@ MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16
 
 MODEL_PASS := ftb_protocol ftb_issue
-MODEL_FAIL := ftb_protocol_unordered ftb_protocol_early_release ftb_issue_order_at_grant
+MODEL_FAIL := ftb_protocol_at_free ftb_protocol_early_release ftb_issue_no_deferral \
+  ftb_issue_pointer_at_conflict ftb_issue_order_at_grant
 
 # Variant sources
-ftb_protocol_unordered_BASE := ftb_protocol
-ftb_protocol_unordered_EDIT := s/^  RELEASE_IN_ORDER : true;/  RELEASE_IN_ORDER : false;/
-ftb_protocol_unordered_ERROR := deadlock
+ftb_protocol_at_free_BASE := ftb_protocol
+ftb_protocol_at_free_EDIT := s/^  COUNT_IN_SLOT_ORDER : true;/  COUNT_IN_SLOT_ORDER : false;/
+ftb_protocol_at_free_ERROR := deadlock
 
 ftb_protocol_early_release_BASE := ftb_protocol
 ftb_protocol_early_release_EDIT := s/^  RELEASE_AFTER_READS : true;/  RELEASE_AFTER_READS : false;/
 ftb_protocol_early_release_ERROR := read of a row that the block does not hold
+
+ftb_issue_no_deferral_BASE := ftb_issue
+ftb_issue_no_deferral_EDIT := s/^  RELEASE_DEFERS : true;/  RELEASE_DEFERS : false;/
+ftb_issue_no_deferral_ERROR := read of a row that the block does not hold
+
+ftb_issue_pointer_at_conflict_BASE := ftb_issue
+ftb_issue_pointer_at_conflict_EDIT := s/^  DEFERRAL_MOVES_POINTER : true;/  DEFERRAL_MOVES_POINTER : false;/
+ftb_issue_pointer_at_conflict_ERROR := read latency over its limit
 
 ftb_issue_order_at_grant_BASE := ftb_issue
 ftb_issue_order_at_grant_EDIT := s/^  ORDER_CHECK_AT_GRANT : false;/  ORDER_CHECK_AT_GRANT : true;/
@@ -30,9 +39,10 @@ ftb_issue_order_at_grant_ERROR := release reaches the scoreboard out of slot ord
 
 .PHONY: model model-tools $(addprefix model-,$(MODEL_PASS) $(MODEL_FAIL))
 
-# Every verifier takes all its threads, so the runs go one at a time.
+# Every verifier takes all its threads, so the runs go one at a time. A
+# failing run does not stop the others.
 model:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 $(addprefix model-,$(MODEL_PASS) $(MODEL_FAIL))
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 -k $(addprefix model-,$(MODEL_PASS) $(MODEL_FAIL))
 
 model-tools:
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found, install the Debian package rumur"; exit 1; }

@@ -8,7 +8,8 @@ const
   PORTS : 2;
 
   -- LIMITS
-  WAIT_LIMIT : 2;              -- cycles that an eligible request may lose
+  WAIT_LIMIT : 2;              -- cycles that a competing read may lose
+  WRITE_WAIT_LIMIT : 3;        -- one more behind a deferred pair
   RETURN_EDGES : 3;            -- from a read's grant to rdN_valid
   READ_LATENCY_LIMIT : 7;
   CREDIT_LATENCY_LIMIT : 5;
@@ -21,6 +22,14 @@ const
   -- releases instead of where the ports accept them.
   ORDER_CHECK_AT_GRANT : false;
 
+  -- Setting this to false lets a release compete while an older read of its
+  -- row waits on the other port.
+  RELEASE_DEFERS : true;
+
+  -- Setting this to false moves a pointer only at a conflict, even while a
+  -- release defers in that sub-bank.
+  DEFERRAL_MOVES_POINTER : true;
+
 type
   Layer : 0..LAYERS-1;
   Slot : 0..RESIDENT_ROWS-1;
@@ -32,7 +41,8 @@ type
   Generation : 0..1;           -- row count of a slot modulo 2
   Count : 0..RESIDENT_ROWS;
   Balance : -OVERDRAFT..RESIDENT_ROWS;
-  Wait : 0..WAIT_LIMIT;
+  Wait : 0..WRITE_WAIT_LIMIT;
+  Age : 0..CREDIT_LATENCY_LIMIT - 1;
   Delay : 0..READ_LATENCY_LIMIT - RETURN_EDGES - 1;
   Freed : 0..PORTS;
 
@@ -59,7 +69,8 @@ type
     release : boolean;
     eligible : boolean;
     wait : Wait;
-    delay : Delay;             -- cycles spent waiting for the row's last word
+    delay : Delay;             -- cycles waiting for the row's last word or deferring
+    defers : boolean;
     generation : Generation;
   end;
 
@@ -81,6 +92,9 @@ var
   -- SCOREBOARD AND CREDITS
   resident : array [Layer] of array [Slot] of boolean;
   mask : array [Layer] of array [Slot] of array [Consumer] of boolean;
+  count_slot : array [Layer] of Slot;          -- oldest completed row not yet counted
+  uncounted : array [Layer] of Count;          -- completed rows not yet counted
+  age : array [Layer] of array [Slot] of Age;  -- edges since the row's last release
   cr_count : array [Layer] of Freed;
   granted_release : array [Consumer] of array [Layer] of Slot;
 
@@ -105,9 +119,12 @@ begin
 end;
 
 -- TRANSLATION
+-- Slots 0 and 1 share sub-bank 0, and slots 2 and 3 sub-bank 1. The word
+-- after a row's last word can then meet the reads of that row, as a word of
+-- another layer can in the block.
 function subbank(l : Layer; s : Slot) : SubBank;
 begin
-  return (l * RESIDENT_ROWS + s) % SUBBANKS;
+  return ((l * RESIDENT_ROWS + s) / 2) % SUBBANKS;
 end;
 
 -- HELPERS
@@ -153,19 +170,6 @@ begin
          & write_register.word = WORDS - 1;
 end;
 
-function resident_count(l : Layer) : Count;
-var
-  n : Count;
-begin
-  n := 0;
-  for s : Slot do
-    if resident[l][s] then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
 -- Rows that hold a credit and are not yet resident.
 function unfinished(l : Layer) : Count;
 var
@@ -187,7 +191,7 @@ begin
   if r = 0 then
     return write_register.valid & write_register.eligible;
   end;
-  return head[r - 1].valid & head[r - 1].eligible;
+  return head[r - 1].valid & head[r - 1].eligible & !head[r - 1].defers;
 end;
 
 function bank_of(r : Requester) : SubBank;
@@ -306,9 +310,12 @@ begin
     slot_pointer[l] := 0;
     generation[l] := 0;
     cr_count[l] := 0;
+    count_slot[l] := 0;
+    uncounted[l] := 0;
     credit[l] := RESIDENT_ROWS;
     for s : Slot do
       resident[l][s] := false;
+      undefine age[l][s];
       for c : Consumer do
         mask[l][s][c] := false;
         owed[c][l][s] := false;
@@ -351,22 +358,30 @@ ruleset new_write : 0..LAYERS; request0 : Request; request1 : Request do
     ordered : array [Port] of boolean;
     request : array [Port] of Request;
     freeing : array [Layer] of array [Slot] of boolean;
-    freed : array [Layer] of Freed;
+    counted : array [Layer] of Freed;
     old_write : WriteRegister;
     l : Layer;
     s : Slot;
     c : Consumer;
+    other : Port;
+    waiting : boolean;
+    keep : boolean;
   begin
     request[0] := request0;
     request[1] := request1;
     old_write := write_register;
 
     -- ARBITRATION
+    -- A deferring release counts as a requester of its sub-bank, so every
+    -- grant there moves the pointer. While port 0 defers with the pointer at
+    -- port 0, the pointer stays, so port 0 keeps the turn it gave up.
     for r : Requester do
       granted[r] := granted_to(r);
     end;
     for b : SubBank do
-      if contended(b) then
+      waiting := exists p : Port do head[p].valid & head[p].defers & bank_of(p + 1) = b end;
+      keep := head[0].valid & head[0].defers & bank_of(1) = b & pointer[b] = 1;
+      if (contended(b) | DEFERRAL_MOVES_POINTER & waiting) & !keep then
         for r : Requester do
           if granted[r] & bank_of(r) = b then
             pointer[b] := (r + 1) % (PORTS + 1);
@@ -377,12 +392,8 @@ ruleset new_write : 0..LAYERS; request0 : Request; request1 : Request do
 
     -- FREED ROWS
     for l2 : Layer do
-      freed[l2] := 0;
       for s2 : Slot do
         freeing[l2][s2] := resident[l2][s2] & forall k : Consumer do !mask[l2][s2][k] end;
-        if freeing[l2][s2] then
-          freed[l2] := freed[l2] + 1;
-        end;
       end;
     end;
 
@@ -416,6 +427,7 @@ ruleset new_write : 0..LAYERS; request0 : Request; request1 : Request do
       if write_register.word = WORDS - 1 then
         complete[l][s] := true;
         resident[l][s] := true;
+        uncounted[l] := uncounted[l] + 1;
         for k : Consumer do
           mask[l][s][k] := reads(k, l);
         end;
@@ -428,6 +440,9 @@ ruleset new_write : 0..LAYERS; request0 : Request; request1 : Request do
         l := head[p].layer;
         s := head[p].slot;
         c := head[p].consumer;
+        if !resident[l][s] then
+          error "read of a row that the block does not hold";
+        end;
         if !complete[l][s] then
           error "read reaches the memory before its row's last word";
         end;
@@ -439,9 +454,6 @@ ruleset new_write : 0..LAYERS; request0 : Request; request1 : Request do
         end;
 
         if head[p].release then
-          if head[p].delay + head[p].wait + 2 > CREDIT_LATENCY_LIMIT then
-            error "credit latency over its limit";
-          end;
           if !resident[l][s] | !mask[l][s][c] then
             error "release of a row that the consumer does not hold";
           end;
@@ -483,12 +495,37 @@ ruleset new_write : 0..LAYERS; request0 : Request; request1 : Request do
       end;
     end;
 
+    -- CREDITS IN SLOT ORDER
+    -- Up to two rows a layer are counted at each edge, from the oldest
+    -- completed row, and a freed row behind a resident one waits. A row's
+    -- age runs from the transfer of its last release until it is counted.
+    for l2 : Layer do
+      counted[l2] := 0;
+      for k : 0..1 do
+        s := count_slot[l2];
+        if counted[l2] = k & uncounted[l2] > 0 & !resident[l2][s] then
+          undefine age[l2][s];
+          counted[l2] := counted[l2] + 1;
+          count_slot[l2] := (s + 1) % RESIDENT_ROWS;
+          uncounted[l2] := uncounted[l2] - 1;
+        end;
+      end;
+      for s2 : Slot do
+        if !isundefined(age[l2][s2]) then
+          if age[l2][s2] + 2 > CREDIT_LATENCY_LIMIT then
+            error "credit latency over its limit";
+          end;
+          age[l2][s2] := age[l2][s2] + 1;
+        end;
+      end;
+    end;
+
     -- WAITING REQUESTS
     -- A registered eligibility must be woken by a slot freed or a row
     -- completed at this edge, because the compare saw the state before it.
     if write_register.valid & !granted[0] then
       if write_register.eligible then
-        if write_register.wait = WAIT_LIMIT then
+        if write_register.wait = WRITE_WAIT_LIMIT then
           error "write waits past the arbitration limit";
         end;
         write_register.wait := write_register.wait + 1;
@@ -502,13 +539,16 @@ ruleset new_write : 0..LAYERS; request0 : Request; request1 : Request do
         if head[p].delay + head[p].wait + 2 + RETURN_EDGES > READ_LATENCY_LIMIT then
           error "read latency over its limit";
         end;
-        if head[p].eligible then
+        if head[p].eligible & !head[p].defers then
           if head[p].wait = WAIT_LIMIT then
             error "read waits past the arbitration limit";
           end;
           head[p].wait := head[p].wait + 1;
         else
           head[p].delay := head[p].delay + 1;
+        end;
+        if head[p].defers & granted[2 - p] then
+          head[p].defers := false;
         end;
         if granted[0] & old_write.word = WORDS - 1
            & old_write.layer = head[p].layer & old_write.slot = head[p].slot then
@@ -542,10 +582,26 @@ ruleset new_write : 0..LAYERS; request0 : Request; request1 : Request do
                               & old_write.word = WORDS - 1) | granted[0];
         head[p].wait := 0;
         head[p].delay := 0;
+        head[p].defers := false;
         head[p].generation := row_generation(l, s);
         if is_release(request[p]) then
           owed[c][l][s] := false;
+          if forall k : Consumer do !owed[k][l][s] end then
+            age[l][s] := 0;
+          end;
         end;
+      end;
+    end;
+
+    -- DEFERRAL
+    -- The other port's register is taken as it stands after this edge, so a
+    -- read that it took at this edge counts as older.
+    for p : Port do
+      other := 1 - p;
+      if RELEASE_DEFERS & request[p] != 0 & is_release(request[p]) & head[other].valid
+         & !head[other].release & head[other].layer = head[p].layer
+         & head[other].slot = head[p].slot then
+        head[p].defers := true;
       end;
     end;
 
@@ -555,7 +611,7 @@ ruleset new_write : 0..LAYERS; request0 : Request; request1 : Request do
     end;
     for l2 : Layer do
       credit[l2] := credit[l2] + cr_count[l2];
-      cr_count[l2] := freed[l2];
+      cr_count[l2] := counted[l2];
     end;
     if new_write != LAYERS then
       l := new_write;
@@ -594,8 +650,13 @@ end;
 -- PROPERTIES
 invariant "credits are conserved"
   forall l : Layer do
-    credit[l] + cr_count[l] + resident_count(l) + unfinished(l) = RESIDENT_ROWS
+    credit[l] + cr_count[l] + uncounted[l] + unfinished(l) = RESIDENT_ROWS
   end;
+
+invariant "a counted slot is free"
+  forall l : Layer do forall s : Slot do
+    resident[l][s] -> (s + RESIDENT_ROWS - count_slot[l]) % RESIDENT_ROWS < uncounted[l]
+  end end;
 
 invariant "write eligibility follows the scoreboard"
   write_register.valid -> write_register.eligible = !resident[write_register.layer][write_register.slot];
@@ -612,3 +673,9 @@ invariant "read eligibility follows the write register"
     head[p].valid -> head[p].eligible = !holds_last_word(head[p].layer, head[p].slot)
   end;
 
+invariant "a deferring release waits for a read of its row"
+  forall p : Port do
+    head[p].valid & head[p].defers ->
+      head[1 - p].valid & !head[1 - p].release
+      & head[1 - p].layer = head[p].layer & head[1 - p].slot = head[p].slot
+  end;

@@ -12,6 +12,9 @@ const
   RELEASE_IN_ORDER : true;
   RELEASE_AFTER_READS : true;
 
+  -- Block rule. Setting it to false counts each row on cr_count at its free.
+  COUNT_IN_SLOT_ORDER : true;
+
 type
   Layer : 0..LAYERS-1;
   Slot : 0..SLOTS-1;
@@ -59,7 +62,10 @@ var
   resident : array [Layer] of array [Slot] of boolean;
   mask : array [Layer] of array [Slot] of array [Consumer] of boolean;
   next_release : array [Consumer] of array [Layer] of Slot;
+  count_slot : array [Layer] of Slot;           -- oldest completed row not yet counted
+  uncounted : array [Layer] of Count;           -- completed rows not yet counted
   freed : array [Layer] of Count;               -- counted on cr_count, not yet taken
+  mask_emptied : boolean;                       -- CONFIG mask of layer 0 is zero
 
   -- MEMORY CONTENTS
   stored_row : array [Layer] of array [Slot] of RowNumber;
@@ -67,9 +73,16 @@ var
 
 -- CONFIGURATION
 -- Layer 0 is read by both consumers and layer 1 by consumer 0. Only consumer
--- 1 reads a row more than once, as for a halo.
+-- 1 reads a row more than once, as for a halo. Layer 0's mask can be emptied
+-- while rows are resident.
+const
+  CHANGED_LAYER : 0;
+
 function reads(c : Consumer; l : Layer) : boolean;
 begin
+  if l = CHANGED_LAYER & mask_emptied then
+    return false;
+  end;
   return l = 0 | c = 0;
 end;
 
@@ -152,6 +165,15 @@ begin
   return n;
 end;
 
+-- Completed rows that the sequencer has no credit for yet.
+function held(l : Layer) : Count;
+begin
+  if COUNT_IN_SLOT_ORDER then
+    return uncounted[l];
+  end;
+  return resident_count(l);
+end;
+
 -- Rows that hold a credit and are not yet resident: the row the array is
 -- sending, and the rows of the words waiting at the port and in the block.
 function unfinished(l : Layer) : Count;
@@ -198,6 +220,29 @@ begin
      & !exists p : Port do head[p].valid & head[p].layer = l & head[p].slot = s end then
     undefine stored_row[l][s];
     stored_words[l][s] := 0;
+  end;
+end;
+
+-- CREDITS
+-- Counting stops at the oldest completed row that is still resident, so a
+-- credit always stands for the slot that the layer writes next.
+procedure count_rows(l : Layer);
+begin
+  for k : Slot do
+    if uncounted[l] > 0 & !resident[l][count_slot[l]] then
+      freed[l] := freed[l] + 1;
+      count_slot[l] := (count_slot[l] + 1) % SLOTS;
+      uncounted[l] := uncounted[l] - 1;
+    end;
+  end;
+end;
+
+procedure free_row(l : Layer);
+begin
+  if COUNT_IN_SLOT_ORDER then
+    count_rows(l);
+  else
+    freed[l] := freed[l] + 1;
   end;
 end;
 
@@ -284,6 +329,13 @@ begin
     write_slot[l] := 0;
     write_word[l] := 0;
     freed[l] := 0;
+    if COUNT_IN_SLOT_ORDER then
+      count_slot[l] := 0;
+      uncounted[l] := 0;
+    else
+      undefine count_slot[l];
+      undefine uncounted[l];
+    end;
     for s : Slot do
       resident[l][s] := false;
       for c : Consumer do
@@ -304,6 +356,7 @@ begin
     clear_read(head[p]);
     returned[p] := 0;
   end;
+  mask_emptied := false;
 end;
 
 -- COMPUTE ARRAY
@@ -339,7 +392,7 @@ end;
 -- SEQUENCER
 ruleset p : Port; c : Consumer; l : Layer; s : Slot; release : boolean do
   rule "consumer requests a read"
-    reads(c, l) & !request[p].valid & owed[c][l][s]
+    !request[p].valid & owed[c][l][s]
     & (release | rereads(c))
     & (!release | release_allowed(c, l, s))
   ==>
@@ -355,6 +408,21 @@ ruleset p : Port; c : Consumer; l : Layer; s : Slot; release : boolean do
     end;
     transfer();
   end;
+end;
+
+-- A row takes the mask that stands when its last word reaches the memory,
+-- which the sequencer cannot see. The mask therefore changes only while no
+-- row of the layer is being written, so that the sequencer knows every
+-- row's consumers. It is not restored, because the release order check
+-- would then flag the first release after the rows skipped meanwhile.
+rule "layer 0 mask is emptied"
+  !mask_emptied
+  & array_word[CHANGED_LAYER] = 0
+  & !(write_out.valid & write_out.layer = CHANGED_LAYER)
+  & !(write_register.valid & write_register.layer = CHANGED_LAYER)
+==>
+begin
+  mask_emptied := true;
 end;
 
 ruleset l : Layer do
@@ -410,12 +478,19 @@ begin
 
   -- row completion
   if write_register.word = WORDS - 1 then
-    resident[l][s] := true;
     for c : Consumer do
       mask[l][s][c] := reads(c, l);
     end;
+    resident[l][s] := exists c : Consumer do mask[l][s][c] end;
+    if COUNT_IN_SLOT_ORDER then
+      uncounted[l] := uncounted[l] + 1;
+    end;
+    if !resident[l][s] then
+      free_row(l);
+    end;
   end;
   clear_write(write_register);
+  forget(l, s);
   transfer();
 end;
 
@@ -451,7 +526,7 @@ ruleset p : Port do
       mask[l][s][c] := false;
       if forall k : Consumer do !mask[l][s][k] end then
         resident[l][s] := false;
-        freed[l] := freed[l] + 1;
+        free_row(l);
       end;
     end;
 
@@ -465,8 +540,20 @@ end;
 -- PROPERTIES
 invariant "credits are conserved"
   forall l : Layer do
-    credit[l] + freed[l] + resident_count(l) + unfinished(l) = SLOTS
+    credit[l] + freed[l] + held(l) + unfinished(l) = SLOTS
   end;
+
+invariant "a counted slot is free"
+  COUNT_IN_SLOT_ORDER ->
+    forall l : Layer do forall s : Slot do
+      resident[l][s] -> (s + SLOTS - count_slot[l]) % SLOTS < uncounted[l]
+    end end;
+
+-- The two rules together let every credited write into a free slot, so no
+-- consumer's wait can reach the write register.
+invariant "a credited write finds its slot free"
+  COUNT_IN_SLOT_ORDER & RELEASE_IN_ORDER & write_register.valid ->
+    !resident[write_register.layer][write_register.slot];
 
 invariant "a resident row has a consumer left"
   forall l : Layer do forall s : Slot do
