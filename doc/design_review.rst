@@ -296,3 +296,128 @@ ready and reset behaviour at the ports), before the RTL changed.
        stay as they were.
      - Design targets check, 675 of 1,991 (top-r19, top-r21); bank sign-off
        (bank-s14)
+
+Faults found in the RTL after layout
+------------------------------------
+
+These faults were found in the RTL of the laid-out block, each with a
+sequence that keeps every rule of *Chippewa-FTB interface*. The mends change
+the architecture, so they were reviewed as the plan was, with only the
+requirements and the corrected plan, before the layout was built again. The
+findings of that review follow in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With traffic running, ``rst_n`` falls 300 ps after a ``clk`` edge.
+       ``wr_ready``, ``rqN_ready`` and ``rd0_valid`` stay high until the next
+       edge, which completes a write, a request and a returned word inside
+       the reset, and the synchronous reset then drops the write and the
+       request. The run flop that gates the readies has a synchronous reset,
+       and ``rdN_valid`` and ``cr_count`` are registers.
+     - serious
+     - Every ready, both ``rdN_valid`` and ``cr_count`` are also gated by
+       the reset synchronizer's output, which falls with ``rst_n``.
+     - ``reset_edge`` (readies, valids and count low from the fall, no
+       transfer at an edge of the reset, also at the first reset), four-state
+       reset check
+   * - F2
+     - With ``CONFIG`` at 0x0011, port 0 reads layer 0 slot 0 word 2 and port
+       1 releases the same row at the same edge, both behind the row's last
+       word. The rotating pointer grants the release first, the row is freed,
+       and the read sets ``err_unwritten``.
+     - serious
+     - A release waits out of arbitration while the other port holds an older
+       or same-edge read of its row without release, and is granted after
+       it. The waiting release counts as a requester of its sub-bank, and a
+       waiting release on port 0 that stands first keeps its turn, in all
+       nine arbiter copies (bank inputs ``rq0_defer`` and ``rq1_defer``).
+     - ``release_order``, issue pipeline model (its variant without the
+       wait reads a freed row)
+   * - F3
+     - ``CONFIG`` 0x0012, layer 0 rows 0 to 3 written, consumer 1 reads rows
+       0 and 1 and holds them, then ``CONFIG`` 0x0010 empties layer 0's mask.
+       Rows 4 to 63 are freed and counted at once, and the next layer 0 write
+       enters the write register for slot 0, which is still resident. It
+       blocks every layer, so consumer 1 never writes its output row and
+       never releases row 0.
+     - serious
+     - ``cr_count`` counts each layer's freed rows in slot order, at most two
+       a layer an edge, so a credit always lets the next write into a free
+       slot.
+     - ``mask_change``, protocol model (its variant that counts each row at
+       its free deadlocks after layer 0's mask is emptied)
+   * - F4
+     - The bank's timing views were written with ``scan_en`` and
+       ``test_mode`` held at 0, so they had no arcs on those pins, and the
+       top's ``shift`` sign-off timed no path into a bank's ``scan_en``.
+     - minor
+     - The views are written with both pins free, so their arcs exist, while
+       the top's ``func`` and ``bist`` constraints hold both pins at 0.
+     - The views' arcs (only the four new arcs differ from the views written
+       before, on a bank built from the earlier RTL). Open: the top's
+       sign-off in ``shift`` has not yet run on a top built with these views
+
+The review of these mends worked the new rules through the pointer states,
+both port assignments, a write to the same sub-bank in every cycle, the
+row's last word still in the write register and a new request at the edge
+at which the previous one retires, and checked the bounds with a small
+search of the grant rule over those cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - M1
+     - In the first form of the F2 mend a waiting release asked for nothing,
+       and only port 0 kept its turn. A read granted alone while the release
+       waited left the pointer where it was, so a later read on that port
+       and then the write were granted first. A release on port 0 behind
+       port 1's read of its row, both behind the row's last word, with a
+       write and a new port 1 read arriving, was counted 6 cycles after its
+       transfer.
+     - serious
+     - A waiting release counts as a requester of its sub-bank, so every
+       grant there moves the pointer, and a waiting release on port 0 that
+       stands first keeps its turn. A release is then granted at most 4
+       cycles after its transfer, and the write waits at most 3 cycles.
+     - ``release_order`` (the case on both port assignments, credit
+       latency at most 5), issue pipeline model (7 and 5 cycles at most; its
+       variant with the pointer moved only at a conflict reaches a read
+       latency of 8)
+   * - M2
+     - After a mask change a row freed ahead of an older resident row of its
+       layer waits for that row, without bound, while the requirements give
+       5 cycles from the last consumer read to the credit with no exception.
+       ``CONFIG`` 0x0006, layer 0 row 0 written, ``CONFIG`` 0x0002, row 1
+       written, consumer 1 releases rows 0 and 1. Row 1 is counted only when
+       consumer 2 releases row 0.
+     - minor
+     - No change. Counting row 1 at its free is the F3 fault, since the
+       credit would send the next write into slot 0 while it is held. The
+       limit holds while the masks stay unchanged, and the interface gives
+       the case. It is listed among the open items.
+     - ``mask_change``, ``random`` (credit latency at most 5 with fixed
+       masks)
+   * - M3
+     - ``rst_n`` asserted a few picoseconds before a ``clk`` edge reaches the
+       readies through the synchronizer's clear and a gate later than that
+       edge, so the edge can still take a transfer, which the reset then
+       drops.
+     - minor
+     - No change to the logic. The interface says that the readies fall a
+       gate delay after ``rst_n``, and the integration notes ask the SoC to
+       reset the ports' partners with ``rst_n``.
+     - Not covered by a test

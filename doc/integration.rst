@@ -35,16 +35,19 @@ synchronizer on its own clock. The core reset needs ``pclk`` as well, because
 the APB side must see the core stop and drop any command in flight. The two
 resets may be applied alone or together, in any order.
 
-Every ready is gated by a run flop, so no port takes a transfer while the logic
-behind it is in reset. Counting rising ``clk`` edges from the release of
-``rst_n``, the synchronizer lets go after the second, the run flop sets at the
-third, and a read request can transfer at the fourth (the fifth if the release
-falls too close to the first edge).
+Every ready is gated by a run flop and by the reset synchronizer's output, so
+no port takes a transfer while the logic behind it is in reset. The readies
+fall as soon as ``rst_n`` is asserted, without a ``clk`` edge, so no edge
+inside the reset takes a transfer. Counting rising ``clk`` edges from the
+release of ``rst_n``, the synchronizer lets go after the second, the run flop
+sets at the third, and a read request can transfer at the fourth (the fifth if
+the release falls too close to the first edge).
 
 - ``wr_ready`` also waits until the core has pulled the configuration from the
   APB side, which takes a few ``pclk`` periods. If the APB side is in reset,
   the pull waits for it.
-- ``cr_count`` is 0 and ``rdN_valid`` low during a core reset.
+- ``cr_count`` is 0 and ``rdN_valid`` low from the moment ``rst_n`` is
+  asserted until the core reset ends.
 - ``apb_pready`` is low while the APB side is in reset. An access to
   ``CONTROL``, ``STATUS`` or ``BIST_FAIL`` while the core is in reset ends
   with ``apb_pslverr``.
@@ -132,8 +135,10 @@ Sequencer rules
 
 - **Credits.** The sequencer starts with ``RESIDENT_ROWS`` credits per layer
   (64 as built) after a reset and after a BIST run. A row needs one credit
-  before its first word is written, and ``cr_count[2L+1:2L]`` returns 0 to 3
-  credits of layer ``L`` in each cycle.
+  before its first word is written, and ``cr_count[2L+1:2L]`` returns 0 to 2
+  credits of layer ``L`` in each cycle. Credits come back in slot order, so a
+  row freed ahead of an older row of its layer (possible only after a mask
+  change while rows are resident) is returned with that row.
 - **Slots.** The block picks the slot of every write, and the sequencer tracks
   it in the same way. It is slot 0 after a reset or a BIST run and moves to the
   next slot after each word 3, wrapping after ``RESIDENT_ROWS``-1.
@@ -185,6 +190,9 @@ inversion and the shift protocol. In functional use ``scan_en`` and
 What the SoC provides
 ---------------------
 
+- The compute array's and the sequencer's port logic reset with ``rst_n``,
+  because a transfer at an edge that follows the assertion of ``rst_n`` by
+  less than the readies' fall is dropped with the reset.
 - ``clk`` at the middle of the north edge and ``pclk`` on the north edge,
   both running whenever either reset is asserted. Either clock may stop while
   neither reset is asserted. Once the configuration has been loaded, core
@@ -397,7 +405,7 @@ databases are named with make variables, and are only read.
      - abstract written from the final database
    * - Liberty, ``_SS``, ``_TT``, ``_FF``
      - the derated timing views that the top's third round and sign-off
-       read
+       read, with setup and hold arcs on ``scan_en`` and ``test_mode``
      - timing model of each corner, written in a session of its own in the
        ``func`` mode
    * - Verilog
@@ -426,6 +434,19 @@ the one handed over. The top's model is not treated so: its check arcs
 count the top's own paths from its inputs at nominal delay, and the banks'
 part by their derated views. The integrator should add the top's 5% on
 those paths, or time the top from its netlist, SPEF and SDC.
+
+The bank's views are written from its ``func`` constraints with ``scan_en``
+and ``test_mode`` released, because ``write_timing_model`` writes no arc for
+a pin held by case analysis. Both pins therefore have setup and hold arcs in
+the nominal views and in the derated copy. Written both ways, the views of
+all three corners agree arc by arc except on those two pins. The top's
+``func`` and ``bist`` constraints hold both pins at 0, which leaves these
+arcs untimed there. Its ``shift`` constraints hold ``test_mode`` at 1 and
+leave ``scan_en`` free, and the paths from the ``scan_en`` port into every
+bank's ``scan_en`` pin are then timed at 5 ns against the bank's arcs. The
+derate step stops on an arc without a derated margin, and on an input that
+is held or has a margin but no arc, since the top would leave such an input
+untimed.
 
 Constraints
 ~~~~~~~~~~~

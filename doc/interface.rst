@@ -143,7 +143,8 @@ Sequencer ports
      - Bits ``[2L+1:2L]``: number of layer ``L`` rows freed at this edge.
 
 ``cr_count`` is a registered output with no handshake. It is zero in every
-cycle in which no row is freed, and during reset.
+cycle in which no row is counted, and from the moment ``rst_n`` is asserted
+until the core reset ends.
 
 APB and test ports
 ------------------
@@ -208,10 +209,19 @@ Release and credits
 
 A read with ``release`` set clears consumer ``rqN_consumer``'s bit in the
 row's mask. A resident row whose mask becomes zero is freed: it stops being
-resident, and ``cr_count[2L+1:2L]`` counts it at the edge that frees it. A
-row that completes under an empty mask is freed in the same way. The sequencer
-starts with ``RESIDENT_ROWS`` credits per layer after reset and after a BIST
-run, and gains one for each row counted on ``cr_count``.
+resident. A row that completes under an empty mask is freed in the same way.
+The sequencer starts with ``RESIDENT_ROWS`` credits per layer after reset and
+after a BIST run, and gains one for each row counted on ``cr_count``.
+
+``cr_count[2L+1:2L]`` counts the freed rows of layer ``L`` in slot order, so
+that a credit always lets the next write of the layer into a free slot. A
+row is counted at the edge that frees it if every older row of its layer has
+been counted by then. Otherwise it is counted at the edge at which the last
+older row is counted. At most two rows of a layer are counted at one edge,
+the oldest first, and the rest at the following edges. A row can be freed
+ahead of an older row of its layer only after a change of that layer's mask
+while rows are resident. The core reset and a BIST run start the count again
+from slot 0.
 
 Each consumer releases the rows of a layer in slot order, issuing the release
 of a row only after the release of the row before it was transferred, on
@@ -222,7 +232,9 @@ A consumer issues the release of a row only after all its other reads of that
 row have been transferred, on either port. A read transferred on the other
 port at the same edge as the release counts as earlier. Without this rule a
 halo read held behind a full return buffer could read a freed slot, or a
-later row, with no error flagged.
+later row, with no error flagged. The block grants such a read before the
+release (see *Row translation and conflicts*), so the read reaches its
+memory before the row is freed.
 
 Under these two rules the block never makes a write wait on returned data
 being taken, so the compute array may hold ``rdN_ready`` low while its own
@@ -231,7 +243,11 @@ write waits.
 Ready rules
 ~~~~~~~~~~~
 
-Every ready is a function of registers only.
+Every ready is a function of registers only, and falls as soon as ``rst_n``
+is asserted, through the reset synchronizer's clear and one gate, without
+waiting for a ``clk`` edge. No edge inside a core reset therefore takes a
+transfer. An edge that follows the assertion by less than that delay can
+still take one, which the reset then drops.
 
 - ``rqN_ready`` is high when the core is running, no BIST start is pending or
   running, the port's request register is empty or retires in this cycle, and
@@ -239,7 +255,8 @@ Every ready is a function of registers only.
 - ``wr_ready`` is high when the core is running, the configuration has been
   loaded since the last core reset, no BIST start is pending or running, and
   the write register is empty or retires in this cycle.
-- ``rdN_valid`` is high while port ``N`` has returned data waiting.
+- ``rdN_valid`` is high while port ``N`` has returned data waiting, and low
+  from the moment ``rst_n`` is asserted.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -250,9 +267,13 @@ at most 7 in every case in which the array takes each returned word as soon as
 it is valid. Returned words of a port leave in order, so a word waits behind
 older words that the array has not taken. Credit latency is counted from the transfer edge of
 the last release of a row to the edge at which ``cr_count`` counts it. It is 2
-cycles with no conflict, and at most 5 in every case. A row that completes
-under an empty mask is counted at E2 of its last word, one edge after that
-word leaves the write register, as a release is.
+cycles with no conflict, and at most 5 in every case while the consumer masks
+stay unchanged. A row that completes under an empty mask is counted at E2 of
+its last word, one edge after that word leaves the write register, as a
+release is, once every older row of its layer has been counted. After a mask
+change a row freed ahead of an older row of its layer waits for that row, as
+given in *Release and credits*, and its credit latency has no bound of its
+own.
 
 With no bank conflict and every ready high, the block accepts one write and
 two reads in every cycle: 140 GB/s written and 280 GB/s read at 1.1 GHz.
@@ -267,10 +288,26 @@ reads proceed together when their sub-banks differ.
 
 A request register takes part in arbitration only when it is eligible. A
 write is eligible when its slot is not resident. A read is eligible unless
-the write register holds word 3 of the same row. Each sub-bank grants one of
+the write register holds word 3 of the same row, and unless it is a release
+that waits for a read on the other port (below). Each sub-bank grants one of
 its eligible requests in each cycle in a rotating order of write, read 0 and
 read 1. After a conflict, the order starts again after the winner. A request
-that keeps competing therefore waits at most two cycles.
+that keeps competing therefore waits at most two cycles, with the one
+exception given below.
+
+A release waits, out of arbitration, while the other port's request register
+holds a read of the same row (layer and slot) without release that was
+transferred at an earlier edge or at the same edge. The wait is decided when
+the release is transferred and ends at the edge at which that read is
+granted. A read transferred after the release never holds it. A waiting
+release counts as a requester of its sub-bank, so every grant there, even one
+without a conflict, starts the order again after the winner. The one
+exception is a release on port 0 that waits while its sub-bank's order starts
+at read 0: a grant of read 1 then leaves the order where it is, so the
+release keeps the turn that it gave up. A release is therefore granted at
+most four cycles after its transfer, as any request is, and the read and
+credit latency limits hold as given above. The write of that sub-bank can
+wait three cycles behind a read and its waiting release.
 
 .. list-table:: Requests that meet on one row or resource
    :header-rows: 1
@@ -281,6 +318,9 @@ that keeps competing therefore waits at most two cycles.
      - Both are served, in rotating order. The order is not visible.
    * - Two reads of one sub-bank, or of one row
      - Both are served, in rotating order. Each port returns its own data.
+   * - A read and a release of one row on the two ports, the read
+       transferred first or at the same edge
+     - The release waits until the read is granted. No error bit is set.
    * - Read in the cycle after its row's last word was transferred
      - The read waits for the write to reach the memory and returns the new
        data, within 7 cycles.
@@ -291,8 +331,12 @@ that keeps competing therefore waits at most two cycles.
      - ``cr_count`` for that layer is 2.
    * - Row completing under an empty mask as two other rows of that layer
        are freed
-     - ``cr_count`` for that layer is 3. This needs a mask change while rows
-       are resident.
+     - ``cr_count`` for that layer is 2, and 1 at the next edge, the two
+       older rows first. This needs a mask change while rows are resident.
+   * - Row freed while an older row of its layer is still resident (after a
+       mask change)
+     - The row is not counted until the older row is freed and counted, so
+       the layer's next write never waits for the older slot.
    * - Write into a slot that is still resident
      - The write waits (``wr_ready`` low) until the slot is freed. The slot
        is freed one cycle after the grant of the freeing read, so that read

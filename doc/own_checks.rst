@@ -506,7 +506,9 @@ Two benches test the RTL, and sign-off runs both. ``tb/ftb_tb.sv`` drives
 ``ftb_top`` and compares every port with the reference model in every cycle,
 so it tests the eight banks where they stand. Its twelve runs are listed in
 ``design.json``, and ``designs/ftb_bank.json`` gives the same runs to the
-bank's sign-off. ``tb/ftb_bank_tb.sv`` drives one ``ftb_bank`` alone. The
+bank's sign-off. The sign-off takes at most twelve runs, so a run can name
+several tests separated by commas (``+test=conflicts,release_order,mask_change``),
+with both resets applied between them. ``tb/ftb_bank_tb.sv`` drives one ``ftb_bank`` alone. The
 bank's sign-off configuration names it as an extra bench, so it counts for
 the bank's coverage and mutants but not at a release. We need it because the
 top reads the banks' BIST status only when a run ends, and because the
@@ -526,9 +528,20 @@ switch of the memory inputs is seen only at the bank.
        last word. Worst read and credit latency (``FIGURE
        read_latency_cycles``, ``credit_latency_cycles``) within 7 and 5.
    * - ``conflicts``
-     - ``cr_count`` of 2 and 3, one row released on both ports at once, every
-       halo shift with and without join on both ports, every slot released
-       by every consumer.
+     - ``cr_count`` of 2, three rows of a layer freed at one edge counted 2
+       and then 1, one row released on both ports at once, every halo shift
+       with and without join on both ports, every slot released by every
+       consumer.
+   * - ``release_order``
+     - A read and a release of one row on the two ports, both behind the
+       row's last word, on both port assignments: the read is granted
+       first, no ``err_unwritten``, data compared. A waiting release passed
+       by a new read and a write is still counted within 5 cycles.
+   * - ``mask_change``
+     - Layer 0's mask emptied while rows 0 to 3 are held. No later row is
+       counted before row 0 is freed, the counts come in slot order at most
+       two an edge, the layer 1 row enters, no write is held, and the
+       sequencer's credits stay between 0 and 64.
    * - ``misuse``
      - Writes held on resident slots, slots freed as the pointer moves onto
        them, each misuse flag, the APB address decode.
@@ -546,11 +559,17 @@ switch of the memory inputs is seen only at the bank.
    * - ``bist_refused``
      - Each case that refuses a start, two runs in a row, a refused start
        that clears the results before it.
+   * - ``reset_edge``
+     - The first reset after power-up with every request held, and two
+       resets that fall 300 ps after an edge in mid-traffic with
+       ``wr_ready``, ``rq1_ready`` and ``rd0_valid`` high: every ready,
+       ``rdN_valid`` and ``cr_count`` low 50 ps after the fall, no transfer
+       at any edge inside the reset.
    * - ``reset_core``, ``reset_apb``, ``reset_both``
      - The resets, below.
 
-Every run also checks, in every cycle, that no ready, ``rdN_valid`` or
-``cr_count`` bit is high from the second edge of a core reset, and that
+Every run also checks that no ready, ``rdN_valid`` or ``cr_count`` bit is
+high at any edge inside a core reset (sampled 1 ps before the edge), and that
 ``apb_pready`` is low from the second ``pclk`` edge of an APB reset.
 
 Resets

@@ -62,6 +62,13 @@ Bank ports
      - in
      - 4, 1
      - Halo shift and join of the read.
+   * - ``rqN_defer``
+     - in
+     - 1
+     - Request register ``N`` holds a release that waits for the other
+       port's read of its row. ``rqN_valid`` is low meanwhile. The arbiter
+       counts the release as a requester of ``rqN_subbank``, and keeps port
+       0's turn while ``rq0_defer`` is high.
    * - ``rdN_data``
      - out
      - 128

@@ -78,10 +78,19 @@ Row state and ordering
   mask for each of the 256 slots (1,280 flops at 64 rows). The last word of a
   row sets the resident bit and loads the mask from the layer's field of
   ``CONFIG``. A granted release clears its consumer's bit. A resident row with
-  an empty mask is freed and counted on ``cr_count``.
+  an empty mask is freed.
+- ``ftb_credit`` counts the freed rows of each layer on ``cr_count`` in slot
+  order, from a count pointer per layer, up to two rows a layer at one edge.
+  A credit then always means that the layer's next write slot is free. A row
+  freed ahead of an older resident row of its layer, which a mask change can
+  cause, waits for that row. Counting each row at its free instead let a
+  credit send a write into a slot that was still held, where it blocked the
+  writes of every layer (a fused pipeline whose input layer's mask became
+  empty hung this way).
 - Up to three rows of one layer can be freed in one cycle, two by release
-  reads on the two ports and one that completes under an empty mask. The count
-  therefore takes two bits a layer.
+  reads on the two ports and one that completes under an empty mask, and
+  rows freed out of order wait. The count takes two bits a layer, and the
+  rows beyond two follow at the next edges.
 - A read waits only while the write register holds the last word of its own
   row. The sequencer requests a row only after that word has been transferred,
   so this compare is enough. It replaces a scoreboard lookup at acceptance,
@@ -91,10 +100,15 @@ Row state and ordering
   known in advance, so its state is looked up a cycle ahead. This interlock
   protects stored rows even when the sequencer misuses credits.
 - Each consumer releases the rows of a layer in slot order, and issues a
-  release only after the previous one was transferred. Without this rule a
-  credit for a row freed out of order lets a write enter the single write
-  register for a slot that is still held, where it blocks the writes of every
-  layer.
+  release only after the previous one was transferred. With fixed masks the
+  rows of a layer are then freed close to slot order, and every row is
+  counted within the credit latency limit.
+- A release waits out of arbitration while the other port holds an older or
+  same-edge read of its row without release, and is granted after it, so the
+  read reaches its memory before the row is freed. The waiting release counts
+  as a requester of its sub-bank, so each grant there moves the pointer, and
+  a waiting release on port 0 that stands first keeps its turn (the
+  ``rqN_defer`` inputs of every arbiter copy).
 - Misuse is detected from the scoreboard a cycle after arbitration, away from
   the critical paths, and only sets sticky error bits.
 
@@ -129,6 +143,13 @@ buffer at E4.
   cycles. This gives the worst cases above. A read or a release that arrives
   just after its row's last word also waits a cycle for that write to be
   granted, so a release can take 2 + 1 + 2 cycles.
+- A release that waits for the other port's read of its row is granted at
+  most four cycles after its transfer, the same bound as for any request, so
+  the worst cases above stand. Without the two pointer rules a later read and
+  the write could pass it, and its credit came 6 cycles after its transfer.
+  The write can wait three cycles behind a read and its waiting release.
+- The credit latency holds while the masks stay unchanged. After a mask
+  change a row freed ahead of an older resident row is counted with it.
 - The read path has no spare cycle, so no stage may be added to it.
 - A slot is freed one cycle after the grant of its freeing read. That read
   reaches its memory at E2, before any later write to the slot can.
