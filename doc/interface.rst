@@ -152,7 +152,7 @@ APB and test ports
 The APB ports follow AMBA APB (``apb_psel``, ``apb_penable``, ``apb_pwrite``,
 ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
 ``apb_pready``, ``apb_pslverr``) on ``pclk``. ``scan_en``, ``test_mode``,
-``scan_in[87:0]`` and ``scan_out[87:0]`` are described in the scan and BIST
+``scan_in[88:0]`` and ``scan_out[88:0]`` are described in the scan and BIST
 connection notes. In functional use ``scan_en`` and ``test_mode`` are 0.
 With ``scan_en`` at 0, ``test_mode`` may change while both resets are high
 and released, and the block keeps its state.

@@ -2,8 +2,8 @@ Scan and BIST connection
 ========================
 
 Chippewa-FTB is tested in two ways. Scan covers the logic of the top and of all
-eight banks through 88 chains, which the tester reaches on ``scan_in[87:0]``
-and ``scan_out[87:0]`` on the north edge of the die. The 32 SRAM macros are
+eight banks through 89 chains, which the tester reaches on ``scan_in[88:0]``
+and ``scan_out[88:0]`` on the north edge of the die. The 32 SRAM macros are
 tested at speed by a March C- BIST engine in every bank, which a controller in
 the top runs and software reads out over APB. The figures below come from the
 bank of run bank-s12b and the top of run top-r6, as their chain lists and
@@ -67,7 +67,7 @@ Chains
 
 The top passes ``scan_in[10b+k]`` and ``scan_out[10b+k]`` to chain ``k`` of
 ``u_bank<b>`` (``b`` 0 to 7, ``k`` 0 to 9) through buffers only. Its own
-chains are on ``scan_in[87:80]`` and ``scan_out[87:80]``. Every pin pair of a
+chains are on ``scan_in[88:80]`` and ``scan_out[88:80]``. Every pin pair of a
 bank column stands over that column on the north edge, and the top's own
 pairs stand east of ``clk``.
 
@@ -156,9 +156,12 @@ pairs stand east of ``clk``.
      - 395
 
 The limit is 400 flops a chain. A bank has 2,896 scan flops (bank-s12b), and
-its ten chains keep the planned 15% spare (340 flops). The top has 2,769
-``clk`` and 86 ``pclk`` scan flops (top-r6). With one clock a chain, its seven
-``clk`` chains stay under the limit but without the planned spare. The
+its ten chains keep the planned 15% spare (340 flops). The top had 2,769
+``clk`` and 86 ``pclk`` scan flops in top-r6, whose eight chains the table
+gives. With one clock a chain, its seven ``clk`` chains stayed under the
+limit but without the planned spare. The slot-order credit counters and the
+release waits added about 55 ``clk`` flops, so the top now has nine chains
+of its own, eight on ``clk``, and its ports run to ``scan_in[88]``. The
 stitch puts the one ``pclk`` chain on the nearest free port pair, so its port
 is read from the chain list of each run, not fixed by the design.
 

@@ -10,8 +10,8 @@ writes a chain list beside the database. A shift simulation of the netlist
 then checks that every chain carries a pattern from ``scan_in`` to
 ``scan_out``.
 
-A bank has 10 chains of its own on ``scan_in[9:0]``. The top has 8 on
-``scan_in[87:80]`` and passes ``scan_in[10b+k]`` and ``scan_out[10b+k]`` to
+A bank has 10 chains of its own on ``scan_in[9:0]``. The top has 9 on
+``scan_in[88:80]`` and passes ``scan_in[10b+k]`` and ``scan_out[10b+k]`` to
 chain ``k`` of ``u_bank<b>``, as described in *Scan and BIST connection*.
 
 Building the chains

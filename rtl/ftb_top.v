@@ -45,8 +45,8 @@ module ftb_top #(
   output          apb_pslverr,
   input           scan_en,
   input           test_mode,
-  input  [87:0]   scan_in,
-  output [87:0]   scan_out
+  input  [88:0]   scan_in,
+  output [88:0]   scan_out
 );
 
   // RESETS AND RUN
@@ -765,6 +765,6 @@ module ftb_top #(
   );
 
   // The top's own chains are not stitched yet.
-  assign scan_out[87:80] = 8'd0;
+  assign scan_out[88:80] = 9'd0;
 
 endmodule

@@ -18,7 +18,7 @@ module xcheck_tb;
   wire [31:0]   apb_prdata;
   wire          apb_pready;
   wire          apb_pslverr;
-  wire [87:0]   scan_out;
+  wire [88:0]   scan_out;
 
   // Every input other than the clocks and resets is held at 0.
   ftb_top dut (
@@ -65,7 +65,7 @@ module xcheck_tb;
     .apb_pslverr  (apb_pslverr),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (88'd0),
+    .scan_in      (89'd0),
     .scan_out     (scan_out)
   );
 

@@ -58,8 +58,8 @@ module ftb_tb;
   logic          apb_pslverr;
   logic          scan_en = 0;
   logic          test_mode = 0;
-  logic [87:0]   scan_in = '0;
-  logic [87:0]   scan_out;
+  logic [88:0]   scan_in = '0;
+  logic [88:0]   scan_out;
 
   ftb_top dut (
     .clk          (clk),
