@@ -323,8 +323,12 @@ findings of that review follow in the next table.
        request. The run flop that gates the readies has a synchronous reset,
        and ``rdN_valid`` and ``cr_count`` are registers.
      - serious
-     - Every ready, both ``rdN_valid`` and ``cr_count`` are also gated by
-       the reset synchronizer's output, which falls with ``rst_n``.
+     - The run flop stands beside the reset synchronizer and clears
+       asynchronously with ``rst_n``, and every ready, both ``rdN_valid``
+       and ``cr_count`` are gated by it. It sets at the first edge after the
+       synchronized release, as before. Gating them with the synchronizer's
+       output instead, tried first, put the reset's 2,900-load tree in front
+       of the port pins (-182 ps at ``cr_count`` in top-r28's placement).
      - ``reset_edge`` (readies, valids and count low from the fall, no
        transfer at an edge of the reset, also at the first reset), four-state
        reset check
@@ -413,7 +417,7 @@ search of the grant rule over those cases.
        masks)
    * - M3
      - ``rst_n`` asserted a few picoseconds before a ``clk`` edge reaches the
-       readies through the synchronizer's clear and a gate later than that
+       readies through the run flop's clear and a gate later than that
        edge, so the edge can still take a transfer, which the reset then
        drops.
      - minor

@@ -35,8 +35,8 @@ synchronizer on its own clock. The core reset needs ``pclk`` as well, because
 the APB side must see the core stop and drop any command in flight. The two
 resets may be applied alone or together, in any order.
 
-Every ready is gated by a run flop and by the reset synchronizer's output, so
-no port takes a transfer while the logic behind it is in reset. The readies
+Every ready is gated by a run flop that clears with ``rst_n``, so no port
+takes a transfer while the logic behind it is in reset. The readies
 fall as soon as ``rst_n`` is asserted, without a ``clk`` edge, so no edge
 inside the reset takes a transfer. Counting rising ``clk`` edges from the
 release of ``rst_n``, the synchronizer lets go after the second, the run flop

@@ -244,7 +244,7 @@ Ready rules
 ~~~~~~~~~~~
 
 Every ready is a function of registers only, and falls as soon as ``rst_n``
-is asserted, through the reset synchronizer's clear and one gate, without
+is asserted, through the run flop's asynchronous clear and one gate, without
 waiting for a ``clk`` edge. No edge inside a core reset therefore takes a
 transfer. An edge that follows the assertion by less than that delay can
 still take one, which the reset then drops.

@@ -66,9 +66,9 @@ Bank ports
      - in
      - 1
      - Request register ``N`` holds a release that waits for the other
-       port's read of its row. ``rqN_valid`` is low meanwhile. The arbiter
-       counts the release as a requester of ``rqN_subbank``, and keeps port
-       0's turn while ``rq0_defer`` is high.
+       port's read of its row. The arbiter does not grant it while
+       ``rqN_defer`` is high, counts it as a requester of ``rqN_subbank``,
+       and keeps port 0's turn while ``rq0_defer`` is high.
    * - ``rdN_data``
      - out
      - 128

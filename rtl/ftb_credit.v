@@ -4,6 +4,7 @@ module ftb_credit #(
 ) (
   input             clk,
   input             rst,
+  input             run,
   input             clear_slots,
   input             err_clear,
   input             complete,
@@ -127,33 +128,44 @@ module ftb_credit #(
       localparam integer BASE = layer * RESIDENT_ROWS;
 
       reg  [5:0] count_slot;       // oldest completed slot not yet counted
+      reg  [5:0] count_next;       // the slot after it
       reg  [6:0] owed;             // completed rows not yet counted
 
-      wire [5:0] next_slot = (count_slot == LAST_SLOT) ? 6'd0 : count_slot + 6'd1;
-      wire [5:0] third_slot = (next_slot == LAST_SLOT) ? 6'd0 : next_slot + 6'd1;
+      // The slots and counts that the edge can choose are formed from the
+      // registers, so the late grants and frees only select among them.
+      wire [5:0] count_third = (count_next == LAST_SLOT) ? 6'd0 : count_next + 6'd1;
+      wire [5:0] count_fourth = (count_third == LAST_SLOT) ? 6'd0 : count_third + 6'd1;
+      wire [6:0] owed_more = owed + 7'd1;
+      wire [6:0] owed_less = owed - 7'd1;
+      wire [6:0] owed_less_two = owed - 7'd2;
 
       wire first_freeing = (free_valid[0] & (free_layer[1:0] == LAYER) & (free_slot[5:0] == count_slot)) |
                            (free_valid[1] & (free_layer[3:2] == LAYER) & (free_slot[11:6] == count_slot)) |
                            (free_valid[2] & (free_layer[5:4] == LAYER) & (free_slot[17:12] == count_slot));
-      wire second_freeing = (free_valid[0] & (free_layer[1:0] == LAYER) & (free_slot[5:0] == next_slot)) |
-                            (free_valid[1] & (free_layer[3:2] == LAYER) & (free_slot[11:6] == next_slot)) |
-                            (free_valid[2] & (free_layer[5:4] == LAYER) & (free_slot[17:12] == next_slot));
+      wire second_freeing = (free_valid[0] & (free_layer[1:0] == LAYER) & (free_slot[5:0] == count_next)) |
+                            (free_valid[1] & (free_layer[3:2] == LAYER) & (free_slot[11:6] == count_next)) |
+                            (free_valid[2] & (free_layer[5:4] == LAYER) & (free_slot[17:12] == count_next));
 
       wire [RESIDENT_ROWS-1:0] held = resident[BASE +: RESIDENT_ROWS];
       wire first_free = ~held[count_slot] | first_freeing;
-      wire second_free = ~held[next_slot] | second_freeing;
+      wire second_free = ~held[count_next] | second_freeing;
       wire count_first = (owed != 7'd0) & first_free;
       wire count_second = count_first & (owed > 7'd1) & second_free;
       wire completed = complete & (complete_layer == LAYER);
 
+      wire [6:0] owed_kept = count_second ? owed_less_two : count_first ? owed_less : owed;
+      wire [6:0] owed_taken = count_second ? owed_less : count_first ? owed : owed_more;
+
       always @(posedge clk) begin
         if (rst | clear_slots) begin
           count_slot <= 6'd0;
+          count_next <= 6'd1;
           owed <= 7'd0;
           credits[2*layer +: 2] <= 2'd0;
         end else begin
-          count_slot <= count_second ? third_slot : count_first ? next_slot : count_slot;
-          owed <= owed + {6'd0, completed} - {5'd0, count_second, count_first & ~count_second};
+          count_slot <= count_second ? count_third : count_first ? count_next : count_slot;
+          count_next <= count_second ? count_fourth : count_first ? count_third : count_next;
+          owed <= completed ? owed_taken : owed_kept;
           credits[2*layer +: 2] <= {count_second, count_first & ~count_second};
         end
       end
@@ -162,8 +174,8 @@ module ftb_credit #(
     end
   endgenerate
 
-  // The reset is asserted without a clock edge, so the count falls with it.
-  assign cr_count = credits & {8{~rst}};
+  // The run flop falls with the reset pin, and the count with it.
+  assign cr_count = credits & {8{run}};
 
   assign events_pending = event_complete | (|event_read) | (|owing);
 

@@ -33,7 +33,7 @@ module ftb_read_port #(
   input            other_head_release,
   output           accept,
   output reg       head_valid,
-  output reg       head_armed,           // valid, not behind its row's last word, not deferring
+  output reg       head_armed,           // valid and not behind its row's last word
   output reg [1:0] head_layer,
   output reg [5:0] head_row,
   output reg [7:0] head_row_index,
@@ -122,7 +122,7 @@ module ftb_read_port #(
     end else begin
       head_fresh <= accept;
       head_valid <= next_valid;
-      head_armed <= next_valid & ~behind_held & ~behind_incoming & ~next_defer;
+      head_armed <= next_valid & ~behind_held & ~behind_incoming;
       head_early <= next_valid & (behind_incoming | (head_early & ~accept));
       head_defer <= next_valid & next_defer;
     end

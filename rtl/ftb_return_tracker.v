@@ -2,6 +2,7 @@
 module ftb_return_tracker (
   input      clk,
   input      rst,
+  input      run,
   input      accept,
   input      grant,
   input      rd_ready,
@@ -90,8 +91,8 @@ module ftb_return_tracker (
     outstanding <= state_next[3:0];
   end
 
-  // The reset is asserted without a clock edge, so the valid falls with it.
-  assign rd_valid = word_valid & ~rst;
+  // The run flop falls with the reset pin, and the valid with it.
+  assign rd_valid = word_valid & run;
   assign room = ~outstanding[3];
   assign idle = outstanding == 4'd0;
 

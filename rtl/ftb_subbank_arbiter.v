@@ -39,8 +39,8 @@ module ftb_subbank_arbiter (
 
       // Requests of this sub-bank
       assign want_write[s] = wr_request & (wr_subbank == s);
-      assign want_read0[s] = rq0_request & (rq0_subbank == s);
-      assign want_read1[s] = rq1_request & (rq1_subbank == s);
+      assign want_read0[s] = rq0_request & ~rq0_defer & (rq0_subbank == s);
+      assign want_read1[s] = rq1_request & ~rq1_defer & (rq1_subbank == s);
 
       // First requester at or after the pointer
       assign win_write[s] = want_write[s] & ~(want_read0[s] & point_read0[s]) & ~(want_read1[s] & ~point_write[s]);
@@ -49,8 +49,8 @@ module ftb_subbank_arbiter (
 
       assign conflict[s] = (want_write[s] & want_read0[s]) | (want_write[s] & want_read1[s]) | (want_read0[s] & want_read1[s]);
 
-      // A release that waits for the other port's read of its row asks for
-      // nothing, but still counts as a requester, so every grant of its
+      // A release that waits for the other port's read of its row is not
+      // granted, but still counts as a requester, so every grant of its
       // sub-bank moves the pointer. A release on port 0 that stands first
       // gives its turn to port 1's read and keeps the pointer, so it is
       // granted next, ahead of the write. Without these two rules a waiting

@@ -52,28 +52,23 @@ module ftb_top #(
   // RESETS AND RUN
   wire rst;
   wire prst;
-  reg  run;
+  wire run;
 
   ftb_reset_sync u_core_reset (
     .clk       (clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .run       (run)
   );
 
   ftb_reset_sync u_apb_reset (
     .clk       (pclk),
     .arst_n    (presetn),
     .test_mode (test_mode),
-    .rst       (prst)
+    .rst       (prst),
+    .run       ()
   );
-
-  always @(posedge clk) begin
-    if (rst)
-      run <= 1'b0;
-    else
-      run <= 1'b1;
-  end
 
   // CONTROL REGISTERS
   wire        cmd_req;
@@ -166,7 +161,7 @@ module ftb_top #(
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .port_open      (run & ~rst & cfg_loaded & ~hold),
+    .port_open      (run & cfg_loaded & ~hold),
     .clear_slots    (clear_slots),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
@@ -235,7 +230,7 @@ module ftb_top #(
   ) u_read_port0 (
     .clk                  (clk),
     .rst                  (rst),
-    .port_open            (run & ~rst & ~hold & room0),
+    .port_open            (run & ~hold & room0),
     .rq_valid             (rq0_valid),
     .rq_ready             (rq0_ready),
     .rq_layer             (rq0_layer),
@@ -286,7 +281,7 @@ module ftb_top #(
   ) u_read_port1 (
     .clk                  (clk),
     .rst                  (rst),
-    .port_open            (run & ~rst & ~hold & room1),
+    .port_open            (run & ~hold & room1),
     .rq_valid             (rq1_valid),
     .rq_ready             (rq1_ready),
     .rq_layer             (rq1_layer),
@@ -391,6 +386,7 @@ module ftb_top #(
   ) u_credit (
     .clk                (clk),
     .rst                (rst),
+    .run                (run),
     .clear_slots        (clear_slots),
     .err_clear          (err_clear),
     .complete           (complete),
@@ -431,6 +427,7 @@ module ftb_top #(
   ftb_return_tracker u_tracker0 (
     .clk      (clk),
     .rst      (rst),
+    .run      (run),
     .accept   (read0_accept),
     .grant    (read0_grant),
     .rd_ready (rd0_ready),
@@ -442,6 +439,7 @@ module ftb_top #(
   ftb_return_tracker u_tracker1 (
     .clk      (clk),
     .rst      (rst),
+    .run      (run),
     .accept   (read1_accept),
     .grant    (read1_grant),
     .rd_ready (rd1_ready),

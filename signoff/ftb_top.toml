@@ -48,8 +48,8 @@ reason = "scan chains are stitched by location after global placement"
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.command_req", "u_apb_regs.snapshot_req", "u_core_regs.command_ack", "u_core_regs.snapshot_ack", "u_core_regs.pull", "u_core_regs.settle[0]"]
-reason = "request and acknowledge levels of the command and snapshot handshakes, the core's request for the configuration, and its run flop (u_core_regs.settle[0], into which synthesis merged the top's run register), each through a two-flop ftb_sync on the receiving clock"
+from = ["u_apb_regs.command_req", "u_apb_regs.snapshot_req", "u_core_regs.command_ack", "u_core_regs.snapshot_ack", "u_core_regs.pull", "u_core_reset.run"]
+reason = "request and acknowledge levels of the command and snapshot handshakes, the core's request for the configuration, and its run flop (u_core_reset.run), each through a two-flop ftb_sync on the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,9 +74,9 @@ reason = "scan_in carries no data in func and bist, where scan_en is held low an
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.run"]
 modes = ["func", "bist"]
-reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer u_core_reset"
+reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer u_core_reset; the run flop beside it clears with the pin and sets from the synchronizer's second stage"
 
 [[crossing]]
 scheme = "reset"
