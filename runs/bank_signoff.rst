@@ -860,3 +860,112 @@ tracks free over ``u_bank0`` (33.9%).
 
 The memory clock lead still misses the plan's 30 ps at u_sram0, u_sram1
 and u_sram3; the row stays open.
+
+Run bank-s16: release waits, two new command inputs, views with scan_en
+-----------------------------------------------------------------------
+
+Bank-s16 is the bank of commit e83d71e, built from an empty ``build/`` on
+this machine with ``make bank-views`` (eight threads). Its RTL gained the
+release wait of the sub-bank arbiter, two command inputs (``rq0_defer``,
+``rq1_defer``) and their input registers. The synthesized netlist names
+its sources from the checkout's root, so it carries no path of the
+checkout. The views are written with ``scan_en`` and ``test_mode`` free.
+
+The first try stopped in the global route stage, inside ``repair_timing``
+with the incremental router on::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (156, 36) usage=65535 limit=3300
+
+A usage of 65535 is a count that went below zero. The same stage had
+passed on the bank of 0739838 a few minutes earlier, so the fault depends
+on the repair's moves, not on the floorplan. The stage now repairs on the
+global route's parasitics without the incremental router and routes every
+net again after the repair and the detailed placement. It then passed,
+and the ECO stage's incremental route, which is unchanged, passed as well.
+The second try was stopped in detailed route when the arbiter changed
+again (the rule of the release wait, see the design review), and the third
+ran through the views.
+
+The derate step wrote 756 derated check arcs in each corner, the arcs of
+``scan_en``, ``test_mode`` and the two new inputs among them.
+
+The whole sign-off (three jobs) gave::
+
+    SIGNOFF FAIL ftb_bank (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compares the run's figures with the recorded ones, and
+two moved by more than 2%: the synthesized cells (14,029 against 14,352)
+and the cell area (2,341.7 against 2,401.7 um2). Every timing, routing,
+grid, DRC, LVS, bench, coverage and mutant item passed (setup +2.6 ps at
+SS, hold +6.8 ps at FF, IR drop 0.25%). Its run with ``--record`` was
+stopped when the arbiter changed once more (93a887d masks a waiting
+release from the arbiter's own input instead of the top's request bit), a
+change of the bank's logic, so bank-s16 is not the bank of the final RTL.
+
+The design targets check on bank-s16 failed on the memory clock lead on
+both sides, ``u_sram2`` clocked up to 5.3 ps after a driver at SS and
+``u_sram3`` up to 57.9 ps ahead::
+
+    FAIL memory_clock     u_sram0.u_macro is clocked 51.7 ps before a driver, u_sram1.u_macro is clocked 53.4 ps before a driver, u_sram2.u_macro is clocked 5.3 ps after a driver, u_sram3.u_macro is clocked 57.9 ps before a driver
+
+Bank-s17 is the bank of 93a887d, built again from synthesis in the same
+way. Its whole sign-off (five jobs, with ``--record``) gave::
+
+    FAIL  slack        50 of 54 items passed, 557 s
+    SIGNOFF FAIL ftb_bank (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four failing items are one endpoint and one output in ``func`` and
+``bist`` at SS::
+
+    setup/func/SS         -0.000951 ns, rd0_ready to u_buffer0.g_copy[0].copy[1]$_DFF_P_/D; 1 of 6476 endpoints miss
+    output_setup/func/SS  -9.7e-05 ns, u_buffer0.g_copy[1].copy[2]$_DFF_P_/QN to rd0_data[30]; 1 of 272 endpoints miss
+
+The ECO and ready stages left them, and no further ECO was run in the
+session, so the miss stands in ``signoff/pending``. Every other item
+passed, the bench, coverage (98.9% lines, 98.8% branches) and mutants
+(100% and 100%) among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-s14
+     - bank-s16
+     - bank-s17
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (record only)
+     - SIGNOFF FAIL (slack, -0.95 ps)
+   * - setup at SS, hold at FF
+     - +5.1 ps, +8.1 ps
+     - +2.6 ps, +6.8 ps
+     - -0.95 ps, +7.7 ps
+   * - IR drop
+     - 0.24%
+     - 0.25%
+     - 0.26%
+   * - placed cells, utilization
+     - 16,651, 53.6%
+     - 16,243, 53.2%
+     - 16,580, 53.5%
+   * - SLVT share
+     - 3.5%
+     - 4.4%
+     - 6.5%
+   * - memory clock lead at SS (design targets check)
+     - 13.5 to 48.5 ps
+     - -5.3 to 57.9 ps
+     - 15.7 to 39.2 ps
+   * - memory clock lead at FF
+     - 7.4 to 35.4 ps
+     - -3.3 to 44.7 ps
+     - 9.0 to 32.4 ps
+
+The memory clock lead of bank-s17 is the closest to the plan's 0 to 30 ps
+of any bank so far, and still over it at every memory at SS::
+
+    FAIL memory_clock     u_sram0.u_macro is clocked 33.2 ps before a driver, u_sram1.u_macro is clocked 39.2 ps before a driver, u_sram2.u_macro is clocked 36.8 ps before a driver, u_sram3.u_macro is clocked 36.8 ps before a driver
+
+Not run on bank-s17: the scan shift simulation, flat timing with a top,
+and the top's sign-off on its views. The memory figures rest on the kit's
+typical-only memory view and are estimates.

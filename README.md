@@ -11,28 +11,37 @@ partition (`ftb_bank`, four 256x128 SRAMs each, 32 in all) around a top level
 
 <img src="runs/pictures/top_final_r26.png" width="400" alt="routed top level">
 
-The routed top level (run top-r26): the eight banks in two rows of four, the
-top's logic in the west strip, the center channel and the strips along the
-south and north edges.
+The routed top level of run top-r26 (RTL of 2294dd3): the eight banks in
+two rows of four, the top's logic in the west strip, the center channel and
+the strips along the south and north edges.
 
-**Status: both levels pass their own sign-off, and the design is not
-signed off as a whole.** The bank, built on the outline set at the RTL
-freeze, gives SIGNOFF PASS (bank-s14: setup +5.1 ps, hold +8.1 ps). The
-top is now timed by bank views whose setup and hold arcs carry the bank's
-own derates, which OpenSTA's `write_timing_model` leaves out (fa37d0d; the
-arcs grew by 17 ps at SS). On them it gives SIGNOFF PASS in run top-r26
-(commit 2294dd3, made in a work tree from top-r24's ECO database: setup
-+1.1 ps, hold +5.9 ps), not by `make signoff` from a clean checkout. Flat
-timing of top-r26 with the eight banks passes on every path into and out
-of the banks (top to bank +1.9 ps, bank to top +14.5 ps) and misses by
--18.1 ps on 15 paths from the top's inputs into its own registers, which
-the top's sign-off passes: flat timing finds its port reference among all
-registers, the banks' included, and the banks' registers stand about 20 ps
-after the top's own. The bank's memory clock lead fails the design
-targets. `make signoff` from a clean clone of ab7737d (before the derated
-views, run top-r27) rebuilt a bank that passes its sign-off but differs
-from bank-s14, and the top built on it failed its sign-off by 6.9 ps. The
-open items stand in `signoff/pending` and below.
+**Status: the RTL changed after the last complete layouts, the top has not
+been laid out on it, and the design is not signed off.** Commits 8adf401
+to 93a887d mend three faults of the RTL: the readies, `rdN_valid` and
+`cr_count` now fall with `rst_n` through a run flop with an asynchronous
+clear; a release waits for an older or same-edge read of its row on the
+other port (two new bank inputs, `rq0_defer` and `rq1_defer`); and
+`cr_count` counts each layer's rows in slot order, so that a credit always
+finds the next write slot free. The top has a ninth scan chain of its own
+(`scan_in[88:0]`), and the bank's timing views carry `scan_en` arcs. On this
+RTL the bench, coverage and mutants pass at both levels and the Murphi
+models pass (table below). The bank of this RTL is bank-s17, and the top
+run on it (top-r28) had not reached its GDS when the session ended. The
+figures of the top in the targets table are top-r26's, on bank-s14 and the
+RTL of 2294dd3, where both levels passed their own sign-off and flat timing
+missed by -18.1 ps on the top's own input paths. The open items stand in
+`signoff/pending` and below.
+
+## This RTL (93a887d)
+
+| Step | Result |
+|---|---|
+| Bench, coverage, mutants (top) | pass: 16 of 16 bench items, 3 of 3 coverage, mutants 30 of 30 and 20 of 20; read latency 6, credit latency 4 (worst seen), write 140.8 GB/s |
+| New bench runs | `reset_edge`, `release_order`, `mask_change` pass, and each failed on the RTL before the mends |
+| `make model` | both models pass; the variant that counts credits at the free deadlocks, the one without the release wait reads a freed row, and the one that moves the pointer only at a conflict returns a read after 8 cycles (5 min 54 s in all) |
+| Bank (bank-s17) | to GDS and views; SIGNOFF FAIL on slack only, by -0.95 ps at SS (`rd0_ready` into one return buffer register) and -0.1 ps on `rd0_data[30]`, 27 checks pass (hold +7.7 ps at FF, IR drop 0.26%, DRC and LVS, bench, coverage, mutants 100% and 100%); the memory clock lead is 15.7 to 39.2 ps at SS |
+| Top (top-r28) | placed and repaired (-151.8 ps after repair, 189 endpoints, the worst the write command into `u_bank3`, as in top-r13 before its later rounds); clock tree under way at 20:17 UTC; see the runs record |
+| CI (`make ci` in a clean clone) | 8 of 8 steps pass |
 
 ## make signoff of ab7737d from a clean clone
 
@@ -123,15 +132,15 @@ on bank-s14, is the one in the table below.
 | Read latency | 7 cycles or fewer | 6 (worst seen), 7 reachable (a read in the cycle after its row's last word) | bench `+test=latency`, as above |
 | Credit latency | 5 cycles or fewer | 4 (worst seen), 5 reachable (a release in the cycle after its row's last word) | bench `+test=latency`, as above |
 | BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, as above |
-| Mutants caught | 85% of 30, 70% of 20 | bank 100% and 95% (one survivor, an idle memory enable), top 100% and 100% | sign-off runs of release 1.0 (top-r18, 07688c8), bank-s14 and top-r24 (c864c7f) |
-| Coverage | 90% lines and branches | bank 98.9% lines, 98.8% branches; top 99.0% and 98.7% | bank-s14, top-r20d |
-| Bank setup slack, SS, `func` and `bist` | 0 | +5.1 ps (bank-s13 in release 1.0: +7.6 ps) | bank-s14 (849372d), whole sign-off |
-| Bank hold slack, all corners | 0 | +8.1 ps | bank-s14, as above |
-| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s14, as above |
-| Bank clock tree | slew 60 ps, port registers within 45 ps of the mean | port skew 42.9 ps; skew 80.4 ps, latency 261.5 ps at SS | bank-s14, as above |
-| Bank memory clock lead | 0 to 30 ps | 13.5 to 48.5 ps at SS, 7.4 to 35.4 ps at FF | design targets check on bank-s14 (849372d); bank-s13 read 31.0 to 53.4 ps, bank-s12b up to 140.0 ps |
-| Bank static IR drop | 0.8% | 0.24% | bank-s14, as above |
-| Bank utilization | 54% at RTL freeze | 53.6% routed, outline 118.8 x 127.44 um | bank-s14, as above |
+| Mutants caught | 85% of 30, 70% of 20 | bank 100% and 100%, top 100% and 100% | bank-s17's sign-off and `make ci` on 93a887d (bank-s14: 100% and 95%, one survivor, an idle memory enable) |
+| Coverage | 90% lines and branches | bank 98.9% lines, 98.8% branches; top passes | bank-s17, `make ci` on 93a887d (top-r20d: 99.0% and 98.7%) |
+| Bank setup slack, SS, `func` and `bist` | 0 | -0.95 ps, one endpoint (`rd0_ready`), and -0.1 ps on `rd0_data[30]` (bank-s14 on the RTL before the mends: +5.1 ps) | bank-s17 (93a887d), whole sign-off; bank-s14 (849372d) |
+| Bank hold slack, all corners | 0 | +7.7 ps | bank-s17, as above |
+| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-s17, as above |
+| Bank clock tree | slew 60 ps, port registers within 45 ps of the mean | port skew 41.9 ps; skew 78.4 ps at SS | bank-s17, as above |
+| Bank memory clock lead | 0 to 30 ps | 15.7 to 39.2 ps at SS, 9.0 to 32.4 ps at FF | design targets check on bank-s17 (93a887d); bank-s14 read 13.5 to 48.5 ps, bank-s16 -5.3 to 57.9 ps |
+| Bank static IR drop | 0.8% | 0.26% | bank-s17, whole sign-off |
+| Bank utilization | 54% at RTL freeze | 53.5% routed, outline 118.8 x 127.44 um | bank-s17, as above |
 | Bank placed setup slack, ideal clock | about -45 ps | -15.9 ps | bank-p5 (0168859) |
 | Top placed setup slack, ideal clock | about -45 ps | +0.1 ps after repair | top-r13 (6d87637) |
 | Top setup slack after the clock tree | 0 | -87.9 ps (TNS -20,891 ps); hold -24.8 ps at SS before repair on routes | top-r19 (08b7921), whose tree, route and ECO top-r20d and top-r21 keep |
@@ -141,7 +150,7 @@ on bank-s14, is the one in the table below.
 | Top port skew | 45 ps | 36.6 ps at SS, 22.7 ps at TT, 21.8 ps at FF | top-r26, whole sign-off (top-r24 the same to 0.1 ps) |
 | Top DRC and LVS | clean | LVS passes; DRC passes in the 325 windows read (markers in 19 rules that stock blocks break too are not judged) | top-r26, whole sign-off |
 | Flat timing, top and eight banks | 0 | setup -18.1 ps at SS in `func` and `bist` (15 endpoints, every one from a top input into a top register, `rq0_row[2]` into `u_read_port0.head_early` the worst, the port reference); top to bank +1.9 ps; bank to top +14.5 ps; hold +18.8 ps at SS, +8.4 ps at FF; `shift` passes (top-r25: -19.5 ps; top-r24: -31.2 ps, 78 endpoints into the banks) | top-r26 with bank-s14 (`FLAT_RUN=r26`); top-r25; top-r24 |
-| SLVT share | 28% of cells at most | bank 3.5%, top 6.3% (2,083 of 33,062, the read lanes' output buffers among them; top-r26's third round counts 2,103 of 33,062) | design targets check on bank-s14 and top-r23; not run on top-r26 |
+| SLVT share | 28% of cells at most | bank 6.5% (bank-s17; bank-s14 3.5%), top 6.3% (2,083 of 33,062, the read lanes' output buffers among them; top-r26's third round counts 2,103 of 33,062) | design targets check on bank-s14 and top-r23; not run on top-r26 |
 | M6 tracks left free over each bank | a third | 33.9% (675 of 1,991) | design targets check on top-r23 with bank-s14 (top-r16 and release 1.0: 650); not run on top-r24 |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
 | Top static IR drop | 2.2% | VDD 1.26%, VSS 1.62% (release 1.0: VDD 1.26%, VSS 1.52%) | top-r26 with bank-s14's own run in place; top-r18 |
@@ -165,7 +174,8 @@ The test command is
 It runs the function checks of both levels (bench, mutants and coverage at
 the top), the bank through global placement with the flow's own checks and
 their bad inputs, the floorplan check, and the early sign-off of both levels.
-It takes about 12 minutes on four threads.
+It took 26 minutes on seven cores in a clean clone of 93a887d, most of it the
+top's mutants.
 
 Other targets:
 
@@ -201,46 +211,48 @@ made again from the committed files.
 
 ## Open items
 
-- `make signoff` from a clean checkout has not been run on 2294dd3, the
-  commit of top-r26, whose top passes its sign-off; top-r26 was made in a
-  work tree from top-r24's ECO database. A clean clone at another path
-  does not rebuild bank-s14: the synthesized netlists carry the checkout's
-  absolute path in their source attributes, which changes every stage's
-  content stamp and the databases' bytes, and the bank's clock tree stage
-  then mirrored 6,663 cells where bank-s14's mirrored 6,664, after which
-  the layouts differ (run top-r27, above). The same stage run twice on the
-  same database gave the same count and wire length. Writing the netlists
-  without the path is the fix that this points to; it was not tried, and
-  it changes the bank's inputs, so bank and top would have to be built and
-  closed again.
-- Flat timing of top-r26 with bank-s14: every bank port group passes, and
-  15 paths from the top's inputs into its own registers miss by up to
-  -18.1 ps, which the top's sign-off passes by +1.1 ps and more on the same
-  cells and parasitics. Flat timing finds the port reference among all
-  registers, the banks' included, and the banks' registers stand about
-  20 ps after the top's own mean, where the plan has the top's tree put
-  them at the same mean. Clocking the banks earlier would take that time
-  from every path from the top's registers into the banks.
-- The top's own timing model for the hand-off is written as
-  `write_timing_model` writes it: its check arcs leave out the top's 5% on
-  its own paths from its inputs (the banks' part comes from their derated
-  views). See the integration notes.
-- The stages of the top before its third round read the bank's views as
-  written, without the bank's derates in the check arcs; a top built on the
-  derated views from synthesis on has not been run.
-- The top's figures move with the route from run to run, and the second
-  round's own changes move them too: the changes that added nets ahead of
-  repair in top-r20b and top-r20c set off an over-repair of hold and route
-  detours in the request register square. The third round closes the last
-  few picoseconds only where a cell on the path can still take its SLVT
-  twin.
-- Memory clocks lead their drivers by 13.5 to 48.5 ps at SS and 7.4 to
-  35.4 ps at FF against the plan's 0 to 30 ps (bank-s14, which signs off).
-  Each memory has its own clock chain, chosen on the finished tree, but the
-  routed chains come out faster than the tree stage estimates.
-- One bank mutant survives (a memory enable held high while idle). The
-  idle reads that it causes reach no register and no port, so no bench
-  that drives the bank's ports can see it.
+- The top has not been built to GDS on the RTL of 93a887d, so neither its
+  sign-off nor flat timing, the design targets, the reset check on the
+  netlists and the scan simulations have run on it. Top-r28 is the run
+  that was under way (see the runs record). Its shift sign-off is where the
+  banks' new `scan_en` arcs are timed, and that has not run either.
+- `make signoff` from a clean checkout has not been run on this RTL. The
+  synthesized netlists now name their sources from the checkout's root, so
+  a clone at another path should rebuild the same bank; that has not been
+  shown by two clones yet.
+- The credit latency bound of 5 cycles holds while the consumer masks stay
+  unchanged. After a mask change while rows are resident, a row freed ahead
+  of an older resident row of its layer is counted only with that row, so
+  its credit latency has no bound (design review M2). Counting it at once
+  is the deadlock that the slot-order count removes.
+- An edge that follows the assertion of `rst_n` by less than the run
+  flop's clear and one gate can still take a transfer, which the reset then
+  drops (design review M3). The delay has not been measured on a layout,
+  and no test covers the case.
+- Restoring a consumer mask while rows of its layer are resident sets
+  `err_order` on legal traffic, because the consumer's first release after
+  the restore is not of the slot after its previous release. The protocol
+  model shows it, the specification does not yet say how `err_order`
+  treats the skipped rows, and the model only empties a mask.
+- The top's own timing model for the hand-off is written in `func` with
+  the test controls held, so it very likely lacks `scan_en` and `test_mode`
+  arcs, and its check arcs leave out the top's 5% on its own input paths.
+  See the integration notes.
+- The bank's own bench does not model arbitration, so the release wait's
+  pointer rules are exercised in the bank only through the top's bench.
+- Flat timing was last run on top-r26 with bank-s14 (RTL of 2294dd3): every
+  bank port group passed, and 15 paths from the top's inputs into its own
+  registers missed by up to -18.1 ps, which the top's sign-off passed.
+  Flat timing finds the port reference among all registers, the banks'
+  included, and the banks' registers stood about 20 ps after the top's own
+  mean.
+- Memory clocks lead their drivers beyond the plan's 0 to 30 ps (bank-s17:
+  15.7 to 39.2 ps at SS, 9.0 to 32.4 ps at FF). Each memory has its own clock chain, chosen on the
+  finished tree, but the routed chains come out faster than the tree stage
+  estimates.
+- One bank mutant survived in earlier runs (a memory enable held high while
+  idle). The idle reads that it causes reach no register and no port, so no
+  bench that drives the bank's ports can see it.
 
 ## RTL freeze
 
