@@ -482,7 +482,7 @@ Bank-s10b remains the best bank, at -2.3 ps. The views of these runs were
 not used by any top run.
 
 Run bank-s11: the ready stage reroutes only the cell that the router names
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 Bank-s10f lost 8.1 ps on the aligner paths because a single pin without an
 access point made the ready stage route every signal net again. Bank-s11

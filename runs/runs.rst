@@ -746,3 +746,36 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 4,226
      - top_backend.rst
+   * - bank-s16
+     - e83d71e
+     - bank
+     - sign-off, whole: SIGNOFF FAIL on the record only (synthesized cells and cell area moved); repair after global route without the incremental router, after GRT-0228; superseded by bank-s17
+     - +2.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 2,342
+     - bank_signoff.rst
+   * - bank-s17
+     - 93a887d
+     - bank
+     - sign-off, whole, with --record: SIGNOFF FAIL on slack only; memory clock lead 15.7 to 39.2 ps at SS
+     - -0.95
+     - -1.0
+     - +7.7
+     - 0
+     - 0
+     - 2,398
+     - bank_signoff.rst
+   * - top-r28
+     - ab5a425, e83d71e, 93a887d; bank-s16, then bank-s17
+     - top
+     - first try stopped in the scan stitch (9 chains needed), second placed at -182.7 ps (reset tree before the ports); third, on bank-s17, placed at -151.8 ps after repair, clock tree -228.8 ps, global route with no overflow at -77.8 ps; stopped as detailed route began
+     - -77.8
+     - -2,924
+     - -58.4
+     - 0
+     - not run
+     - not read
+     - top_backend.rst

@@ -40,7 +40,7 @@ missed by -18.1 ps on the top's own input paths. The open items stand in
 | New bench runs | `reset_edge`, `release_order`, `mask_change` pass, and each failed on the RTL before the mends |
 | `make model` | both models pass; the variant that counts credits at the free deadlocks, the one without the release wait reads a freed row, and the one that moves the pointer only at a conflict returns a read after 8 cycles (5 min 54 s in all) |
 | Bank (bank-s17) | to GDS and views; SIGNOFF FAIL on slack only, by -0.95 ps at SS (`rd0_ready` into one return buffer register) and -0.1 ps on `rd0_data[30]`, 27 checks pass (hold +7.7 ps at FF, IR drop 0.26%, DRC and LVS, bench, coverage, mutants 100% and 100%); the memory clock lead is 15.7 to 39.2 ps at SS |
-| Top (top-r28) | placed and repaired (-151.8 ps after repair, 189 endpoints, the worst the write command into `u_bank3`, as in top-r13 before its later rounds); clock tree under way at 20:17 UTC; see the runs record |
+| Top (top-r28) | through global route: placed at -151.8 ps after repair, clock tree at -228.8 ps (TNS -34,217 ps), global route with no overflow at -77.8 ps setup and -58.4 ps hold at SS on its estimate; stopped as detailed route began. The worst endpoint is the write command into `u_bank3`, which detours to the consumer mask select at the north end of the central channel (see the runs record) |
 | CI (`make ci` in a clean clone) | 8 of 8 steps pass |
 
 ## make signoff of ab7737d from a clean clone
