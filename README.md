@@ -58,13 +58,14 @@ simulations did not run in it.
 | Design targets | fail on the bank's memory clock lead (bank-s15: 14.8 to 45.3 ps at SS, up to 35.8 ps at FF); every item of the top passes, the banks' registers standing at 579.8 ps on the mean against the top's 560.5 ps at SS |
 | Flat timing, reset check, scan shift and capture | not run: the run was stopped at 09:25 UTC, when flat timing had started |
 
-A clean clone at another path does not rebuild bank-s14. Yosys writes the
+A clean clone at another path did not rebuild bank-s14. Yosys wrote the
 checkout's absolute path into the synthesized netlists' source attributes,
-the netlists differ only there, and every stage's content stamp and
-database then differ. From the bank's clock tree stage on, the layouts
-differ too (6,663 cells mirrored against bank-s14's 6,664), although the
-same stage run twice on the same database gives the same result. The top,
-built on that bank, misses where top-r24 passed. The runs record gives the
+the netlists differed only there, and every stage's content stamp and
+database then differed (the flow names the sources from the checkout's
+root since 8745549). From the bank's clock tree stage on, the layouts
+differed too (6,663 cells mirrored against bank-s14's 6,664), although the
+same stage run twice on the same database gave the same result. The top,
+built on that bank, missed where top-r24 passed. The runs record gives the
 figures.
 
 ## make signoff of 1b779bb
