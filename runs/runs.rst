@@ -771,11 +771,22 @@ exists. Area is standard-cell area without taps and macros.
    * - top-r28
      - ab5a425, e83d71e, 93a887d; bank-s16, then bank-s17
      - top
-     - first try stopped in the scan stitch (9 chains needed), second placed at -182.7 ps (reset tree before the ports); third, on bank-s17, placed at -151.8 ps after repair, clock tree -228.8 ps, global route with no overflow at -77.8 ps; stopped as detailed route began
-     - -77.8
-     - -2,924
-     - -58.4
+     - first try stopped in the scan stitch (9 chains needed), second placed at -182.7 ps (reset tree before the ports); third, on bank-s17, placed at -151.8 ps after repair, clock tree -228.8 ps, global route with no overflow at -77.8 ps, routed at -131.2 ps (4 router violations, 7,959 s), ECO at -49.3 ps (2 router violations, 6,963 s); second round under way (figures: the ECO's, at SS on the flow's extracted estimate)
+     - -49.3
+     - -311.6
+     - -17.8
      - 0
+     - 2 router violations
+     - not read
+     - top_backend.rst
+   * - top-r29p
+     - a335038 and a synthesis hook (in the record); bank-s17
+     - top
+     - probe to global route, 7 threads: the write head's registers kept apart; placed at -121.4 ps, clock tree -152.5 ps, global route -182.2 ps on its estimate with 1 overflow (north read data wires); not taken into the flow
+     - -182.2
+     - -34,886
+     - -47.2
+     - 1
      - not run
      - not read
      - top_backend.rst

@@ -25,12 +25,15 @@ other port (two new bank inputs, `rq0_defer` and `rq1_defer`); and
 finds the next write slot free. The top has a ninth scan chain of its own
 (`scan_in[88:0]`), and the bank's timing views carry `scan_en` arcs. On this
 RTL the bench, coverage and mutants pass at both levels and the Murphi
-models pass (table below). The bank of this RTL is bank-s17, and the top
-run on it (top-r28) had not reached its GDS when the session ended. The
-figures of the top in the targets table are top-r26's, on bank-s14 and the
-RTL of 2294dd3, where both levels passed their own sign-off and flat timing
-missed by -18.1 ps on the top's own input paths. The open items stand in
-`signoff/pending` and below.
+models pass (table below). The bank of this RTL is bank-s17, whose
+sign-off fails only on slack (-0.95 ps). The top on it, top-r28, is routed
+and through its ECO (setup -49.3 ps, hold -17.8 ps at SS on the flow's own
+extracted estimate, 2 router violations); its second repair round was
+running when this was written, and its third round, GDS, sign-off and flat
+timing have not run. The figures of the top in the targets table are
+top-r26's, on bank-s14 and the RTL of 2294dd3, where both levels passed
+their own sign-off and flat timing missed by -18.1 ps on the top's own
+input paths. The open items stand in `signoff/pending` and below.
 
 ## This RTL (93a887d)
 
@@ -40,8 +43,8 @@ missed by -18.1 ps on the top's own input paths. The open items stand in
 | New bench runs | `reset_edge`, `release_order`, `mask_change` pass, and each failed on the RTL before the mends |
 | `make model` | both models pass; the variant that counts credits at the free deadlocks, the one without the release wait reads a freed row, and the one that moves the pointer only at a conflict returns a read after 8 cycles (5 min 54 s in all) |
 | Bank (bank-s17) | to GDS and views; SIGNOFF FAIL on slack only, by -0.95 ps at SS (`rd0_ready` into one return buffer register) and -0.1 ps on `rd0_data[30]`, 27 checks pass (hold +7.7 ps at FF, IR drop 0.26%, DRC and LVS, bench, coverage, mutants 100% and 100%); the memory clock lead is 15.7 to 39.2 ps at SS |
-| Top (top-r28) | through global route: placed at -151.8 ps after repair, clock tree at -228.8 ps (TNS -34,217 ps), global route with no overflow at -77.8 ps setup and -58.4 ps hold at SS on its estimate; stopped as detailed route began. The worst endpoint is the write command into `u_bank3`, which detours to the consumer mask select at the north end of the central channel (see the runs record) |
-| CI (`make ci` in a clean clone) | 8 of 8 steps pass |
+| Top (top-r28) | placed at -151.8 ps after repair, clock tree at -228.8 ps (TNS -34,217 ps), global route with no overflow at -77.8 ps; routed at -131.2 ps (TNS -11,523 ps, 4 router violations), ECO at -49.3 ps (TNS -311.6 ps), hold -17.8 ps at SS on the flow's extracted estimate, 2 router violations; second round under way, third round, GDS and sign-off not run (see the runs record) |
+| CI (`make ci` in a clean clone) | 8 of 8 steps pass (93a887d, 2b22253 and a335038) |
 
 ## make signoff of ab7737d from a clean clone
 
@@ -215,8 +218,16 @@ made again from the committed files.
 - The top has not been built to GDS on the RTL of 93a887d, so neither its
   sign-off nor flat timing, the design targets, the reset check on the
   netlists and the scan simulations have run on it. Top-r28 is the run
-  that was under way (see the runs record). Its shift sign-off is where the
-  banks' new `scan_en` arcs are timed, and that has not run either.
+  under way (routed and through its ECO, see the runs record). Its shift
+  sign-off is where the banks' new `scan_en` arcs are timed, and that has
+  not run either.
+- Synthesis merges the write head's entry, row index and layer registers
+  of the top into one set of flops, so the write command to the banks
+  shares its register with the consumer mask select (top-r28's worst path
+  at placement and after the clock tree). A synthesis hook that keeps the
+  three registers apart took that path away in a probe (top-r29p), but its
+  global route read worse on the north read data wires, and it is not in
+  the flow (see the runs record).
 - `make signoff` from a clean checkout has not been run on this RTL. The
   synthesized netlists now name their sources from the checkout's root, so
   a clone at another path should rebuild the same bank; that has not been
