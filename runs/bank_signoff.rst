@@ -969,3 +969,16 @@ of any bank so far, and still over it at every memory at SS::
 Not run on bank-s17: the scan shift simulation, flat timing with a top,
 and the top's sign-off on its views. The memory figures rest on the kit's
 typical-only memory view and are estimates.
+
+A probe on bank-s17's final database and extracted wires (the flow's own
+timing, ``constraints/ftb_bank.sdc`` as the ECO reads it) finds both
+misses, -0.93 ps and -0.11 ps, and shows that they pull one clock delay
+buffer two ways. Both registers hang on ``ready_clock_delay3783``
+(BUFx3): ``u_buffer0.g_copy[0].copy[1]`` captures from ``rd0_ready``
+through an all-SLVT path (input buffer, inverter, two BUFx12f, two NAND2x2)
+and wants its clock later; ``u_buffer0.g_copy[1].copy[2]`` launches to
+``rd0_data[30]`` through a BUFx3 clone and RVT ``NOR2x1`` and ``AO221x1``
+cells and wants its clock earlier. Hold at the first register is +55.0 ps
+at FF. Making the output path's RVT cells SLVT before the ready clock
+buffers are sized would let the sizing move that buffer later; that stage
+has not been written or run.
