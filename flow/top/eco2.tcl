@@ -741,8 +741,11 @@ foreach {match sources x y} $markers {
 # The retiming flops stand shoulder to shoulder in their rows, and in
 # top-r19 legalization put a flop moved along its own row straight back.
 # Each such cell therefore goes to the nearest free span, within four rows,
-# where its pin clears the marker.
+# where its pin clears the marker, and stays locked there while the other
+# changed cells are legalized: in top-r28 the legalizer moved a cell so
+# placed back towards the marker, and its pin came within 0.2 um of it.
 rows_init
+set marker_moved {}
 foreach marked $marked_pins {
   lassign $marked iterm x y
   set inst [$iterm getInst]
@@ -778,8 +781,14 @@ foreach marked $marked_pins {
   $inst setOrient [dict get $row_orient $fit_row]
   $inst setLocation $fit $fit_row
   dict lappend row_taken $fit_row [list $fit [expr {$fit + $width}]]
+  lappend marker_moved $inst
   puts [format "top: %s moved to (%.3f, %.3f) um, its pin clear of the marker at (%.3f, %.3f) um" \
     [$inst getName] [expr {$fit / 1e3}] [expr {$fit_row / 1e3}] [expr {$x / 1e3}] [expr {$y / 1e3}]]
+}
+# legalize_changed_cells sets every locked cell but the banks back to
+# PLACED once it has legalized.
+foreach inst $marker_moved {
+  $inst setPlacementStatus LOCKED
 }
 legalize_changed_cells $cells
 foreach marked $marked_pins {
