@@ -742,20 +742,28 @@ foreach {match sources x y} $markers {
 # top-r19 legalization put a flop moved along its own row straight back.
 # Each such cell therefore goes to the nearest free span, within four rows,
 # where its pin clears the marker, and stays locked there while the other
-# changed cells are legalized: in top-r28 the legalizer moved a cell so
-# placed back towards the marker, and its pin came within 0.2 um of it.
+# changed cells are legalized.
 rows_init
 set marker_moved {}
 foreach marked $marked_pins {
   lassign $marked iterm x y
   set inst [$iterm getInst]
+  # The detailed placer flips cells about their vertical axis (MY, R180),
+  # and a cell moved here takes its new row's orientation, which flips
+  # none. The pin's offsets are therefore read with the cell in its own
+  # row's orientation: in top-r28, _29534_ (R180) took its row's MX and
+  # its pin came 7 nm short of the clearance.
+  # The box moves with the orientation, so the cell's span is read first.
+  set cell_box [$inst getBBox]
+  set start [$cell_box xMin]
+  set row [$cell_box yMin]
+  dict set row_taken $row [lsearch -all -inline -not -exact [dict get $row_taken $row] [list $start [$cell_box xMax]]]
+  $inst setOrient [dict get $row_orient $row]
   set cell_box [$inst getBBox]
   set pin_box [$iterm getBBox]
   set low [expr {[$pin_box xMin] - [$cell_box xMin]}]
   set high [expr {[$pin_box xMax] - [$cell_box xMin]}]
   set width [$cell_box getDX]
-  set row [$cell_box yMin]
-  dict set row_taken $row [lsearch -all -inline -not -exact [dict get $row_taken $row] [list [$cell_box xMin] [$cell_box xMax]]]
   set best ""
   foreach candidate_row [dict keys $row_segments] {
     if {abs($candidate_row - $row) > 4 * $plan_row_height} continue
@@ -768,7 +776,7 @@ foreach marked $marked_pins {
       }
     }
     foreach fit $candidates {
-      set cost [expr {abs($fit - [$cell_box xMin]) + abs($candidate_row - $row)}]
+      set cost [expr {abs($fit - $start) + abs($candidate_row - $row)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $fit $candidate_row]
       }
