@@ -771,12 +771,12 @@ exists. Area is standard-cell area without taps and macros.
    * - top-r28
      - ab5a425, e83d71e, 93a887d; bank-s16, then bank-s17
      - top
-     - first try stopped in the scan stitch (9 chains needed), second placed at -182.7 ps (reset tree before the ports); third, on bank-s17, placed at -151.8 ps after repair, clock tree -228.8 ps, global route with no overflow at -77.8 ps, routed at -131.2 ps (4 router violations, 7,959 s), ECO at -49.3 ps (2 router violations, 6,963 s); the second round stopped twice at its check of the cells moved off router markers (a flipped cell's pin offset, mended in a9cc02e) and runs again from 02:37 UTC (figures: the ECO's, at SS on the flow's extracted estimate)
-     - -49.3
-     - -311.6
-     - -17.8
+     - first try stopped in the scan stitch (9 chains needed), second placed at -182.7 ps (reset tree before the ports); third, on bank-s17, placed at -151.8 ps after repair, clock tree -228.8 ps, global route with no overflow at -77.8 ps, routed at -131.2 ps (4 router violations, 7,959 s), ECO at -49.3 ps (2 router violations, 6,963 s); the second round stopped twice at its check of the cells moved off router markers (a flipped cell's pin offset, mended in a9cc02e), then took 6,191 s and left no router violation; the third round was stopped at its first swaps (figures: the second round's, at SS on the third round's extraction with the derated bank views)
+     - -32.4
+     - -448.3
+     - +7.9
      - 0
-     - 2 router violations
+     - 0 router violations
      - not read
      - top_backend.rst
    * - top-r29p

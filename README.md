@@ -30,8 +30,9 @@ sign-off fails only on slack (-0.95 ps). The top on it, top-r28, is routed
 and through its ECO (setup -49.3 ps, hold -17.8 ps at SS on the flow's own
 extracted estimate, 2 router violations); its second repair round, which
 stopped twice at its own check of the cells that it moves off router
-markers until a9cc02e, was running again when this was written, and its third round, GDS, sign-off and flat
-timing have not run. The figures of the top in the targets table are
+markers until a9cc02e, ended with no router violation at -32.4 ps setup
+and +7.9 ps hold at SS on the banks' derated views; its third round was
+stopped at its first swaps, and GDS, sign-off and flat timing have not run. The figures of the top in the targets table are
 top-r26's, on bank-s14 and the RTL of 2294dd3, where both levels passed
 their own sign-off and flat timing missed by -18.1 ps on the top's own
 input paths. The open items stand in `signoff/pending` and below.
@@ -44,7 +45,7 @@ input paths. The open items stand in `signoff/pending` and below.
 | New bench runs | `reset_edge`, `release_order`, `mask_change` pass, and each failed on the RTL before the mends |
 | `make model` | both models pass; the variant that counts credits at the free deadlocks, the one without the release wait reads a freed row, and the one that moves the pointer only at a conflict returns a read after 8 cycles (5 min 54 s in all) |
 | Bank (bank-s17) | to GDS and views; SIGNOFF FAIL on slack only, by -0.95 ps at SS (`rd0_ready` into one return buffer register) and -0.1 ps on `rd0_data[30]`, 27 checks pass (hold +7.7 ps at FF, IR drop 0.26%, DRC and LVS, bench, coverage, mutants 100% and 100%); the memory clock lead is 15.7 to 39.2 ps at SS |
-| Top (top-r28) | placed at -151.8 ps after repair, clock tree at -228.8 ps (TNS -34,217 ps), global route with no overflow at -77.8 ps; routed at -131.2 ps (TNS -11,523 ps, 4 router violations), ECO at -49.3 ps (TNS -311.6 ps), hold -17.8 ps at SS on the flow's extracted estimate, 2 router violations; second round under way again after a9cc02e, third round, GDS and sign-off not run (see the runs record) |
+| Top (top-r28) | placed at -151.8 ps after repair, clock tree at -228.8 ps (TNS -34,217 ps), global route with no overflow at -77.8 ps; routed at -131.2 ps (TNS -11,523 ps, 4 router violations), ECO at -49.3 ps (TNS -311.6 ps), hold -17.8 ps at SS on the flow's extracted estimate, 2 router violations; second round (a9cc02e) with no router violation at -32.4 ps (TNS -448.3 ps), hold +7.9 ps at SS on the derated bank views; third round stopped at its first swaps, GDS and sign-off not run (see the runs record) |
 | CI (`make ci` in a clean clone) | 8 of 8 steps pass (93a887d, 2b22253 and a335038) |
 
 ## make signoff of ab7737d from a clean clone
@@ -219,7 +220,7 @@ made again from the committed files.
 - The top has not been built to GDS on the RTL of 93a887d, so neither its
   sign-off nor flat timing, the design targets, the reset check on the
   netlists and the scan simulations have run on it. Top-r28 is the run
-  under way (routed and through its ECO, see the runs record). Its shift
+  under way (through its second round, see the runs record). Its shift
   sign-off is where the banks' new `scan_en` arcs are timed, and that has
   not run either.
 - Synthesis merges the write head's entry, row index and layer registers
