@@ -476,26 +476,39 @@ foreach name $shared_marked {
 }
 
 # A register behind a shared input that repair left under the hold margin
-# gets delay cells at its data pin as long as each raises the smaller of
-# its hold and setup slacks. A BUFx2 there adds about 25 ps at SS and 8 ps
-# at FF.
+# gets delay cells at its data pin as long as each is expected to raise the
+# smaller of its hold and setup slacks. A BUFx2 there adds about 25 ps at SS
+# and 8 ps at FF, so a cell goes in only while the setup slack exceeds the
+# hold slack by those 25 ps and 5 ps more. The decision is taken before the
+# cell goes in, since a trial cell taken out again by an odb-level removal
+# left the timer's levels out of step (STA-2300 at the next full update).
+# A cell that lowers the smaller slack all the same stays, and is reported.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set endpoint_cells 0
 set endpoints 0
+set shared_cell_setup 25.0
+set shared_cell_hold 8.0
+set shared_cell_margin 5.0
 foreach name $shared_ends {
   set pin [get_pins $name]
   set count 0
   while {[get_property $pin slack_min] < $hold_margin && $count < 4} {
-    set least [expr {min([get_property $pin slack_min], [get_property $pin slack_max])}]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    set least [expr {min($hold, $setup)}]
+    if {min($hold + $shared_cell_hold, $setup - $shared_cell_setup - $shared_cell_margin) <= $least} {
+      break
+    }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
       -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name shared_hold -net_name shared_hold_net
+    incr count
     if {min([get_property $pin slack_min], [get_property $pin slack_max]) <= $least} {
-      remove_buffer [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      puts [format "top: %s delay cell %d lowered the smaller slack from %.1f ps to %.1f ps" $name $count \
+        $least [expr {min([get_property $pin slack_min], [get_property $pin slack_max])}]]
       break
     }
-    incr count
   }
   if {$count} {
     incr endpoints
