@@ -408,7 +408,8 @@ databases are named with make variables, and are only read.
      - the derated timing views that the top's third round and sign-off
        read, with setup and hold arcs on ``scan_en`` and ``test_mode``
      - timing model of each corner, written in a session of its own in the
-       ``func`` mode
+       ``func`` mode with ``scan_en`` and ``test_mode`` released, so that
+       both have arcs
    * - Verilog
      - final netlist without fillers and taps
      - final netlist without fillers and taps

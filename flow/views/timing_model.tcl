@@ -15,6 +15,9 @@ proc set_driving_cell {args} {}
 read_mode_constraints ftb_top func
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
+# Both test controls are released, since the model writes no arc for a pin
+# held by case analysis, and an integrator times scan_en in shift.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 write_timing_model -library_name ftb_top_$corner -cell_name ftb_top $::env(VIEW_LIB)
 puts "views: $::env(VIEW_LIB)"
