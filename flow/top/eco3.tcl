@@ -40,10 +40,12 @@ puts "top: [llength $swaps] cells swapped to SLVT"
 report_corner_slack eco3
 
 # HOLD
+# The fourth round gives the hold misses that are left delay cells and
+# routes them (flow/top/eco4.tcl), so they are only reported here.
 foreach corner {slow fast} {
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
   if {$hold < 0} {
-    error "eco3: hold misses by [format %.1f $hold] ps at $corner after the swaps"
+    puts [format "top: eco3 hold misses by %.1f ps at %s after the swaps" $hold $corner]
   }
 }
 

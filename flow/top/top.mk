@@ -20,11 +20,12 @@ TOP_ROUTE_ODB = $(TOP_BUILD)/route/ftb_top.odb
 TOP_ECO_ODB = $(TOP_BUILD)/eco/ftb_top.odb
 TOP_ECO2_ODB = $(TOP_BUILD)/eco2/ftb_top.odb
 TOP_ECO3_ODB = $(TOP_BUILD)/eco3/ftb_top.odb
+TOP_ECO4_ODB = $(TOP_BUILD)/eco4/ftb_top.odb
 TOP_FINAL_ODB = $(TOP_BUILD)/final/ftb_top.odb
 TOP_GDS = $(TOP_BUILD)/final/ftb_top.gds
 BANK_FINAL ?= build/ftb_bank/final
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-final
 .PHONY: top-pin-order top-report FORCE
 
 top-synth: $(TOP_SYNTH_V)
@@ -37,6 +38,7 @@ top-route: $(TOP_ROUTE_ODB)
 top-eco: $(TOP_ECO_ODB)
 top-eco2: $(TOP_ECO2_ODB)
 top-eco3: $(TOP_ECO3_ODB)
+top-eco4: $(TOP_ECO4_ODB)
 top-final: $(TOP_GDS)
 
 # CONTENT STAMPS
@@ -58,7 +60,8 @@ TOP_ROUTE_INPUTS = $(TOP_GRT_ODB) $(TOP_COMMON) flow/top/setup.tcl flow/top/chec
 TOP_ECO_INPUTS = $(TOP_ROUTE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco.tcl
 TOP_ECO2_INPUTS = $(TOP_ECO_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/names.tcl flow/top/rows.tcl flow/top/eco_steps.tcl flow/top/eco2.tcl
 TOP_ECO3_INPUTS = $(TOP_ECO2_ODB) $(TOP_BANK_DERATED) constraints/ftb_top.sdc constraints/ftb_top_func.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco3_extract.tcl flow/top/eco3_swaps.tcl flow/top/eco3.tcl
-TOP_FINAL_INPUTS = $(TOP_ECO3_ODB) $(TOP_BANK_DERATED) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/final.tcl
+TOP_ECO4_INPUTS = $(TOP_ECO3_ODB) $(TOP_BUILD)/eco2/drc.rpt $(TOP_BANK_DERATED) constraints/ftb_top.sdc constraints/ftb_top_func.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco4.tcl
+TOP_FINAL_INPUTS = $(TOP_ECO4_ODB) $(TOP_BANK_DERATED) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/final.tcl
 TOP_GDS_INPUTS = $(TOP_FINAL_ODB) $(BANK_FINAL)/ftb_bank.gds $(BANK_VIEWS)/ftb_bank.lef
 
 define top_stamp
@@ -96,6 +99,9 @@ $(TOP_BUILD)/stamps/eco2.sha256: $(TOP_ECO2_INPUTS) FORCE
 
 $(TOP_BUILD)/stamps/eco3.sha256: $(TOP_ECO3_INPUTS) FORCE
 	$(call top_stamp,$(TOP_ECO3_INPUTS))
+
+$(TOP_BUILD)/stamps/eco4.sha256: $(TOP_ECO4_INPUTS) FORCE
+	$(call top_stamp,$(TOP_ECO4_INPUTS))
 
 $(TOP_BUILD)/stamps/final.sha256: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_stamp,$(TOP_FINAL_INPUTS))
@@ -173,6 +179,14 @@ $(TOP_ECO2_ODB): $(TOP_BUILD)/stamps/eco2.sha256
 $(TOP_ECO3_ODB): $(TOP_BUILD)/stamps/eco3.sha256
 	$(call top_stage,eco3_extract)
 	$(call top_stage,eco3)
+
+# A fourth round gives the hold misses that are left delay cells on their
+# own branch of the path, and routes them with the nets of the second
+# round's last router violations.
+$(TOP_BUILD)/eco2/drc.rpt: $(TOP_ECO2_ODB)
+
+$(TOP_ECO4_ODB): $(TOP_BUILD)/stamps/eco4.sha256
+	$(call top_stage,eco4)
 
 $(TOP_FINAL_ODB): $(TOP_BUILD)/stamps/final.sha256
 	$(call top_stage,final)
