@@ -824,13 +824,13 @@ exists. Area is standard-cell area without taps and macros.
      - 2,398
      - bank_signoff.rst
    * - top-r30
-     - 683211a, second round of 1aaf8ac; bank-s19
+     - 683211a to the ECO; second round 8182830, third round and fourth round ec51505; bank-s19
      - top
-     - from an empty build folder: placed at -142.9 ps, clock tree -225.0 ps (TNS -14,482 ps), global route with no overflow at the 28th iteration, -35.5 ps (TNS -1,045 ps) on its estimate; routed in 3,389 s with no violation at -95.3 ps; ECO -28.4 ps (TNS -143.7 ps), hold -0.8 ps, no router violation; second round stopped after 69 minutes on STA-2300 (timer levels out of step after its shared-input delay cells)
-     - -28.4
-     - -143.7
-     - -0.8
+     - from an empty build folder: placed at -142.9 ps, clock tree -225.0 ps, global route with no overflow at the 28th iteration, -35.5 ps; routed with no violation at -95.3 ps; ECO -28.4 ps; first second round stopped on STA-2300; second round on 8182830 (5,468 s) ended its route with 413 violations; third round 58 SLVT swaps to -16.4 ps, hold -16.3 ps at FF; fourth round 5 hold delay cells, route to no violation at the tenth pass; GDS; sign-off, whole, with --record: SIGNOFF FAIL on slack (setup -5.2 ps into u_read_port1.head_armed, outputs -16.1 ps at rd1_data[635]), open on clocks (port skew 50.5 ps, u_scoreboard.g_slot[24].consumers[3]) and electrical (output2866/A at 356.3 ps slew); DRC, LVS, routing, IR and levels pass
+     - -16.1
+     - -27.6
+     - +5.9
      - 0
-     - not run
-     - not read
+     - 0
+     - 4,406
      - top_backend.rst

@@ -9,9 +9,9 @@ built in ASAP7 at 1.1 GHz (909 ps) as eight instances of one hardened bank
 partition (`ftb_bank`, four 256x128 SRAMs each, 32 in all) around a top level
 (`ftb_top`), with memory BIST and scan.
 
-<img src="runs/pictures/top_final_r28.png" width="400" alt="routed top level">
+<img src="runs/pictures/top_final_r30.png" width="400" alt="routed top level">
 
-The routed top level of run top-r28 (RTL of 93a887d): the eight banks in
+The routed top level of run top-r30 (RTL of 93a887d, on bank-s19): the eight banks in
 two rows of four, the top's logic in the west strip, the center channel and
 the strips along the south and north edges.
 
@@ -25,15 +25,14 @@ The top has a ninth scan chain of its own (`scan_in[88:0]`), and the bank's
 timing views carry `scan_en` arcs. On this RTL the bench, coverage and
 mutants pass at both levels and the Murphi models pass. The bank of the
 present flow is bank-s19, built again from an empty build folder on the
-flow of 10b5df4, whose whole sign-off passes (SIGNOFF PASS). The last top to GDS, top-r28, is
-built on the bank before it (bank-s17) and passes every timing group of its
-sign-off in all three modes, the banks' `scan_en` arcs included, but fails
-on one port register's skew (50.5 ps against 45.45 ps) and one pin's slew
-(322.7 ps against 320 ps). Top-r29, on bank-s18, was lost with its
-machine after its detailed route. The top on bank-s19, top-r30, is through
-its ECO (-28.4 ps at SS, no router violation); its second round, which
-carries a step for each of top-r28's two misses, stopped on a timer error
-(STA-2300) that top-r28's did not meet. The figures of the top in the targets table are top-r26's, on
+flow of 10b5df4, whose whole sign-off passes (SIGNOFF PASS). The top on bank-s19, top-r30, is
+built to GDS through four repair rounds and fails its sign-off by a few
+picoseconds: setup -5.2 ps at SS into `u_read_port1.head_armed` and -16.1 ps
+at the output `rd1_data[635]`, whose crossing wire also carries the one pin
+over the slew limit (356.3 ps against 320 ps), and one port register 50.5 ps
+ahead of the mean against 45.45 ps (the same register as on top-r28). Hold,
+DRC, LVS, routing, IR drop, the function checks and the levels check pass.
+The figures of the top in the targets table are top-r26's, on
 bank-s14 and the RTL of 2294dd3, where both levels passed their own
 sign-off. The open items stand in `signoff/pending` and below.
 
@@ -48,7 +47,8 @@ sign-off. The open items stand in `signoff/pending` and below.
 | Top (top-r28, on bank-s17) | routed, three repair rounds (the third +0.5 ps after 65 SLVT swaps), GDS; SIGNOFF FAIL on clocks (one port register 50.5 ps from the mean at SS), electrical (one pin at 322.7 ps slew), levels (bank-s17) and record; slack, DRC, LVS, routing and IR drop pass (setup +0.5 ps, hold +8.3 ps at SS and +9.5 ps at FF) |
 | Own checks on top-r28 | design targets pass at the top (the bank fails the memory clock lead); reset check passes; scan shift passes (10 and 89 chains); scan capture passes (89 chains, 26,117 bits); flat timing -14.0 ps in `func` and `bist` at SS (`rq1_valid` into `u_read_port1`; top to bank -11.4 ps into the register that bank-s17 misses), FF and `shift` pass |
 | Top (top-r29, on bank-s18) | placed at -136.6 ps, clock tree -227.6 ps, global route with no overflow at -45.7 ps once the stage allows 60 iterations (a92dd46); routed in 6,802 s, then lost with its machine before the figures were read |
-| Top (top-r30, on bank-s19) | from an empty build folder: placed at -142.9 ps, clock tree -225.0 ps (TNS -14,482 ps), global route with no overflow at -35.5 ps (TNS -1,045 ps); routed with no violation at -95.3 ps; ECO at -28.4 ps (TNS -143.7 ps), hold -0.8 ps at SS; second round, with the steps of 1aaf8ac (101 crossing wires repeated from 280 ps of slew; no port register over 35 ps ahead of its clock's mean on the ECO's wires), stopped after 69 minutes on a timer error (STA-2300, levels out of step after its shared-input delay cells; cause not found); third round to rank its swaps on incremental timing (aa016a5), not run |
+| Top (top-r30, on bank-s19) | from an empty build folder: placed at -142.9 ps, clock tree -225.0 ps, global route with no overflow at -35.5 ps; routed with no violation at -95.3 ps; ECO at -28.4 ps; second round (shared-input delay cells decided before insertion, 8182830) ended its route with 413 violations; third round 58 SLVT swaps to -16.4 ps; fourth round (ec51505) 5 hold delay cells and a route to no violation; GDS; SIGNOFF FAIL with `--record`: slack fails (setup -5.2 ps into `u_read_port1.head_armed`, outputs -16.1 ps at `rd1_data[635]`), clocks open (port skew 50.5 ps), electrical open (`output2866/A` 356.3 ps slew); hold +5.9 ps at FF, DRC, LVS, routing, IR drop (VDD 1.26%, VSS 1.54%) and levels pass |
+| Own checks on top-r30 | design targets pass at the top (the bank fails the memory clock lead); reset check passes; scan shift passes (10 and 89 chains); scan capture passes (89 chains, 26,117 bits); the top's hand-off timing model has setup and hold arcs on `scan_en` and `test_mode` (c523657) |
 | CI (`make ci` in a clean clone) | 8 of 8 steps pass (93a887d, 2b22253 and a335038) |
 
 ## make signoff of ab7737d from a clean clone
@@ -193,7 +193,7 @@ Other targets:
 | `make model` | Murphi models of the row protocol and the issue pipeline (outside CI) |
 | `make bank-final bank-views` | bank partition to GDS and its timing views |
 | `make top-place`, `top-cts`, `top-grt` | top level through placement, clock tree and global route |
-| `make top-final` | top level to GDS through its ECO, the second repair round and the third round's threshold swaps (global route stops above 1,000 of overflow) |
+| `make top-final` | top level to GDS through its ECO, the second repair round, the third round's threshold swaps and the fourth round's hold delay cells (global route stops above 1,000 of overflow) |
 | `make signoff` | every level to GDS, each level's sign-off run, then the own checks on the final databases |
 | `make reset-xcheck`, `flat-timing`, `design-targets` | the project's own checks |
 | `make scan-sim-bank`, `scan-sim-top` | scan shift simulation through every chain |
@@ -220,17 +220,27 @@ made again from the committed files.
 
 ## Open items
 
-- No top has been built to GDS on bank-s19, the bank of the present flow.
-  Top-r28, on bank-s17, fails its sign-off on one port register's skew and
-  one pin's slew (`signoff/pending`). The second round now has a step for
-  each (1aaf8ac); in top-r30's second round the port skew step found no
-  register over its limit on the ECO's wires. Top-r30, on bank-s19, is
-  through its ECO; its second round stopped on a timer error (STA-2300,
-  the timer's levels out of step after the round's shared-input delay
-  cells), whose cause has not been found. Its global route needed 28 of the 60 congestion
-  iterations that the stage allows (top-r29: 34), since the placed top
-  starts with about 4,100 of overflow, two thirds of it on M2 and M3 in
-  the west strip (read on top-r28 and top-r29).
+- Top-r30, on bank-s19, fails its sign-off (`signoff/pending`): setup
+  -5.2 ps at SS into `u_read_port1.head_armed` from `rq1_row[0]` through a
+  hold buffer, and -16.1 ps at the output `rd1_data[635]` at the end of a
+  crossing wire that the second round's route drew after the round's
+  repeater step had run, where the output buffer's input also reads
+  356.3 ps of slew; every cell left on both paths is SLVT, a crossing driver
+  or a hold buffer, so the third round has no swap for them. One port
+  register, `u_scoreboard.g_slot[24].consumers[3]`, stands 50.5 ps ahead of
+  the mean at SS, as on top-r28, although the second round's port skew step
+  read no register over 35 ps on the ECO's wires; why the two readings
+  differ was not found. No further repair round ran in this session.
+- The second round's route on top-r30 ended its eight passes with 413
+  violations, 115 of them in the west strip; the fourth round routed their
+  nets again with up to 30 passes, to none. The second round took a trial
+  delay cell out again at a shared input until 8182830, and that removal,
+  by the odb or by the resizer, left the timer's levels out of step
+  (STA-2300) on top-r30; the round now decides before it inserts. The top's
+  global route needed 28 of the 60 congestion iterations that the stage
+  allows (top-r29: 34), since the placed top starts with about 4,100 of
+  overflow, two thirds of it on M2 and M3 in the west strip (read on
+  top-r28 and top-r29).
 - Synthesis merges the write head's entry, row index and layer registers
   of the top into one set of flops, so the write command to the banks
   shares its register with the consumer mask select (top-r28's worst path
@@ -256,9 +266,11 @@ made again from the committed files.
   the restore is not of the slot after its previous release. The protocol
   model shows it, the specification does not yet say how `err_order`
   treats the skipped rows, and the model only empties a mask.
-- The top's own timing model for the hand-off is written in `func` with
-  the test controls held, so it very likely lacks `scan_en` and `test_mode`
-  arcs, and its check arcs leave out the top's 5% on its own input paths.
+- The top's own timing model for the hand-off leaves out the top's 5% on
+  its own input paths in its check arcs. Since c523657 it is written with
+  the test controls released, and top-r30's models have setup and hold
+  arcs on `scan_en` and `test_mode`; no model written before that change
+  was read for them.
   See the integration notes.
 - The bank's own bench does not model arbitration, so the release wait's
   pointer rules are exercised in the bank only through the top's bench.
