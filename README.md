@@ -48,7 +48,7 @@ sign-off. The open items stand in `signoff/pending` and below.
 | Own checks on top-r28 | design targets pass at the top (the bank fails the memory clock lead); reset check passes; scan shift passes (10 and 89 chains); scan capture passes (89 chains, 26,117 bits); flat timing -14.0 ps in `func` and `bist` at SS (`rq1_valid` into `u_read_port1`; top to bank -11.4 ps into the register that bank-s17 misses), FF and `shift` pass |
 | Top (top-r29, on bank-s18) | placed at -136.6 ps, clock tree -227.6 ps, global route with no overflow at -45.7 ps once the stage allows 60 iterations (a92dd46); routed in 6,802 s, then lost with its machine before the figures were read |
 | Top (top-r30, on bank-s19) | from an empty build folder: placed at -142.9 ps, clock tree -225.0 ps, global route with no overflow at -35.5 ps; routed with no violation at -95.3 ps; ECO at -28.4 ps; second round (shared-input delay cells decided before insertion, 8182830) ended its route with 413 violations; third round 58 SLVT swaps to -16.4 ps; fourth round (ec51505) 5 hold delay cells and a route to no violation; GDS; SIGNOFF FAIL with `--record`: slack fails (setup -5.2 ps into `u_read_port1.head_armed`, outputs -16.1 ps at `rd1_data[635]`), clocks open (port skew 50.5 ps), electrical open (`output2866/A` 356.3 ps slew); hold +5.9 ps at FF, DRC, LVS, routing, IR drop (VDD 1.26%, VSS 1.54%) and levels pass |
-| Own checks on top-r30 | design targets pass at the top (the bank fails the memory clock lead); reset check passes; scan shift passes (10 and 89 chains); scan capture passes (89 chains, 26,117 bits); the top's hand-off timing model has setup and hold arcs on `scan_en` and `test_mode` (c523657) |
+| Own checks on top-r30 | design targets pass at the top (the bank fails the memory clock lead); reset check passes; scan shift passes (10 and 89 chains); scan capture passes (89 chains, 26,117 bits); flat timing -43.7 ps in `func` and `bist` at SS (`rd1_ready` into `u_bank7`), FF and `shift` pass; the top's hand-off timing model has setup and hold arcs on `scan_en` and `test_mode` (c523657) |
 | CI (`make ci` in a clean clone) | 8 of 8 steps pass (93a887d, 2b22253 and a335038) |
 
 ## make signoff of ab7737d from a clean clone
@@ -274,12 +274,14 @@ made again from the committed files.
   See the integration notes.
 - The bank's own bench does not model arbitration, so the release wait's
   pointer rules are exercised in the bank only through the top's bench.
-- Flat timing was last run on top-r28 with bank-s17: `func` and `bist`
-  miss at SS by -14.0 ps on 35 endpoints from the top's inputs into its own
-  read port registers (as on top-r26, since flat timing finds the port
-  reference among all registers, the banks' included) and by -11.4 ps from
-  `rd0_ready` into the bank register that bank-s17 misses and bank-s18
-  passes. FF and `shift` pass.
+- Flat timing of top-r30 with bank-s19 (`FLAT_RUN=r30`) misses setup at
+  SS in `func` and `bist` by -43.7 ps on 117 endpoints, 92 of them from
+  `rd1_ready` into `u_bank7`'s return buffer over the north leg of the ready
+  trunk (93.4 and 119.8 ps wire stages), timed against the port reference
+  that flat timing finds among all registers, the banks' included; bank to
+  top misses by -0.2 ps on one endpoint. Hold passes (+20.9 ps at SS,
+  +8.0 ps at FF), and FF and `shift` pass. Top-r28 with bank-s17 read
+  -14.0 ps.
 - Memory clocks lead their drivers beyond the plan's 0 to 30 ps (bank-s19:
   16.1 to 39.1 ps at SS, 9.6 to 32.2 ps at FF). Each memory has its own
   clock chain, chosen on the finished tree, but the routed chains come out
