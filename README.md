@@ -26,8 +26,8 @@ timing views carry `scan_en` arcs. On this RTL the bench, coverage and
 mutants pass at both levels and the Murphi models pass. The bank of the
 present flow is bank-s19, built again from an empty build folder on the
 flow of 10b5df4, whose whole sign-off passes (SIGNOFF PASS). The top on bank-s19, top-r30, is
-built to GDS through four repair rounds and fails its sign-off by a few
-picoseconds: setup -5.2 ps at SS into `u_read_port1.head_armed` and -16.1 ps
+built to GDS through four repair rounds and fails its sign-off by up to
+16.1 ps: setup -5.2 ps at SS into `u_read_port1.head_armed` and -16.1 ps
 at the output `rd1_data[635]`, whose crossing wire also carries the one pin
 over the slew limit (356.3 ps against 320 ps), and one port register 50.5 ps
 ahead of the mean against 45.45 ps (the same register as on top-r28). Hold,
