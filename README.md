@@ -49,7 +49,7 @@ sign-off. The open items stand in `signoff/pending` and below.
 | Top (top-r29, on bank-s18) | placed at -136.6 ps, clock tree -227.6 ps, global route with no overflow at -45.7 ps once the stage allows 60 iterations (a92dd46); routed in 6,802 s, then lost with its machine before the figures were read |
 | Top (top-r30, on bank-s19) | from an empty build folder: placed at -142.9 ps, clock tree -225.0 ps, global route with no overflow at -35.5 ps; routed with no violation at -95.3 ps; ECO at -28.4 ps; second round (shared-input delay cells decided before insertion, 8182830) ended its route with 413 violations; third round 58 SLVT swaps to -16.4 ps; fourth round (ec51505) 5 hold delay cells and a route to no violation; GDS; SIGNOFF FAIL with `--record`: slack fails (setup -5.2 ps into `u_read_port1.head_armed`, outputs -16.1 ps at `rd1_data[635]`), clocks open (port skew 50.5 ps), electrical open (`output2866/A` 356.3 ps slew); hold +5.9 ps at FF, DRC, LVS, routing, IR drop (VDD 1.26%, VSS 1.54%) and levels pass |
 | Own checks on top-r30 | design targets pass at the top (the bank fails the memory clock lead); reset check passes; scan shift passes (10 and 89 chains); scan capture passes (89 chains, 26,117 bits); flat timing -43.7 ps in `func` and `bist` at SS (`rd1_ready` into `u_bank7`), FF and `shift` pass; the top's hand-off timing model has setup and hold arcs on `scan_en` and `test_mode` (c523657) |
-| CI (`make ci` in a clean clone) | 8 of 8 steps pass (93a887d, 2b22253 and a335038) |
+| CI (`make ci` in a clean clone) | 8 of 8 steps pass (93a887d, 2b22253, a335038, c523657 and b704b5a) |
 
 ## make signoff of ab7737d from a clean clone
 
