@@ -3,7 +3,7 @@
 set ::env(BANK_VIEWS) [file join $::env(BANK_VIEWS) derated]
 source flow/top/setup.tcl
 source flow/top/names.tcl
-load_design $build/eco4/ftb_top.odb
+load_design $build/eco6/ftb_top.odb
 
 # FILL
 # Plain fillers only, because decap cells placed after routing can break

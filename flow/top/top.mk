@@ -21,11 +21,13 @@ TOP_ECO_ODB = $(TOP_BUILD)/eco/ftb_top.odb
 TOP_ECO2_ODB = $(TOP_BUILD)/eco2/ftb_top.odb
 TOP_ECO3_ODB = $(TOP_BUILD)/eco3/ftb_top.odb
 TOP_ECO4_ODB = $(TOP_BUILD)/eco4/ftb_top.odb
+TOP_ECO5_ODB = $(TOP_BUILD)/eco5/ftb_top.odb
+TOP_ECO6_ODB = $(TOP_BUILD)/eco6/ftb_top.odb
 TOP_FINAL_ODB = $(TOP_BUILD)/final/ftb_top.odb
 TOP_GDS = $(TOP_BUILD)/final/ftb_top.gds
 BANK_FINAL ?= build/ftb_bank/final
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final
 .PHONY: top-pin-order top-report FORCE
 
 top-synth: $(TOP_SYNTH_V)
@@ -39,6 +41,8 @@ top-eco: $(TOP_ECO_ODB)
 top-eco2: $(TOP_ECO2_ODB)
 top-eco3: $(TOP_ECO3_ODB)
 top-eco4: $(TOP_ECO4_ODB)
+top-eco5: $(TOP_ECO5_ODB)
+top-eco6: $(TOP_ECO6_ODB)
 top-final: $(TOP_GDS)
 
 # CONTENT STAMPS
@@ -61,7 +65,9 @@ TOP_ECO_INPUTS = $(TOP_ROUTE_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top
 TOP_ECO2_INPUTS = $(TOP_ECO_ODB) constraints/ftb_top.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/clock.tcl flow/top/names.tcl flow/top/rows.tcl flow/top/eco_steps.tcl flow/top/eco2.tcl
 TOP_ECO3_INPUTS = $(TOP_ECO2_ODB) $(TOP_BANK_DERATED) constraints/ftb_top.sdc constraints/ftb_top_func.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco3_extract.tcl flow/top/eco3_swaps.tcl flow/top/eco3.tcl
 TOP_ECO4_INPUTS = $(TOP_ECO3_ODB) $(TOP_BUILD)/eco2/drc.rpt $(TOP_BANK_DERATED) constraints/ftb_top.sdc constraints/ftb_top_func.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco4.tcl
-TOP_FINAL_INPUTS = $(TOP_ECO4_ODB) $(TOP_BANK_DERATED) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/final.tcl
+TOP_ECO5_INPUTS = $(TOP_ECO4_ODB) $(TOP_BUILD)/eco4/drc.rpt $(TOP_BANK_DERATED) constraints/ftb_top.sdc constraints/ftb_top_func.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco3_swaps.tcl flow/top/eco5_extract.tcl flow/top/eco5.tcl
+TOP_ECO6_INPUTS = $(TOP_ECO5_ODB) $(TOP_BUILD)/eco5/eco5.spef $(TOP_BANK_DERATED) constraints/ftb_top.sdc constraints/ftb_top_func.sdc $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/eco_steps.tcl flow/top/eco3_swaps.tcl flow/top/eco6.tcl
+TOP_FINAL_INPUTS = $(TOP_ECO6_ODB) $(TOP_BANK_DERATED) $(TOP_COMMON) flow/top/setup.tcl flow/top/checks.tcl flow/top/names.tcl flow/top/final.tcl
 TOP_GDS_INPUTS = $(TOP_FINAL_ODB) $(BANK_FINAL)/ftb_bank.gds $(BANK_VIEWS)/ftb_bank.lef
 
 define top_stamp
@@ -102,6 +108,12 @@ $(TOP_BUILD)/stamps/eco3.sha256: $(TOP_ECO3_INPUTS) FORCE
 
 $(TOP_BUILD)/stamps/eco4.sha256: $(TOP_ECO4_INPUTS) FORCE
 	$(call top_stamp,$(TOP_ECO4_INPUTS))
+
+$(TOP_BUILD)/stamps/eco5.sha256: $(TOP_ECO5_INPUTS) FORCE
+	$(call top_stamp,$(TOP_ECO5_INPUTS))
+
+$(TOP_BUILD)/stamps/eco6.sha256: $(TOP_ECO6_INPUTS) FORCE
+	$(call top_stamp,$(TOP_ECO6_INPUTS))
 
 $(TOP_BUILD)/stamps/final.sha256: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_stamp,$(TOP_FINAL_INPUTS))
@@ -187,6 +199,25 @@ $(TOP_BUILD)/eco2/drc.rpt: $(TOP_ECO2_ODB)
 
 $(TOP_ECO4_ODB): $(TOP_BUILD)/stamps/eco4.sha256
 	$(call top_stage,eco4)
+
+# A fifth round delays port registers ahead of the clock's mean, repeats
+# crossing wires with slow loads, takes setup paths off hold delay cells
+# where hold allows, gives the cells of the last failing paths SLVT or
+# other sizes, and routes
+# the changed nets.
+$(TOP_BUILD)/eco4/drc.rpt: $(TOP_ECO4_ODB)
+
+$(TOP_ECO5_ODB): $(TOP_BUILD)/stamps/eco5.sha256
+	$(call top_stage,eco5_extract)
+	$(call top_stage,eco5)
+
+# A sixth round gives the paths that the fifth round's route left short
+# SLVT cells of their own footprints, on that route's extraction, and draws
+# no wire.
+$(TOP_BUILD)/eco5/eco5.spef: $(TOP_ECO5_ODB)
+
+$(TOP_ECO6_ODB): $(TOP_BUILD)/stamps/eco6.sha256
+	$(call top_stage,eco6)
 
 $(TOP_FINAL_ODB): $(TOP_BUILD)/stamps/final.sha256
 	$(call top_stage,final)

@@ -193,7 +193,7 @@ Other targets:
 | `make model` | Murphi models of the row protocol and the issue pipeline (outside CI) |
 | `make bank-final bank-views` | bank partition to GDS and its timing views |
 | `make top-place`, `top-cts`, `top-grt` | top level through placement, clock tree and global route |
-| `make top-final` | top level to GDS through its ECO, the second repair round, the third round's threshold swaps and the fourth round's hold delay cells (global route stops above 1,000 of overflow) |
+| `make top-final` | top level to GDS through its ECO, the second repair round, the third round's threshold swaps, the fourth round's hold delay cells and the fifth round's port register delays, crossing wire repeaters, hold cell bypasses, swaps and sizes (global route stops above 1,000 of overflow) |
 | `make signoff` | every level to GDS, each level's sign-off run, then the own checks on the final databases |
 | `make reset-xcheck`, `flat-timing`, `design-targets` | the project's own checks |
 | `make scan-sim-bank`, `scan-sim-top` | scan shift simulation through every chain |
