@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=conflicts,release_order,mask_change",
+      "+test=conflicts,release_order,mask_change,credit_pairs",
       "+test=misuse",
       "+test=ready_toggle",
       "+test=random +seed=1",

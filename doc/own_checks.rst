@@ -542,6 +542,17 @@ switch of the memory inputs is seen only at the bank.
        counted before row 0 is freed, the counts come in slot order at most
        two an edge, the layer 1 row enters, no write is held, and the
        sequencer's credits stay between 0 and 64.
+   * - ``credit_pairs``
+     - Two rows of one layer counted at one edge, on each of the four
+       layers. The second-oldest row is freed on port 1, and on port 0, at
+       the edge that frees the oldest, at an even and at an odd slot, with
+       three or four rows owed. Rows freed behind a held row, after its mask
+       is emptied or by a release out of slot order, are counted two at the
+       edge that frees it and the rest at the next edge. A row completed
+       under an empty mask is counted with the older row released at that
+       edge. ``cr_count`` is compared at every edge of each case, each
+       layer's count matches its rows freed, and the skipped and
+       out-of-order releases set ``err_order`` alone.
    * - ``misuse``
      - Writes held on resident slots, slots freed as the pointer moves onto
        them, each misuse flag, the APB address decode.

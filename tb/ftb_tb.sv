@@ -219,6 +219,7 @@ module ftb_tb;
   int trace_pointer [int];       // model pointer of trace_subbank after the edge
   bit trace_return [2][int];   // rdN_valid after the edge
   bit [1:0] trace_count [int];   // cr_count[1:0] after the edge
+  bit [7:0] trace_credits [int]; // all of cr_count after the edge
 
   // CREDIT WATCH
   bit watch_credits = 0;
@@ -455,6 +456,7 @@ module ftb_tb;
       trace_return[0][model.edge_count] = rd_valid[0];
       trace_return[1][model.edge_count] = rd_valid[1];
       trace_count[model.edge_count] = cr_count[1:0];
+      trace_credits[model.edge_count] = cr_count;
     end
 
     // CREDIT WATCH
@@ -2249,6 +2251,164 @@ module ftb_tb;
     check_legal("after the mask change case");
   endtask
 
+  // TWO ROWS COUNTED AT ONE EDGE
+  // Layer L belongs to consumer L alone, and its slots run from 0 in each
+  // layer. Edges are counted from 1 at the first transfer of each case. With
+  // no write or sub-bank conflict, a release is counted two edges after its
+  // transfer and a row completed under an empty mask two edges after its
+  // last word.
+  function automatic int rows_counted(int layer);
+    return credit_seen[layer][1] + 2 * credit_seen[layer][2] + 3 * credit_seen[layer][3];
+  endfunction
+
+  task automatic set_layer_mask(int layer, bit [3:0] mask);
+    bit [15:0] value = apb_config;
+    value[4*layer +: 4] = mask;
+    set_config(value);
+  endtask
+
+  // Bit k-1 of each pattern is edge k, and counts[k-1] is the layer's count
+  // after edge k. Every other layer must count nothing in the window.
+  task automatic check_counts(input string label, input int layer, input int base, input bit [7:0] writes, input bit [7:0] port0,
+                              input bit [7:0] port1, input int counts [8]);
+    string seen = "";
+    wait_edge(base + 9);
+    trace_last = -1;
+    for (int k = 1; k <= 8; k++) begin
+      int e = base + k;
+      if (trace_write[e] != writes[k - 1] || trace_request[0][e] != port0[k - 1] || trace_request[1][e] != port1[k - 1]) begin
+        fail($sformatf("layer %0d, %s: the transfers at edge %0d were not the planned ones", layer, label, k));
+      end
+      for (int l = 0; l < 4; l++) begin
+        int expected = l == layer ? counts[k - 1] : 0;
+        if (trace_credits[e][2*l +: 2] != expected) begin
+          fail($sformatf("layer %0d, %s: cr_count[%0d:%0d] is %0d after edge %0d, expected %0d", layer, label, 2 * l + 1, 2 * l,
+                         trace_credits[e][2*l +: 2], k, expected));
+        end
+      end
+      seen = {seen, $sformatf(" %0d", trace_credits[e][2*layer +: 2])};
+    end
+    $display("NOTE layer %0d, %s: counted%s", layer, label, seen);
+  endtask
+
+  task automatic credit_cases(int layer);
+    int consumer = layer;
+    int base;
+    int counted_before;
+    if (traffic.rows_done[layer] != 0 || model.slot_pointer[layer] != 0) fail($sformatf("layer %0d did not start from slot 0", layer));
+
+    // Port 1 frees slot 1 with slot 0, three rows owed
+    for (int k = 0; k < 3; k++) traffic.push_row(layer);
+    wait_idle();
+    start_trace(base, 8, 0);
+    traffic.read(0, layer, 0, 0, 0, 0, consumer, 1);
+    traffic.read(1, layer, 1, 1, 0, 0, consumer, 1);
+    traffic.read(0, layer, 2, 2, 0, 0, consumer, 1);
+    check_counts("slot 1 on port 1 with slot 0", layer, base, 8'b0, 8'b011, 8'b001, '{0, 0, 2, 1, 0, 0, 0, 0});
+
+    // Port 1 frees slots 4 and 6 with slots 3 and 5, four rows owed
+    for (int k = 0; k < 4; k++) traffic.push_row(layer);
+    wait_idle();
+    start_trace(base, 8, 0);
+    traffic.read(0, layer, 3, 3, 0, 0, consumer, 1);
+    traffic.read(1, layer, 4, 0, 0, 0, consumer, 1);
+    traffic.read(0, layer, 5, 1, 0, 0, consumer, 1);
+    traffic.read(1, layer, 6, 2, 0, 0, consumer, 1);
+    check_counts("slots 4 and 6 on port 1 with slots 3 and 5", layer, base, 8'b0, 8'b011, 8'b011, '{0, 0, 2, 2, 0, 0, 0, 0});
+
+    // Port 0 frees slot 8 with slot 7, three rows owed. The release of slot
+    // 7 on port 1 waits for the read of it on port 0, which lets the next
+    // release on port 0 catch it up.
+    for (int k = 0; k < 3; k++) traffic.push_row(layer);
+    wait_idle();
+    start_trace(base, 8, 0);
+    traffic.read(0, layer, 7, 3, 0, 0, consumer, 0);
+    traffic.read(1, layer, 7, 0, 0, 0, consumer, 1);
+    traffic.read(0, layer, 8, 1, 0, 0, consumer, 1);
+    traffic.read(0, layer, 9, 2, 0, 0, consumer, 1);
+    check_counts("slot 8 on port 0 with slot 7", layer, base, 8'b0, 8'b0111, 8'b0001, '{0, 0, 0, 2, 1, 0, 0, 0});
+
+    // Port 0 frees slot 11 with slot 10, then port 1 slot 13 with slot 12,
+    // four rows owed
+    for (int k = 0; k < 4; k++) traffic.push_row(layer);
+    wait_idle();
+    start_trace(base, 8, 0);
+    traffic.read(0, layer, 10, 0, 0, 0, consumer, 0);
+    traffic.read(1, layer, 10, 1, 0, 0, consumer, 1);
+    traffic.read(0, layer, 11, 2, 0, 0, consumer, 1);
+    traffic.read(0, layer, 12, 3, 0, 0, consumer, 1);
+    traffic.read(1, layer, 13, 0, 0, 0, consumer, 1);
+    check_counts("slot 11 on port 0 with slot 10", layer, base, 8'b0, 8'b0111, 8'b0101, '{0, 0, 0, 2, 2, 0, 0, 0});
+
+    // Slots 15 and 16 complete under an empty mask behind slot 14
+    traffic.push_row(layer);
+    wait_idle();
+    set_layer_mask(layer, 0);
+    counted_before = rows_counted(layer);
+    traffic.push_row(layer);
+    traffic.push_row(layer);
+    wait_idle();
+    if (rows_counted(layer) != counted_before) fail($sformatf("layer %0d: slots 15 and 16 were counted ahead of slot 14", layer));
+    start_trace(base, 8, 0);
+    traffic.read(1, layer, 14, 1, 0, 0, consumer, 1);
+    check_counts("slot 14 on port 1 with slots 15 and 16 freed", layer, base, 8'b0, 8'b0, 8'b1, '{0, 0, 2, 1, 0, 0, 0, 0});
+    set_layer_mask(layer, 4'(1 << consumer));
+
+    // Slot 18 completes under an empty mask at the edge that frees slot 17
+    traffic.push_row(layer);
+    wait_idle();
+    set_layer_mask(layer, 0);
+    for (int w = 0; w < 3; w++) traffic.push_write(layer, 0);
+    wait_idle();
+    start_trace(base, 8, 0);
+    traffic.push_write(layer, 0);
+    traffic.read(0, layer, 17, 2, 0, 0, consumer, 1);
+    check_counts("slot 18 completed with slot 17 freed on port 0", layer, base, 8'b1, 8'b1, 8'b0, '{0, 0, 2, 0, 0, 0, 0, 0});
+    set_layer_mask(layer, 4'(1 << consumer));
+
+    // Slots 20 to 22 complete under an empty mask behind slot 19
+    traffic.push_row(layer);
+    wait_idle();
+    set_layer_mask(layer, 0);
+    counted_before = rows_counted(layer);
+    for (int k = 0; k < 3; k++) traffic.push_row(layer);
+    wait_idle();
+    if (rows_counted(layer) != counted_before) fail($sformatf("layer %0d: slots 20 to 22 were counted ahead of slot 19", layer));
+    start_trace(base, 8, 0);
+    traffic.read(0, layer, 19, 3, 0, 0, consumer, 1);
+    check_counts("slot 19 on port 0 with slots 20 to 22 freed", layer, base, 8'b0, 8'b1, 8'b0, '{0, 0, 2, 2, 0, 0, 0, 0});
+    set_layer_mask(layer, 4'(1 << consumer));
+
+    // Slot 24 released ahead of slot 23, then slots 23 and 25 at one edge
+    for (int k = 0; k < 3; k++) traffic.push_row(layer);
+    wait_idle();
+    start_trace(base, 8, 0);
+    traffic.read(0, layer, 24, 0, 0, 0, consumer, 1);
+    check_counts("slot 24 released ahead of slot 23", layer, base, 8'b0, 8'b1, 8'b0, '{0, 0, 0, 0, 0, 0, 0, 0});
+    start_trace(base, 8, 0);
+    traffic.read(0, layer, 23, 1, 0, 0, consumer, 1);
+    traffic.read(1, layer, 25, 2, 0, 0, consumer, 1);
+    check_counts("slots 23 and 25 with slot 24 freed", layer, base, 8'b0, 8'b1, 8'b1, '{0, 0, 2, 1, 0, 0, 0, 0});
+  endtask
+
+  // A consumer that skips the rows of an empty mask, or releases out of
+  // slot order, sets err_order and nothing else.
+  task automatic test_credit_pairs();
+    bring_up();
+    set_config(16'h8421);
+    for (int l = 0; l < 4; l++) credit_cases(l);
+    wait_idle();
+
+    // Credits against rows freed
+    for (int l = 0; l < 4; l++) begin
+      if (rows_counted(l) != traffic.rows_done[l]) fail($sformatf("layer %0d counted %0d rows of %0d freed", l, rows_counted(l), traffic.rows_done[l]));
+      if (traffic.credits[l] != RESIDENT_ROWS) fail($sformatf("the sequencer holds %0d credits for layer %0d", traffic.credits[l], l));
+    end
+    if (model.any_resident()) fail("rows are still resident after the credit cases");
+    check_misuse("after the credit cases", 4'b1000);
+    clear_errors();
+  endtask
+
   // Both resets, as at power-up, between the tests of one run
   task automatic restart_block();
     stop_traffic();
@@ -2311,6 +2471,7 @@ module ftb_tb;
         "reset_edge": test_reset_edge();
         "release_order": test_release_order();
         "mask_change": test_mask_change();
+        "credit_pairs": test_credit_pairs();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       cycles(10);
