@@ -405,7 +405,7 @@ databases are named with make variables, and are only read.
      - the abstract that the top was built on
      - abstract written from the final database
    * - Liberty, ``_SS``, ``_TT``, ``_FF``
-     - the derated timing views that the top's third round and sign-off
+     - the derated timing views that the top's repair rounds from the third on and its sign-off
        read, with setup and hold arcs on ``scan_en`` and ``test_mode``
      - timing model of each corner, written in a session of its own in the
        ``func`` mode with ``scan_en`` and ``test_mode`` released, so that

@@ -834,3 +834,14 @@ exists. Area is standard-cell area without taps and macros.
      - 0
      - 4,406
      - top_backend.rst
+   * - top-r30 r6
+     - e0ef408 (fifth and sixth rounds) on top-r30's fourth round; 4e5d067 for the sign-off; bank-s19
+     - top
+     - fifth round: 2 port registers given a clock delay buffer, 5 crossing wires repeated, 1 load pin moved ahead of a hold cell, 14 SLVT swaps, 16 sizes (13 capture registers to their SLVT twins), 128 nets routed to no violation in four passes, -12.2 ps routed; sixth round 2 SLVT swaps and 5 capture registers, +2.3 ps; GDS; sign-off, whole, with --record: SIGNOFF PASS (an earlier whole run, with the bank's sign-off running beside it, failed only levels); flat timing -42.6 ps
+     - +2.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 4,407
+     - top_backend.rst

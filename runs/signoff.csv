@@ -21,16 +21,16 @@ ftb_top,bench_credit_latency_cycles,4
 ftb_top,bench_read_gbps,281.6
 ftb_top,bench_read_latency_cycles,6
 ftb_top,bench_write_gbps,140.8
-ftb_top,cell_area_um2,4406.06
+ftb_top,cell_area_um2,4407.49
 ftb_top,core_area_um2,155990
 ftb_top,die_area_um2,157185
 ftb_top,excepted_endpoints,3483
 ftb_top,exceptions,12
-ftb_top,hold_slack_ns,0.00589
+ftb_top,hold_slack_ns,0.005764
 ftb_top,max_delays_ns,0.9
 ftb_top,period_ns,0.909
-ftb_top,power_mw,289.506
-ftb_top,setup_slack_ns,-0.016113
+ftb_top,power_mw,289.534
+ftb_top,setup_slack_ns,0.002347
 ftb_top,synth_cells,18126
 ftb_top,timed_endpoints,31665
-ftb_top,wire_length_um,655768
+ftb_top,wire_length_um,655812

@@ -9,32 +9,30 @@ built in ASAP7 at 1.1 GHz (909 ps) as eight instances of one hardened bank
 partition (`ftb_bank`, four 256x128 SRAMs each, 32 in all) around a top level
 (`ftb_top`), with memory BIST and scan.
 
-<img src="runs/pictures/top_final_r30.png" width="400" alt="routed top level">
+<img src="runs/pictures/top_final_r30_r6.png" width="400" alt="routed top level">
 
-The routed top level of run top-r30 (RTL of 93a887d, on bank-s19): the eight banks in
+The routed top level of run top-r30 after its sixth repair round (RTL of 93a887d, on bank-s19): the eight banks in
 two rows of four, the top's logic in the west strip, the center channel and
 the strips along the south and north edges.
 
-**Status: the design is not signed off.** Commits 8adf401 to 93a887d mend
-three faults of the RTL: the readies, `rdN_valid` and `cr_count` now fall
-with `rst_n` through a run flop with an asynchronous clear; a release waits
-for an older or same-edge read of its row on the other port (two new bank
-inputs, `rq0_defer` and `rq1_defer`); and `cr_count` counts each layer's
-rows in slot order, so that a credit always finds the next write slot free.
-The top has a ninth scan chain of its own (`scan_in[88:0]`), and the bank's
-timing views carry `scan_en` arcs. On this RTL the bench, coverage and
-mutants pass at both levels and the Murphi models pass. The bank of the
-present flow is bank-s19, built again from an empty build folder on the
-flow of 10b5df4, whose whole sign-off passes (SIGNOFF PASS). The top on bank-s19, top-r30, is
-built to GDS through four repair rounds and fails its sign-off by up to
-16.1 ps: setup -5.2 ps at SS into `u_read_port1.head_armed` and -16.1 ps
-at the output `rd1_data[635]`, whose crossing wire also carries the one pin
-over the slew limit (356.3 ps against 320 ps), and one port register 50.5 ps
-ahead of the mean against 45.45 ps (the same register as on top-r28). Hold,
-DRC, LVS, routing, IR drop, the function checks and the levels check pass.
-The figures of the top in the targets table are top-r26's, on
-bank-s14 and the RTL of 2294dd3, where both levels passed their own
-sign-off. The open items stand in `signoff/pending` and below.
+**Status: both levels pass their sign-off (SIGNOFF PASS).** Commits 8adf401
+to 93a887d mend three faults of the RTL: the readies, `rdN_valid` and
+`cr_count` now fall with `rst_n` through a run flop with an asynchronous
+clear; a release waits for an older or same-edge read of its row on the
+other port (two new bank inputs, `rq0_defer` and `rq1_defer`); and
+`cr_count` counts each layer's rows in slot order, so that a credit always
+finds the next write slot free. The top has a ninth scan chain of its own
+(`scan_in[88:0]`), and the bank's timing views carry `scan_en` arcs. On
+this RTL the bench, coverage and mutants pass at both levels (the top's
+mutants 30 of 30 and 20 of 20 since the bench run `credit_pairs`, 4e5d067)
+and the Murphi models pass. The bank is bank-s19, built from an empty
+build folder on the flow of 10b5df4. The top on it, top-r30, is built to
+GDS through six repair rounds (the fifth and sixth since e0ef408). Both
+whole sign-offs ran with `--record` on 4e5d067 with this commit's
+`signoff/pending` (bank: SIGNOFF PASS; top: SIGNOFF PASS). The project's own
+checks leave two misses, each on its row in `signoff/pending`: flat timing
+(-42.6 ps at SS) and the bank's memory clock lead (up to 39.1 ps against
+30 ps). The other open items are listed below.
 
 ## This RTL (93a887d)
 
@@ -49,6 +47,9 @@ sign-off. The open items stand in `signoff/pending` and below.
 | Top (top-r29, on bank-s18) | placed at -136.6 ps, clock tree -227.6 ps, global route with no overflow at -45.7 ps once the stage allows 60 iterations (a92dd46); routed in 6,802 s, then lost with its machine before the figures were read |
 | Top (top-r30, on bank-s19) | from an empty build folder: placed at -142.9 ps, clock tree -225.0 ps, global route with no overflow at -35.5 ps; routed with no violation at -95.3 ps; ECO at -28.4 ps; second round (shared-input delay cells decided before insertion, 8182830) ended its route with 413 violations; third round 58 SLVT swaps to -16.4 ps; fourth round (ec51505) 5 hold delay cells and a route to no violation; GDS; SIGNOFF FAIL with `--record`: slack fails (setup -5.2 ps into `u_read_port1.head_armed`, outputs -16.1 ps at `rd1_data[635]`), clocks open (port skew 50.5 ps), electrical open (`output2866/A` 356.3 ps slew); hold +5.9 ps at FF, DRC, LVS, routing, IR drop (VDD 1.26%, VSS 1.54%) and levels pass |
 | Own checks on top-r30 | design targets pass at the top (the bank fails the memory clock lead); reset check passes; scan shift passes (10 and 89 chains); scan capture passes (89 chains, 26,117 bits); flat timing -43.7 ps in `func` and `bist` at SS (`rd1_ready` into `u_bank7`), FF and `shift` pass; the top's hand-off timing model has setup and hold arcs on `scan_en` and `test_mode` (c523657) |
+| Top (top-r30 r6, on bank-s19) | top-r30's fourth round taken on by a fifth round (e0ef408: port registers by their midway clock arrival, 5 crossing wire repeaters, one load moved ahead of a hold cell, 14 SLVT swaps, 16 sizes, 128 nets routed to no violation) and a sixth (2 SLVT swaps and 5 capture registers on the fifth round's extraction); GDS; whole sign-off with `--record` on 4e5d067: SIGNOFF PASS, 29 items (setup +2.3 ps at SS into `u_scoreboard.g_slot[7].consumers[0]`, outputs +9.6 ps at `wr_ready`, hold +9.7 ps at SS and +5.8 ps at FF, port skew 40.1 ps at SS, IR drop VDD 1.26% and VSS 1.54%; an earlier whole run with the bank's sign-off running beside it failed only levels) |
+| Bank sign-off again (bank-s19) | whole, with `--record`, on 4e5d067 with `credit_pairs` in the bank's run list: SIGNOFF PASS |
+| Own checks on top-r30 r6 | design targets pass at the top (the bank fails the memory clock lead); reset check passes; scan shift passes (10 and 89 chains); scan capture passes (89 chains, 26,117 bits); flat timing -42.6 ps in `func` and `bist` at SS (92 endpoints from `rd1_ready` into `u_bank7`), bank to top +27.4 ps, FF and `shift` pass; `make views-top` wrote the hand-off views with setup and hold arcs on `scan_en` and `test_mode` |
 | CI (`make ci` in a clean clone) | 8 of 8 steps pass (93a887d, 2b22253, a335038, c523657 and b704b5a) |
 
 ## make signoff of ab7737d from a clean clone
@@ -141,7 +142,7 @@ on bank-s14, is the one in the table below.
 | Read latency | 7 cycles or fewer | 6 (worst seen), 7 reachable (a read in the cycle after its row's last word) | bench `+test=latency`, as above |
 | Credit latency | 5 cycles or fewer | 4 (worst seen), 5 reachable (a release in the cycle after its row's last word) | bench `+test=latency`, as above |
 | BIST of all 32 memories | 12,000 cycles or fewer | 5,147 | bench `+test=bist`, as above |
-| Mutants caught | 85% of 30, 70% of 20 | bank 100% and 100%, top 100% and 100% | bank-s17's sign-off and `make ci` on 93a887d (bank-s14: 100% and 95%, one survivor, an idle memory enable) |
+| Mutants caught | 85% of 30, 70% of 20 | bank 100% and 100%, top 100% and 100% (30 of 30 and 20 of 20; 29 of 30 and 19 of 20 before the bench run `credit_pairs`) | top-r30 r6's and bank-s19's sign-offs on 4e5d067; top-r30's sign-off after its fourth round |
 | Coverage | 90% lines and branches | bank 98.9% lines, 98.8% branches; top passes | bank-s17, `make ci` on 93a887d (top-r20d: 99.0% and 98.7%) |
 | Bank setup slack, SS, `func` and `bist` | 0 | +2.4 ps (`rd0_ready` into `u_buffer0.shown[1]`), outputs +7.6 ps (bank-s18: +3.6 ps; bank-s17: -0.95 ps) | bank-s19, whole sign-off with `--record`; bank-s18 (10b5df4) in a work tree; bank-s17 (93a887d) |
 | Bank hold slack, all corners | 0 | +8.0 ps | bank-s19, as above |
@@ -154,16 +155,16 @@ on bank-s14, is the one in the table below.
 | Top placed setup slack, ideal clock | about -45 ps | +0.1 ps after repair | top-r13 (6d87637) |
 | Top setup slack after the clock tree | 0 | -87.9 ps (TNS -20,891 ps); hold -24.8 ps at SS before repair on routes | top-r19 (08b7921), whose tree, route and ECO top-r20d and top-r21 keep |
 | Top global route | no overflow | 0, setup -51.9 ps on its estimate | top-r19 (08b7921) |
-| Top detailed route | no violations | 0 after the second round and in the routing check (top-r19: 1, an M3 spacing marker beside a grid via stack at (338.88, 10.28) um) | top-r26 (2294dd3), top-r24 (c864c7f); top-r19 (08b7921) |
-| Top setup and hold slack, sign-off | 0 | setup +1.1 ps at SS (`rq0_row[2]` into `u_read_port0.head_early`); hold +10.7 ps at SS, +9.8 ps at TT, +5.9 ps at FF (`rd1_ready` into `u_bank1`), on the bank's derated views (top-r25 on them: -3.3 ps, `rd1_ready` into `u_bank4`; top-r24 on the views as written: +0.7 ps; release 1.0: -59.9 ps) | top-r26 (2294dd3), whole sign-off; top-r25 (fa37d0d), timing groups only; top-r24 (c864c7f); top-r18 (07688c8) |
-| Top port skew | 45 ps | 36.6 ps at SS, 22.7 ps at TT, 21.8 ps at FF | top-r26, whole sign-off (top-r24 the same to 0.1 ps) |
-| Top DRC and LVS | clean | LVS passes; DRC passes in the 325 windows read (markers in 19 rules that stock blocks break too are not judged) | top-r26, whole sign-off |
-| Flat timing, top and eight banks | 0 | setup -18.1 ps at SS in `func` and `bist` (15 endpoints, every one from a top input into a top register, `rq0_row[2]` into `u_read_port0.head_early` the worst, the port reference); top to bank +1.9 ps; bank to top +14.5 ps; hold +18.8 ps at SS, +8.4 ps at FF; `shift` passes (top-r25: -19.5 ps; top-r24: -31.2 ps, 78 endpoints into the banks) | top-r26 with bank-s14 (`FLAT_RUN=r26`); top-r25; top-r24 |
-| SLVT share | 28% of cells at most | bank 6.7% (bank-s19 and bank-s18; bank-s14 3.5%), top 7.4% (top-r28, 2,537 of 34,201), top-r23 6.3% (2,083 of 33,062, the read lanes' output buffers among them; top-r26's third round counts 2,103 of 33,062) | design targets check on bank-s14 and top-r23; not run on top-r26 |
-| M6 tracks left free over each bank | a third | 33.9% (675 of 1,991) | design targets check on top-r23 with bank-s14 (top-r16 and release 1.0: 650); not run on top-r24 |
+| Top detailed route | no violations | 0 after the fifth round's route (four passes) and in the routing check | top-r30 r6, whole sign-off |
+| Top setup and hold slack, sign-off | 0 | setup +2.3 ps at SS (`u_write_stage.head_row_index[6]` into `u_scoreboard.g_slot[7].consumers[0]`), outputs +9.6 ps (`wr_ready`); hold +9.7 ps at SS, +5.8 ps at FF (`rq0_valid` into `u_read_port0.head_early`), on the bank's derated views (top-r30 after its fourth round: -16.1 ps; top-r26: +1.1 ps) | top-r30 r6 (4e5d067), whole sign-off; top-r30; top-r26 (2294dd3) |
+| Top port skew | 45 ps | 40.1 ps at SS, 23.0 ps at TT, 21.5 ps at FF (top-r30 after its fourth round: 50.5 ps at SS) | top-r30 r6, whole sign-off |
+| Top DRC and LVS | clean | DRC passes (258 rules), LVS passes (0 shorts, 0 of 37,985 nets open) | top-r30 r6, whole sign-off |
+| Flat timing, top and eight banks | 0 | setup -42.6 ps at SS in `func` and `bist` (112 endpoints, 92 from `rd1_ready` into `u_bank7`); bank to top +27.4 ps; hold +20.9 ps at SS, +8.0 ps at FF; `shift` passes (top-r26: -18.1 ps) | top-r30 r6 with bank-s19 (`FLAT_RUN=r30r6`); top-r26 |
+| SLVT share | 28% of cells at most | bank 6.7% (bank-s19), top 8.0% (top-r30 r6, 2,762 of 34,563) | design targets check on bank-s19 and top-r30 r6 |
+| M6 tracks left free over each bank | a third | 33.9% (675 of 1,991) | design targets check on top-r30 r6 with bank-s19 |
 | Scan chains | 400 flops at most | bank 285, top 396 | bank-s7, top-r1 |
-| Top static IR drop | 2.2% | VDD 1.26%, VSS 1.62% (release 1.0: VDD 1.26%, VSS 1.52%) | top-r26 with bank-s14's own run in place; top-r18 |
-| Placed cells | about 191,000 | 166,302 leaf cells in flat timing of top-r23 (8 banks and the top, top 33,062 with its hold delay cells); release 1.0: 163,411 | top-r23, `make signoff` |
+| Top static IR drop | 2.2% | VDD 1.26%, VSS 1.54% | top-r30 r6, whole sign-off |
+| Placed cells | about 191,000 | 167,235 leaf cells in flat timing of top-r30 r6 (8 banks and the top, top 34,563 with its hold delay cells) | top-r30 r6, `make flat-timing` |
 
 Figures of the memories rest on the kit's abstract, typical-only SRAM model
 and are estimates. `runs/runs.rst` lists every run and its record.
@@ -220,17 +221,20 @@ made again from the committed files.
 
 ## Open items
 
-- Top-r30, on bank-s19, fails its sign-off (`signoff/pending`): setup
-  -5.2 ps at SS into `u_read_port1.head_armed` from `rq1_row[0]` through a
-  hold buffer, and -16.1 ps at the output `rd1_data[635]` at the end of a
-  crossing wire that the second round's route drew after the round's
-  repeater step had run, where the output buffer's input also reads
-  356.3 ps of slew; every cell left on both paths is SLVT, a crossing driver
-  or a hold buffer, so the third round has no swap for them. One port
-  register, `u_scoreboard.g_slot[24].consumers[3]`, stands 50.5 ps ahead of
-  the mean at SS, as on top-r28, although the second round's port skew step
-  read no register over 35 ps on the ECO's wires; why the two readings
-  differ was not found. No further repair round ran in this session.
+- Top-r30 r6 passes its sign-off with small margins: setup +2.3 ps at SS
+  (the scoreboard's `consumers[0]` registers behind the broadcast of
+  `u_write_stage.head_row_index[6]`, whose cells are all SLVT now) and hold
+  +5.8 ps at FF. The fifth round's estimate before its route read +5.1 ps,
+  and its route then put one untouched wire 5.9 fF longer (-12.2 ps), which
+  the sixth round swapped back to +8.0 ps; a later change can move these
+  paths by as much.
+- The second round's port skew step reads a register's late clock arrival
+  against the mean of midway arrivals, so it found no early register where
+  the sign-off reads 50.5 ps, and it sets and then unsets the case analysis
+  on `scan_en` and `test_mode`, which leaves both pins free for the rest of
+  that round. The fifth round measures as the sign-off does and delayed the
+  two registers it found. The second round keeps its step, because a change
+  to it rebuilds rounds two to six.
 - The second round's route on top-r30 ended its eight passes with 413
   violations, 115 of them in the west strip; the fourth round routed their
   nets again with up to 30 passes, to none. The second round took a trial
@@ -274,13 +278,13 @@ made again from the committed files.
   See the integration notes.
 - The bank's own bench does not model arbitration, so the release wait's
   pointer rules are exercised in the bank only through the top's bench.
-- Flat timing of top-r30 with bank-s19 (`FLAT_RUN=r30`) misses setup at
-  SS in `func` and `bist` by -43.7 ps on 117 endpoints, 92 of them from
-  `rd1_ready` into `u_bank7`'s return buffer over the north leg of the ready
-  trunk (93.4 and 119.8 ps wire stages), timed against the port reference
-  that flat timing finds among all registers, the banks' included; bank to
-  top misses by -0.2 ps on one endpoint. Hold passes (+20.9 ps at SS,
-  +8.0 ps at FF), and FF and `shift` pass. Top-r28 with bank-s17 read
+- Flat timing of top-r30 r6 with bank-s19 (`FLAT_RUN=r30r6`) misses setup
+  at SS in `func` and `bist` by -42.6 ps on 112 endpoints, 92 of them from
+  `rd1_ready` into `u_bank7`'s return buffer over the north leg of the
+  ready trunk, timed against the port reference that flat timing finds
+  among all registers, the banks' included. Bank to top passes (+27.4 ps),
+  hold passes (+20.9 ps at SS, +8.0 ps at FF), and FF and `shift` pass.
+  Top-r30 after its fourth round read -43.7 ps, top-r28 with bank-s17
   -14.0 ps.
 - Memory clocks lead their drivers beyond the plan's 0 to 30 ps (bank-s19:
   16.1 to 39.1 ps at SS, 9.6 to 32.2 ps at FF). Each memory has its own
