@@ -50,7 +50,7 @@ checks leave two misses, each on its row in `signoff/pending`: flat timing
 | Top (top-r30 r6, on bank-s19) | top-r30's fourth round taken on by a fifth round (e0ef408: port registers by their midway clock arrival, 5 crossing wire repeaters, one load moved ahead of a hold cell, 14 SLVT swaps, 16 sizes, 128 nets routed to no violation) and a sixth (2 SLVT swaps and 5 capture registers on the fifth round's extraction); GDS; whole sign-off with `--record` on 4e5d067: SIGNOFF PASS, 29 items (setup +2.3 ps at SS into `u_scoreboard.g_slot[7].consumers[0]`, outputs +9.6 ps at `wr_ready`, hold +9.7 ps at SS and +5.8 ps at FF, port skew 40.1 ps at SS, IR drop VDD 1.26% and VSS 1.54%; an earlier whole run with the bank's sign-off running beside it failed only levels) |
 | Bank sign-off again (bank-s19) | whole, with `--record`, on 4e5d067 with `credit_pairs` in the bank's run list: SIGNOFF PASS |
 | Own checks on top-r30 r6 | design targets pass at the top (the bank fails the memory clock lead); reset check passes; scan shift passes (10 and 89 chains); scan capture passes (89 chains, 26,117 bits); flat timing -42.6 ps in `func` and `bist` at SS (92 endpoints from `rd1_ready` into `u_bank7`), bank to top +27.4 ps, FF and `shift` pass; `make views-top` wrote the hand-off views with setup and hold arcs on `scan_en` and `test_mode` |
-| CI (`make ci` in a clean clone) | 8 of 8 steps pass (93a887d, 2b22253, a335038, c523657 and b704b5a) |
+| CI (`make ci` in a clean clone) | 8 of 8 steps pass (93a887d, 2b22253, a335038, c523657, b704b5a and 580c6a5) |
 
 ## make signoff of ab7737d from a clean clone
 
@@ -235,6 +235,12 @@ made again from the committed files.
   that round. The fifth round measures as the sign-off does and delayed the
   two registers it found. The second round keeps its step, because a change
   to it rebuilds rounds two to six.
+- The fifth round repeats code of the earlier rounds: the second round's
+  set of port registers, the shape of the third round's ranked swap loop
+  (for sizes) and the fourth round's pass over failing endpoints; the sixth
+  round repeats the fifth's hold reading at a cell's pins. Moving them into
+  one shared file changes the inputs of rounds two to six, so it waits for
+  the next run of the top from its ECO.
 - The second round's route on top-r30 ended its eight passes with 413
   violations, 115 of them in the west strip; the fourth round routed their
   nets again with up to 30 passes, to none. The second round took a trial
